@@ -1,0 +1,8 @@
+// Cluster store sizes
+`ifndef EVR_PARAMS_VH
+`define EVR_PARAMS_VH
+
+`define EVR_SLOTS 4
+`define EVR_STORE (`EVR_SLOTS + 4)
+
+`endif
