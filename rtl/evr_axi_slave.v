@@ -1,0 +1,169 @@
+// AXI4-Lite slave
+module evr_axi_slave (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        core_rst_n,
+
+    input  wire [15:2] s_axi_awaddr,
+    input  wire        s_axi_awvalid,
+    output wire        s_axi_awready,
+    input  wire [24:0] s_axi_wdata,
+    input  wire        s_axi_wvalid,
+    output wire        s_axi_wready,
+    output reg         s_axi_bvalid,
+    input  wire        s_axi_bready,
+    input  wire [15:2] s_axi_araddr,
+    input  wire        s_axi_arvalid,
+    output wire        s_axi_arready,
+    output reg  [31:0] s_axi_rdata,
+    output reg         s_axi_rvalid,
+    input  wire        s_axi_rready,
+
+    input  wire        axi_stop,
+
+    output reg         request_live,
+    output reg         request_toggle,
+    output reg         request_write,
+    output reg  [15:2] request_address,
+    output reg  [24:0] request_data,
+    input  wire        response_toggle,
+    input  wire [31:0] response_data
+);
+
+    reg        core_open;
+    reg        address_held;
+    reg        data_held;
+    reg        read_held;
+    reg [15:2] held_address;
+    reg        waiting;
+
+    wire aw_fire = s_axi_awvalid & s_axi_awready;
+    wire w_fire = s_axi_wvalid & s_axi_wready;
+    wire ar_fire = s_axi_arvalid & s_axi_arready;
+    wire b_fire = s_axi_bvalid & s_axi_bready;
+    wire r_fire = s_axi_rvalid & s_axi_rready;
+
+    // Sample the core side in this domain, so that the ready outputs depend
+    // on local registers only. It follows the core reset, not the AXI reset,
+    // which lets the first address handshake come on the third edge after
+    // the AXI reset releases. After a core reset the first handshake comes
+    // at least two core cycles after the release, once the core has aligned
+    // to the request toggle.
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            core_open <= 1'b0;
+        end else begin
+            core_open <= ~axi_stop;
+        end
+    end
+
+    // ready outputs, held low in reset
+    wire idle = ~address_held & ~read_held & ~waiting & ~s_axi_bvalid & ~s_axi_rvalid;
+
+    assign s_axi_awready = rst_n & idle & core_open;
+    assign s_axi_arready = rst_n & idle & core_open;
+    assign s_axi_wready = rst_n & ~data_held & ~(waiting & request_write);
+
+    // Issue a write once address and data are both here. A read whose
+    // address came in the same cycle as the write's is held until the
+    // write has been answered.
+    wire answered = waiting & (request_toggle == response_toggle);
+    wire issue_write = address_held & data_held;
+    wire issue_held_read = read_held & ~address_held & ~waiting & ~s_axi_bvalid & core_open;
+    wire issue_read = (ar_fire & ~aw_fire) | issue_held_read;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            address_held <= 1'b0;
+            data_held <= 1'b0;
+            read_held <= 1'b0;
+            held_address <= 14'd0;
+            waiting <= 1'b0;
+        end else begin
+            if (aw_fire) begin
+                address_held <= 1'b1;
+            end else if (issue_write) begin
+                address_held <= 1'b0;
+            end
+
+            if (w_fire) begin
+                data_held <= 1'b1;
+            end else if (issue_write) begin
+                data_held <= 1'b0;
+            end
+
+            if (ar_fire & aw_fire) begin
+                read_held <= 1'b1;
+                held_address <= s_axi_araddr;
+            end else if (issue_held_read) begin
+                read_held <= 1'b0;
+            end
+
+            if (issue_write | issue_read) begin
+                waiting <= 1'b1;
+            end else if (answered) begin
+                waiting <= 1'b0;
+            end
+        end
+    end
+
+    // Reset the request synchronously so that the core only sees it change
+    // at a clock edge. The core follows the toggle while the request is not
+    // live, which drops a request abandoned by this reset.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            request_live <= 1'b0;
+            request_toggle <= 1'b0;
+            request_write <= 1'b0;
+            request_address <= 14'd0;
+            request_data <= 25'd0;
+        end else begin
+            request_live <= 1'b1;
+
+            if (aw_fire) begin
+                request_address <= s_axi_awaddr;
+            end else if (ar_fire) begin
+                request_address <= s_axi_araddr;
+            end else if (issue_held_read) begin
+                request_address <= held_address;
+            end
+
+            if (w_fire) begin
+                request_data <= s_axi_wdata;
+            end
+
+            if (issue_write) begin
+                request_write <= 1'b1;
+            end else if (issue_read) begin
+                request_write <= 1'b0;
+            end
+
+            if (issue_write | issue_read) begin
+                request_toggle <= ~request_toggle;
+            end
+        end
+    end
+
+    // responses
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s_axi_bvalid <= 1'b0;
+            s_axi_rvalid <= 1'b0;
+            s_axi_rdata <= 32'd0;
+        end else begin
+            if (answered & request_write) begin
+                s_axi_bvalid <= 1'b1;
+            end else if (b_fire) begin
+                s_axi_bvalid <= 1'b0;
+            end
+
+            if (answered & ~request_write) begin
+                s_axi_rvalid <= 1'b1;
+                s_axi_rdata <= response_data;
+            end else if (r_fire) begin
+                s_axi_rvalid <= 1'b0;
+            end
+        end
+    end
+
+endmodule

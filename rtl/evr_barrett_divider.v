@@ -1,0 +1,131 @@
+// Barrett quotient pipeline
+module evr_barrett_divider #(
+    parameter WIDTH = 24,
+    parameter K     = 24
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire             stall,
+    input  wire             in_valid,
+    input  wire [WIDTH-1:0] in_x,
+    input  wire [WIDTH-1:0] divisor,
+    input  wire [K:0]       mu,
+    output wire [4:0]       stage_valid,
+    output wire             out_valid,
+    output reg  [WIDTH-1:0] out_quotient
+);
+
+    localparam MU_WIDTH        = K + 1;
+    localparam MU_LOW          = (MU_WIDTH + 1) / 2;
+    localparam MU_HIGH         = MU_WIDTH - MU_LOW;
+    localparam REMAINDER_WIDTH = WIDTH + 1;
+    localparam DIVISOR_LOW     = WIDTH / 2;
+    localparam BACK_HIGH_WIDTH = REMAINDER_WIDTH - DIVISOR_LOW;
+    localparam PRODUCT_WIDTH   = WIDTH + MU_WIDTH;
+
+    reg [4:0] valid;
+
+    reg [WIDTH+MU_LOW-1:0]  product_low;
+    reg [WIDTH+MU_HIGH-1:0] product_high;
+    reg [WIDTH-1:0]         x_1;
+
+    reg [WIDTH-1:0] estimate_2;
+    reg [WIDTH-1:0] x_2;
+
+    reg [REMAINDER_WIDTH-1:0] back_low;
+    reg [BACK_HIGH_WIDTH-1:0] back_high;
+    reg [WIDTH-1:0]           estimate_3;
+    reg [WIDTH-1:0]           x_3;
+
+    reg [REMAINDER_WIDTH-1:0] remainder_4;
+    reg [WIDTH-1:0]           estimate_4;
+
+    assign stage_valid = valid;
+    assign out_valid   = valid[4];
+
+    // advance the valid chain
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid <= 5'd0;
+        end else if (!stall) begin
+            valid <= {valid[3:0], in_valid};
+        end
+    end
+
+    // multiply x by the low and high halves of mu
+    wire [WIDTH+MU_LOW-1:0]  next_product_low  = in_x * mu[MU_LOW-1:0];
+    wire [WIDTH+MU_HIGH-1:0] next_product_high = in_x * mu[MU_WIDTH-1:MU_LOW];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_low  <= {(WIDTH+MU_LOW){1'b0}};
+            product_high <= {(WIDTH+MU_HIGH){1'b0}};
+            x_1          <= {WIDTH{1'b0}};
+        end else if (!stall & in_valid) begin
+            product_low  <= next_product_low;
+            product_high <= next_product_high;
+            x_1          <= in_x;
+        end
+    end
+
+    // add the halves and shift down by K
+    wire [PRODUCT_WIDTH-1:0] product = {{MU_HIGH{1'b0}}, product_low} + {product_high, {MU_LOW{1'b0}}};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            estimate_2 <= {WIDTH{1'b0}};
+            x_2        <= {WIDTH{1'b0}};
+        end else if (!stall & valid[0]) begin
+            estimate_2 <= product[K+WIDTH-1:K];
+            x_2        <= x_1;
+        end
+    end
+
+    // Multiply the estimate back by the divisor, in two halves. Only the low
+    // REMAINDER_WIDTH bits are kept, because the remainder lies below twice the
+    // divisor and is therefore exact modulo 2^REMAINDER_WIDTH.
+    wire [REMAINDER_WIDTH-1:0] next_back_low  = estimate_2 * divisor[DIVISOR_LOW-1:0];
+    wire [BACK_HIGH_WIDTH-1:0] next_back_high = estimate_2[BACK_HIGH_WIDTH-1:0] * divisor[WIDTH-1:DIVISOR_LOW];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            back_low   <= {REMAINDER_WIDTH{1'b0}};
+            back_high  <= {BACK_HIGH_WIDTH{1'b0}};
+            estimate_3 <= {WIDTH{1'b0}};
+            x_3        <= {WIDTH{1'b0}};
+        end else if (!stall & valid[1]) begin
+            back_low   <= next_back_low;
+            back_high  <= next_back_high;
+            estimate_3 <= estimate_2;
+            x_3        <= x_2;
+        end
+    end
+
+    // subtract to get the remainder
+    wire [REMAINDER_WIDTH-1:0] x_wide         = {1'b0, x_3};
+    wire [REMAINDER_WIDTH-1:0] back_high_wide = {back_high, {DIVISOR_LOW{1'b0}}};
+    wire [REMAINDER_WIDTH-1:0] next_remainder = x_wide - back_low - back_high_wide;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remainder_4 <= {REMAINDER_WIDTH{1'b0}};
+            estimate_4  <= {WIDTH{1'b0}};
+        end else if (!stall & valid[2]) begin
+            remainder_4 <= next_remainder;
+            estimate_4  <= estimate_3;
+        end
+    end
+
+    // correct the estimate once
+    wire [REMAINDER_WIDTH-1:0] divisor_wide = {1'b0, divisor};
+    wire                       remainder_high = remainder_4 >= divisor_wide;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_quotient <= {WIDTH{1'b0}};
+        end else if (!stall & valid[3]) begin
+            out_quotient <= estimate_4 + {{(WIDTH-1){1'b0}}, remainder_high};
+        end
+    end
+
+endmodule

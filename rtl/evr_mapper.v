@@ -1,0 +1,186 @@
+// Cluster record to event mapper
+module evr_mapper (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire [2:0]  cassette_id,
+    input  wire        in_valid,
+    output wire        in_ready,
+    input  wire [75:0] in_record,
+    input  wire [31:0] in_horizon,
+    input  wire        in_horizon_valid,
+    input  wire        in_horizon_inf,
+    input  wire [7:0]  cfg_angle_div,
+    input  wire [16:0] cfg_angle_mu,
+    input  wire [23:0] cfg_tof_div,
+    input  wire [24:0] cfg_tof_mu,
+    output wire        out_valid,
+    input  wire        out_ready,
+    output wire [63:0] out_event,
+    output reg  [31:0] out_horizon,
+    output reg         out_horizon_valid,
+    output reg         out_horizon_inf,
+    output wire        idle
+);
+
+    localparam SIDE_WIDTH = 52;
+
+    // split the cluster record
+    wire [31:0] record_start      = in_record[31:0];
+    wire [23:0] record_tof        = in_record[55:32];
+    wire        record_tof_valid  = in_record[56];
+    wire [7:0]  record_wire       = in_record[64:57];
+    wire        record_wire_valid = in_record[65];
+    wire [5:0]  record_strip      = in_record[71:66];
+    wire        record_strip_valid = in_record[72];
+    wire [2:0]  record_hits       = in_record[75:73];
+
+    // A record without a wire carries 32 times its cassette as the wire.
+    wire [7:0] wire_field  = record_wire_valid ? record_wire : {cassette_id, 5'd0};
+    wire       no_binning  = !record_wire_valid | !record_tof_valid;
+
+    wire [SIDE_WIDTH-1:0] side_in = {record_hits, record_strip_valid, record_strip, wire_field,
+                                     record_wire_valid, no_binning, record_start};
+
+    // The whole pipeline stops only when the output buffer is full, so the
+    // stall comes from a register.
+    wire buffer_full;
+    wire stall = buffer_full;
+
+    assign in_ready = !stall;
+
+    wire accept = in_valid & !stall;
+
+    // divide the wire by ANGLE_DIV
+    wire [4:0] stage_valid;
+    wire       angle_valid;
+    wire [7:0] angle_quotient;
+
+    evr_barrett_divider #(
+        .WIDTH(8),
+        .K(16)
+    ) u_angle_divider (
+        .clk(clk),
+        .rst_n(rst_n),
+        .stall(stall),
+        .in_valid(accept),
+        .in_x(record_wire),
+        .divisor(cfg_angle_div),
+        .mu(cfg_angle_mu),
+        .stage_valid(stage_valid),
+        .out_valid(angle_valid),
+        .out_quotient(angle_quotient)
+    );
+
+    // divide the time of flight by TOF_DIV
+    wire [23:0] tof_quotient;
+
+    evr_barrett_divider #(
+        .WIDTH(24),
+        .K(24)
+    ) u_tof_divider (
+        .clk(clk),
+        .rst_n(rst_n),
+        .stall(stall),
+        .in_valid(accept),
+        .in_x(record_tof),
+        .divisor(cfg_tof_div),
+        .mu(cfg_tof_mu),
+        .stage_valid(),
+        .out_valid(),
+        .out_quotient(tof_quotient)
+    );
+
+    // carry the other fields beside the dividers
+    reg [SIDE_WIDTH-1:0] side_1;
+    reg [SIDE_WIDTH-1:0] side_2;
+    reg [SIDE_WIDTH-1:0] side_3;
+    reg [SIDE_WIDTH-1:0] side_4;
+    reg [SIDE_WIDTH-1:0] side_5;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            side_1 <= {SIDE_WIDTH{1'b0}};
+            side_2 <= {SIDE_WIDTH{1'b0}};
+            side_3 <= {SIDE_WIDTH{1'b0}};
+            side_4 <= {SIDE_WIDTH{1'b0}};
+            side_5 <= {SIDE_WIDTH{1'b0}};
+        end else if (!stall) begin
+            if (accept) begin
+                side_1 <= side_in;
+            end
+            if (stage_valid[0]) begin
+                side_2 <= side_1;
+            end
+            if (stage_valid[1]) begin
+                side_3 <= side_2;
+            end
+            if (stage_valid[2]) begin
+                side_4 <= side_3;
+            end
+            if (stage_valid[3]) begin
+                side_5 <= side_4;
+            end
+        end
+    end
+
+    // apply the unbinned rule
+    wire angle_over = |angle_quotient[7:5];
+    wire tof_over   = |tof_quotient[23:7];
+    wire unbinned   = side_5[32] | angle_over | tof_over;
+
+    wire [4:0] angle_bin = unbinned ? 5'd0 : angle_quotient[4:0];
+    wire [6:0] tof_bin   = unbinned ? 7'd0 : tof_quotient[6:0];
+
+    wire [63:0] mapped_event = {side_5[51:33], unbinned, angle_bin, tof_bin, side_5[31:0]};
+
+    // queue the mapped events
+    wire head_valid;
+
+    evr_event_buffer #(
+        .WIDTH(64)
+    ) u_output_buffer (
+        .clk(clk),
+        .rst_n(rst_n),
+        .push(angle_valid & !stall),
+        .push_data(mapped_event),
+        .full(buffer_full),
+        .pop(out_ready),
+        .head_valid(head_valid),
+        .head_data(out_event)
+    );
+
+    assign out_valid = head_valid;
+    assign idle      = !head_valid & !(|stage_valid);
+
+    // Pass on the start of the oldest event held here, or the cassette's own
+    // horizon when empty. Records arrive in start order, so the oldest is the
+    // one nearest the output.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_horizon       <= 32'd0;
+            out_horizon_valid <= 1'b0;
+            out_horizon_inf   <= 1'b0;
+        end else begin
+            out_horizon_valid <= 1'b1;
+            out_horizon_inf   <= 1'b0;
+            if (head_valid) begin
+                out_horizon <= out_event[31:0];
+            end else if (stage_valid[4]) begin
+                out_horizon <= side_5[31:0];
+            end else if (stage_valid[3]) begin
+                out_horizon <= side_4[31:0];
+            end else if (stage_valid[2]) begin
+                out_horizon <= side_3[31:0];
+            end else if (stage_valid[1]) begin
+                out_horizon <= side_2[31:0];
+            end else if (stage_valid[0]) begin
+                out_horizon <= side_1[31:0];
+            end else begin
+                out_horizon       <= in_horizon;
+                out_horizon_valid <= in_horizon_valid;
+                out_horizon_inf   <= in_horizon_inf;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,130 @@
+// Eight-stream time order
+module evr_time_order (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [7:0]   in_valid,
+    output wire [7:0]   in_ready,
+    input  wire [511:0] in_event,
+    input  wire [255:0] in_horizon,
+    input  wire [7:0]   in_horizon_valid,
+    input  wire [7:0]   in_horizon_inf,
+    output wire         out_valid,
+    input  wire         out_ready,
+    output wire [63:0]  out_event,
+    output wire [31:0]  out_horizon,
+    output wire         out_horizon_valid,
+    output wire         idle
+);
+
+    wire [3:0]   pair_valid;
+    wire [3:0]   pair_ready;
+    wire [255:0] pair_event;
+    wire [127:0] pair_horizon;
+    wire [3:0]   pair_horizon_valid;
+    wire [3:0]   pair_horizon_inf;
+    wire [3:0]   pair_idle;
+
+    wire [1:0]   half_valid;
+    wire [1:0]   half_ready;
+    wire [127:0] half_event;
+    wire [63:0]  half_horizon;
+    wire [1:0]   half_horizon_valid;
+    wire [1:0]   half_horizon_inf;
+    wire [1:0]   half_idle;
+
+    wire root_horizon_valid;
+    wire root_horizon_inf;
+    wire root_idle;
+
+    genvar i;
+
+    // merge cassette pairs
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_pair
+            evr_merge_node u_node (
+                .clk(clk),
+                .rst_n(rst_n),
+                .left_valid(in_valid[2*i]),
+                .left_ready(in_ready[2*i]),
+                .left_event(in_event[128*i +: 64]),
+                .left_horizon(in_horizon[64*i +: 32]),
+                .left_horizon_valid(in_horizon_valid[2*i]),
+                .left_horizon_inf(in_horizon_inf[2*i]),
+                .right_valid(in_valid[2*i+1]),
+                .right_ready(in_ready[2*i+1]),
+                .right_event(in_event[128*i+64 +: 64]),
+                .right_horizon(in_horizon[64*i+32 +: 32]),
+                .right_horizon_valid(in_horizon_valid[2*i+1]),
+                .right_horizon_inf(in_horizon_inf[2*i+1]),
+                .out_valid(pair_valid[i]),
+                .out_ready(pair_ready[i]),
+                .out_event(pair_event[64*i +: 64]),
+                .out_horizon(pair_horizon[32*i +: 32]),
+                .out_horizon_valid(pair_horizon_valid[i]),
+                .out_horizon_inf(pair_horizon_inf[i]),
+                .idle(pair_idle[i])
+            );
+        end
+    endgenerate
+
+    // merge pairs into halves
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : g_half
+            evr_merge_node u_node (
+                .clk(clk),
+                .rst_n(rst_n),
+                .left_valid(pair_valid[2*i]),
+                .left_ready(pair_ready[2*i]),
+                .left_event(pair_event[128*i +: 64]),
+                .left_horizon(pair_horizon[64*i +: 32]),
+                .left_horizon_valid(pair_horizon_valid[2*i]),
+                .left_horizon_inf(pair_horizon_inf[2*i]),
+                .right_valid(pair_valid[2*i+1]),
+                .right_ready(pair_ready[2*i+1]),
+                .right_event(pair_event[128*i+64 +: 64]),
+                .right_horizon(pair_horizon[64*i+32 +: 32]),
+                .right_horizon_valid(pair_horizon_valid[2*i+1]),
+                .right_horizon_inf(pair_horizon_inf[2*i+1]),
+                .out_valid(half_valid[i]),
+                .out_ready(half_ready[i]),
+                .out_event(half_event[64*i +: 64]),
+                .out_horizon(half_horizon[32*i +: 32]),
+                .out_horizon_valid(half_horizon_valid[i]),
+                .out_horizon_inf(half_horizon_inf[i]),
+                .idle(half_idle[i])
+            );
+        end
+    endgenerate
+
+    // merge the halves
+    evr_merge_node u_root (
+        .clk(clk),
+        .rst_n(rst_n),
+        .left_valid(half_valid[0]),
+        .left_ready(half_ready[0]),
+        .left_event(half_event[63:0]),
+        .left_horizon(half_horizon[31:0]),
+        .left_horizon_valid(half_horizon_valid[0]),
+        .left_horizon_inf(half_horizon_inf[0]),
+        .right_valid(half_valid[1]),
+        .right_ready(half_ready[1]),
+        .right_event(half_event[127:64]),
+        .right_horizon(half_horizon[63:32]),
+        .right_horizon_valid(half_horizon_valid[1]),
+        .right_horizon_inf(half_horizon_inf[1]),
+        .out_valid(out_valid),
+        .out_ready(out_ready),
+        .out_event(out_event),
+        .out_horizon(out_horizon),
+        .out_horizon_valid(root_horizon_valid),
+        .out_horizon_inf(root_horizon_inf),
+        .idle(root_idle)
+    );
+
+    // An infinite horizon means no cassette takes part, so there is no
+    // joining time.
+    assign out_horizon_valid = root_horizon_valid & !root_horizon_inf;
+
+    assign idle = (&pair_idle) & (&half_idle) & root_idle;
+
+endmodule
