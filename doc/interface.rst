@@ -178,7 +178,7 @@ Clustering
 ----------
 
 Each cassette has its own cluster store with ``STORE`` entries, of which at
-most ``SLOTS`` may be open at once (``SLOTS`` = 8 and ``STORE`` = ``SLOTS`` + 4
+most ``SLOTS`` may be open at once (``SLOTS`` = 4 and ``STORE`` = ``SLOTS`` + 4
 in this build). The cluster engine takes one word from the hit buffer every
 second cycle at most. For each word, in this order:
 
@@ -493,7 +493,8 @@ synchronizer in its own domain.
    * - ``jtag_trst_n``
      - 2 ``jtag_tck`` cycles
      - The TAP, to Test-Logic-Reset. A BIST run in progress goes on.
-     - The TAP leaves Test-Logic-Reset on the first ``jtag_tck`` edge with
-       ``jtag_tms`` low after release.
+     - The TAP stays in Test-Logic-Reset for the first two ``jtag_tck``
+       edges after release. It leaves it on the first edge after those with
+       ``jtag_tms`` low.
 
 ``axi_clk`` keeps running during ``rst_n``. Resets may overlap in any order.

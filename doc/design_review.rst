@@ -1,0 +1,258 @@
+Design review
+=============
+
+Each row is a fault found in the plan, with the case that shows it, the fix
+that the design now carries, and the testbench run or flow run that covers it.
+D1 to D13 were found in the first plan, and D14 to D22 when its architecture
+changed. A run marked open has not landed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 35 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - D1
+     - The 32-bit tick count wraps every 33.7 s. A head at 0x0000_0008 was
+       ordered before one at 0xFFFF_FFF0, which is earlier. A cluster whose
+       last hit was at 0xFFFF_FFF8 closed at 0xFFFF_FFFA with a 16-tick
+       window, 14 ticks early.
+     - Serious
+     - All time comparisons use the sign of the 32-bit difference. Partial,
+       because this holds only while compared times lie within 2^31 ticks
+       (16.8 s), which rests on the time markers of D3.
+     - ``wrap``
+   * - D2
+     - With ``SLOTS`` = 2, slot A stayed open while slot B, which started
+       later, had expired but could not leave before A. A hit that needed a
+       slot waited. Expiry moves only with new words, so A never expired and
+       the chip stopped.
+     - Serious
+     - A hit does not wait for an entry. It is dropped and counted in
+       ``DROP_SLOT`` when ``SLOTS`` clusters are open, or in ``DROP_STORE``
+       when the store is full (D14). Hits lost under overload are by design.
+     - ``slots``
+   * - D3
+     - After one time marker, an idle cassette's horizon stopped. The time
+       order held all later events, and the other cassettes' hit buffers
+       filled within 512 cycles at full rate.
+     - Serious
+     - The front-end sends a time marker at least every 1024 ticks while a
+       cassette has no hits, and a cassette with an empty store takes its
+       next word's time as its horizon. Partial, because it rests on the
+       front-end. A cassette that falls silent without markers still holds
+       the stream.
+     - ``idle``
+   * - D4
+     - With cassette 2 disabled, the merge unit between cassettes 1 and 2
+       held an edge event while it waited for cassette 2's horizon, and its
+       output horizon stopped the event stream.
+     - Serious
+     - A disabled cassette's horizon carries the infinite flag, so the time
+       order leaves it out once its store is empty. Its neighbour releases
+       edge clusters at once. Joining is covered by D18.
+     - ``enable``
+   * - D5
+     - Cassette 1's edge event starting at 1000 was written into cassette 2's
+       open cluster starting at 1005, after cassette 2 had sent an event
+       starting at 1002. The merged event left after that one, out of order.
+     - Serious
+     - An offer merges only into a linked cluster that starts no later. A
+       linked cluster that starts later is bound to the offer and merged into
+       the offering cluster when it closes, so no merge moves a start
+       earlier.
+     - ``edges``
+   * - D6
+     - Clock to read data is 6.4 to 6.7 ns at the slow corner, 6.8 to 7.0 ns
+       with the 5% derate, against 7.608 ns. Bank select, forwarding and the
+       add after the histogram read came to about 10.7 ns, and the top BIST
+       engine, 2.2 mm from its banks, to 8.1 ns.
+     - Serious
+     - The read data of each SRAM is captured in a register at its pins. The
+       histogram adds in the next cycle behind one transport stage, which
+       keeps the 6-cycle latency, and the BIST engines compare at the pins.
+     - Placed timing at the slow corner, read paths listed per macro (open)
+   * - D7
+     - Full timestamps took about 124 registers a slot and 2,670 scan flops
+       a partition (0.184 mm2). That left 7.4 um2 for each other cell against
+       the 13.7 um2 average assumed. The partition came to 1.12 mm2 and the
+       die to 7.09 mm2, and the top's 2.45 mm2 did not fit its 2.37 mm2
+       strip.
+     - Serious
+     - Times other than the start are offsets, the partition is sized from a
+       register count, the layout starts from a 3,680 x 1,870 um die, and
+       7 mm2 is a ceiling. Partial, because the store of D14, the foreign
+       fields of D16 and the mappers of D21 add area, and the current
+       estimate is about 8.7 mm2 at ``SLOTS`` = 8 (Plan, section Sizing).
+     - First synthesis, with register and cell counts per unit and the
+       outline resized from them (open)
+   * - D8
+     - The merge path was budgeted at 1.5 + 3.0 + 2.5 = 7.0 ns. With 0.35 ns
+       of data derate and 0.30 ns of clock derate on about 3 ns of unshared
+       tree it came to 7.65 ns against 7.608 ns, before any skew.
+     - Serious
+     - The path is budgeted at 6.6 ns (1.2 + 3.0 + 2.4), with the link
+       registers at the ends of the north edge beside their ports and the
+       partition clock pins balanced within 0.1 ns. With derates and 0.3 ns
+       of skew it comes to 7.53 ns. The top's share is now wire only.
+     - Flat timing across both levels, this path at each corner (open)
+   * - D9
+     - An update read 1000 in cycle 3, a clear wrote 0 through port A in
+       cycle 4, and the update wrote 1001 through port B in cycle 5, so the
+       clear was lost. A write from both ports at one edge is undefined,
+       since the macro has no conflict handling.
+     - Moderate
+     - A clear is a write of zero through the update pipeline on port B, and
+       forwarding orders it against the updates in flight. For events
+       accepted while a clear runs, the outcome of a bin is free between
+       cleared and counted.
+     - ``histogram``
+   * - D10
+     - ``axi_rst_n`` fell 0.1 ns before the core edge that captured a
+       register write. Some address and data bits cleared while the strobe
+       was still high, and a wrong value went into another register.
+     - Moderate
+     - AXI-domain registers that feed the core domain take the AXI reset
+       synchronously. A write whose response was not given may or may not
+       take effect.
+     - ``axireset``
+   * - D11
+     - A burst wrote the hit buffer at the edge before ``BIST_EN`` rose,
+       which the datasheet forbids. Hits accepted during the March test moved
+       the write pointer, so March patterns came out as hits.
+     - Moderate
+     - A BIST start closes the hit ports and the AXI port and drains the
+       pipelines. Each SRAM is idle for one cycle around each ``BIST_EN``
+       change, and the buffers and the histogram are cleared after the test.
+     - ``bist`` on RTL. The run on the final netlist is open.
+   * - D12
+     - A cluster from 999,960 to 999,990 closed after a pulse word with T0 =
+       1,000,000. Its time of flight came out as -40 ticks and the event was
+       lost.
+     - Moderate
+     - Each cassette keeps the current and the previous T0. At close the
+       current one is used unless it is after the start, and then the
+       previous one.
+     - ``histogram``, with clusters that straddle a pulse word on each
+       cassette
+   * - D13
+     - Counted from the first cycle, the 512 buffered hits let a cassette at
+       0.487 hits a cycle pass 500 per 1000 cycles. Eight cassettes at one
+       hit per two cycles give 4 hits a cycle against one event a cycle, so
+       events of three hits cap each cassette at 375.
+     - Moderate
+     - The figure counts hits accepted after all hit buffers have first
+       filled, and the rate is stated for events of four hits or more on
+       average. Smaller events cannot reach 500, by design.
+     - Workload figure, with its cluster size in the run record (open)
+   * - D14
+     - With eight slots and ``WINDOW`` = 20, cluster X took hits at 0, 15 and
+       30. Four short clusters that started after X had closed but kept their
+       slots behind it, and three others were open. A neutron at 25 was
+       dropped although it would have been only the fifth open cluster.
+     - Serious
+     - Each cassette has a circular store of ``SLOTS`` + 4 entries, allocated
+       in start order, of which at most ``SLOTS`` are open. A closed cluster
+       holds an entry but no open slot. ``DROP_SLOT`` and ``DROP_STORE``
+       count the two cases. Partial, because ``DROP_STORE`` depends on
+       back-pressure, as entries leave only when the time order takes them.
+     - ``slots``
+   * - D15
+     - Wire 3 at 100 and wire 5 at 101 opened two clusters, and wire 4 at 102
+       joined only one of them, so one neutron gave two events. A strip hit
+       then touched no strip range and opened a third slot.
+     - Serious
+     - A hit joins all open clusters whose range of its kind it touches and
+       merges them into the oldest. Otherwise it joins the oldest open
+       cluster with no hit of its kind, and otherwise it opens a cluster.
+     - ``smoke``
+   * - D16
+     - With ``WINDOW`` = 8, a cluster of cassette 2 had its last hit at 200,
+       and a merge from cassette 1 moved its last-hit time to 205. A hit on
+       an adjacent wire at 210 joined it when the merge came first, and began
+       a new event when backlog delayed the merge, so the same hits gave one
+       or two events.
+     - Serious
+     - Joining and expiry use only a cluster's own hits. A neighbour merge
+       writes separate foreign fields (end, hits, candidate, strip), so
+       clustering depends only on the hit times.
+     - ``bursts``
+   * - D17
+     - The merge unit between cassettes 0 and 1 held an edge event of
+       cassette 0 and lowered that stream's horizon to cover it. Cassette 1's
+       expired events starting at 101 to 106 waited at the time order, and
+       cassette 1's horizon stayed at 103, while the held event needed it to
+       pass 130. All eight streams stopped.
+     - Serious
+     - The edge merge is an offer and reply link between the two cassettes
+       of each boundary. An edge cluster offers when it closes, merges in one
+       cycle into the neighbour's oldest linked cluster that starts no later,
+       binds one that starts later, and is released once the neighbour's
+       time has passed its end plus ``WINDOW``. The top keeps only the wiring
+       of the three boundaries that cross partitions. The store ahead of the
+       time order keeps each cassette processing words while a merge waits,
+       and a full store drops hits instead of stalling, so the time of each
+       cassette keeps moving and no wait can close a cycle. Partial, because
+       when more than two clusters at one boundary link, the pairs that form
+       can depend on the order in which the two cassettes process their
+       hits. The sum of hits does not.
+     - ``edges``
+   * - D18
+     - After ``rst_n`` in mid-traffic, with hit times near 0x9000_0000, a
+       cassette joined at the time of the last event sent, which was 0 after
+       reset. By the sign rule each hit was earlier than 0, so hits were
+       dropped for 14.7 s. A fixed largest horizon for a disabled cassette
+       also lies behind half of all times under that rule.
+     - Serious
+     - Horizons carry valid and infinite flags. A cassette that is enabled or
+       leaves reset joins at the time order's output horizon, or at its first
+       word when no other cassette is active. A disabled cassette is left out
+       by its flag. Words earlier than the joining time are dropped and
+       counted in ``DROP_LATE``, by design.
+     - ``enable``, ``resets``
+   * - D19
+     - A BIST start after traffic never finished draining. Open clusters
+       expire only when time moves, and the stopped hit ports let no words
+       in.
+     - Serious
+     - Once stopped with an empty buffer, a cassette closes all its clusters
+       and its time counts as infinite, so its neighbours release their edge
+       clusters and its store empties.
+     - ``bist``
+   * - D20
+     - Cluster X on cassette 1's high edge (start 100, 3 hits) and cluster Y
+       on cassette 2's low edge (start 104, 2 hits) closed in one cycle and
+       offered to each other. Cassette 1 took Y into X, while cassette 2
+       bound Y to X and sent it again as a bound offer, so the event reported
+       7 hits instead of 5.
+     - Serious
+     - A cassette's high-edge side offers only in cycles where ``phase`` is 0
+       and its low-edge side only where it is 1, so the two sides of a
+       boundary cannot offer in one cycle. A cluster that takes a merge does
+       not start its own offer in that cycle.
+     - ``edges``
+   * - D21
+     - With the mappers in the partitions, an event paired in the top's
+       merge unit kept the bins of one side. With T0 = 0 and ``TOF_DIV`` = 4,
+       cassette 1's cluster starting at 500 was mapped to bin 125, and the
+       merged event started at 498 from cassette 2 but stayed in bin 125
+       instead of 124.
+     - Moderate
+     - The partition sends a cluster record with its time of flight in ticks,
+       with T0 chosen at close, and one mapper per stream in the top forms
+       the bins after the link.
+     - ``edges``, ``histogram``
+   * - D22
+     - The hit buffer's single port gives one access a cycle, so a hit needs
+       a write and a read, and the sustained rate cannot pass one hit every
+       two cycles. An engine that took a word each cycle gained no rate and
+       had to fit the store update (close, touch, merge, allocate) over 12
+       entries into one 7.6 ns cycle.
+     - Moderate
+     - The engine takes one word every two cycles, which gives the store
+       update two cycles at the same sustained rate. Bursts of one hit a
+       cycle still enter the buffer.
+     - ``bursts``, and the workload figure (open)

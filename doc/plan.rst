@@ -1,0 +1,407 @@
+Plan
+====
+
+Salalah-EVR is built in IHP SG13G2 at 127.5 MHz as two levels. A hardened
+partition serves two cassettes and is placed four times in a row along the
+south edge of the die. The top level fills the strip above the partitions. It
+joins the partitions at the cassette boundaries, maps each cluster to its
+bins, orders the eight streams onto the event port, counts the events in the
+histogram, and holds the configuration and test logic. What you see at the
+ports and registers is specified in the Interface document. The partition's
+ports and the record, offer and reply formats are specified in Partition ports
+and internal formats.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Memories
+   * - Partition
+     - ``evr_partition``
+     - ``u_partition0`` to ``u_partition3``, all R0
+     - Two hit buffers (``evr_hit_buffer``), two cassettes (``evr_cassette``)
+       with their cluster stores and edge links, one BIST engine
+       (``evr_mbist_engine``)
+     - 2 x ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``evr_sram_sp512x64``,
+       784.48 x 191.34 um, 0.150 mm2
+   * - Top
+     - ``evr_top``
+     - one
+     - Boundary wiring, eight mappers (``evr_mapper`` with
+       ``evr_barrett_divider``), time order (``evr_time_order`` of
+       ``evr_merge_node``), event output (``evr_event_out``), histogram
+       (``evr_histogram`` of ``evr_histogram_bank``), ``evr_axi_slave``,
+       ``evr_regs``, ``evr_tap``, ``evr_bist_ctrl`` and one BIST engine
+     - 8 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` behind ``evr_sram_tp512x32``,
+       685.49 x 219.77 um, 0.151 mm2
+
+Cassette c (0 to 7) is served by ``u_partition(c/2)`` as its local cassette
+c mod 2. Clock gates, synchronizers and the clock divider and mux are used
+through ``evr_clock_gate``, ``evr_sync``, ``evr_reset_sync``,
+``evr_clock_div2`` (instance ``u_axi_clock_div``) and ``evr_clock_mux``
+(instance ``u_axi_clock_mux``).
+
+Clocks and modes
+----------------
+
+============  ==================================================  =========  ===================
+Clock         Source                                              Period     Modes
+============  ==================================================  =========  ===================
+``core_clk``  Port ``core_clk``                                   7.843 ns   All, 40 ns in
+                                                                             ``shift``
+``axi_clk``   ``core_clk`` divided by two in ``u_axi_clock_div``  15.686 ns  ``func``, ``mbist``
+              and forwarded through ``u_axi_clock_mux``
+``jtag_tck``  Port ``jtag_tck``, asynchronous to the others       50 ns      All
+============  ==================================================  =========  ===================
+
+=========  ===========================  ===================================
+Mode       Use                          Settings
+=========  ===========================  ===================================
+``func``   Normal operation             ``scan_en`` and ``scan_mode`` low
+``shift``  Scan shift at 25 MHz         ``scan_en`` and ``scan_mode`` high
+``mbist``  Memory BIST at speed         Clocks as in ``func``
+=========  ===========================  ===================================
+
+In ``shift`` the clock mux feeds the AXI domain from ``core_clk``, so all
+scanned registers shift on one clock. Uncertainty is 235 ps for setup and
+50 ps for hold on each clock in each mode, with 5% derates on cells and nets.
+Crossings between ``jtag_tck`` and ``core_clk`` pass through ``evr_sync``. The
+AXI domain is synchronous to the core domain, so the paths between them are
+timed.
+
+Data flow
+---------
+
+Each cassette has a pipeline of its own inside the partition.
+
+1. The hit buffer is a 512-word FIFO in one single-port SRAM with write
+   priority. One access a cycle takes a hit each cycle in bursts and one
+   every two cycles sustained. ``hitC_ready`` comes from a register.
+2. The cluster engine takes one word every two cycles. This matches the
+   buffer's one access a cycle and gives the store update two cycles.
+3. The cluster store holds ``STORE`` = ``SLOTS`` + 4 entries in a circular
+   order, allocated in start order, of which at most ``SLOTS`` are open. The
+   close, touch, join and merge rules are those of the Interface document,
+   section Clustering. Joining and expiry read only a cluster's own hits, and
+   merges from the neighbour cassette go into separate foreign fields.
+4. When a cluster closes, its first-converting wire is already known and its
+   time of flight is formed from its start and the T0 that applies.
+5. A closed cluster on a cassette edge offers itself to the neighbour over the
+   edge link. The offer, reply, binding and release rules are those of the
+   Interface document, section Cassette edges.
+6. Released clusters leave in start order as 76-bit cluster records on
+   ``evK_*``, next to a horizon with valid and infinite flags.
+
+The top has these units.
+
+1. The boundary wiring joins the ``hi`` ports of ``u_partition(p)`` to the
+   ``lo`` ports of ``u_partition(p+1)`` at the three boundaries that cross
+   partitions (cassettes 1 and 2, 3 and 4, 5 and 6). It holds no logic. The
+   other four boundaries are wired inside the partitions, and the outer edges
+   of cassettes 0 and 7 are tied off.
+2. Eight mappers, one per stream, turn cluster records into event words. Each
+   division multiplies by the precomputed reciprocal and corrects the quotient
+   once, as in "Review of Modular Multiplication Algorithms over Prime Fields
+   for Public-Key Cryptosystems" (Cryptography 2025), sections 3.1.1 and 4.2.
+   The 24-bit multiply is pipelined over two stages. A mapper passes its
+   stream's horizon on and holds it no later than the earliest start still
+   inside the mapper.
+3. The time order is a tree of merge nodes (8 to 4 to 2 to 1), each with a
+   two-entry output FIFO, so it sustains one event a cycle.
+4. The event output is a two-entry skid buffer on ``event_*``.
+5. The histogram has eight banks (bank = bin bits 2:0, address = bin bits
+   11:3). Updates, clears and AXI reads of a bank pass through one pipeline:
+   transport, read on port A, capture at the pins, add with forwarding, write
+   on port B.
+6. The AXI slave runs in the AXI domain and passes each access to the register
+   file in the core domain.
+7. The TAP runs on ``jtag_tck``. The BIST controller and the top's BIST engine
+   run on ``core_clk``.
+
+The event port and the histogram take one event a cycle. With all eight
+cassettes at one hit every two cycles, the rate holds for events of four hits
+or more on average. The workload run states its cluster size and prints
+``FIGURE cassette_hits_per_kcycle N``, the lowest rate over the eight
+cassettes of hits accepted per 1000 cycles after all hit buffers have first
+filled. It must be at least 500.
+
+Floorplan
+---------
+
+The die is a rectangle about twice as wide as tall. The four partitions stand
+in a row along the south edge, with 40 um channels between them, so the hits
+of each cassette enter directly below the logic that takes them. The top uses
+the strip above. A 20 um margin at the die edges holds the power ring.
+
+=================  ============================================  ==========
+Dimension          Derivation                                    Value (um)
+=================  ============================================  ==========
+Partition height   784.5 SRAM strip, halo and 405.5 north band   1,190
+Partition width    first estimate of 1.05 mm2 over 1,190         880
+Die width          4 x 880 + 3 x 40 channels + 2 x 20 margins    3,680
+Top strip          2 x 230 SRAM rows, 80 update band, 100 south  640
+                   band
+Die height         1,190 + 640 + 2 x 20 margins                  1,870
+=================  ============================================  ==========
+
+The die is then 6.88 mm2. You start the layout scripts from this outline and
+resize it from the first synthesis, with the 7 mm2 allotment as a ceiling. The
+Sizing section gives the estimate against it.
+
+Inside the partition, the two hit-buffer SRAMs stand as vertical strips along
+the west and east edges, from the south edge up, with their pins facing the
+centre. Cassette 0 uses the west strip and cassette 1 the east strip. Each
+cluster store sits beside the north end of its strip, and the engines, the
+link and the output registers sit in the northern band. The boundary between
+the two cassettes lies in the middle of that band. The ``lo`` and ``hi`` link
+ports lie at the west and east ends of the north edge, so the link registers
+of neighbouring partitions face each other across a channel. Over the strips
+only Metal5 is free for routing, because the macros block Metal1 to Metal4.
+
+The top strip holds, from south to north, the south band with the boundary
+wiring, the mappers and the first levels of the time order, then two rows of
+four histogram SRAMs. The lower row is flipped so that both rows face the
+update band between them. The four columns are 685.5 um wide with 30 um gaps,
+2,832 um in all. That leaves an east block about 800 um wide for the last
+time-order level, the event output, the AXI slave, the register file, the TAP
+and the BIST controller, beside the east-edge ports.
+
+==================================  =====  =============================================
+Ports                               Edge   Placement
+==================================  =====  =============================================
+``hit0_*`` to ``hit7_*``            South  Below the partition half that serves the
+                                           cassette, cassette 0 at the west
+``event_*``, ``s_axi_*``,           East   Beside the east block
+``axi_clk``, ``axi_rst_n``,
+``jtag_*``, ``scan_*``
+``core_clk``, ``rst_n``             North  In the column gap nearest the die centre,
+                                           about x = 2,150 um
+Partition ``hit0_*``, ``hit1_*``    South  Under the west and east halves
+Partition ``lo_*``, ``hi_*``        North  West and east ends
+Other partition ports               North  Middle, with ``core_clk`` at the centre
+==================================  =====  =============================================
+
+Sizing
+------
+
+The partition is sized from its register count, because a scan flop with
+reset (``sg13g2_sdfrbp_1``, 68.9 um2) is nearly eight times the area of an
+average logic cell (9 um2 is used below). Its footprint is (cell area +
+0.300 mm2 of SRAM) / 0.62. The top's footprint is (cell area + 1.205 mm2) /
+0.62. Its two-port macros are 0.151 mm2 each rather than the 0.12 mm2 first
+assumed, which adds about 0.4 mm2 of outline. All figures in this section are
+estimates until the first synthesis replaces them.
+
+The estimate takes about 140 registers for one store entry: the 32-bit start,
+the last own hit and the end as offsets (6 and 8 bits), the wire and strip
+ranges with their flags (24), the hit count (3), the candidate wire with its
+time offset and flags (18), the latest wire hit for the neighbour rule (11),
+the event strip (7), the time of flight with its valid flag (25), and the
+open, occupied and link state (9).
+
+===============================================  =========  ======  ==========
+Unit at ``SLOTS`` = 8                            Registers  Other   Area (mm2)
+===============================================  =========  ======  ==========
+Partition, 24 store entries                      3,360      14,400  0.361
+Partition, buffers, engines, records, horizons   740        3,000   0.078
+Partition, edge link on four sides               610        1,500   0.056
+Partition, BIST engine and the rest              70         600     0.010
+**Partition total**                              4,780      19,500  0.505
+Top, eight mappers                               2,000      20,000  0.318
+Top, time order, event output, histogram         2,400      9,000   0.246
+Top, counters, registers, AXI, TAP, BIST         1,600      6,500   0.169
+**Top total**                                    6,000      35,500  0.733
+===============================================  =========  ======  ==========
+
+The starting partition outline holds 0.349 mm2 of cells at 62%, and a 640 um
+top strip holds 0.255 mm2. Both estimates are above that. At ``SLOTS`` = 8
+the partition comes to 1.30 mm2 and the top to 3.13 mm2. A die that keeps the
+partition height and the row arrangement then comes to about 4,520 x 1,930 um
+(8.7 mm2). The largest shares are the store registers, the mappers and the
+top's counters. The first synthesis, with register and cell counts per unit,
+decides the outline. If it confirms the estimate, the area figure goes on the
+pending list with its cause.
+
+You set ``SLOTS`` once in ``rtl/evr_params.vh`` (planned 8, accepted 2 to
+10) and never override it at instantiation. The store depth follows as
+``SLOTS`` + 4, and the four extra entries hold clusters that have closed but
+must wait behind an older open one. A partition holds 2 x (``SLOTS`` + 4)
+entries, and the table gives its registers and area for each value.
+
+=====  =====  =========  ===============  ===============  =========
+SLOTS  STORE  Registers  Cell area (mm2)  Partition (mm2)  Die (mm2)
+=====  =====  =========  ===============  ===============  =========
+2      6      3,100      0.324            1.01             7.5
+4      8      3,660      0.384            1.10             7.9
+6      10     4,220      0.445            1.20             8.3
+8      12     4,780      0.505            1.30             8.7
+10     14     5,340      0.565            1.40             9.1
+=====  =====  =========  ===============  ===============  =========
+
+Each step of two in ``SLOTS`` moves the die by about 0.4 mm2. Note that
+``SLOTS`` alone does not bring this estimate under 7 mm2.
+
+Clock plan
+----------
+
+``core_clk`` enters at the north edge in the column gap nearest the die
+centre. The trunk runs south through that gap to the south band, and a
+balanced tree there splits it to the four partition clock pins at the centres
+of the partitions' north edges (x = 460, 1,380, 2,300 and 3,220 um). The four
+pins are balanced within 0.1 ns. Each partition builds its tree from that pin,
+and its timing views give the latency to the top. The registers and SRAMs of
+the top are balanced to the pin latency plus that partition latency. Insertion
+is held to 5.1 ns so that it matches the front-end and link blocks.
+
+==========================================================  =========  =====
+Segment                                                     Insertion  Skew
+                                                            (ns)       (ns)
+==========================================================  =========  =====
+Trunk, ``core_clk`` port to the partition pins (estimate)   2.3        0.1
+Partition tree, pin to registers and SRAMs (estimate)       2.6        0.3
+Top sinks against the partitions' total                                0.3
+Total through both levels (limit 5.1 and 0.7)               4.9        0.7
+==========================================================  =========  =====
+
+Clock gates sit inside the partition tree, one per store entry, so an entry is
+clocked only in cycles where it changes. Count the gate's delay in the 2.6 ns
+when you build the partition tree. The divider register takes its clock
+from the trunk ahead of the balancing buffers, so the AXI-domain registers
+also land within 5.1 ns. The AXI port budget counts from the forwarded
+``axi_clk`` port, so the AXI registers and that port are balanced to each
+other. Spreading clock buffers to clear IR hot spots must keep the 5.1 ns
+limit.
+
+Timing budgets
+--------------
+
+The read data of each SRAM goes into a register at its pins with no logic
+before it. The figures below come from the kit's slow Liberty (1.08 V, 125 C)
+at a 0.19 ns clock slew and a light load.
+
+=====================================================  ==========  ==========
+Item (ns)                                              512x64 1P   512x32 2P
+=====================================================  ==========  ==========
+Clock to read data                                     6.48        6.62
+With the 5% derate                                     6.80        6.95
+Capture register setup (estimate)                      0.30        0.30
+Clock derate on the unshared tree (estimate)           0.05        0.05
+Total against 7.608 (period less setup uncertainty)    7.15        7.30
+Margin                                                 0.46        0.31
+=====================================================  ==========  ==========
+
+The SRAM clock pins can be clocked early within the skew limit, because their
+address and write paths have slack.
+
+The one-cycle merge across partitions runs from a link register in one
+partition, through the top's wiring, into the neighbour's store in the next
+cycle. It is budgeted at 6.6 ns before derates.
+
+==================================================================  =====
+Segment                                                             ns
+==================================================================  =====
+Link register to partition pin                                      1.2
+Top wiring between the ``hi`` and ``lo`` port groups                3.0
+Partition pin to the neighbour's store register, setup included     2.4
+Data derate, 5% of 6.6                                              0.33
+Clock derate, 5% late and early on about 3 ns of unshared tree      0.30
+Skew between neighbouring partitions' link registers                0.30
+Total against 7.608                                                 7.53
+==================================================================  =====
+
+The skew term is the 0.1 ns pin balance plus 0.2 ns of spread between the
+west and east ends of the partition tree. The top's share now holds only wire
+across the channel, so flat timing is expected to show most of the margin
+there. The partition still keeps to 1.2 and 2.4 ns, so that its views hold at
+all three crossing boundaries. When you time the partition alone, use these
+port budgets.
+
+=========================  ==========  ===========  ==========================
+Partition ports            Input (ns)  Output (ns)  Basis
+=========================  ==========  ===========  ==========================
+``hit0_*``, ``hit1_*``     3.1         3.1          The top's hit budget
+``lo_*``, ``hi_*``         5.208       6.408        Arrive 2.4 ns and leave
+                                                    1.2 ns inside 7.608 ns
+Other ports                3.92        3.92         Half the period each way
+=========================  ==========  ===========  ==========================
+
+Power plan
+----------
+
+One 1.2 V supply feeds ``VDD`` and ``VSS``, with the SRAMs' ``VDDARRAY!`` on
+``VDD``.
+
+The partition routes signals on Metal1 to Metal5. Its grid has Metal1 rails
+along the rows, vertical TopMetal1 straps that are also its supply pins, and
+Metal5 straps across the Metal4 supply pins of its SRAMs. The top routes
+signals up to TopMetal1. Its grid has Metal1 rails, TopMetal1 straps outside
+the partitions, Metal5 straps across the histogram SRAMs, and horizontal
+TopMetal2 straps over the whole die that join the partitions' TopMetal1 pins.
+The ring is on TopMetal2 along the north and south sides and on TopMetal1
+along the east and west sides.
+
+Each rail enters at five TopMetal2 taps on the north edge and five on the
+south edge, and these ten are the supply sources for sign-off. TopMetal2
+carries power only. Where a TopMetal2 line is wider than 5 um and runs beside
+another for over 50 um, the two must be 5 um apart (the kit's TM2.bR). This
+holds in straps and rings, and you should measure it on the final layout.
+
+The IR limit is 24 mV (2%) per rail at 1.25 times power-virus power. Static
+drop scales with current, so the budget at the virus power itself is 1.6%. It
+is shared between the levels because their drops add.
+
+==============================  ===========  =====  ===============
+Level                           Share        mV     mV at 1.25 x
+==============================  ===========  =====  ===============
+Top, taps to partition pins     1.0%         12.0   15.0
+Partition, pins to cells        0.6%         7.2    9.0
+Both                            1.6%         19.2   24.0
+==============================  ===========  =====  ===============
+
+The virus is the testbench run ``workload``, under 20,000 cycles, with each
+cassette at full hit rate, all slots open and one histogram update per cycle.
+Its activity gives the power for the IR analysis. Expect the hot spots in the
+cluster stores beside the SRAM strips, where Metal1 to Metal4 are blocked, in
+the instance with the longest path to a tap. Clear them with added straps and
+vias and by spreading clock buffers. The four instances share one grid, so a
+fix goes into the partition, and it must lose no timing. Keep IR maps from
+before and after the fixes.
+
+Test plan
+---------
+
+All registers are scanned except the TAP and the first stage of each
+synchronizer. Scan flops replace the plain ones after the floorplan, and the
+chains are stitched by location after a first global placement.
+
+============================  ===========================================  ======
+Chains                        Ports                                        Length
+============================  ===========================================  ======
+Four in ``u_partition(p)``    ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``  ~1,200
+Four in the top               ``scan_in[19:16]``, ``scan_out[19:16]``      ~1,500
+============================  ===========================================  ======
+
+The chain lengths are estimates, and the twenty chains are balanced within
+each level. The longest sets a load of about 60 us at 25 MHz. ``scan_en``
+gets a buffer tree. In scan mode the reset synchronizers are bypassed and the
+AXI domain shifts on ``core_clk``. Each clock gate is an ``sg13g2_slgcp_1``
+behind ``evr_clock_gate`` with its test enable tied to ``scan_en``, so the
+gates are open during shift.
+
+Memory BIST is started from the TAP (``MBIST_START``) and runs at speed in
+``mbist`` mode. The start crosses into the core domain through ``evr_sync``.
+The BIST controller then closes the hit ports and the AXI port, lets each
+cassette drain and close its clusters, and waits until the mappers, the time
+order, the event output and the histogram are empty. After one idle cycle it
+runs one engine in each partition and one in the top. Each engine drives a
+March C- test with solid backgrounds through the BIST ports of its SRAMs and
+compares the read data in the registers at their pins. After the test each
+SRAM stays idle for one cycle, the hit buffers and the histogram are cleared,
+and the ports open again. You read the result in ``STATUS`` or with
+``MBIST_STATUS``. The BIST run must also pass on the final netlist.
