@@ -1,0 +1,30 @@
+# Tool command lines
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Synthesis of one level: $(call SYNTHESIZE,top,sdc,folder,black boxes,view libs,view lefs)
+SYNTHESIZE = $(GATESYN) --run-record $(3)/synth.run.json tools/synth.tcl \
+	top=$(1) sdc=$(2) out=$(3) threads=$(THREADS) \
+	blackbox="$(strip $(4))" view_lib="$(strip $(5))" view_lef="$(strip $(6))" \
+	2>&1 | tee $(3)/synth.log
+
+# Layout script: $(RUN_LAYOUT) -log FILE SCRIPT, settings in the environment
+RUN_LAYOUT = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# Simulation: $(RUN_SIM) -f FILES.f --top tb --seed N
+RUN_SIM = $(POPPY) sim --threads $(THREADS)
+
+# Equivalence: $(RUN_EQUIVALENCE) JOB.yaml, with threads set in the job file
+RUN_EQUIVALENCE = $(EQCHECK) --config
+
+# Versions, for tools/README.rst
+tool-versions:
+	@$(GATESYN) --version
+	@$(LAYPNR) --version
+	@$(POPPY) --version
+	@$(EQCHECK) --version
+
+.PHONY: tool-versions
