@@ -1,0 +1,45 @@
+include = "signoff/evr_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/evr_top/synth.v"
+def = "build/evr_top/final.def"
+gds = "build/evr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/evr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evr_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/evr_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "evr_partition"
+lef = "build/evr_partition/evr_partition.lef"
+gds = "build/evr_partition/final.gds"
+lib = { slow = "build/evr_partition/evr_partition_slow.lib", typical = "build/evr_partition/evr_partition_typ.lib", fast = "build/evr_partition/evr_partition_fast.lib" }
+
+# Scan ports keep half the period outside the scan test
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.9215]
+output_ns = [0.0, 3.9215]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
