@@ -1,0 +1,107 @@
+# Salalah-EVR build
+
+# Layout scripts get LEVEL, LEVEL_DIR, NETLIST, SDC, THREADS, PARTITION_LIB and PARTITION_LEF from the environment.
+# The SDC takes its mode from SIGNOFF_MODE (func, shift or mbist; func if unset), and TIMING_VIEW=1 leaves its port drivers out.
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BUILD ?= build
+LEVELS := evr_partition evr_top
+RTL := $(wildcard rtl/*.v rtl/*.vh)
+
+# Partition views from its layout; top synthesis reads them where they exist, and does not wait for them
+PARTITION_LIB ?= $(BUILD)/evr_partition/evr_partition_slow.lib
+PARTITION_LEF ?= $(BUILD)/evr_partition/evr_partition.lef
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := counts
+.PHONY: synth-partition synth-top counts floorplan place
+
+# Synthesis
+synth-partition: $(BUILD)/evr_partition/synth.v
+
+synth-top: $(BUILD)/evr_top/synth.v
+
+$(BUILD)/evr_partition/synth.v: $(RTL) constraints/evr_partition.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(call SYNTHESIZE,evr_partition,constraints/evr_partition.sdc,$(@D))
+
+$(BUILD)/evr_top/synth.v: $(RTL) constraints/evr_top.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(call SYNTHESIZE,evr_top,constraints/evr_top.sdc,$(@D),evr_partition,$(wildcard $(PARTITION_LIB)),$(wildcard $(PARTITION_LEF)))
+
+counts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+	@for level in $(LEVELS); do \
+		echo "$$level"; \
+		cat $(BUILD)/$$level/synth_counts.txt; \
+		echo; \
+	done
+
+# Layout stages, one script each in flow/, partition first. Each stage writes its database and
+# a DEF into the level's folder; the top needs the partition's abstract and timing views.
+OPENROAD ?= openroad
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/settings_%.tcl
+CORNERS := slow typ fast
+layout_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc \
+	THREADS=$(THREADS) PARTITION_LIB=$(PARTITION_LIB) PARTITION_LEF=$(PARTITION_LEF)
+run_stage = $(call layout_env,$(1)) $(2) $(RUN_LAYOUT) -log $(BUILD)/$(1)/$(3).log flow/$(4).tcl
+
+.PHONY: views pictures check-floorplan test-check-floorplan
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,2_1_floorplan 2_2_scan_swap 2_floorplan 3_1_scan_stitch 3_place,$(BUILD)/$(level)/$(stage).odb))
+
+floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
+
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb $(BUILD)/$(level)/3_place.png)
+
+views: $(PARTITION_LEF) $(foreach corner,$(CORNERS),$(BUILD)/evr_partition/evr_partition_$(corner).lib)
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.png)
+
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl $(LAYOUT_COMMON)
+	$(call run_stage,$*,,2_1_floorplan,floorplan)
+
+$(BUILD)/evr_top/2_1_floorplan.odb: $(PARTITION_LEF) $(PARTITION_LIB)
+
+$(BUILD)/%/2_2_scan_swap.odb: $(BUILD)/%/2_1_floorplan.odb flow/scan.tcl $(LAYOUT_COMMON)
+	$(call run_stage,$*,SCAN_STEP=swap,2_2_scan_swap,scan)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_2_scan_swap.odb flow/power_grid.tcl flow/supply_taps.tcl $(LAYOUT_COMMON)
+	$(call run_stage,$*,,2_3_power_grid,power_grid)
+
+$(BUILD)/%/3_1_scan_stitch.odb: $(BUILD)/%/2_floorplan.odb flow/scan.tcl $(LAYOUT_COMMON)
+	$(call run_stage,$*,SCAN_STEP=stitch,3_1_scan_stitch,scan)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_scan_stitch.odb flow/place.tcl constraints/%.sdc $(LAYOUT_COMMON)
+	$(call run_stage,$*,,3_place,place)
+
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/save_image.tcl
+	$(call layout_env,$*) STAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/save_image.tcl
+
+# Partition views, one session for each corner
+$(BUILD)/evr_partition/evr_partition_%.lib: $(BUILD)/evr_partition/3_place.odb flow/write_views.tcl constraints/evr_partition.sdc
+	$(call run_stage,evr_partition,CORNER=$*,views_$*,write_views)
+
+$(PARTITION_LEF): $(BUILD)/evr_partition/evr_partition_slow.lib
+
+# Floorplan and scan targets held against the placed layouts
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
+	for level in $(LEVELS); do \
+		$(call layout_env,$$level) $(RUN_LAYOUT) -log $(BUILD)/$$level/check_floorplan.log scripts/check_floorplan.tcl; \
+	done
+
+# The check must pass the miniature partition and find each of the four faults in its copy
+CHECK_CASE := tests/cases/check_floorplan
+check_case = LEVEL=evr_partition LEVEL_DIR=$(BUILD)/check_case SETTINGS=$(CHECK_CASE)/settings.tcl DEF=$(CHECK_CASE)/$(1).def \
+	$(RUN_LAYOUT) -log $(BUILD)/check_case/$(1).log scripts/check_floorplan.tcl
+
+test-check-floorplan:
+	mkdir -p $(BUILD)/check_case
+	$(call check_case,good)
+	if $(call check_case,bad); then echo "check_floorplan passed the faulty case"; exit 1; fi
+	for miss in "MISS keep-out" "MISS orientation" "MISS pins-hit1" "MISS chains: unbalanced"; do \
+		grep -q "$$miss" $(BUILD)/check_case/bad.log || { echo "check_floorplan missed: $$miss"; exit 1; }; \
+	done
+	@echo "check_floorplan: passes the good case and finds the four faults of the bad one"

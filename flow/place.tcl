@@ -1,0 +1,97 @@
+# Timing-driven placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_1_scan_stitch
+set block [ord::get_db_block]
+
+# Global placement afresh, with the scan nets, then electrical repair
+step_message "timing-driven global placement"
+global_placement -timing_driven -routability_driven -density $place_density -skip_io
+estimate_parasitics -placement
+step_message "repair_design"
+repair_design
+connect_supplies
+
+# Legalize
+step_message "detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+save_stage 3_place
+
+# Gather figures for the report
+set core [$block getCoreArea]
+set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[regexp {^sg13g2_s?df} [$master getName]]} {
+      incr registers
+    }
+  }
+}
+set free_area [expr {$core_area - $macro_area}]
+set setup_slack [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_slack [worst_slack -min]
+
+# Estimate congestion with a trial global route, which is not kept
+step_message "trial global route for the overflow estimate"
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_file $results_dir/3_place_congestion.rpt
+catch {global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion_file}
+set congested_edges 0
+set overflow 0
+set worst_usage 0.0
+if {[file exists $congestion_file]} {
+  set stream [open $congestion_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage excess]} {
+      incr congested_edges
+      incr overflow $excess
+      if {$capacity > 0} {
+        set worst_usage [expr {max($worst_usage, double($usage) / $capacity)}]
+      }
+    }
+  }
+  close $stream
+}
+
+# Write the report
+set report [open $results_dir/3_place.rpt w]
+puts $report "Placement of $design"
+puts $report ""
+puts $report [format "%-28s %12s" "Item" "Value"]
+puts $report [format "%-28s %12d" "Standard cells" $cells]
+puts $report [format "%-28s %12d" "Registers" $registers]
+puts $report [format "%-28s %12.0f" "Cell area (um2)" $cell_area]
+puts $report [format "%-28s %12.0f" "Macro area (um2)" $macro_area]
+puts $report [format "%-28s %12.0f" "Core area (um2)" $core_area]
+puts $report [format "%-28s %11.1f%%" "Utilization, cells" [expr {100.0 * $cell_area / $free_area}]]
+puts $report [format "%-28s %11.1f%%" "Utilization, with macros" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-28s %12.3f" "Setup WNS, slow (ns)" [expr {min($setup_slack, 0.0)}]]
+puts $report [format "%-28s %12.3f" "Setup worst slack (ns)" $setup_slack]
+puts $report [format "%-28s %12.3f" "Setup TNS, slow (ns)" $setup_tns]
+puts $report [format "%-28s %12.3f" "Hold worst slack (ns)" $hold_slack]
+puts $report [format "%-28s %12d" "Congested gcell edges" $congested_edges]
+puts $report [format "%-28s %12d" "Overflow on them (tracks)" $overflow]
+puts $report [format "%-28s %11.0f%%" "Worst edge usage" [expr {100.0 * $worst_usage}]]
+close $report
+step_message "report in 3_place.rpt"
+set stream [open $results_dir/3_place.rpt]
+puts [read $stream]
+close $stream
+report_checks -path_delay max -group_path_count 3 -format end

@@ -1,0 +1,64 @@
+# Power grid
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_2_scan_swap
+set block [ord::get_db_block]
+connect_supplies
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# Straps given as layer, width, pitch, offset and gap to the other net
+proc add_straps {grid straps} {
+  foreach {layer width pitch offset spacing} $straps {
+    add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset \
+      -spacing $spacing -extend_to_core_ring
+  }
+}
+
+if {$design eq "evr_partition"} {
+  # Build rails and straps, with the supply pins on the top layer of the grid
+  define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+  add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+  add_straps core $core_straps
+  foreach layers $core_connects {
+    add_pdn_connect -grid core -layers $layers
+  }
+
+  # Join the memories' Metal4 supply pins, which run across the strips
+  define_pdn_grid -name sram -macro -cells $hit_sram_master -halo $sram_grid_halo $sram_grid_extent
+  add_straps sram $sram_straps
+  foreach layers $sram_connects {
+    add_pdn_connect -grid sram -layers $layers
+  }
+  pdngen
+} else {
+  # Build the ring in the margin, rails and straps
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_ring -grid core -layers $ring_layers -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_core_offset
+  add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+  add_straps core $core_straps
+  foreach layers $core_connects {
+    add_pdn_connect -grid core -layers $layers
+  }
+
+  # Cross the histogram memories' Metal4 supply pins with Metal5
+  define_pdn_grid -name sram -macro -cells $histogram_sram_master -halo $sram_grid_halo $sram_grid_extent
+  add_straps sram $sram_straps
+  foreach layers $sram_connects {
+    add_pdn_connect -grid sram -layers $layers
+  }
+
+  # Join the partitions' TopMetal1 supply pins from the TopMetal2 straps
+  define_pdn_grid -name partition -macro -cells evr_partition -halo $partition_grid_halo -grid_over_boundary
+  add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+  pdngen
+
+  source $flow_dir/supply_taps.tcl
+}
+
+# Check that every shape reaches a supply pin
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net -floorplanning
+}
+save_stage 2_floorplan

@@ -1,0 +1,11 @@
+# Picture of a stage layout
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage [env_or STAGE 3_place]
+
+# Draw the layout from its DEF
+read_layouts
+read_def $results_dir/$stage.def
+save_image -width 2000 $results_dir/$stage.png
+step_message "wrote $stage.png"

@@ -1,0 +1,50 @@
+# Kit and shared layout settings
+
+# Kit files
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_dir $kit_dir/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+# Corners
+set corner_cell_lib(slow) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set corner_cell_lib(typ) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set corner_cell_lib(fast) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set corner_sram_suffix(slow) slow_1p08V_125C
+set corner_sram_suffix(typ) typ_1p20V_25C
+set corner_sram_suffix(fast) fast_1p32V_m55C
+
+# Rows and tracks
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set track_pitches {
+  Metal1 0.48 0.42
+  Metal2 0.48 0.42
+  Metal3 0.48 0.42
+  Metal4 0.48 0.42
+  Metal5 0.48 0.42
+  TopMetal1 2.28 2.28
+  TopMetal2 4.0 4.0
+}
+set track_offsets {TopMetal1 1.46 TopMetal2 2.0}
+
+# Cells
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set buffer_cell sg13g2_buf_4
+
+# Supplies
+set power_net VDD
+set ground_net VSS
+set power_pin_pattern {^(VDD|VDD!|VDDARRAY!)$}
+set ground_pin_pattern {^(VSS|VSS!)$}
+
+# Wire parasitics, from the open flow's correlation for this kit
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

@@ -1,0 +1,64 @@
+# Partition layout settings
+
+set uses_partition 0
+
+# Floorplan
+set nominal_die {880 1190}
+set target_utilization 0.62
+set die_margin {7.68 7.56}
+set hit_sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set west_sram_pattern {*hit_buffer0/*}
+set east_sram_pattern {*hit_buffer1/*}
+set sram_halo 20.0
+
+# Pins
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+# Regions of the north edge as fractions of the width, west to east
+set north_pin_groups {
+  {lo_*} 0.00 0.30
+  {ev0_* horizon0* count0*} 0.30 0.50
+  {ev1_* horizon1* count1*} 0.50 0.70
+  {hi_*} 0.70 1.00
+}
+
+# Power grid
+# Layer, width, pitch, offset and gap to the other net's strap. The TopMetal1 straps run over
+# the memories too and cross their Metal4 supply pins, which run east to west once the memories
+# are turned, so Metal5 gets no straps: parallel to the rails and to those pins it would cross
+# nothing and only block the rails' via stacks.
+set supply_pin_layer TopMetal1
+set rail_width 0.44
+set core_straps {
+  TopMetal1 4.0 30.0 7.5 11.0
+}
+set core_connects {{Metal1 TopMetal1}}
+set sram_grid_halo 2.0
+set sram_grid_extent -grid_over_pg_pins
+set sram_straps {}
+set sram_connects {{Metal4 TopMetal1}}
+
+# Scan
+set scan_chains {
+  {scan_in[0]} {scan_out[0]}
+  {scan_in[1]} {scan_out[1]}
+  {scan_in[2]} {scan_out[2]}
+  {scan_in[3]} {scan_out[3]}
+}
+set scan_clock_port core_clk
+set scan_enable_port scan_en
+set scan_exclude_patterns {}
+set sync_first_stage_patterns {*sync*stage1*}
+set scan_enable_max_fanout 8
+
+# Placement
+set place_density 0.70
+set initial_place_density 0.70
+# Global route capacity held back on each layer, for the overflow estimate
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Checks
+set check_utilization {0.50 0.75}
+set check_top_layer Metal5

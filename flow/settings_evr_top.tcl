@@ -1,0 +1,76 @@
+# Top layout settings
+
+set uses_partition 1
+
+# Floorplan
+# The margin holds the supply ring and the taps outside it.
+set die_margin {74.88 102.06}
+set partition_channel 40.0
+set partition_halo 20.0
+set north_strip_height 640.0
+set target_utilization 0.50
+set east_block_width 800.0
+set histogram_sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+# Between the memory rows; the mappers take the rest of the strip above the partitions
+set update_band_height 150.0
+set min_sram_column_gap 40.0
+set sram_halo 20.0
+
+# Pins
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+set hit_pin_length 0.72
+set east_pin_patterns {event_* s_axi_* axi_clk axi_rst_n jtag_* scan_*}
+
+# Power grid
+# Layer, width, pitch, offset and gap to the other net's strap. TopMetal2 carries supply only.
+set supply_pin_layer TopMetal2
+set rail_width 0.44
+set ring_layers {TopMetal2 TopMetal1}
+set ring_width 30.0
+set ring_spacing 5.0
+set ring_core_offset 4.0
+set core_straps {
+  TopMetal1 10.0 60.0 20.0 20.0
+  TopMetal2 24.0 75.0 10.0 13.5
+}
+set core_connects {{Metal1 TopMetal1} {TopMetal1 TopMetal2}}
+set sram_grid_halo 2.0
+set sram_grid_extent -grid_over_boundary
+set sram_straps {
+  Metal5 2.0 20.0 5.0 8.0
+  TopMetal1 4.0 40.0 10.0 16.0
+}
+set sram_connects {{Metal4 Metal5} {Metal5 TopMetal1} {TopMetal1 TopMetal2}}
+set partition_grid_halo 2.0
+# Five taps for each supply on the north and on the south edge
+set taps_per_edge 5
+set tap_depth 26.0
+set tap_width 30.0
+set bridge_width 12.0
+set channel_strap_width 8.0
+
+# Scan
+set scan_chains {
+  {scan_in[16]} {scan_out[16]}
+  {scan_in[17]} {scan_out[17]}
+  {scan_in[18]} {scan_out[18]}
+  {scan_in[19]} {scan_out[19]}
+}
+set scan_clock_port core_clk
+set scan_enable_port scan_en
+set scan_exclude_patterns {u_tap/*}
+set sync_first_stage_patterns {*sync*/sync_stage1*}
+set scan_enable_max_fanout 8
+
+# Placement
+set place_density 0.58
+set initial_place_density 0.58
+# Global route capacity held back on each layer, for the overflow estimate
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Checks
+set check_utilization {0.30 0.75}
+set check_top_layer TopMetal1

@@ -1,0 +1,210 @@
+# Supply taps and channel straps of the top
+
+# Each supply enters at taps on the north and south edges. A tap of the net whose ring line lies
+# nearer the edge is a TopMetal2 stub onto that line. A tap of the other net is a TopMetal2 pad
+# at the edge with a TopMetal1 bridge under the outer line up to its own line, because a stub on
+# TopMetal2 would short the outer line.
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set top_layer [$tech findLayer TopMetal2]
+set bridge_layer [$tech findLayer TopMetal1]
+set cut_via [$tech findVia TopVia2EWNS]
+set die [$block getDieArea]
+set tap_spacing [to_dbu 3.0]
+
+proc special_boxes {net layer} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+# Ring line of a net along one edge: the long TopMetal2 box nearest to it
+proc ring_line {net edge} {
+  set die [[ord::get_db_block] getDieArea]
+  set best ""
+  foreach box [special_boxes $net $::top_layer] {
+    if {[$box getDX] < [$die dx] / 2} {
+      continue
+    }
+    set distance [expr {$edge eq "north" ? [$die yMax] - [$box yMax] : [$box yMin] - [$die yMin]}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $box
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no TopMetal2 ring line of [$net getName] along the $edge edge"
+  }
+  return [list [$best xMin] [$best yMin] [$best xMax] [$best yMax]]
+}
+
+# Array of TopVia2 cuts inside an overlap of TopMetal1 and TopMetal2
+proc add_cuts {swire x1 y1 x2 y2} {
+  set pitch [to_dbu 1.96]
+  set margin [to_dbu 0.95]
+  set count 0
+  for {set y [expr {$y1 + $margin}]} {$y <= $y2 - $margin} {incr y $pitch} {
+    for {set x [expr {$x1 + $margin}]} {$x <= $x2 - $margin} {incr x $pitch} {
+      odb::dbSBox_create $swire $::cut_via $x $y STRIPE
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no room for a TopVia2 cut in ($x1 $y1 $x2 $y2)"
+  }
+}
+
+# Nearest x to the wish whose bridge keeps clear of every TopMetal1 shape between y1 and y2
+proc free_bridge_x {wish half y1 y2} {
+  set blocked {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach box [special_boxes $net $::bridge_layer] {
+      if {[$box yMax] > $y1 && [$box yMin] < $y2} {
+        lappend blocked [list [expr {[$box xMin] - $::tap_spacing - $half}] [expr {[$box xMax] + $::tap_spacing + $half}]]
+      }
+    }
+  }
+  for {set step 0} {$step < 400} {incr step} {
+    foreach x [list [expr {$wish + $step * 480}] [expr {$wish - $step * 480}]] {
+      set clear 1
+      foreach span $blocked {
+        if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $x
+      }
+    }
+  }
+  error "no free place for a supply bridge near x = [to_um $wish] um"
+}
+
+proc add_tap {net bterm edge x outer} {
+  set die [[ord::get_db_block] getDieArea]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set half [expr {[to_dbu $::tap_width] / 2}]
+  set bridge_half [expr {[to_dbu $::bridge_width] / 2}]
+  set depth [to_dbu $::tap_depth]
+  lassign [ring_line $net $edge] line_x1 line_y1 line_x2 line_y2
+  if {$edge eq "north"} {
+    set pad_y1 [expr {[$die yMax] - $depth}]
+    set pad_y2 [$die yMax]
+  } else {
+    set pad_y1 [$die yMin]
+    set pad_y2 [expr {[$die yMin] + $depth}]
+  }
+  if {$outer} {
+    # Stub from the edge onto the net's own line
+    if {$edge eq "north"} {
+      odb::dbSBox_create $swire $::top_layer [expr {$x - $half}] $line_y1 [expr {$x + $half}] $pad_y2 STRIPE
+    } else {
+      odb::dbSBox_create $swire $::top_layer [expr {$x - $half}] $pad_y1 [expr {$x + $half}] $line_y2 STRIPE
+    }
+  } else {
+    # Pad at the edge, bridge under the outer line, cuts at both ends
+    set bridge_y1 [expr {min($pad_y1, $line_y1)}]
+    set bridge_y2 [expr {max($pad_y2, $line_y2)}]
+    set x [free_bridge_x $x $bridge_half $bridge_y1 $bridge_y2]
+    odb::dbSBox_create $swire $::top_layer [expr {$x - $half}] $pad_y1 [expr {$x + $half}] $pad_y2 STRIPE
+    odb::dbSBox_create $swire $::bridge_layer [expr {$x - $bridge_half}] $bridge_y1 [expr {$x + $bridge_half}] $bridge_y2 STRIPE
+    add_cuts $swire [expr {$x - $bridge_half}] $pad_y1 [expr {$x + $bridge_half}] $pad_y2
+    add_cuts $swire [expr {$x - $bridge_half}] $line_y1 [expr {$x + $bridge_half}] $line_y2
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $::top_layer [expr {$x - $half}] $pad_y1 [expr {$x + $half}] $pad_y2
+  $pin setPlacementStatus FIRM
+}
+
+# Taps spread over fifths of the width, the two supplies side by side
+set supply_nets [list [$block findNet $power_net] POWER [$block findNet $ground_net] GROUND]
+set offset [to_dbu 20.0]
+foreach {net use} $supply_nets {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType $use
+  $bterm setSpecial
+  set side [expr {$use eq "POWER" ? -1 : 1}]
+  foreach edge {north south} {
+    set own [ring_line $net $edge]
+    set other_net [$block findNet [expr {$use eq "POWER" ? $ground_net : $power_net}]]
+    set other [ring_line $other_net $edge]
+    if {$edge eq "north"} {
+      set outer [expr {[lindex $own 3] > [lindex $other 3]}]
+    } else {
+      set outer [expr {[lindex $own 1] < [lindex $other 1]}]
+    }
+    for {set tap 0} {$tap < $taps_per_edge} {incr tap} {
+      set center [expr {[$die xMin] + ($tap + 0.5) * [$die dx] / $taps_per_edge}]
+      add_tap $net $bterm $edge [expr {round($center + $side * $offset)}] $outer
+    }
+  }
+}
+step_message "supply taps: $taps_per_edge for each supply on the north and on the south edge"
+
+# Feed the TopMetal2 straps over the partitions from below as well. The partitions block
+# TopMetal1, so each channel between two of them gets a TopMetal1 strap of every supply that
+# the grid left out of it, from the south ring line up to the lower memory row, joined to each
+# TopMetal2 strap and ring line of its net that it crosses.
+set parts {}
+foreach inst [instances_of_masters evr_partition] {
+  lappend parts [list [[$inst getBBox] xMin] [$inst getBBox]]
+}
+set parts [lsort -integer -index 0 $parts]
+set strap_half [expr {[to_dbu $channel_strap_width] / 2}]
+set strap_top [$die yMax]
+foreach inst [instances_of_masters $histogram_sram_master] {
+  set strap_top [expr {min($strap_top, [[$inst getBBox] yMin] - [to_dbu $sram_halo])}]
+}
+set added 0
+for {set index 1} {$index < [llength $parts]} {incr index} {
+  set west [lindex $parts [expr {$index - 1}] 1]
+  set east [lindex $parts $index 1]
+  set channel_x1 [$west xMax]
+  set channel_x2 [$east xMin]
+  set y1 [$die yMin]
+  set y2 $strap_top
+  foreach {net use} $supply_nets {
+    set present 0
+    foreach box [special_boxes $net $bridge_layer] {
+      if {[$box xMin] >= $channel_x1 && [$box xMax] <= $channel_x2 && [$box getDY] > ($y2 - $y1) / 2} {
+        set present 1
+      }
+    }
+    if {$present} {
+      continue
+    }
+    set x [free_bridge_x [expr {($channel_x1 + $channel_x2) / 2}] $strap_half $y1 $y2]
+    if {$x - $strap_half - $tap_spacing < $channel_x1 || $x + $strap_half + $tap_spacing > $channel_x2} {
+      error "no room for a [$net getName] strap in the channel at x = [to_um $channel_x1] um"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    lassign [ring_line $net south] line_x1 line_y1 line_x2 line_y2
+    set x1 [expr {$x - $strap_half}]
+    set x2 [expr {$x + $strap_half}]
+    odb::dbSBox_create $swire $bridge_layer $x1 $line_y1 $x2 $y2 STRIPE
+    foreach box [special_boxes $net $top_layer] {
+      set cross_y1 [expr {max([$box yMin], $line_y1)}]
+      set cross_y2 [expr {min([$box yMax], $y2)}]
+      if {[$box xMin] <= $x1 && [$box xMax] >= $x2 && $cross_y2 > $cross_y1} {
+        add_cuts $swire $x1 $cross_y1 $x2 $cross_y2
+      }
+    }
+    incr added
+  }
+}
+step_message "channel straps: $added on TopMetal1"
