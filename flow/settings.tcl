@@ -2,8 +2,13 @@
 
 # Kit files
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Take the technology and cell LEF of the flow's platform, which sign-off reads
+# too, because its via rules are named differently from the kit's and a DEF
+# written with the kit's names does not load there.
+set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef_dir/sg13g2_tech.lef
+set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
 set sram_dir $kit_dir/sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
