@@ -88,6 +88,8 @@ module evr_cassette (
     wire [STORE-1:0]    entry_touch;
     wire [STORE-1:0]    entry_lacks;
     wire [6*STORE-1:0]  entry_word_offset;
+    wire [6*STORE-1:0]  entry_recent_age;
+    wire [6*STORE-1:0]  entry_candidate_age;
     wire [STORE-1:0]    entry_linked;
     wire [STORE-1:0]    entry_no_later;
     wire [9*STORE-1:0]  entry_offer_offset;
@@ -162,14 +164,21 @@ module evr_cassette (
     reg             apply_pulse;
 
     // An offer merge lands one cycle after its compare and holds the engine for that cycle.
+    // A second copy of the flag selects the merge inputs, which keeps its load small.
     reg  pending_valid;
+    reg  pending_merge;
 
     // A merge source is fetched through the target port a cycle before it is merged.
     reg  apply_fetched;
 
-    wire apply_last   = apply_rest == {STORE{1'b0}};
+    // Flags and the read select of the next engine cycle are kept in registers, to shorten the merge path.
+    reg             source_any;
+    reg             rest_empty;
+    reg [STORE-1:0] engine_pick;
+
+    wire apply_last   = rest_empty;
     wire apply_go     = apply_valid & !pending_valid;
-    wire has_source   = apply_source != {STORE{1'b0}};
+    wire has_source   = source_any;
     wire fetch_cycle  = has_source & !apply_fetched;
     wire merge_cycle  = apply_go & has_source & apply_fetched;
     wire update_cycle = apply_go & !fetch_cycle;
@@ -191,9 +200,32 @@ module evr_cassette (
     wire [35:0] merged_foreign;
     wire [3:0]  offer_source;
 
-    // measure the time of flight at opening
-    wire [31:0] t0_distance = engine_time - t0_time;
-    wire        tof_valid   = t0_valid & (t0_distance[31:24] == 8'd0);
+    // Measure the time of flight as the word is taken, in three parts whose borrows are joined
+    // at the opening two cycles later. T0 moves when a pulse is planned, so it is current by then.
+    wire [12:0] t0_low_part  = {1'b0, word_data[11:0]} - {1'b0, t0_time[11:0]};
+    wire [12:0] t0_mid_part  = {1'b0, word_data[23:12]} - {1'b0, t0_time[23:12]};
+    wire [7:0]  t0_high_part = word_data[31:24] - t0_time[31:24];
+
+    reg [12:0] tof_low;
+    reg [12:0] tof_mid;
+    reg [7:0]  tof_high;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tof_low  <= 13'd0;
+            tof_mid  <= 13'd0;
+            tof_high <= 8'd0;
+        end else if (word_take) begin
+            tof_low  <= t0_low_part;
+            tof_mid  <= t0_mid_part;
+            tof_high <= t0_high_part;
+        end
+    end
+
+    wire [11:0] tof_mid_joined = tof_mid[11:0] - {11'd0, tof_low[12]};
+    wire        high_borrow    = tof_mid[12] | (tof_low[12] & (tof_mid[11:0] == 12'd0));
+    wire        tof_valid      = t0_valid & (high_borrow ? (tof_high == 8'd1) : (tof_high == 8'd0));
+    wire [24:0] open_tof       = {tof_valid, tof_mid_joined, tof_low[11:0]};
 
     // share the neighbouring block numbers of the range tests
     wire [25:0] word_block_before  = engine_time[31:6] - 26'd1;
@@ -210,6 +242,7 @@ module evr_cassette (
                 .cfg_window(cfg_window),
                 .cfg_longest(cfg_longest),
                 .word_time(engine_time),
+                .word_capture(plan_valid),
                 .word_block_before(word_block_before),
                 .word_strip(engine_kind == 2'd1),
                 .word_channel(engine_channel),
@@ -217,6 +250,8 @@ module evr_cassette (
                 .touch(entry_touch[i]),
                 .lacks_kind(entry_lacks[i]),
                 .word_offset(entry_word_offset[6*i +: 6]),
+                .recent_age(entry_recent_age[6*i +: 6]),
+                .candidate_age(entry_candidate_age[6*i +: 6]),
                 .offer_start(offer_start),
                 .offer_block_before(offer_block_before),
                 .offer_block_after(offer_block_after),
@@ -234,7 +269,7 @@ module evr_cassette (
                 .engine_own(merged_own),
                 .engine_foreign(merged_foreign),
                 .allocate(entry_allocate[i]),
-                .allocate_tof({tof_valid, t0_distance[23:0]}),
+                .allocate_tof(open_tof),
                 .close(entry_close[i]),
                 .remove(entry_remove[i]),
                 .free(entry_release[i]),
@@ -314,6 +349,9 @@ module evr_cassette (
             apply_allocate <= 1'b0;
             apply_hit      <= 1'b0;
             apply_pulse    <= 1'b0;
+            source_any     <= 1'b0;
+            rest_empty     <= 1'b1;
+            engine_pick    <= {STORE{1'b0}};
             drop_slot      <= 1'b0;
             drop_store     <= 1'b0;
             drop_late      <= 1'b0;
@@ -340,14 +378,24 @@ module evr_cassette (
                 apply_allocate <= plan_allocate;
                 apply_hit      <= plan_join | plan_allocate;
                 apply_pulse    <= engine_pulse;
+                source_any     <= plan_sources != {STORE{1'b0}};
+                rest_empty     <= (plan_sources & ~first_source) == {STORE{1'b0}};
+                engine_pick    <= (plan_sources != {STORE{1'b0}}) ? first_source :
+                                  (plan_join & !plan_allocate) ? join_target : {STORE{1'b0}};
             end else if (apply_done) begin
                 apply_valid <= 1'b0;
             end else if (merge_cycle) begin
                 apply_first  <= 1'b0;
                 apply_source <= lowest(apply_rest);
                 apply_rest   <= apply_rest & ~lowest(apply_rest);
+                source_any   <= 1'b1;
+                rest_empty   <= (apply_rest & ~lowest(apply_rest)) == {STORE{1'b0}};
+                engine_pick  <= lowest(apply_rest);
             end else if (apply_go) begin
                 apply_first <= 1'b0;
+                if (fetch_cycle) begin
+                    engine_pick <= apply_target;
+                end
             end
             apply_fetched <= apply_go & fetch_cycle;
         end
@@ -359,22 +407,26 @@ module evr_cassette (
     reg [35:0]      pending_foreign;
     reg             pending_bound;
 
-    wire [STORE-1:0] target_pick = pending_valid ? pending_target :
-                                   fetch_cycle ? apply_source :
-                                   apply_allocate ? {STORE{1'b0}} : apply_target;
+    wire [STORE-1:0] target_pick = pending_valid ? pending_target : engine_pick;
 
     reg [56:0] target_own;
     reg [35:0] target_foreign;
     reg [5:0]  target_offset;
+    reg [5:0]  target_recent_age;
+    reg [5:0]  target_candidate_age;
 
     always @* begin
-        target_own     = 57'd0;
-        target_foreign = 36'd0;
-        target_offset  = 6'd0;
+        target_own           = 57'd0;
+        target_foreign       = 36'd0;
+        target_offset        = 6'd0;
+        target_recent_age    = 6'd0;
+        target_candidate_age = 6'd0;
         for (k = 0; k < STORE; k = k + 1) begin
-            target_own     = target_own | (entry_own[57*k +: 57] & {57{target_pick[k]}});
-            target_foreign = target_foreign | (entry_foreign[36*k +: 36] & {36{target_pick[k]}});
-            target_offset  = target_offset | (entry_word_offset[6*k +: 6] & {6{target_pick[k]}});
+            target_own           = target_own | (entry_own[57*k +: 57] & {57{target_pick[k]}});
+            target_foreign       = target_foreign | (entry_foreign[36*k +: 36] & {36{target_pick[k]}});
+            target_offset        = target_offset | (entry_word_offset[6*k +: 6] & {6{target_pick[k]}});
+            target_recent_age    = target_recent_age | (entry_recent_age[6*k +: 6] & {6{target_pick[k]}});
+            target_candidate_age = target_candidate_age | (entry_candidate_age[6*k +: 6] & {6{target_pick[k]}});
         end
     end
 
@@ -390,33 +442,28 @@ module evr_cassette (
 
     reg [56:0] source_own;
     reg [35:0] source_foreign;
-    reg [5:0]  source_offset;
+    reg [5:0]  source_recent_age;
+    reg [5:0]  source_candidate_age;
     reg [5:0]  source_shift;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            source_own     <= 57'd0;
-            source_foreign <= 36'd0;
-            source_offset  <= 6'd0;
-            source_shift   <= 6'd0;
+            source_own           <= 57'd0;
+            source_foreign       <= 36'd0;
+            source_recent_age    <= 6'd0;
+            source_candidate_age <= 6'd0;
+            source_shift         <= 6'd0;
         end else begin
-            source_own     <= target_own;
-            source_foreign <= target_foreign;
-            source_offset  <= target_offset;
-            source_shift   <= plan_target_offset - target_offset;
+            source_own           <= target_own;
+            source_foreign       <= target_foreign;
+            source_recent_age    <= target_recent_age;
+            source_candidate_age <= target_candidate_age;
+            source_shift         <= plan_target_offset - target_offset;
         end
     end
 
-    // Phase toggles every cycle, so a local flop holding its next value replaces the long wire from the top.
-    reg phase_now;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            phase_now <= 1'b0;
-        end else begin
-            phase_now <= !phase;
-        end
-    end
+    // The partition registers phase, which then holds the current phase.
+    wire phase_now = phase;
 
     // serve the high edge while phase is 1 and the low edge while it is 0
     wire [76:0] offer_word    = phase_now ? hi_offer_in : lo_offer_in;
@@ -462,16 +509,14 @@ module evr_cassette (
     wire [STORE-1:0] eligible       = (entry_open | entry_closed) & edge_entries & ~entry_bound & ~excluded;
     wire [STORE-1:0] link_mask      = eligible & entry_linked;
     wire [STORE-1:0] link_oldest    = oldest(link_mask, from_head);
-    wire             link_found     = link_mask != {STORE{1'b0}};
-    wire             oldest_first   = (link_oldest & entry_no_later) != {STORE{1'b0}};
-    wire             oldest_closed  = (link_oldest & entry_closed) != {STORE{1'b0}};
     wire             plain_offer    = offer_present & !offer_bound;
     wire [STORE-1:0] bound_pick     = decode(offer_bind_index) & entry_closed & entry_due & edge_entries;
 
-    wire [STORE-1:0] merge_pick = (plain_offer & link_found & oldest_first) ? link_oldest :
-                                  (offer_present & offer_bound) ? bound_pick : {STORE{1'b0}};
+    // The oldest link is one-hot, so its own flags decide between merge and bind.
+    wire [STORE-1:0] merge_pick = plain_offer ? (link_oldest & entry_no_later) :
+                                  offer_present ? bound_pick : {STORE{1'b0}};
 
-    assign entry_bind = (plain_offer & link_found & !oldest_first & oldest_closed) ? link_oldest : {STORE{1'b0}};
+    assign entry_bind = plain_offer ? (link_oldest & ~entry_no_later & entry_closed) : {STORE{1'b0}};
 
     wire offer_taken = merge_pick != {STORE{1'b0}};
     wire offer_bind  = entry_bind != {STORE{1'b0}};
@@ -489,12 +534,14 @@ module evr_cassette (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid   <= 1'b0;
+            pending_merge   <= 1'b0;
             pending_target  <= {STORE{1'b0}};
             pending_offset  <= 9'd0;
             pending_foreign <= 36'd0;
             pending_bound   <= 1'b0;
         end else begin
             pending_valid  <= offer_taken;
+            pending_merge  <= offer_taken;
             pending_target <= merge_pick;
             if (offer_taken) begin
                 pending_offset  <= merge_offset;
@@ -530,13 +577,14 @@ module evr_cassette (
     wire [STORE-1:0] offer_need   = entry_need_offer & edge_entries;
     wire [STORE-1:0] offer_pick   = oldest(offer_need, from_head);
     wire             offer_wanted = offer_need != {STORE{1'b0}};
-    wire             offer_cancel = (offer_pick & (merge_pick | entry_bind | pending_target)) != {STORE{1'b0}};
-    wire             offer_go     = offer_wanted & !offer_cancel;
     wire             head_read    = !offer_wanted;
 
     wire [STORE-1:0] read_pick = offer_wanted ? offer_pick : head_onehot;
 
-    assign entry_offer_sent = offer_go ? offer_pick : {STORE{1'b0}};
+    // An entry that takes a merge or a bind in this cycle keeps its offer for later.
+    assign entry_offer_sent = offer_pick & ~(merge_pick | entry_bind | pending_target);
+
+    wire offer_go = entry_offer_sent != {STORE{1'b0}};
 
     reg [31:0] read_start;
     reg [56:0] read_own;
@@ -569,14 +617,17 @@ module evr_cassette (
     evr_cluster_merge u_merge (
         .cfg_window(cfg_window),
         .target_offset(target_offset),
+        .target_recent_age(target_recent_age),
+        .target_candidate_age(target_candidate_age),
         .target_own(target_own),
         .target_foreign(target_foreign),
         .source_valid(merge_cycle),
-        .source_offset(source_offset),
+        .source_recent_age(source_recent_age),
+        .source_candidate_age(source_candidate_age),
         .source_own(source_own),
-        .source_shift(pending_valid ? pending_offset : {3'b000, source_shift}),
-        .source_foreign_valid(pending_valid | merge_cycle),
-        .source_foreign(pending_valid ? pending_foreign : source_foreign),
+        .source_shift(pending_merge ? pending_offset : {3'b000, source_shift}),
+        .source_foreign_valid(pending_merge | merge_cycle),
+        .source_foreign(pending_merge ? pending_foreign : source_foreign),
         .hit_valid(apply_done & apply_hit),
         .hit_strip(engine_kind == 2'd1),
         .hit_channel(engine_channel),
@@ -627,7 +678,7 @@ module evr_cassette (
         end else begin
             lo_offer_out_valid <= !phase_now & offer_go;
             hi_offer_out_valid <= phase_now & offer_go;
-            if (offer_go) begin
+            if (offer_wanted) begin
                 offer_data <= {read_index, read_bind_index, read_bound, read_strip_valid, read_strip,
                                read_paired, read_candidate_valid, read_candidate_time, read_candidate_wire,
                                read_hits, read_end, read_start};
@@ -638,6 +689,24 @@ module evr_cassette (
     assign lo_offer_out = offer_data;
     assign hi_offer_out = offer_data;
 
+    // The release test is used only after a cycle of head reads, so it reads the head alone.
+    reg [31:0] head_start;
+    reg [5:0]  head_last;
+    reg [7:0]  head_foreign_end;
+
+    always @* begin
+        head_start       = 32'd0;
+        head_last        = 6'd0;
+        head_foreign_end = 8'd0;
+        for (k = 0; k < STORE; k = k + 1) begin
+            head_start       = head_start | (entry_start[32*k +: 32] & {32{head_onehot[k]}});
+            head_last        = head_last | (entry_own[57*k + 51 +: 6] & {6{head_onehot[k]}});
+            head_foreign_end = head_foreign_end | (entry_foreign[36*k + 28 +: 8] & {8{head_onehot[k]}});
+        end
+    end
+
+    wire [7:0] head_end = ({2'b00, head_last} > head_foreign_end) ? {2'b00, head_last} : head_foreign_end;
+
     // release an edge head once the neighbour has passed its end plus the window
     wire        head_lo        = (head_onehot & entry_lo_edge) != {STORE{1'b0}};
     wire [31:0] side_time      = head_lo ? lo_time_in : hi_time_in;
@@ -645,9 +714,9 @@ module evr_cassette (
     wire        side_inf       = head_lo ? lo_time_in_inf : hi_time_in_inf;
     wire [31:0] side_open      = head_lo ? lo_open_in : hi_open_in;
     wire        side_open_valid = head_lo ? lo_open_in_valid : hi_open_in_valid;
-    wire [8:0]  head_reach     = {1'b0, read_end} + {3'b000, cfg_window};
-    wire [31:0] time_distance  = side_time - read_start;
-    wire [31:0] open_distance  = side_open - read_start;
+    wire [8:0]  head_reach     = {1'b0, head_end} + {3'b000, cfg_window};
+    wire [31:0] time_distance  = side_time - head_start;
+    wire [31:0] open_distance  = side_open - head_start;
     wire        time_passed    = !time_distance[31] & ((time_distance[30:9] != 22'd0) | (time_distance[8:0] > head_reach));
     wire        open_passed    = !open_distance[31] & ((open_distance[30:9] != 22'd0) | (open_distance[8:0] > head_reach));
 
@@ -764,7 +833,7 @@ module evr_cassette (
                     flushed <= 1'b1;
                 end
             end
-            if (apply_go & apply_pulse) begin
+            if (plan_valid & !late & engine_pulse) begin
                 t0_time  <= engine_time;
                 t0_valid <= 1'b1;
             end
@@ -788,13 +857,15 @@ module evr_cassette (
 
     reg [31:0] time_out;
     reg        time_out_valid;
-    reg        time_out_inf;
+    reg        lo_inf_out;
+    reg        hi_inf_out;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             time_out       <= 32'd0;
             time_out_valid <= 1'b0;
-            time_out_inf   <= 1'b0;
+            lo_inf_out     <= 1'b0;
+            hi_inf_out     <= 1'b0;
             horizon        <= 32'd0;
             horizon_valid  <= 1'b0;
             horizon_inf    <= 1'b0;
@@ -802,7 +873,8 @@ module evr_cassette (
         end else begin
             time_out       <= time_now;
             time_out_valid <= time_now_valid;
-            time_out_inf   <= !cfg_enable | flushed;
+            lo_inf_out     <= !cfg_enable | flushed;
+            hi_inf_out     <= !cfg_enable | flushed;
             if (store_empty) begin
                 horizon <= time_now;
             end else if (head_read) begin
@@ -816,10 +888,10 @@ module evr_cassette (
 
     assign lo_time_out       = time_out;
     assign lo_time_out_valid = time_out_valid;
-    assign lo_time_out_inf   = time_out_inf;
+    assign lo_time_out_inf   = lo_inf_out;
     assign hi_time_out       = time_out;
     assign hi_time_out_valid = time_out_valid;
-    assign hi_time_out_inf   = time_out_inf;
+    assign hi_time_out_inf   = hi_inf_out;
 
     // one-hot of a store position
     function [STORE-1:0] decode;
@@ -858,13 +930,23 @@ module evr_cassette (
     endfunction
 
     // oldest set position, counting from the head
+    // Each position tests the older ones directly, which keeps the late mask off a priority chain.
     function [STORE-1:0] oldest;
         input [STORE-1:0] mask;
         input [STORE-1:0] after_head;
-        reg   [STORE-1:0] upper;
+        integer n;
+        integer m;
+        reg     older;
+        reg     blocked;
         begin
-            upper  = mask & after_head;
-            oldest = (upper != {STORE{1'b0}}) ? lowest(upper) : lowest(mask);
+            for (n = 0; n < STORE; n = n + 1) begin
+                blocked = 1'b0;
+                for (m = 0; m < STORE; m = m + 1) begin
+                    older   = (after_head[m] & !after_head[n]) | ((after_head[m] == after_head[n]) & (m < n));
+                    blocked = blocked | (mask[m] & older);
+                end
+                oldest[n] = mask[n] & !blocked;
+            end
         end
     endfunction
 

@@ -7,6 +7,7 @@ module evr_cluster_entry (
     input  wire [5:0]  cfg_longest,
 
     input  wire [31:0] word_time,
+    input  wire        word_capture,
     input  wire [25:0] word_block_before,
     input  wire        word_strip,
     input  wire [5:0]  word_channel,
@@ -14,6 +15,8 @@ module evr_cluster_entry (
     output wire        touch,
     output wire        lacks_kind,
     output wire [5:0]  word_offset,
+    output wire [5:0]  recent_age,
+    output wire [5:0]  candidate_age,
 
     input  wire [31:0] offer_start,
     input  wire [21:0] offer_block_before,
@@ -103,9 +106,35 @@ module evr_cluster_entry (
     wire [5:0] word_low_gap   = word_time[5:0] - start_q[5:0];
     wire       within_block   = (same_block & !low_behind) | (next_block & low_behind);
     wire       within_longest = within_block & (word_low_gap <= cfg_longest);
-    wire [5:0] word_gap       = word_low_gap - last;
-    assign keep        = is_open & within_longest & (word_gap <= cfg_window);
-    assign word_offset = word_low_gap;
+    // The low bits of the last hit time come from local registers, ahead of the word.
+    wire [5:0] last_low       = start_q[5:0] + last;
+    wire [5:0] word_gap       = word_time[5:0] - last_low;
+    assign keep = is_open & within_longest & (word_gap <= cfg_window);
+
+    // Hold the offset and the ages of the wire hits for the merge cycles, so they need no subtractor.
+    // The start changes only at an allocation, which ends the word. The engine never reads an
+    // entry in the cycle after it wrote it, so ages taken one cycle earlier are current.
+    reg [5:0] offset_q;
+    reg [5:0] recent_age_q;
+    reg [5:0] candidate_age_q;
+
+    wire [5:0] offset_now = word_capture ? word_low_gap : offset_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset_q        <= 6'd0;
+            recent_age_q    <= 6'd0;
+            candidate_age_q <= 6'd0;
+        end else begin
+            offset_q        <= offset_now;
+            recent_age_q    <= offset_now - own_q[18:13];
+            candidate_age_q <= offset_now - own_q[5:0];
+        end
+    end
+
+    assign word_offset   = offset_q;
+    assign recent_age    = recent_age_q;
+    assign candidate_age = candidate_age_q;
 
     // test whether the hit touches
     wire [5:0] wire_channel  = {1'b0, word_channel[4:0]};

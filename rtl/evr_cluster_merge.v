@@ -2,10 +2,13 @@
 module evr_cluster_merge (
     input  wire [5:0]  cfg_window,
     input  wire [5:0]  target_offset,
+    input  wire [5:0]  target_recent_age,
+    input  wire [5:0]  target_candidate_age,
     input  wire [56:0] target_own,
     input  wire [35:0] target_foreign,
     input  wire        source_valid,
-    input  wire [5:0]  source_offset,
+    input  wire [5:0]  source_recent_age,
+    input  wire [5:0]  source_candidate_age,
     input  wire [56:0] source_own,
     input  wire [8:0]  source_shift,
     input  wire        source_foreign_valid,
@@ -126,12 +129,7 @@ module evr_cluster_merge (
     wire [2:0] joined_hits     = joined_hits_sum[3] ? 3'd7 : joined_hits_sum[2:0];
     wire [5:0] joined_last     = (source_valid & (source_last_moved > target_last)) ? source_last_moved : target_last;
 
-    // compare by age before the word, which needs no shift
-    wire [5:0] target_recent_age    = target_offset - target_recent_time;
-    wire [5:0] source_recent_age    = source_offset - source_recent_time;
-    wire [5:0] target_candidate_age = target_offset - target_candidate_time;
-    wire [5:0] source_candidate_age = source_offset - source_candidate_time;
-
+    // Ages before the word come from the entries, so the comparisons need no shift.
     // keep the most recent wire hit, the lower channel on a tie
     wire source_recent_later = source_wire_valid &
                                (!target_wire_valid | (source_recent_age < target_recent_age) |
@@ -139,7 +137,6 @@ module evr_cluster_merge (
 
     wire [4:0] joined_recent_channel = source_recent_later ? source_recent_channel : target_recent_channel;
     wire [5:0] joined_recent_time    = source_recent_later ? source_recent_moved : target_recent_time;
-    wire [5:0] joined_recent_age     = source_recent_later ? source_recent_age : target_recent_age;
 
     // keep the better own candidate
     wire target_candidate_wins = earlier(target_candidate_valid, target_paired, target_candidate_age, target_candidate_channel,
@@ -149,7 +146,6 @@ module evr_cluster_merge (
     wire       joined_paired            = target_candidate_wins ? target_paired : source_paired;
     wire [4:0] joined_candidate_channel = target_candidate_wins ? target_candidate_channel : source_candidate_channel;
     wire [5:0] joined_candidate_time    = target_candidate_wins ? target_candidate_time : source_candidate_moved;
-    wire [5:0] joined_candidate_age     = target_candidate_wins ? target_candidate_age : source_candidate_age;
 
     // merge the foreign fields
     wire [7:0] foreign_end      = (source_foreign_end_moved > target_foreign_end) ?
@@ -174,13 +170,29 @@ module evr_cluster_merge (
     wire       hit_wire      = hit_valid & !hit_strip;
     wire       hit_on_strip  = hit_valid & hit_strip;
     wire [4:0] wire_channel  = hit_channel[4:0];
-    wire       neighbouring  = ({1'b0, wire_channel} == {1'b0, joined_recent_channel} + 6'd1) |
-                               ({1'b0, joined_recent_channel} == {1'b0, wire_channel} + 6'd1);
-    wire       pair_found    = hit_wire & joined_wire_valid & neighbouring & (joined_recent_age <= cfg_window);
-    wire [4:0] pair_channel  = ((joined_recent_age == 6'd0) & (wire_channel < joined_recent_channel)) ?
-                               wire_channel : joined_recent_channel;
-    wire       candidate_kept = earlier(joined_candidate_valid, joined_paired, joined_candidate_age, joined_candidate_channel,
-                                        1'b1, 1'b1, joined_recent_age, pair_channel);
+
+    // Test both recent hits and both candidates at once and select afterwards, so no comparison waits for another.
+    wire target_pair_near = neighbour(wire_channel, target_recent_channel) & (target_recent_age <= cfg_window);
+    wire source_pair_near = neighbour(wire_channel, source_recent_channel) & (source_recent_age <= cfg_window);
+    wire pair_found       = hit_wire & joined_wire_valid & (source_recent_later ? source_pair_near : target_pair_near);
+
+    wire [4:0] target_pair_channel = ((target_recent_age == 6'd0) & (wire_channel < target_recent_channel)) ?
+                                     wire_channel : target_recent_channel;
+    wire [4:0] source_pair_channel = ((source_recent_age == 6'd0) & (wire_channel < source_recent_channel)) ?
+                                     wire_channel : source_recent_channel;
+    wire [4:0] pair_channel        = source_recent_later ? source_pair_channel : target_pair_channel;
+
+    wire target_kept_by_target = earlier(target_candidate_valid, target_paired, target_candidate_age, target_candidate_channel,
+                                         1'b1, 1'b1, target_recent_age, target_pair_channel);
+    wire target_kept_by_source = earlier(target_candidate_valid, target_paired, target_candidate_age, target_candidate_channel,
+                                         1'b1, 1'b1, source_recent_age, source_pair_channel);
+    wire source_kept_by_target = earlier(source_candidate_valid, source_paired, source_candidate_age, source_candidate_channel,
+                                         1'b1, 1'b1, target_recent_age, target_pair_channel);
+    wire source_kept_by_source = earlier(source_candidate_valid, source_paired, source_candidate_age, source_candidate_channel,
+                                         1'b1, 1'b1, source_recent_age, source_pair_channel);
+    wire candidate_kept = target_candidate_wins ?
+                          (source_recent_later ? target_kept_by_source : target_kept_by_target) :
+                          (source_recent_later ? source_kept_by_source : source_kept_by_target);
 
     reg       candidate_valid;
     reg       paired;
@@ -230,6 +242,15 @@ module evr_cluster_merge (
 
     assign merged_foreign = {foreign_end, foreign_hits, foreign_candidate_valid, foreign_paired,
                              foreign_wire, foreign_time, foreign_strip_valid, foreign_strip};
+
+    // channels one apart
+    function neighbour;
+        input [4:0] first;
+        input [4:0] second;
+        begin
+            neighbour = ({1'b0, first} == {1'b0, second} + 6'd1) | ({1'b0, second} == {1'b0, first} + 6'd1);
+        end
+    endfunction
 
     // first own candidate wins: valid, then paired, then older, then lower channel
     function earlier;

@@ -129,6 +129,36 @@ module evr_partition (
     // Scan chains are stitched after placement
     assign scan_out = 4'd0;
 
+    // Register the slow shared inputs at the boundary.
+    // Every partition delays them alike, so both sides of a boundary keep the same phase.
+    reg        phase_now;
+    reg [1:0]  enable_q;
+    reg [5:0]  window_q;
+    reg [5:0]  longest_q;
+    reg [31:0] join_time_q;
+    reg        join_valid_q;
+    reg        stop_q;
+
+    always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_now    <= 1'b0;
+            enable_q     <= 2'd0;
+            window_q     <= 6'd0;
+            longest_q    <= 6'd0;
+            join_time_q  <= 32'd0;
+            join_valid_q <= 1'b0;
+            stop_q       <= 1'b0;
+        end else begin
+            phase_now    <= !phase;
+            enable_q     <= cfg_enable;
+            window_q     <= cfg_window;
+            longest_q    <= cfg_longest;
+            join_time_q  <= join_time;
+            join_valid_q <= join_valid;
+            stop_q       <= stop;
+        end
+    end
+
     // Local cassette 0
     evr_hit_buffer u_hit_buffer0 (
         .clk(core_clk),
@@ -137,7 +167,7 @@ module evr_partition (
         .hit_valid(hit0_valid),
         .hit_ready(hit0_ready),
         .word_accepted(word_accepted0),
-        .stop(stop),
+        .stop(stop_q),
         .discard(discard0),
         .clear(discard0),
         .word_valid(word_valid0),
@@ -162,12 +192,12 @@ module evr_partition (
         .word_valid(word_valid0),
         .word_ready(word_ready0),
         .word_data(word_data0),
-        .cfg_enable(cfg_enable[0]),
-        .cfg_window(cfg_window),
-        .cfg_longest(cfg_longest),
-        .join_time(join_time),
-        .join_valid(join_valid),
-        .stop(stop),
+        .cfg_enable(enable_q[0]),
+        .cfg_window(window_q),
+        .cfg_longest(longest_q),
+        .join_time(join_time_q),
+        .join_valid(join_valid_q),
+        .stop(stop_q),
         .buffer_empty(buffer_empty0),
         .discard(discard0),
         .idle(idle[0]),
@@ -180,7 +210,7 @@ module evr_partition (
         .drop_slot(drop_slot0),
         .drop_store(drop_store0),
         .drop_late(drop_late0),
-        .phase(phase),
+        .phase(phase_now),
         .lo_offer_out_valid(lo_offer_out_valid),
         .lo_offer_out(lo_offer_out),
         .lo_offer_in_valid(lo_offer_in_valid),
@@ -229,7 +259,7 @@ module evr_partition (
         .hit_valid(hit1_valid),
         .hit_ready(hit1_ready),
         .word_accepted(word_accepted1),
-        .stop(stop),
+        .stop(stop_q),
         .discard(discard1),
         .clear(discard1),
         .word_valid(word_valid1),
@@ -254,12 +284,12 @@ module evr_partition (
         .word_valid(word_valid1),
         .word_ready(word_ready1),
         .word_data(word_data1),
-        .cfg_enable(cfg_enable[1]),
-        .cfg_window(cfg_window),
-        .cfg_longest(cfg_longest),
-        .join_time(join_time),
-        .join_valid(join_valid),
-        .stop(stop),
+        .cfg_enable(enable_q[1]),
+        .cfg_window(window_q),
+        .cfg_longest(longest_q),
+        .join_time(join_time_q),
+        .join_valid(join_valid_q),
+        .stop(stop_q),
         .buffer_empty(buffer_empty1),
         .discard(discard1),
         .idle(idle[1]),
@@ -272,7 +302,7 @@ module evr_partition (
         .drop_slot(drop_slot1),
         .drop_store(drop_store1),
         .drop_late(drop_late1),
-        .phase(phase),
+        .phase(phase_now),
         .lo_offer_out_valid(down_offer_valid),
         .lo_offer_out(down_offer),
         .lo_offer_in_valid(up_offer_valid),
