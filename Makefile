@@ -105,3 +105,22 @@ test-check-floorplan:
 		grep -q "$$miss" $(BUILD)/check_case/bad.log || { echo "check_floorplan missed: $$miss"; exit 1; }; \
 	done
 	@echo "check_floorplan: passes the good case and finds the four faults of the bad one"
+
+# Sign-off checks
+SIGNOFF ?= signoff
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+.PHONY: function early ci
+
+function:
+	$(SIGNOFF) run signoff/evr_partition.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/evr_partition.function
+	$(SIGNOFF) run signoff/evr_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/evr_top.function
+
+early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/3_place.def --out $(BUILD)/signoff/$$level.early; \
+	done
+
+# Everything that runs on each landing
+ci: function place check-floorplan test-check-floorplan early
+	@echo "ci: function checks, layout through placement, floorplan check and early sign-off passed at both levels"

@@ -16,6 +16,12 @@ connect_supplies
 # Legalize
 step_message "detailed placement"
 detailed_placement
+
+# Repair setup on placement wires, then legalize the new and resized cells
+estimate_parasitics -placement
+step_message "repair_timing"
+repair_timing -setup -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
