@@ -480,7 +480,8 @@ synchronizer in its own domain.
        output, configuration and counters, the BIST controller. The histogram
        is cleared after release.
      - ``hitC_ready`` and ``event_valid`` are low in reset. A hit can be
-       accepted from the third ``core_clk`` edge after release. AXI address
+       accepted from the fourth ``core_clk`` edge after release, because the
+       partition registers its stop and enable inputs. AXI address
        handshakes wait until the core is out of reset, and histogram reads
        until the clear ends.
    * - ``axi_rst_n``
@@ -497,4 +498,7 @@ synchronizer in its own domain.
        edges after release. It leaves it on the first edge after those with
        ``jtag_tms`` low.
 
-``axi_clk`` keeps running during ``rst_n``. Resets may overlap in any order.
+``axi_clk`` keeps running while either ``rst_n`` or ``axi_rst_n`` is high. It
+stops while both are asserted and starts again within four ``core_clk`` edges
+after either is released. The AXI reset then needs no ``axi_clk`` cycles of its
+own, because it is asserted asynchronously. Resets may overlap in any order.

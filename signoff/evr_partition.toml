@@ -21,6 +21,10 @@ sdc = ["constraints/evr_partition.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The histogram's memory, in the rest of the RTL that the bench runs
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # Edge links: 1.2 ns in the sending partition, 0.8 ns across the channel
 [[timing.port]]
 name = ["lo_*_out*", "hi_*_out*"]
