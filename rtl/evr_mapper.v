@@ -2,13 +2,10 @@
 module evr_mapper (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire [2:0]  cassette_id,
+    input  wire [2:0]  in_cassette,
     input  wire        in_valid,
     output wire        in_ready,
     input  wire [75:0] in_record,
-    input  wire [31:0] in_horizon,
-    input  wire        in_horizon_valid,
-    input  wire        in_horizon_inf,
     input  wire [7:0]  cfg_angle_div,
     input  wire [16:0] cfg_angle_mu,
     input  wire [23:0] cfg_tof_div,
@@ -16,9 +13,6 @@ module evr_mapper (
     output wire        out_valid,
     input  wire        out_ready,
     output wire [63:0] out_event,
-    output reg  [31:0] out_horizon,
-    output reg         out_horizon_valid,
-    output reg         out_horizon_inf,
     output wire        idle
 );
 
@@ -35,7 +29,7 @@ module evr_mapper (
     wire [2:0]  record_hits       = in_record[75:73];
 
     // A record without a wire carries 32 times its cassette as the wire.
-    wire [7:0] wire_field  = record_wire_valid ? record_wire : {cassette_id, 5'd0};
+    wire [7:0] wire_field  = record_wire_valid ? record_wire : {in_cassette, 5'd0};
     wire       no_binning  = !record_wire_valid | !record_tof_valid;
 
     wire [SIDE_WIDTH-1:0] side_in = {record_hits, record_strip_valid, record_strip, wire_field,
@@ -151,36 +145,5 @@ module evr_mapper (
 
     assign out_valid = head_valid;
     assign idle      = !head_valid & !(|stage_valid);
-
-    // Pass on the start of the oldest event held here, or the cassette's own
-    // horizon when empty. Records arrive in start order, so the oldest is the
-    // one nearest the output.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            out_horizon       <= 32'd0;
-            out_horizon_valid <= 1'b0;
-            out_horizon_inf   <= 1'b0;
-        end else begin
-            out_horizon_valid <= 1'b1;
-            out_horizon_inf   <= 1'b0;
-            if (head_valid) begin
-                out_horizon <= out_event[31:0];
-            end else if (stage_valid[4]) begin
-                out_horizon <= side_5[31:0];
-            end else if (stage_valid[3]) begin
-                out_horizon <= side_4[31:0];
-            end else if (stage_valid[2]) begin
-                out_horizon <= side_3[31:0];
-            end else if (stage_valid[1]) begin
-                out_horizon <= side_2[31:0];
-            end else if (stage_valid[0]) begin
-                out_horizon <= side_1[31:0];
-            end else begin
-                out_horizon       <= in_horizon;
-                out_horizon_valid <= in_horizon_valid;
-                out_horizon_inf   <= in_horizon_inf;
-            end
-        end
-    end
 
 endmodule

@@ -1,22 +1,24 @@
 // Two-way time order merge
-module evr_merge_node (
-    input  wire        clk,
+module evr_merge_node #(
+    parameter WIDTH = 79
+) (
+    input  wire             clk,
     input  wire        rst_n,
     input  wire        left_valid,
     output wire        left_ready,
-    input  wire [63:0] left_event,
+    input  wire [WIDTH-1:0] left_event,
     input  wire [31:0] left_horizon,
     input  wire        left_horizon_valid,
     input  wire        left_horizon_inf,
     input  wire        right_valid,
     output wire        right_ready,
-    input  wire [63:0] right_event,
+    input  wire [WIDTH-1:0] right_event,
     input  wire [31:0] right_horizon,
     input  wire        right_horizon_valid,
     input  wire        right_horizon_inf,
     output wire        out_valid,
     input  wire        out_ready,
-    output wire [63:0] out_event,
+    output wire [WIDTH-1:0] out_event,
     output reg  [31:0] out_horizon,
     output reg         out_horizon_valid,
     output reg         out_horizon_inf,
@@ -50,7 +52,7 @@ module evr_merge_node (
     wire head_valid;
 
     evr_event_buffer #(
-        .WIDTH(64)
+        .WIDTH(WIDTH)
     ) u_output_buffer (
         .clk(clk),
         .rst_n(rst_n),

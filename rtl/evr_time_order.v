@@ -1,16 +1,18 @@
 // Eight-stream time order
-module evr_time_order (
+module evr_time_order #(
+    parameter WIDTH = 79
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire [7:0]   in_valid,
     output wire [7:0]   in_ready,
-    input  wire [511:0] in_event,
+    input  wire [8*WIDTH-1:0] in_event,
     input  wire [255:0] in_horizon,
     input  wire [7:0]   in_horizon_valid,
     input  wire [7:0]   in_horizon_inf,
     output wire         out_valid,
     input  wire         out_ready,
-    output wire [63:0]  out_event,
+    output wire [WIDTH-1:0] out_event,
     output wire [31:0]  out_horizon,
     output wire         out_horizon_valid,
     output wire         idle
@@ -18,7 +20,7 @@ module evr_time_order (
 
     wire [3:0]   pair_valid;
     wire [3:0]   pair_ready;
-    wire [255:0] pair_event;
+    wire [4*WIDTH-1:0] pair_event;
     wire [127:0] pair_horizon;
     wire [3:0]   pair_horizon_valid;
     wire [3:0]   pair_horizon_inf;
@@ -26,7 +28,7 @@ module evr_time_order (
 
     wire [1:0]   half_valid;
     wire [1:0]   half_ready;
-    wire [127:0] half_event;
+    wire [2*WIDTH-1:0] half_event;
     wire [63:0]  half_horizon;
     wire [1:0]   half_horizon_valid;
     wire [1:0]   half_horizon_inf;
@@ -41,24 +43,26 @@ module evr_time_order (
     // merge cassette pairs
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_pair
-            evr_merge_node u_node (
+            evr_merge_node #(
+                .WIDTH(WIDTH)
+            ) u_node (
                 .clk(clk),
                 .rst_n(rst_n),
                 .left_valid(in_valid[2*i]),
                 .left_ready(in_ready[2*i]),
-                .left_event(in_event[128*i +: 64]),
+                .left_event(in_event[2*WIDTH*i +: WIDTH]),
                 .left_horizon(in_horizon[64*i +: 32]),
                 .left_horizon_valid(in_horizon_valid[2*i]),
                 .left_horizon_inf(in_horizon_inf[2*i]),
                 .right_valid(in_valid[2*i+1]),
                 .right_ready(in_ready[2*i+1]),
-                .right_event(in_event[128*i+64 +: 64]),
+                .right_event(in_event[2*WIDTH*i+WIDTH +: WIDTH]),
                 .right_horizon(in_horizon[64*i+32 +: 32]),
                 .right_horizon_valid(in_horizon_valid[2*i+1]),
                 .right_horizon_inf(in_horizon_inf[2*i+1]),
                 .out_valid(pair_valid[i]),
                 .out_ready(pair_ready[i]),
-                .out_event(pair_event[64*i +: 64]),
+                .out_event(pair_event[WIDTH*i +: WIDTH]),
                 .out_horizon(pair_horizon[32*i +: 32]),
                 .out_horizon_valid(pair_horizon_valid[i]),
                 .out_horizon_inf(pair_horizon_inf[i]),
@@ -70,24 +74,26 @@ module evr_time_order (
     // merge pairs into halves
     generate
         for (i = 0; i < 2; i = i + 1) begin : g_half
-            evr_merge_node u_node (
+            evr_merge_node #(
+                .WIDTH(WIDTH)
+            ) u_node (
                 .clk(clk),
                 .rst_n(rst_n),
                 .left_valid(pair_valid[2*i]),
                 .left_ready(pair_ready[2*i]),
-                .left_event(pair_event[128*i +: 64]),
+                .left_event(pair_event[2*WIDTH*i +: WIDTH]),
                 .left_horizon(pair_horizon[64*i +: 32]),
                 .left_horizon_valid(pair_horizon_valid[2*i]),
                 .left_horizon_inf(pair_horizon_inf[2*i]),
                 .right_valid(pair_valid[2*i+1]),
                 .right_ready(pair_ready[2*i+1]),
-                .right_event(pair_event[128*i+64 +: 64]),
+                .right_event(pair_event[2*WIDTH*i+WIDTH +: WIDTH]),
                 .right_horizon(pair_horizon[64*i+32 +: 32]),
                 .right_horizon_valid(pair_horizon_valid[2*i+1]),
                 .right_horizon_inf(pair_horizon_inf[2*i+1]),
                 .out_valid(half_valid[i]),
                 .out_ready(half_ready[i]),
-                .out_event(half_event[64*i +: 64]),
+                .out_event(half_event[WIDTH*i +: WIDTH]),
                 .out_horizon(half_horizon[32*i +: 32]),
                 .out_horizon_valid(half_horizon_valid[i]),
                 .out_horizon_inf(half_horizon_inf[i]),
@@ -97,18 +103,20 @@ module evr_time_order (
     endgenerate
 
     // merge the halves
-    evr_merge_node u_root (
+    evr_merge_node #(
+        .WIDTH(WIDTH)
+    ) u_root (
         .clk(clk),
         .rst_n(rst_n),
         .left_valid(half_valid[0]),
         .left_ready(half_ready[0]),
-        .left_event(half_event[63:0]),
+        .left_event(half_event[WIDTH-1:0]),
         .left_horizon(half_horizon[31:0]),
         .left_horizon_valid(half_horizon_valid[0]),
         .left_horizon_inf(half_horizon_inf[0]),
         .right_valid(half_valid[1]),
         .right_ready(half_ready[1]),
-        .right_event(half_event[127:64]),
+        .right_event(half_event[2*WIDTH-1:WIDTH]),
         .right_horizon(half_horizon[63:32]),
         .right_horizon_valid(half_horizon_valid[1]),
         .right_horizon_inf(half_horizon_inf[1]),

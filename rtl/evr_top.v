@@ -107,12 +107,9 @@ module evr_top (
     wire [2:0]   down_time_valid;
     wire [2:0]   down_time_inf;
 
-    wire [7:0]   mapped_valid;
-    wire [7:0]   mapped_ready;
-    wire [511:0] mapped_event;
-    wire [255:0] mapped_horizon;
-    wire [7:0]   mapped_horizon_valid;
-    wire [7:0]   mapped_horizon_inf;
+    wire         ordered_record_valid;
+    wire         ordered_record_ready;
+    wire [78:0]  ordered_record;
 
     wire         ordered_valid;
     wire         ordered_ready;
@@ -124,7 +121,7 @@ module evr_top (
     wire [63:0]  accepted_event;
     wire         event_hold;
 
-    wire [7:0]   mapper_idle;
+    wire         mapper_idle;
     wire         time_order_idle;
     wire         event_out_idle;
     wire         histogram_idle;
@@ -525,207 +522,53 @@ module evr_top (
         .hi_time_in_inf(1'b1)
     );
 
-    // mappers
-    evr_mapper u_mapper0 (
-        .clk(core_clk),
-        .rst_n(core_reset_n),
-        .cassette_id(3'd0),
-        .in_valid(record_valid[0]),
-        .in_ready(record_ready[0]),
-        .in_record(record_data[75:0]),
-        .in_horizon(horizon[31:0]),
-        .in_horizon_valid(horizon_valid[0]),
-        .in_horizon_inf(horizon_inf[0]),
-        .cfg_angle_div(cfg_angle_div),
-        .cfg_angle_mu(cfg_angle_mu),
-        .cfg_tof_div(cfg_tof_div),
-        .cfg_tof_mu(cfg_tof_mu),
-        .out_valid(mapped_valid[0]),
-        .out_ready(mapped_ready[0]),
-        .out_event(mapped_event[63:0]),
-        .out_horizon(mapped_horizon[31:0]),
-        .out_horizon_valid(mapped_horizon_valid[0]),
-        .out_horizon_inf(mapped_horizon_inf[0]),
-        .idle(mapper_idle[0])
-    );
+    // tag each cluster record with its cassette
+    wire [631:0] tagged_record;
 
-    evr_mapper u_mapper1 (
-        .clk(core_clk),
-        .rst_n(core_reset_n),
-        .cassette_id(3'd1),
-        .in_valid(record_valid[1]),
-        .in_ready(record_ready[1]),
-        .in_record(record_data[151:76]),
-        .in_horizon(horizon[63:32]),
-        .in_horizon_valid(horizon_valid[1]),
-        .in_horizon_inf(horizon_inf[1]),
-        .cfg_angle_div(cfg_angle_div),
-        .cfg_angle_mu(cfg_angle_mu),
-        .cfg_tof_div(cfg_tof_div),
-        .cfg_tof_mu(cfg_tof_mu),
-        .out_valid(mapped_valid[1]),
-        .out_ready(mapped_ready[1]),
-        .out_event(mapped_event[127:64]),
-        .out_horizon(mapped_horizon[63:32]),
-        .out_horizon_valid(mapped_horizon_valid[1]),
-        .out_horizon_inf(mapped_horizon_inf[1]),
-        .idle(mapper_idle[1])
-    );
-
-    evr_mapper u_mapper2 (
-        .clk(core_clk),
-        .rst_n(core_reset_n),
-        .cassette_id(3'd2),
-        .in_valid(record_valid[2]),
-        .in_ready(record_ready[2]),
-        .in_record(record_data[227:152]),
-        .in_horizon(horizon[95:64]),
-        .in_horizon_valid(horizon_valid[2]),
-        .in_horizon_inf(horizon_inf[2]),
-        .cfg_angle_div(cfg_angle_div),
-        .cfg_angle_mu(cfg_angle_mu),
-        .cfg_tof_div(cfg_tof_div),
-        .cfg_tof_mu(cfg_tof_mu),
-        .out_valid(mapped_valid[2]),
-        .out_ready(mapped_ready[2]),
-        .out_event(mapped_event[191:128]),
-        .out_horizon(mapped_horizon[95:64]),
-        .out_horizon_valid(mapped_horizon_valid[2]),
-        .out_horizon_inf(mapped_horizon_inf[2]),
-        .idle(mapper_idle[2])
-    );
-
-    evr_mapper u_mapper3 (
-        .clk(core_clk),
-        .rst_n(core_reset_n),
-        .cassette_id(3'd3),
-        .in_valid(record_valid[3]),
-        .in_ready(record_ready[3]),
-        .in_record(record_data[303:228]),
-        .in_horizon(horizon[127:96]),
-        .in_horizon_valid(horizon_valid[3]),
-        .in_horizon_inf(horizon_inf[3]),
-        .cfg_angle_div(cfg_angle_div),
-        .cfg_angle_mu(cfg_angle_mu),
-        .cfg_tof_div(cfg_tof_div),
-        .cfg_tof_mu(cfg_tof_mu),
-        .out_valid(mapped_valid[3]),
-        .out_ready(mapped_ready[3]),
-        .out_event(mapped_event[255:192]),
-        .out_horizon(mapped_horizon[127:96]),
-        .out_horizon_valid(mapped_horizon_valid[3]),
-        .out_horizon_inf(mapped_horizon_inf[3]),
-        .idle(mapper_idle[3])
-    );
-
-    evr_mapper u_mapper4 (
-        .clk(core_clk),
-        .rst_n(core_reset_n),
-        .cassette_id(3'd4),
-        .in_valid(record_valid[4]),
-        .in_ready(record_ready[4]),
-        .in_record(record_data[379:304]),
-        .in_horizon(horizon[159:128]),
-        .in_horizon_valid(horizon_valid[4]),
-        .in_horizon_inf(horizon_inf[4]),
-        .cfg_angle_div(cfg_angle_div),
-        .cfg_angle_mu(cfg_angle_mu),
-        .cfg_tof_div(cfg_tof_div),
-        .cfg_tof_mu(cfg_tof_mu),
-        .out_valid(mapped_valid[4]),
-        .out_ready(mapped_ready[4]),
-        .out_event(mapped_event[319:256]),
-        .out_horizon(mapped_horizon[159:128]),
-        .out_horizon_valid(mapped_horizon_valid[4]),
-        .out_horizon_inf(mapped_horizon_inf[4]),
-        .idle(mapper_idle[4])
-    );
-
-    evr_mapper u_mapper5 (
-        .clk(core_clk),
-        .rst_n(core_reset_n),
-        .cassette_id(3'd5),
-        .in_valid(record_valid[5]),
-        .in_ready(record_ready[5]),
-        .in_record(record_data[455:380]),
-        .in_horizon(horizon[191:160]),
-        .in_horizon_valid(horizon_valid[5]),
-        .in_horizon_inf(horizon_inf[5]),
-        .cfg_angle_div(cfg_angle_div),
-        .cfg_angle_mu(cfg_angle_mu),
-        .cfg_tof_div(cfg_tof_div),
-        .cfg_tof_mu(cfg_tof_mu),
-        .out_valid(mapped_valid[5]),
-        .out_ready(mapped_ready[5]),
-        .out_event(mapped_event[383:320]),
-        .out_horizon(mapped_horizon[191:160]),
-        .out_horizon_valid(mapped_horizon_valid[5]),
-        .out_horizon_inf(mapped_horizon_inf[5]),
-        .idle(mapper_idle[5])
-    );
-
-    evr_mapper u_mapper6 (
-        .clk(core_clk),
-        .rst_n(core_reset_n),
-        .cassette_id(3'd6),
-        .in_valid(record_valid[6]),
-        .in_ready(record_ready[6]),
-        .in_record(record_data[531:456]),
-        .in_horizon(horizon[223:192]),
-        .in_horizon_valid(horizon_valid[6]),
-        .in_horizon_inf(horizon_inf[6]),
-        .cfg_angle_div(cfg_angle_div),
-        .cfg_angle_mu(cfg_angle_mu),
-        .cfg_tof_div(cfg_tof_div),
-        .cfg_tof_mu(cfg_tof_mu),
-        .out_valid(mapped_valid[6]),
-        .out_ready(mapped_ready[6]),
-        .out_event(mapped_event[447:384]),
-        .out_horizon(mapped_horizon[223:192]),
-        .out_horizon_valid(mapped_horizon_valid[6]),
-        .out_horizon_inf(mapped_horizon_inf[6]),
-        .idle(mapper_idle[6])
-    );
-
-    evr_mapper u_mapper7 (
-        .clk(core_clk),
-        .rst_n(core_reset_n),
-        .cassette_id(3'd7),
-        .in_valid(record_valid[7]),
-        .in_ready(record_ready[7]),
-        .in_record(record_data[607:532]),
-        .in_horizon(horizon[255:224]),
-        .in_horizon_valid(horizon_valid[7]),
-        .in_horizon_inf(horizon_inf[7]),
-        .cfg_angle_div(cfg_angle_div),
-        .cfg_angle_mu(cfg_angle_mu),
-        .cfg_tof_div(cfg_tof_div),
-        .cfg_tof_mu(cfg_tof_mu),
-        .out_valid(mapped_valid[7]),
-        .out_ready(mapped_ready[7]),
-        .out_event(mapped_event[511:448]),
-        .out_horizon(mapped_horizon[255:224]),
-        .out_horizon_valid(mapped_horizon_valid[7]),
-        .out_horizon_inf(mapped_horizon_inf[7]),
-        .idle(mapper_idle[7])
-    );
+    genvar cassette;
+    generate
+        for (cassette = 0; cassette < 8; cassette = cassette + 1) begin : g_tag
+            localparam [2:0] CASSETTE = cassette;
+            assign tagged_record[79*cassette +: 79] = {CASSETTE, record_data[76*cassette +: 76]};
+        end
+    endgenerate
 
     // event order and output
-    evr_time_order u_time_order (
+    evr_time_order #(
+        .WIDTH(79)
+    ) u_time_order (
         .clk(core_clk),
         .rst_n(core_reset_n),
-        .in_valid(mapped_valid),
-        .in_ready(mapped_ready),
-        .in_event(mapped_event),
-        .in_horizon(mapped_horizon),
-        .in_horizon_valid(mapped_horizon_valid),
-        .in_horizon_inf(mapped_horizon_inf),
-        .out_valid(ordered_valid),
-        .out_ready(ordered_ready),
-        .out_event(ordered_event),
+        .in_valid(record_valid),
+        .in_ready(record_ready),
+        .in_event(tagged_record),
+        .in_horizon(horizon),
+        .in_horizon_valid(horizon_valid),
+        .in_horizon_inf(horizon_inf),
+        .out_valid(ordered_record_valid),
+        .out_ready(ordered_record_ready),
+        .out_event(ordered_record),
         .out_horizon(join_time),
         .out_horizon_valid(join_valid),
         .idle(time_order_idle)
+    );
+
+    // map the ordered records to event words
+    evr_mapper u_mapper (
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .in_cassette(ordered_record[78:76]),
+        .in_valid(ordered_record_valid),
+        .in_ready(ordered_record_ready),
+        .in_record(ordered_record[75:0]),
+        .cfg_angle_div(cfg_angle_div),
+        .cfg_angle_mu(cfg_angle_mu),
+        .cfg_tof_div(cfg_tof_div),
+        .cfg_tof_mu(cfg_tof_mu),
+        .out_valid(ordered_valid),
+        .out_ready(ordered_ready),
+        .out_event(ordered_event),
+        .idle(mapper_idle)
     );
 
     evr_event_out u_event_out (
@@ -850,7 +693,7 @@ module evr_top (
         .rst_n(core_reset_n),
         .start_request(bist_start),
         .partition_idle(partition_idle),
-        .pipeline_idle((&mapper_idle) & time_order_idle & event_out_idle & histogram_idle),
+        .pipeline_idle(mapper_idle & time_order_idle & event_out_idle & histogram_idle),
         .histogram_quiet(histogram_quiet),
         .stop(bist_stop),
         .histogram_locked(histogram_locked),
