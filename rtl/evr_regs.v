@@ -203,6 +203,18 @@ module evr_regs (
         end
     end
 
+    // Register the partitions' count pulses first, so that each counter's
+    // carry chain starts at a local register rather than across the die.
+    reg [31:0] count_pulse;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_pulse <= 32'd0;
+        end else begin
+            count_pulse <= cassette_count;
+        end
+    end
+
     // cassette counters, four per cassette in address order
     genvar index;
     generate
@@ -212,7 +224,7 @@ module evr_regs (
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     total <= 32'd0;
-                end else if (cassette_count[index]) begin
+                end else if (count_pulse[index]) begin
                     total <= total + 32'd1;
                 end
             end
