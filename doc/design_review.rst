@@ -242,8 +242,7 @@ changed. A run marked open has not landed yet.
        instead of 124.
      - Moderate
      - The partition sends a cluster record with its time of flight in ticks,
-       with T0 chosen at close, and one mapper per stream in the top forms
-       the bins after the link.
+       with T0 chosen at close, and the top forms the bins after the link.
      - ``edges``, ``histogram``
    * - D22
      - The hit buffer's single port gives one access a cycle, so a hit needs
@@ -256,3 +255,22 @@ changed. A run marked open has not landed yet.
        update two cycles at the same sustained rate. Bursts of one hit a
        cycle still enter the buffer.
      - ``bursts``, and the workload figure (open)
+   * - D23
+     - First synthesis with one mapper per stream gave the top 83,945 cells
+       against the 46,000 of its limit, because each mapper's two Barrett
+       dividers came to about 7,600 cells and only one record a cycle can
+       leave the time order anyway.
+     - Serious
+     - The time order carries cluster records tagged with their cassette, and
+       one mapper after it forms every event word. The top then synthesized
+       to 27,181 cells.
+     - first synthesis; every bench run
+   * - D24
+     - First synthesis at ``SLOTS`` = 4 gave 30,901 cells a partition and at
+       ``SLOTS`` = 2 gave 24,977, against the planned 26,000. A partition
+       laid out at 62% with its scan flops and repair buffers then needs
+       about 1.30 mm2, so the die comes out well over the 7 mm2 allotment.
+     - Serious
+     - ``SLOTS`` is set to 2, the value nearest the planned size. The area
+       overrun stays open with its figures.
+     - first synthesis; placement

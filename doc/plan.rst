@@ -33,9 +33,9 @@ Levels and names
    * - Top
      - ``evr_top``
      - one
-     - Boundary wiring, eight mappers (``evr_mapper`` with
-       ``evr_barrett_divider``), time order (``evr_time_order`` of
-       ``evr_merge_node``), event output (``evr_event_out``), histogram
+     - Boundary wiring, time order (``evr_time_order`` of
+       ``evr_merge_node``), one mapper (``evr_mapper`` with
+       ``evr_barrett_divider``), event output (``evr_event_out``), histogram
        (``evr_histogram`` of ``evr_histogram_bank``), ``evr_axi_slave``,
        ``evr_regs``, ``evr_tap``, ``evr_bist_ctrl`` and one BIST engine
      - 8 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` behind ``evr_sram_tp512x32``,
@@ -105,15 +105,16 @@ The top has these units.
    partitions (cassettes 1 and 2, 3 and 4, 5 and 6). It holds no logic. The
    other four boundaries are wired inside the partitions, and the outer edges
    of cassettes 0 and 7 are tied off.
-2. Eight mappers, one per stream, turn cluster records into event words. Each
+2. The time order is a tree of merge nodes (8 to 4 to 2 to 1), each with a
+   two-entry output FIFO, so it sustains one record a cycle. It orders the
+   cluster records, each tagged with its cassette, by (start, cassette).
+3. One mapper after the time order turns each record into an event word. Each
    division multiplies by the precomputed reciprocal and corrects the quotient
    once, as in "Review of Modular Multiplication Algorithms over Prime Fields
    for Public-Key Cryptosystems" (Cryptography 2025), sections 3.1.1 and 4.2.
-   The 24-bit multiply is pipelined over two stages. A mapper passes its
-   stream's horizon on and holds it no later than the earliest start still
-   inside the mapper.
-3. The time order is a tree of merge nodes (8 to 4 to 2 to 1), each with a
-   two-entry output FIFO, so it sustains one event a cycle.
+   The 24-bit multiply is pipelined over two stages. Mapping after ordering
+   needs one mapper instead of eight, because only one record a cycle leaves
+   the time order.
 4. The event output is a two-entry skid buffer on ``event_*``.
 5. The histogram has eight banks (bank = bin bits 2:0, address = bin bits
    11:3). Updates, clears and AXI reads of a bank pass through one pipeline:
@@ -165,7 +166,7 @@ of neighbouring partitions face each other across a channel. Over the strips
 only Metal5 is free for routing, because the macros block Metal1 to Metal4.
 
 The top strip holds, from south to north, the south band with the boundary
-wiring, the mappers and the first levels of the time order, then two rows of
+wiring and the first levels of the time order, then two rows of
 four histogram SRAMs. The lower row is flipped so that both rows face the
 update band between them. The four columns are 685.5 um wide with 30 um gaps,
 2,832 um in all. That leaves an east block about 800 um wide for the last
@@ -397,7 +398,7 @@ gates are open during shift.
 Memory BIST is started from the TAP (``MBIST_START``) and runs at speed in
 ``mbist`` mode. The start crosses into the core domain through ``evr_sync``.
 The BIST controller then closes the hit ports and the AXI port, lets each
-cassette drain and close its clusters, and waits until the mappers, the time
+cassette drain and close its clusters, and waits until the mapper, the time
 order, the event output and the histogram are empty. After one idle cycle it
 runs one engine in each partition and one in the top. Each engine drives a
 March C- test with solid backgrounds through the BIST ports of its SRAMs and

@@ -33,7 +33,7 @@ if {[env_or DIE_SIZE ""] ne ""} {
 } elseif {$design eq "evr_partition"} {
   # Keep the nominal aspect ratio and scale the area to the target utilization
   lassign $nominal_die nominal_width nominal_height
-  set footprint [expr {($cell_area + $macro_area) / $target_utilization}]
+  set footprint [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
   set die_width [expr {sqrt($footprint * $nominal_width / $nominal_height)}]
   set die_height [expr {$footprint / $die_width}]
 } else {
@@ -45,7 +45,7 @@ if {[env_or DIE_SIZE ""] ne ""} {
   # Grow the northern strip until its rows hold the top's cells at the target utilization
   set sram_master [[ord::get_db] findMaster $histogram_sram_master]
   set kept_out [expr {8 * ([to_um [$sram_master getWidth]] + 2 * $sram_halo) * ([to_um [$sram_master getHeight]] + 2 * $sram_halo)}]
-  set needed [expr {($cell_area / $target_utilization + $kept_out) / ($die_width - 2 * $margin_x)}]
+  set needed [expr {($cell_area * $cell_growth / $target_utilization + $kept_out) / ($die_width - 2 * $margin_x)}]
   set strip_height [expr {max($north_strip_height, $needed)}]
   set die_height [expr {2 * $margin_y + $partition_height + $strip_height}]
   step_message [format "northern strip %.1f um for %.0f um2 of cells" $strip_height $cell_area]

@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 step_message "timing-driven global placement"
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 estimate_parasitics -placement
+# Buffer every port, so that each port is driven or loaded by one cell near it
+step_message "buffer_ports"
+buffer_ports
 step_message "repair_design"
 repair_design
 connect_supplies

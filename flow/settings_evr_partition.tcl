@@ -5,6 +5,9 @@ set uses_partition 0
 # Floorplan
 set nominal_die {880 1190}
 set target_utilization 0.62
+# Scan flops and timing repair grew the cells from 486,000 um2 synthesized to
+# 619,000 um2 placed, so the outline is sized for the placed area
+set cell_growth 1.27
 set die_margin {7.68 7.56}
 set hit_sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set west_sram_pattern {*hit_buffer0/*}

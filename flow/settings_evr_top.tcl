@@ -9,6 +9,7 @@ set partition_channel 40.0
 set partition_halo 20.0
 set north_strip_height 640.0
 set target_utilization 0.50
+set cell_growth 1.27
 set east_block_width 800.0
 set histogram_sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 # Between the memory rows; the mappers take the rest of the strip above the partitions
