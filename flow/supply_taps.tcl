@@ -168,7 +168,8 @@ set parts [lsort -integer -index 0 $parts]
 set strap_half [expr {[to_dbu $channel_strap_width] / 2}]
 set strap_top [$die yMax]
 foreach inst [instances_of_masters $histogram_sram_master] {
-  set strap_top [expr {min($strap_top, [[$inst getBBox] yMin] - [to_dbu $sram_halo])}]
+  # Stop short of the memories' own grid, whose straps reach into their halo
+  set strap_top [expr {min($strap_top, [[$inst getBBox] yMin] - [to_dbu [expr {3 * $sram_halo}]])}]
 }
 set added 0
 for {set index 1} {$index < [llength $parts]} {incr index} {
@@ -188,14 +189,32 @@ for {set index 1} {$index < [llength $parts]} {incr index} {
     if {$present} {
       continue
     }
-    set x [free_bridge_x [expr {($channel_x1 + $channel_x2) / 2}] $strap_half $y1 $y2]
-    if {$x - $strap_half - $tap_spacing < $channel_x1 || $x + $strap_half + $tap_spacing > $channel_x2} {
+    # Narrow the strap where a core strap already takes part of the channel
+    set fitted 0
+    foreach half [list $strap_half [expr {$strap_half * 3 / 4}] [expr {$strap_half / 2}]] {
+      set x [free_bridge_x [expr {($channel_x1 + $channel_x2) / 2}] $half $y1 $y2]
+      if {$x - $half - $tap_spacing >= $channel_x1 && $x + $half + $tap_spacing <= $channel_x2} {
+        set fitted 1
+        break
+      }
+    }
+    if {!$fitted} {
+      foreach other [$block getNets] {
+        if {![$other isSpecial]} {
+          continue
+        }
+        foreach box [special_boxes $other $bridge_layer] {
+          if {[$box xMax] > $channel_x1 && [$box xMin] < $channel_x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            puts "channel blocked by [$other getName] TopMetal1 [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]"
+          }
+        }
+      }
       error "no room for a [$net getName] strap in the channel at x = [to_um $channel_x1] um"
     }
     set swire [odb::dbSWire_create $net ROUTED]
     lassign [ring_line $net south] line_x1 line_y1 line_x2 line_y2
-    set x1 [expr {$x - $strap_half}]
-    set x2 [expr {$x + $strap_half}]
+    set x1 [expr {$x - $half}]
+    set x2 [expr {$x + $half}]
     odb::dbSBox_create $swire $bridge_layer $x1 $line_y1 $x2 $y2 STRIPE
     foreach box [special_boxes $net $top_layer] {
       set cross_y1 [expr {max([$box yMin], $line_y1)}]
