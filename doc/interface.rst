@@ -178,7 +178,7 @@ Clustering
 ----------
 
 Each cassette has its own cluster store with ``STORE`` entries, of which at
-most ``SLOTS`` may be open at once (``SLOTS`` = 4 and ``STORE`` = ``SLOTS`` + 4
+most ``SLOTS`` may be open at once (``SLOTS`` = 2 and ``STORE`` = ``SLOTS`` + 4
 in this build). The cluster engine takes one word from the hit buffer every
 second cycle at most. For each word, in this order:
 
@@ -198,6 +198,11 @@ second cycle at most. For each word, in this order:
    ``SLOTS`` clusters are open and the store has a free entry. If ``SLOTS``
    clusters are open, the hit is dropped and counted in ``DROP_SLOT``. If the
    store is full, it is dropped and counted in ``DROP_STORE``.
+
+A hit that finds every slot open while the store is also full counts in
+``DROP_SLOT``. The entry of a cluster that was merged into another, or taken by
+the neighbour, is freed when it reaches the head of the store, so it counts
+against ``STORE`` until every older cluster has left.
 
 Joining and expiry use only a cluster's own hits. Clustering therefore depends
 only on the hit times, never on stalls. ``DROP_STORE`` does depend on
@@ -241,6 +246,10 @@ The link works through the boundary's two cassettes as follows.
 2. If the oldest linked cluster there starts no later than the offer, the offer
    is merged into it in the same cycle, and the offering cluster is removed.
    This is the one-cycle merge, across partitions too.
+   An offer that meets its linked cluster in the cycle in which the cluster
+   engine writes that cluster is answered as if no cluster were linked. The
+   pair then forms when the other cluster offers itself, so the event is the
+   same and only leaves later.
 3. If the oldest linked cluster starts later, it is bound to the offering
    cluster. When it closes, or at once if it is already closed, it is merged
    into the offering cluster and removed on its own side.

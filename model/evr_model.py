@@ -199,6 +199,7 @@ class CassetteModel:
         self.join_time = None
         self.epoch = 0
         self.flags = []
+        self.merged_away = []
 
     # lifetime
 
@@ -213,6 +214,7 @@ class CassetteModel:
         self.enabled = False
         self.join_time = None
         self.epoch += 1
+        self.merged_away = []
         for cluster in self.closed:
             cluster.gone = True
 
@@ -247,16 +249,26 @@ class CassetteModel:
     def store_bounds(self, time):
         sure = len(self.open)
         possible = len(self.open)
-        for cluster in self.closed:
-            if cluster.gone or cluster.epoch != self.epoch:
-                continue
+        present = [cluster.serial for cluster in self.open]
+        stored = [cluster for cluster in self.closed if not cluster.gone and cluster.epoch == self.epoch]
+        stored.sort(key=lambda cluster: (time_difference(cluster.start, time), cluster.serial))
+        # Clusters leave in start order, so one that may still be stored holds every later one.
+        held = False
+        for cluster in stored:
             if self.blocked(cluster):
                 sure += 1
-                possible += 1
-            elif time_difference(time, cluster.end) <= self.drain_lag:
-                possible += 1
+            elif held or time_difference(time, cluster.end) <= self.drain_lag:
+                held = True
             else:
                 cluster.gone = True
+                continue
+            possible += 1
+            present.append(cluster.serial)
+        # The specification does not say when the entry of a cluster merged into another one becomes free.
+        # Such an entry counts as possibly held while any cluster opened before it may still be stored.
+        oldest = min(present) if present else None
+        self.merged_away = [serial for serial in self.merged_away if oldest is not None and oldest < serial]
+        possible += len(self.merged_away)
         return sure, possible
 
     # words
@@ -354,6 +366,7 @@ class CassetteModel:
         for other in others:
             merge_clusters(base, other)
             self.open.remove(other)
+            self.merged_away.append(other.serial)
 
         base.hits += 1
         if time_difference(time, base.last) > 0:

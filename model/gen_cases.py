@@ -482,7 +482,7 @@ def straddle(cassette, pulse_time, channel):
     return [wire(pulse_time - 3, channel), wire(pulse_time - 1, channel + 1), wire(pulse_time + 2, channel + 1)]
 
 
-def directed_specials(cassette, time):
+def directed_specials(cassette, time, step):
     """Joining, merging and candidate rules at one cassette near a time."""
     hits = []
     # pair two neighbours of one time, so the lower channel is the candidate
@@ -490,14 +490,17 @@ def directed_specials(cassette, time):
     hits.append(wire(time, 11, exact=True))
     hits.append(strip(time + 2, 20 + cassette))
     # merge two clusters through a hit that touches both
-    base = time + 120
+    base = time + step
     hits += [wire(base, 5), wire(base + 1, 9), wire(base + 3, 6), wire(base + 4, 8), wire(base + 6, 7)]
     # send an event of strips only, which is unbinned and names its cassette
-    hits += [strip(time + 240, 40), strip(time + 242, 41), strip(time + 243, 39)]
+    base += step
+    hits += [strip(base, 40), strip(base + 2, 41), strip(base + 3, 39)]
     # let a strip join the oldest cluster without a strip
-    hits += [wire(time + 360, 15), wire(time + 362, 22), strip(time + 364, 7), strip(time + 366, 8)]
+    base += step
+    hits += [wire(base, 15), wire(base + 2, 22), strip(base + 4, 7), strip(base + 6, 8)]
     # leave wires unpaired, so the earliest is the candidate
-    hits += [wire(time + 480, 18), wire(time + 482, 20), wire(time + 484, 18)]
+    base += step
+    hits += [wire(base, 18), wire(base + 2, 20), wire(base + 4, 18)]
     return hits
 
 
@@ -507,8 +510,8 @@ def build_smoke():
         case = Case("smoke", config, seed=seed)
         rng = case.rng
         begin = 0x1000
-        end = begin + 10000
-        pulses = [begin + 500, begin + 2600, begin + 4700, begin + 9300]
+        end = begin + 13000
+        pulses = [begin + 500, begin + 2600, begin + 5000, begin + 9000]
         extra = {}
         for cassette in range(CASSETTES):
             hits = []
@@ -516,7 +519,7 @@ def build_smoke():
             hits += [wire(begin + 60, 14), wire(begin + 62, 15)]
             hits += straddle(cassette, pulses[1], 6 + cassette)
             hits += straddle(cassette, pulses[2], 20 - cassette)
-            hits += directed_specials(cassette, begin + 3000 + 17 * cassette)
+            hits += directed_specials(cassette, begin + 3000 + 17 * cassette, 420)
             # share one start across the cassettes, so ties go to the lower cassette
             hits += [wire(begin + 6000, 10 + cassette), wire(begin + 6003, 11 + cassette)]
             extra[cassette] = hits
@@ -532,7 +535,7 @@ def build_smoke():
         edges_low[7] += [wire(begin + 7000, 31), wire(begin + 7002, 30)]
         for cassette in range(CASSETTES):
             extra[cassette] += edges_low[cassette]
-        streams = random_cassette_traffic(case, rng, begin, end, pulses, extra)
+        streams = random_cassette_traffic(case, rng, begin, end, pulses, extra, spacing=(90, 160))
         preamble(case, config, check_registers=True)
         case.call(CALL_JTAG_BASIC)
         case.go(1)
@@ -551,14 +554,15 @@ def build_smoke():
 def build_bursts():
     config = Config(window=8, longest=32, angle_div=9, tof_div=37)
     for seed in range(1, 60):
-        case = Case("bursts", config, seed=seed, drain_lag=600)
+        case = Case("bursts", config, seed=seed, drain_lag=1000)
         rng = case.rng
         begin = 0x2000_0000
-        end = begin + 12000
-        pulses = [begin + 300 + 1500 * k for k in range(8)]
-        streams = random_cassette_traffic(case, rng, begin, end, pulses, spacing=(90, 170))
+        end = begin + 16000
+        pulses = [begin + 300 + 1500 * k for k in range(11)]
+        streams = random_cassette_traffic(case, rng, begin, end, pulses, spacing=(170, 270))
         preamble(case, config)
-        case.skew(600)
+        # Limit the skew, because a stream that runs far ahead keeps its closed clusters stored for longer than the drain lag.
+        case.skew(300)
         case.rate(16)
         case.sink(SINK_STALLS, 100)
         case.go(1)
@@ -593,8 +597,8 @@ def build_wrap():
         case = Case("wrap", config, seed=seed)
         rng = case.rng
         begin = (1 << 32) - 5000
-        end = begin + 10000
-        pulses = [begin + 200, begin + 2300, (1 << 32) - 2, (1 << 32) + 2200, (1 << 32) + 4300]
+        end = begin + 12500
+        pulses = [begin + 200, begin + 2300, (1 << 32) - 2, (1 << 32) + 2200, (1 << 32) + 4300, (1 << 32) + 6400]
         extra = {}
         for cassette in range(CASSETTES):
             hits = []
@@ -605,13 +609,13 @@ def build_wrap():
             extra[cassette] = hits
         low = {cassette: [] for cassette in range(CASSETTES)}
         for boundary in range(CASSETTES - 1):
-            time = (1 << 32) - 700 + 150 * boundary
+            time = (1 << 32) - 1400 + 200 * boundary
             low_hits, high_hits = edge_pair(boundary, time, boundary % 2 == 0, 2, 3, 3, 10)
             low[boundary] += low_hits
             low[boundary + 1] += high_hits
         for cassette in range(CASSETTES):
             extra[cassette] += low[cassette]
-        streams = random_cassette_traffic(case, rng, begin, end, pulses, extra)
+        streams = random_cassette_traffic(case, rng, begin, end, pulses, extra, spacing=(90, 160))
         preamble(case, config)
         case.go(1)
         for cassette in range(CASSETTES):
@@ -638,7 +642,8 @@ def build_slots():
     # open every slot of cassette 2, then send hits that need one more
     first = begin + 100
     layout = [(index, 1 + 3 * index) for index in range(SLOTS)]
-    slot_hits = [pulse(begin + 5)]
+    # The time markers let the first cluster of cassette 3 close and leave before its long cluster starts.
+    slot_hits = [pulse(begin + 5), marker(begin + 40)]
     for offset, channel in layout:
         slot_hits.append(wire(first + offset, channel))
     slot_hits += [
@@ -654,12 +659,17 @@ def build_slots():
     ]
 
     # hold the store of cassette 3 behind one long cluster
+    # Each short cluster expires before the next one opens, so the long cluster and one short one hold the slots.
     long_start = begin + 100
-    store_hits = [pulse(begin + 5)]
-    store_hits += [wire(long_start + 3 * k, 15 + (k % 2)) for k in range(21)]
     short_channels = [1, 4, 7, 10, 20, 23, 26, 29]
-    for index in range(STORE + 8):
-        store_hits.append(wire(long_start + 1 + 3 * index, short_channels[index % 8]))
+    store_hits = [pulse(begin + 5)]
+    # start the long cluster one entry further on, after a cluster that has left
+    store_hits += [wire(begin + 20, 25), marker(begin + 40)]
+    store_hits += [wire(long_start + 3 * k, 15 + (k % 2)) for k in range(21)]
+    for index in range(STORE + 1):
+        store_hits.append(wire(long_start + 1 + (window + 1) * index, short_channels[index % 8]))
+    # drop a hit while the long cluster and a short one hold both slots
+    store_hits.append(wire(long_start + window + 3, 28))
 
     case.barrier([2, 3], 1)
     case.send_words(2, assemble(slot_hits, begin, begin + 400))
@@ -675,9 +685,9 @@ def build_slots():
         slot_hits.append(wire(second + SLOTS, channel, exact=True))
     slot_hits.append(wire(second + SLOTS + 1, 27))
     slot_hits.append(strip(second + SLOTS + 2, 62))
-    store_hits = [wire(second + 5 + 5 * k, 15) for k in range(13)]
-    for index in range(STORE + 4):
-        store_hits.append(wire(second + 7 + 5 * index, short_channels[index % 8]))
+    store_hits = [wire(second + 5 * k, 15) for k in range(13)]
+    for index in range(STORE):
+        store_hits.append(wire(second + 3 + (window + 2) * index, short_channels[index % 8]))
     for cassette, hits in ((2, slot_hits), (3, store_hits)):
         case.stream_wait_events(cassette, first_round)
         case.model.drain(cassette)
@@ -925,6 +935,8 @@ def build_edges():
         assert time < end - 500
         streams = random_cassette_traffic(case, rng, begin, end, pulses, extra, spacing=(120, 220))
         preamble(case, config)
+        # Run the front-end at half the usual rate, because the words of the wide cluster come faster than the engine takes them.
+        case.rate(2)
         case.go(1)
         for cassette in range(CASSETTES):
             case.barrier([cassette], 1)
@@ -956,7 +968,7 @@ def build_histogram():
                 time = begin + 400 + 500 * k
                 hits += [wire(time, 10), wire(time + 2, 11)]
             extra[cassette] = hits
-        streams = random_cassette_traffic(case, rng, begin, middle, pulses, extra, spacing=(50, 100))
+        streams = random_cassette_traffic(case, rng, begin, middle, pulses, extra, spacing=(70, 130))
         preamble(case, config)
         case.call(CALL_HIST_PROBES_ON)
         case.go(1)
@@ -987,7 +999,7 @@ def build_histogram():
         extra = {}
         for cassette in range(CASSETTES):
             extra[cassette] = [wire(middle + 600 + 150 * k, 12 + k % 3) for k in range(10)]
-        streams = random_cassette_traffic(case, rng, middle, end, pulses, extra, spacing=(60, 110))
+        streams = random_cassette_traffic(case, rng, middle, end, pulses, extra, spacing=(80, 140))
         for cassette in range(CASSETTES):
             case.send_words(cassette, streams[cassette][1:])
         case.call(CALL_HIST_PROBES_ON)
@@ -1064,7 +1076,7 @@ def build_bist():
                     hits.append(wire(time, rng.randint(3, 28)))
                 else:
                     hits.append(strip(time, rng.randint(0, 63)))
-                time += config.window + 1 + rng.randint(12, 20)
+                time += config.window + 1 + rng.randint(17, 25)
             words = assemble(hits, burst_begin, burst_end, final_marker=False)
             # Twelve cycles a word keep the eight cassettes below one event a cycle.
             case.send_words(cassette, words, [10] * len(words))

@@ -1,8 +1,8 @@
 // Power workload: every cassette offered a word every cycle
 
-  // each cassette keeps one wire cluster open in every slot, in groups of two neighbouring channels
-  // (1-2, 5-6, up to 29-30 with eight slots); a group gets a hit every SLOTS ticks, so with WINDOW 8 and
-  // LONGEST 3 * SLOTS each cluster takes four hits
+  // Each cassette keeps one wire cluster open in every slot, one group of two neighbouring channels a slot
+  // (1-2 and 17-18 with two slots). A group gets a hit every SLOTS ticks, so with WINDOW 8 and
+  // LONGEST 3 * SLOTS each cluster takes four hits.
   localparam int WORKLOAD_GROUPS = `EVR_SLOTS;
   localparam int WORKLOAD_PITCH = 32 / WORKLOAD_GROUPS;
   localparam int WORKLOAD_LONGEST = 3 * WORKLOAD_GROUPS;
@@ -22,6 +22,7 @@
   logic [2:0] workload_last_cassette;
   bit [CASSETTES-1:0] workload_finished;
   longint unsigned workload_event_hits;
+  longint unsigned workload_group_hits [CASSETTES][WORKLOAD_GROUPS];
   int unsigned workload_bad_events;
 
   function automatic logic [31:0] lfsr_next(input logic [31:0] state);
@@ -101,8 +102,22 @@
       if (workload_bad_events <= 5) begin
         fail({"workload event breaks the pattern: ", describe_event(word)});
       end
+    end else begin
+      workload_group_hits[word[53:51]][(channel - 1) / WORKLOAD_PITCH] += word[63:61];
     end
   endtask
+
+  // count the hits that the driver sends to one group
+  function automatic longint unsigned workload_sent_hits(input int group);
+    longint unsigned count;
+    count = 0;
+    for (int index = 1; index < WORKLOAD_WORDS; index++) begin
+      if (index % WORKLOAD_PULSE_PERIOD != 0 && index % WORKLOAD_GROUPS == group) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   task automatic run_workload();
     logic [31:0] value;
@@ -114,6 +129,11 @@
     workload_have_last = 1'b0;
     workload_event_hits = 0;
     workload_bad_events = 0;
+    for (int k = 0; k < CASSETTES; k++) begin
+      for (int g = 0; g < WORKLOAD_GROUPS; g++) begin
+        workload_group_hits[k][g] = 0;
+      end
+    end
     wait_hist_clear();
     axi_write(ADDRESS_WINDOW, 32'd8, 4'hF);
     axi_write(ADDRESS_LONGEST, WORKLOAD_LONGEST, 4'hF);
@@ -176,6 +196,18 @@
     if (workload_event_hits + drops != accepted_hits) begin
       fail($sformatf("workload: %0d hits in events and %0d dropped, but %0d hits accepted",
                      workload_event_hits, drops, accepted_hits));
+    end
+
+    // check that every slot carried the hits of its own group
+    if (drops == 0) begin
+      for (int k = 0; k < CASSETTES; k++) begin
+        for (int g = 0; g < WORKLOAD_GROUPS; g++) begin
+          if (workload_group_hits[k][g] != workload_sent_hits(g)) begin
+            fail($sformatf("workload: cassette %0d has %0d hits of group %0d in its events, %0d were sent",
+                           k, workload_group_hits[k][g], g, workload_sent_hits(g)));
+          end
+        end
+      end
     end
     if (unbinned_total != 0) begin
       fail($sformatf("workload: %0d unbinned events", unbinned_total));
