@@ -47,6 +47,10 @@ if {[env_or DIE_SIZE ""] ne ""} {
   set kept_out [expr {8 * ([to_um [$sram_master getWidth]] + 2 * $sram_halo) * ([to_um [$sram_master getHeight]] + 2 * $sram_halo)}]
   set needed [expr {($cell_area * $cell_growth / $target_utilization + $kept_out) / ($die_width - 2 * $margin_x)}]
   set strip_height [expr {max($north_strip_height, $needed)}]
+
+  # Keep the south band and the update band clear of the two memory rows
+  set sram_stack [expr {2 * [to_um [$sram_master getHeight]] + $update_band_height + $south_band_height}]
+  set strip_height [expr {max($strip_height, $sram_stack)}]
   set die_height [expr {2 * $margin_y + $partition_height + $strip_height}]
   step_message [format "northern strip %.1f um for %.0f um2 of cells" $strip_height $cell_area]
 }
@@ -140,12 +144,64 @@ if {$design eq "evr_partition"} {
   set_io_pin_constraint -pin_names [bterms_matching {hit0_*}] -region bottom:$west_start-$die_center_x
   set_io_pin_constraint -pin_names [bterms_matching {hit1_*}] -region bottom:$die_center_x-$east_end
 
-  # Put edge links at the ends of the north edge, streams in the middle, the rest anywhere on it
+  # Order the edge-link pins from each end of the north edge inwards, each hi pin at the mirror
+  # of the lo pin that it meets in the neighbour. The wires between two partitions then run
+  # side by side across the channel instead of crossing each other above it.
+  set link_pins {}
+  foreach name [bterms_matching {lo_*}] {
+    if {![regexp {^lo_([a-z]+)_(out|in)(_valid|_inf)?(\[([0-9]+)\])?$} $name -> bus direction flag - bit]} {
+      error "edge-link port $name has no partner rule"
+    }
+    set partner [expr {$direction eq "out" ? "in" : "out"}]
+    set mirror "hi_${bus}_$partner$flag[expr {$bit eq "" ? "" : "\[$bit\]"}]"
+    if {[$block findBTerm $mirror] eq "NULL"} {
+      error "edge-link port $name has no partner $mirror"
+    }
+    set flag_rank [expr {$flag eq "_valid" ? 0 : ($flag eq "" ? 1 : 2)}]
+    set key [list [lsearch -exact $link_bus_order $bus] $flag_rank [expr {$bit eq "" ? 0 : $bit}] [expr {$direction eq "in"}]]
+    lappend link_pins [list $key $name $mirror]
+  }
+  set link_pins [lsort -command {apply {{a b} {
+    foreach x [lindex $a 0] y [lindex $b 0] {
+      if {$x != $y} {
+        return [expr {$x < $y ? -1 : 1}]
+      }
+    }
+    return 0
+  }}} $link_pins]
+  set link_end [expr {$link_pin_start + ([llength $link_pins] - 1) * $link_pin_step}]
+  lassign [lrange $north_pin_groups 1 2] - lo_region_end
+  if {$link_end > $lo_region_end * $die_width} {
+    error [format "%d edge-link pins need %.1f um, beyond their region" [llength $link_pins] $link_end]
+  }
+  set placed_links {}
+  set index 0
+  foreach item $link_pins {
+    lassign $item - name mirror
+    set x [expr {$link_pin_start + $index * $link_pin_step}]
+    set layer [lindex $pin_layers_vertical [expr {$index % [llength $pin_layers_vertical]}]]
+    place_pin -pin_name $name -layer $layer -location [list $x $die_height] -pin_size $link_pin_size -force_to_die_boundary
+    place_pin -pin_name $mirror -layer $layer -location [list [expr {$die_width - $x}] $die_height] \
+      -pin_size $link_pin_size -force_to_die_boundary
+    lappend placed_links $name $mirror
+    incr index
+  }
+  step_message [format "%d edge-link pin pairs from each end of the north edge to %.1f um" [llength $link_pins] $link_end]
+
+  # Put streams in the middle of the north edge, the rest anywhere on it
   set grouped {hit0_* hit1_*}
   foreach {patterns start end} $north_pin_groups {
     set x1 [expr {$start * $die_width}]
     set x2 [expr {$end * $die_width}]
-    set_io_pin_constraint -pin_names [bterms_matching $patterns] -region top:$x1-$x2
+    set names {}
+    foreach name [bterms_matching $patterns] {
+      if {[lsearch -exact $placed_links $name] < 0} {
+        lappend names $name
+      }
+    }
+    if {[llength $names] > 0} {
+      set_io_pin_constraint -pin_names $names -region top:$x1-$x2
+    }
     lappend grouped {*}$patterns
   }
   set grouped_names [bterms_matching $grouped]
@@ -277,7 +333,7 @@ if {$design eq "evr_partition"} {
   set_io_pin_constraint -pin_names [bterms_matching $east_pin_patterns] -region right:$east_low-$die_height
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_min_tracks -min_distance_in_tracks
 
 # Connect supplies
 connect_supplies

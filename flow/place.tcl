@@ -9,7 +9,18 @@ set block [ord::get_db_block]
 step_message "timing-driven global placement"
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 estimate_parasitics -placement
-# Buffer every port, so that each port is driven or loaded by one cell near it
+# Keep the listed ports wired straight to their block pins. A port buffer has no row
+# between the die edge and a block, so it lands beyond the block and its wires run back.
+set direct_nets 0
+foreach bterm [$block getBTerms] {
+  if {[matches_any [$bterm getName] $direct_port_patterns] && [$bterm getNet] ne "NULL"} {
+    set_dont_touch [[$bterm getNet] getName]
+    incr direct_nets
+  }
+}
+step_message "$direct_nets port nets kept without buffers"
+
+# Buffer every other port, so that each is driven or loaded by one cell near it
 step_message "buffer_ports"
 buffer_ports
 step_message "repair_design"

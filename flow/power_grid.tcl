@@ -15,13 +15,21 @@ proc add_straps {grid straps} {
   }
 }
 
+# Narrow via stacks from the rails, which otherwise block Metal2 to Metal5 under the whole strap
+proc rail_via_options {layers} {
+  if {[lindex $layers 0] eq "Metal1"} {
+    return [list -max_columns $::rail_via_columns]
+  }
+  return {}
+}
+
 if {$design eq "evr_partition"} {
   # Build rails and straps, with the supply pins on the top layer of the grid
   define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
   add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
   add_straps core $core_straps
   foreach layers $core_connects {
-    add_pdn_connect -grid core -layers $layers
+    add_pdn_connect -grid core -layers $layers {*}[rail_via_options $layers]
   }
 
   # Join the memories' Metal4 supply pins, which run across the strips
@@ -39,7 +47,7 @@ if {$design eq "evr_partition"} {
   add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
   add_straps core $core_straps
   foreach layers $core_connects {
-    add_pdn_connect -grid core -layers $layers
+    add_pdn_connect -grid core -layers $layers {*}[rail_via_options $layers]
   }
 
   # Cross the histogram memories' Metal4 supply pins with Metal5

@@ -9,6 +9,11 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set tech_lef $platform_lef_dir/sg13g2_tech.lef
 set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
+# The floorplan check's test case was written with the kit's own LEF, so its recipe names that
+if {[info exists ::env(KIT_LEF)] && $::env(KIT_LEF) eq "1"} {
+  set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+  set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+}
 set sram_dir $kit_dir/sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 

@@ -19,6 +19,14 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
+# Three tracks apart, so that each group of north pins spreads over its region
+set pin_min_tracks 3
+set direct_port_patterns {}
+# Edge-link pins, placed in pairs from both ends of the north edge at two tracks a pin
+set link_bus_order {offer reply open time}
+set link_pin_start 1.92
+set link_pin_step 0.96
+set link_pin_size {0.2 0.72}
 # Regions of the north edge as fractions of the width, west to east
 set north_pin_groups {
   {lo_*} 0.00 0.30
@@ -37,6 +45,9 @@ set rail_width 0.44
 set core_straps {
   TopMetal1 4.0 30.0 7.5 11.0
 }
+# Two columns of cuts from each rail, where a stack as wide as the strap took most of the
+# vertical tracks under it; each rail crossing carries microamperes
+set rail_via_columns 2
 set core_connects {{Metal1 TopMetal1}}
 set sram_grid_halo 2.0
 set sram_grid_extent -grid_over_pg_pins
@@ -57,8 +68,10 @@ set sync_first_stage_patterns {*sync*stage1*}
 set scan_enable_max_fanout 8
 
 # Placement
-set place_density 0.70
-set initial_place_density 0.70
+# Below 0.70, so that the logic fills the south centre between the strips instead of
+# packing under the north edge, where vertical demand was twice the capacity
+set place_density 0.60
+set initial_place_density 0.60
 # Global route capacity held back on each layer, for the overflow estimate
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

@@ -12,8 +12,12 @@ set target_utilization 0.50
 set cell_growth 1.27
 set east_block_width 800.0
 set histogram_sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
-# Between the memory rows; the mappers take the rest of the strip above the partitions
-set update_band_height 150.0
+# Between the memory rows. At 150 um the trial route left it nearly empty, and 110 um still
+# holds the bank pipelines with a few tracks of overflow, for 40 um less die height.
+set update_band_height 110.0
+# Clear height between the partitions and the lower memory row, for the partitions' north pins,
+# the edge links across the channels and the first time-order level (200 um still overflowed)
+set south_band_height 250.0
 set min_sram_column_gap 40.0
 set sram_halo 20.0
 
@@ -24,6 +28,9 @@ set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 set hit_pin_length 0.72
 set east_pin_patterns {event_* s_axi_* axi_clk axi_rst_n jtag_* scan_*}
+set pin_min_tracks 2
+# Hit ports wired straight up to the partition pins; their buffers had crossed the channels twice
+set direct_port_patterns {hit*}
 
 # Power grid
 # Layer, width, pitch, offset and gap to the other net's strap. TopMetal2 carries supply only.
@@ -37,6 +44,9 @@ set core_straps {
   TopMetal1 10.0 60.0 20.0 20.0
   TopMetal2 24.0 75.0 10.0 13.5
 }
+# Two columns of cuts from each rail, where a stack as wide as the strap took most of the
+# vertical tracks under it; each rail crossing carries microamperes
+set rail_via_columns 2
 set core_connects {{Metal1 TopMetal1} {TopMetal1 TopMetal2}}
 set sram_grid_halo 2.0
 set sram_grid_extent -grid_over_boundary
@@ -73,5 +83,6 @@ set initial_place_density 0.58
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Checks
-set check_utilization {0.30 0.75}
+# The south band adds free rows that serve mainly the wires, so the floor sits below 0.30
+set check_utilization {0.25 0.75}
 set check_top_layer TopMetal1

@@ -410,17 +410,39 @@ foreach net [list $power_net $ground_net] {
   }
 }
 
-# Next scan register and output ports on a net, through any buffers that repair added
+# Output net of a buffer or inverter and whether it inverts, or nothing for other cells
+proc repeater_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+    set pin X
+    set flips 0
+  } elseif {[regexp {^sg13g2_inv_} $master]} {
+    set pin Y
+    set flips 1
+  } else {
+    return {"" 0}
+  }
+  set out [[$inst findITerm $pin] getNet]
+  if {$out eq "NULL"} {
+    return {"" 0}
+  }
+  return [list $out $flips]
+}
+
+# Next scan register and output ports on a net, through any buffers and inverter pairs that
+# repair added. A register or port reached through an odd number of inverters does not count.
 proc chain_step {net} {
   set next ""
   set ports {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
-    foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "OUTPUT"} {
-        lappend ports [$port getName]
+    if {!$inverted} {
+      foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT"} {
+          lappend ports [$port getName]
+        }
       }
     }
     foreach iterm [$net getITerms] {
@@ -430,11 +452,13 @@ proc chain_step {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_register $master]} {
-        set next $inst
-      } elseif {[string match *buf* $master]} {
-        set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} {
-          lappend nets $out
+        if {!$inverted} {
+          set next $inst
+        }
+      } else {
+        lassign [repeater_output $inst] out flips
+        if {$out ne ""} {
+          lappend nets [list $out [expr {$inverted ^ $flips}]]
         }
       }
     }
@@ -516,12 +540,13 @@ if {[llength $unswapped] > 0} {
   miss chains "[llength $unswapped] registers on $scan_clock_port without a scan twin, first [lrange $unswapped 0 2]"
 }
 
-# Scan enable tree: buffers only, bounded fanout, every scan register reached
+# Scan enable tree: buffers or inverter pairs only, bounded fanout, every scan register reached
 set reached 0
+set inverted_enables 0
 set widest 0
-set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set nets [list [list [[$block findBTerm $scan_enable_port] getNet] 0]]
 while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net inverted
   set nets [lrange $nets 1 end]
   set fanout 0
   foreach iterm [$net getITerms] {
@@ -532,22 +557,26 @@ while {[llength $nets] > 0} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SCE" && [is_scan_register $master]} {
-      incr reached
-    } elseif {[string match *buf* $master]} {
-      set out [[$inst findITerm X] getNet]
-      if {$out ne "NULL"} {
-        lappend nets $out
+      if {$inverted} {
+        incr inverted_enables
+      } else {
+        incr reached
+      }
+    } else {
+      lassign [repeater_output $inst] out flips
+      if {$out ne ""} {
+        lappend nets [list $out [expr {$inverted ^ $flips}]]
       }
     }
   }
   set widest [expr {max($widest, $fanout)}]
 }
 if {$reached != $scan_registers} {
-  miss scan-enable "$reached of $scan_registers scan enables reached from $scan_enable_port through buffers"
+  miss scan-enable "$reached of $scan_registers scan enables reached from $scan_enable_port through buffers, $inverted_enables inverted"
 } elseif {$widest > $scan_enable_max_fanout} {
   miss scan-enable "a net of the tree drives $widest loads, above $scan_enable_max_fanout"
 } else {
-  pass scan-enable "$reached scan enables through buffers, fanout at most $widest"
+  pass scan-enable "$reached scan enables through buffers and inverter pairs, fanout at most $widest"
 }
 
 if {$misses > 0} {
