@@ -94,7 +94,7 @@ check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
 
 # The check must pass the miniature partition and find each of the four faults in its copy
 CHECK_CASE := tests/cases/check_floorplan
-check_case = LEVEL=evr_partition LEVEL_DIR=$(BUILD)/check_case SETTINGS=$(CHECK_CASE)/settings.tcl DEF=$(CHECK_CASE)/$(1).def \
+check_case = LEVEL=evr_partition LEVEL_DIR=$(BUILD)/check_case SETTINGS=$(CHECK_CASE)/settings.tcl DEF=$(CHECK_CASE)/$(1).def KIT_LEF=1 \
 	$(RUN_LAYOUT) -log $(BUILD)/check_case/$(1).log scripts/check_floorplan.tcl
 
 test-check-floorplan:
@@ -121,6 +121,43 @@ early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
 		$(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/3_place.def --out $(BUILD)/signoff/$$level.early; \
 	done
 
+# Equivalence of the last layout stage with the RTL, at both levels
+EQUIVALENCE_STAGE ?= 3_place
+EQUIVALENCE := $(BUILD)/equivalence
+
+.PHONY: equivalence test-equivalence
+.SECONDARY: $(foreach level,$(LEVELS),$(EQUIVALENCE)/$(level)/$(EQUIVALENCE_STAGE).v)
+
+$(EQUIVALENCE)/%/$(EQUIVALENCE_STAGE).v: $(BUILD)/%/$(EQUIVALENCE_STAGE).odb flow/write_netlist.tcl $(LAYOUT_COMMON)
+	mkdir -p $(@D)
+	$(call layout_env,$*) STAGE=$(EQUIVALENCE_STAGE) NETLIST_FILE=$@ $(RUN_LAYOUT) -log $(@D)/write_netlist.log flow/write_netlist.tcl
+
+include tools/equivalence.mk
+
+equivalence: $(foreach level,$(LEVELS),$(call equivalence_inputs,$(level)))
+	for level in $(LEVELS); do \
+		echo "equivalence: $$level at $(EQUIVALENCE_STAGE) against the RTL"; \
+		$(call PROVE_EQUIVALENCE,$(EQUIVALENCE)/$$level); \
+	done
+	@echo "equivalence: $(EQUIVALENCE_STAGE) equals the RTL at both levels"
+
+# The faulty copy of each level has its first sg13g2_nand2_1 turned into sg13g2_nor2_1, which
+# has the same pins, so exactly one gate computes another function.
+test-equivalence: $(foreach level,$(LEVELS),$(call equivalence_inputs,$(level)))
+	for level in $(LEVELS); do \
+		good=$(EQUIVALENCE)/$$level; \
+		faulty=$(EQUIVALENCE)/faulty_$$level; \
+		mkdir -p $$faulty/in; \
+		cp $$good/job.yaml $$faulty/; \
+		cp $$good/in/ref.v $$good/in/ref.v.boxes $$faulty/in/; \
+		awk '!done && /^ *sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' $$good/in/net.v > $$faulty/in/net.v; \
+		changed=$$(diff $$good/in/net.v $$faulty/in/net.v | grep -c '^>' || true); \
+		test "$$changed" = 1 || { echo "test-equivalence: the edit changed $$changed lines of $$level"; exit 1; }; \
+		echo "test-equivalence: $$level with one NAND turned into a NOR"; \
+		$(call REFUTE_EQUIVALENCE,$$faulty); \
+	done
+	@echo "test-equivalence: the check finds the changed gate at both levels"
+
 # Everything that runs on each landing
-ci: function place check-floorplan test-check-floorplan early
-	@echo "ci: function checks, layout through placement, floorplan check and early sign-off passed at both levels"
+ci: function place check-floorplan test-check-floorplan early equivalence test-equivalence
+	@echo "ci: function checks, layout through placement, floorplan check, early sign-off and equivalence passed at both levels"
