@@ -140,20 +140,30 @@ in a row along the south edge, with 40 um channels between them, so the hits
 of each cassette enter directly below the logic that takes them. The top uses
 the strip above. A 20 um margin at the die edges holds the power ring.
 
+The outline follows the first synthesis. The partition is sized for its
+placed cell area (synthesized area times 1.27 for scan flops and repair
+buffers) plus its two SRAMs at 62% utilization, with the plan's aspect ratio.
+The top's width follows from the partitions, and its strip from the histogram
+rows, the bands between them and its own cells.
+
 =================  ============================================  ==========
 Dimension          Derivation                                    Value (um)
 =================  ============================================  ==========
-Partition height   784.5 SRAM strip, halo and 405.5 north band   1,190
-Partition width    first estimate of 1.05 mm2 over 1,190         880
-Die width          4 x 880 + 3 x 40 channels + 2 x 20 margins    3,680
-Top strip          2 x 230 SRAM rows, 80 update band, 100 south  640
-                   band
-Die height         1,190 + 640 + 2 x 20 margins                  1,870
+Partition          (0.398 x 1.27 + 0.300) mm2 / 0.62 at the      980.6 x
+                   plan's aspect ratio                           1,326.8
+Channels           between partitions, no cell rows              40
+Die margins        supply ring and taps, east-west and           74.9 and
+                   north-south                                   102.1
+Die width          4 x 980.6 + 3 x 40 + 2 x 74.9                 4,192.3
+Top strip          250 south band, two SRAM rows with halos,     801.4
+                   110 update band
+Die height         1,326.8 + 801.4 + 2 x 102.1                   2,332.3
 =================  ============================================  ==========
 
-The die is then 6.88 mm2. You start the layout scripts from this outline and
-resize it from the first synthesis, with the 7 mm2 allotment as a ceiling. The
-Sizing section gives the estimate against it.
+The die is 9.78 mm2, over the 7 mm2 allotment (design review D24). The south
+band is 250 um because the partitions' north pins (records, horizons, counters
+and the links) must escape there, and a 200 um band overflowed in the trial
+global route.
 
 Inside the partition, the two hit-buffer SRAMs stand as vertical strips along
 the west and east edges, from the south edge up, with their pins facing the
@@ -168,8 +178,8 @@ only Metal5 is free for routing, because the macros block Metal1 to Metal4.
 The top strip holds, from south to north, the south band with the boundary
 wiring and the first levels of the time order, then two rows of
 four histogram SRAMs. The lower row is flipped so that both rows face the
-update band between them. The four columns are 685.5 um wide with 30 um gaps,
-2,832 um in all. That leaves an east block about 800 um wide for the last
+update band between them. The four columns are 685.5 um wide with 166.6 um
+gaps. That leaves an east block about 800 um wide for the last
 time-order level, the event output, the AXI slave, the register file, the TAP
 and the BIST controller, beside the east-edge ports.
 
@@ -191,62 +201,28 @@ Other partition ports               North  Middle, with ``core_clk`` at the cent
 Sizing
 ------
 
-The partition is sized from its register count, because a scan flop with
-reset (``sg13g2_sdfrbp_1``, 68.9 um2) is nearly eight times the area of an
-average logic cell (9 um2 is used below). Its footprint is (cell area +
-0.300 mm2 of SRAM) / 0.62. The top's footprint is (cell area + 1.205 mm2) /
-0.62. Its two-port macros are 0.151 mm2 each rather than the 0.12 mm2 first
-assumed, which adds about 0.4 mm2 of outline. All figures in this section are
-estimates until the first synthesis replaces them.
+You set ``SLOTS`` once in ``rtl/evr_params.vh`` (planned 8, accepted 2 to 10)
+and never override it at instantiation. The store depth follows as ``SLOTS``
++ 4. The first synthesis (``runs/first_synthesis.rst``) gave these partition
+sizes, so ``SLOTS`` is 2, the value nearest the planned 26,000 cells.
 
-The estimate takes about 140 registers for one store entry: the 32-bit start,
-the last own hit and the end as offsets (6 and 8 bits), the wire and strip
-ranges with their flags (24), the hit count (3), the candidate wire with its
-time offset and flags (18), the latest wire hit for the neighbour rule (11),
-the event strip (7), the time of flight with its valid flag (25), and the
-open, occupied and link state (9).
+=========  =======  =======  ==========  ===============
+``SLOTS``  STORE    Cells    Registers   Cell area (mm2)
+=========  =======  =======  ==========  ===============
+2          6        24,977   4,009       0.398
+4          8        30,901   4,757       0.486
+=========  =======  =======  ==========  ===============
 
-===============================================  =========  ======  ==========
-Unit at ``SLOTS`` = 8                            Registers  Other   Area (mm2)
-===============================================  =========  ======  ==========
-Partition, 24 store entries                      3,360      14,400  0.361
-Partition, buffers, engines, records, horizons   740        3,000   0.078
-Partition, edge link on four sides               610        1,500   0.056
-Partition, BIST engine and the rest              70         600     0.010
-**Partition total**                              4,780      19,500  0.505
-Top, eight mappers                               2,000      20,000  0.318
-Top, time order, event output, histogram         2,400      9,000   0.246
-Top, counters, registers, AXI, TAP, BIST         1,600      6,500   0.169
-**Top total**                                    6,000      35,500  0.733
-===============================================  =========  ======  ==========
+At ``SLOTS`` = 2 each cassette engine takes 11,700 cells and 1,719 registers,
+most of them in its six store entries. The top synthesizes to 27,094 cells
+with one mapper after the time order. Placement adds scan flops, port buffers
+and repair buffers, which took the partition from 24,977 to 30,079 cells and
+its cell area by 27%.
 
-The starting partition outline holds 0.349 mm2 of cells at 62%, and a 640 um
-top strip holds 0.255 mm2. Both estimates are above that. At ``SLOTS`` = 8
-the partition comes to 1.30 mm2 and the top to 3.13 mm2. A die that keeps the
-partition height and the row arrangement then comes to about 4,520 x 1,930 um
-(8.7 mm2). The largest shares are the store registers, the mappers and the
-top's counters. The first synthesis, with register and cell counts per unit,
-decides the outline. If it confirms the estimate, the area figure goes on the
-pending list with its cause.
-
-You set ``SLOTS`` once in ``rtl/evr_params.vh`` (planned 8, accepted 2 to
-10) and never override it at instantiation. The store depth follows as
-``SLOTS`` + 4, and the four extra entries hold clusters that have closed but
-must wait behind an older open one. A partition holds 2 x (``SLOTS`` + 4)
-entries, and the table gives its registers and area for each value.
-
-=====  =====  =========  ===============  ===============  =========
-SLOTS  STORE  Registers  Cell area (mm2)  Partition (mm2)  Die (mm2)
-=====  =====  =========  ===============  ===============  =========
-2      6      3,100      0.324            1.01             7.5
-4      8      3,660      0.384            1.10             7.9
-6      10     4,220      0.445            1.20             8.3
-8      12     4,780      0.505            1.30             8.7
-10     14     5,340      0.565            1.40             9.1
-=====  =====  =========  ===============  ===============  =========
-
-Each step of two in ``SLOTS`` moves the die by about 0.4 mm2. Note that
-``SLOTS`` alone does not bring this estimate under 7 mm2.
+The die comes out at 9.78 mm2, which is 40% over the 7 mm2 allotment. The
+histogram SRAMs alone take 1.2 mm2 of the top, and the partitions' store
+registers and their escape band set the rest. ``SLOTS`` is already at the
+bottom of its accepted range, so the area stays open with its cause.
 
 Clock plan
 ----------

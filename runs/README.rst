@@ -1,0 +1,105 @@
+Runs
+====
+
+Each row is one layout run at full size. Figures are at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.235 ns setup uncertainty, with ideal
+clocks before the clock tree. WNS is the worst setup slack where positive
+slack is shown with its sign. Overflow is the trial global route's overflow in
+tracks, summed over its congested edges. Area is the die, or the core where
+noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Netlist and change
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 1
+     - partition
+     - SLOTS 4, first RTL
+     - placement
+     - -3.918
+     - -2,188
+     - -0.657
+     - 5,558
+     - --
+     - 953 x 1,289 um
+   * - 2
+     - top
+     - eight mappers
+     - placement
+     - -5.101
+     - -1,919
+     - -0.555
+     - 20,195
+     - --
+     - 4,083 x 2,495 um
+   * - 3
+     - partition
+     - SLOTS 4, restructured RTL
+     - placement
+     - +0.210
+     - 0
+     - -0.675
+     - 6,534
+     - --
+     - 1.236 mm2 core
+   * - 4
+     - partition
+     - SLOTS 2
+     - placement
+     - +0.348
+     - 0
+     - -0.675
+     - 4,126
+     - --
+     - 981 x 1,327 um
+   * - 5
+     - top
+     - SLOTS 2, one mapper
+     - placement
+     - -0.384
+     - -4.276
+     - -0.559
+     - 96,215
+     - --
+     - 4,192 x 2,204 um
+   * - 6
+     - partition
+     - SLOTS 2, congestion fixes
+     - placement
+     - +0.222
+     - 0
+     - -0.665
+     - 117
+     - --
+     - 981 x 1,327 um
+   * - 7
+     - top
+     - SLOTS 2, congestion fixes
+     - placement
+     - -0.121
+     - -0.192
+     - -0.658
+     - 290
+     - --
+     - 4,192 x 2,332 um
+
+Hold is negative at every placement because the clocks are still ideal and
+hold is repaired after the clock tree. No run has reached detailed routing, so
+no router DRC count exists yet.
+
+Records
+-------
+
+- ``first_synthesis.rst``: cell and register counts, the single mapper and the
+  choice of ``SLOTS``.
+- ``partition_placement.rst``: runs 1, 3, 4 and 6.
+- ``top_placement.rst``: runs 2, 5 and 7.
