@@ -18,26 +18,25 @@ module evr_barrett_divider #(
     localparam MU_WIDTH        = K + 1;
     localparam MU_LOW          = (MU_WIDTH + 1) / 2;
     localparam MU_HIGH         = MU_WIDTH - MU_LOW;
-    localparam REMAINDER_WIDTH = WIDTH + 1;
     localparam DIVISOR_LOW     = WIDTH / 2;
-    localparam BACK_HIGH_WIDTH = REMAINDER_WIDTH - DIVISOR_LOW;
-    localparam PRODUCT_WIDTH   = WIDTH + MU_WIDTH;
+    localparam BACK_HIGH_WIDTH = WIDTH - DIVISOR_LOW;
+    localparam FRACTION_BITS   = K - MU_LOW;
 
     reg [4:0] valid;
 
-    reg [WIDTH+MU_LOW-1:0]  product_low;
-    reg [WIDTH+MU_HIGH-1:0] product_high;
-    reg [WIDTH-1:0]         x_1;
+    reg [WIDTH-1:0]               product_low;
+    reg [FRACTION_BITS+WIDTH-1:0] product_high;
+    reg [WIDTH-1:0]               x_1;
 
     reg [WIDTH-1:0] estimate_2;
     reg [WIDTH-1:0] x_2;
 
-    reg [REMAINDER_WIDTH-1:0] back_low;
+    reg [WIDTH-1:0]           back_low;
     reg [BACK_HIGH_WIDTH-1:0] back_high;
     reg [WIDTH-1:0]           estimate_3;
     reg [WIDTH-1:0]           x_3;
 
-    reg [REMAINDER_WIDTH-1:0] remainder_4;
+    reg [WIDTH-1:0]           remainder_4;
     reg [WIDTH-1:0]           estimate_4;
 
     assign stage_valid = valid;
@@ -52,44 +51,47 @@ module evr_barrett_divider #(
         end
     end
 
-    // multiply x by the low and high halves of mu
+    // Multiply x by the low and high halves of mu. The low MU_LOW bits of the
+    // first product have nothing to add to, so they cannot carry and are not
+    // kept. Neither is the top bit of the second, which only a mu above 2^K sets.
     wire [WIDTH+MU_LOW-1:0]  next_product_low  = in_x * mu[MU_LOW-1:0];
     wire [WIDTH+MU_HIGH-1:0] next_product_high = in_x * mu[MU_WIDTH-1:MU_LOW];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_low  <= {(WIDTH+MU_LOW){1'b0}};
-            product_high <= {(WIDTH+MU_HIGH){1'b0}};
+            product_low  <= {WIDTH{1'b0}};
+            product_high <= {(FRACTION_BITS+WIDTH){1'b0}};
             x_1          <= {WIDTH{1'b0}};
         end else if (!stall & in_valid) begin
-            product_low  <= next_product_low;
-            product_high <= next_product_high;
+            product_low  <= next_product_low[WIDTH+MU_LOW-1:MU_LOW];
+            product_high <= next_product_high[FRACTION_BITS+WIDTH-1:0];
             x_1          <= in_x;
         end
     end
 
     // add the halves and shift down by K
-    wire [PRODUCT_WIDTH-1:0] product = {{MU_HIGH{1'b0}}, product_low} + {product_high, {MU_LOW{1'b0}}};
+    wire [FRACTION_BITS+WIDTH-1:0] product_sum   = {{FRACTION_BITS{1'b0}}, product_low} + product_high;
+    wire [WIDTH-1:0]               next_estimate = product_sum[FRACTION_BITS+WIDTH-1:FRACTION_BITS];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             estimate_2 <= {WIDTH{1'b0}};
             x_2        <= {WIDTH{1'b0}};
         end else if (!stall & valid[0]) begin
-            estimate_2 <= product[K+WIDTH-1:K];
+            estimate_2 <= next_estimate;
             x_2        <= x_1;
         end
     end
 
     // Multiply the estimate back by the divisor, in two halves. Only the low
-    // REMAINDER_WIDTH bits are kept, because the remainder lies below twice the
-    // divisor and is therefore exact modulo 2^REMAINDER_WIDTH.
-    wire [REMAINDER_WIDTH-1:0] next_back_low  = estimate_2 * divisor[DIVISOR_LOW-1:0];
+    // WIDTH bits are kept, because the remainder lies between 0 and x and is
+    // therefore exact modulo 2^WIDTH.
+    wire [WIDTH-1:0]           next_back_low  = estimate_2 * divisor[DIVISOR_LOW-1:0];
     wire [BACK_HIGH_WIDTH-1:0] next_back_high = estimate_2[BACK_HIGH_WIDTH-1:0] * divisor[WIDTH-1:DIVISOR_LOW];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            back_low   <= {REMAINDER_WIDTH{1'b0}};
+            back_low   <= {WIDTH{1'b0}};
             back_high  <= {BACK_HIGH_WIDTH{1'b0}};
             estimate_3 <= {WIDTH{1'b0}};
             x_3        <= {WIDTH{1'b0}};
@@ -102,13 +104,12 @@ module evr_barrett_divider #(
     end
 
     // subtract to get the remainder
-    wire [REMAINDER_WIDTH-1:0] x_wide         = {1'b0, x_3};
-    wire [REMAINDER_WIDTH-1:0] back_high_wide = {back_high, {DIVISOR_LOW{1'b0}}};
-    wire [REMAINDER_WIDTH-1:0] next_remainder = x_wide - back_low - back_high_wide;
+    wire [WIDTH-1:0] back_high_wide = {back_high, {DIVISOR_LOW{1'b0}}};
+    wire [WIDTH-1:0] next_remainder = x_3 - back_low - back_high_wide;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            remainder_4 <= {REMAINDER_WIDTH{1'b0}};
+            remainder_4 <= {WIDTH{1'b0}};
             estimate_4  <= {WIDTH{1'b0}};
         end else if (!stall & valid[2]) begin
             remainder_4 <= next_remainder;
@@ -117,8 +118,7 @@ module evr_barrett_divider #(
     end
 
     // correct the estimate once
-    wire [REMAINDER_WIDTH-1:0] divisor_wide = {1'b0, divisor};
-    wire                       remainder_high = remainder_4 >= divisor_wide;
+    wire remainder_high = remainder_4 >= divisor;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

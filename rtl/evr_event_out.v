@@ -26,8 +26,8 @@ module evr_event_out (
     assign accepted_event = event_data;
     assign idle           = !event_valid & !spare_valid;
 
-    // A presented event stays until it is taken, so hold only stops the
-    // next one from being presented.
+    // A presented event stays until it is taken. Hold therefore only stops
+    // the next one from being presented.
     wire port_free = !event_valid | transfer;
     wire load      = port_free & !hold & (spare_valid | push);
 

@@ -19,6 +19,7 @@ module evr_histogram (
 );
 
     wire [7:0]   bank_clear_busy;
+    wire [7:0]   bank_clear_stalled;
     wire [7:0]   bank_read_issue;
     wire [255:0] bank_read_data;
     wire [7:0]   bank_idle;
@@ -51,7 +52,7 @@ module evr_histogram (
     // Reads wait while a clear runs.
     wire read_allowed = read_pending & !clear_busy;
 
-    // banks, selected by the low three bits of the bin
+    // spread the bins over eight banks by their low three bits
     genvar bank;
 
     generate
@@ -63,6 +64,7 @@ module evr_histogram (
                 .update_addr(update_bin[11:3]),
                 .clear_start(clear_start),
                 .clear_busy(bank_clear_busy[bank]),
+                .clear_stalled(bank_clear_stalled[bank]),
                 .read_enable(read_allowed & (read_bank == bank)),
                 .read_addr(read_addr),
                 .read_issue(bank_read_issue[bank]),
@@ -101,12 +103,15 @@ module evr_histogram (
 
     // After eight cycles of waiting, hold back new events so that a cycle
     // without an update to the bank comes within a few cycles. A presented
-    // event still goes out, so hold stays up until the read is issued.
+    // event still goes out, and hold stays up until the read is issued or the
+    // clear moves on.
+    wire read_stalled = read_allowed & !read_issue & (read_wait == 3'd7);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold <= 1'b0;
         end else begin
-            hold <= read_allowed & !read_issue & (read_wait == 3'd7);
+            hold <= read_stalled | (|bank_clear_stalled);
         end
     end
 

@@ -6,6 +6,7 @@ module evr_histogram_bank (
     input  wire [8:0]  update_addr,
     input  wire        clear_start,
     output wire        clear_busy,
+    output wire        clear_stalled,
     input  wire        read_enable,
     input  wire [8:0]  read_addr,
     output wire        read_issue,
@@ -24,6 +25,7 @@ module evr_histogram_bank (
     // clear sequencer
     reg       clearing;
     reg [8:0] clear_addr;
+    reg [2:0] clear_wait;
 
     // transport stage
     reg       transport_valid;
@@ -85,7 +87,22 @@ module evr_histogram_bank (
         end
     end
 
-    // Port B writes at the end of this cycle, so a read of the same address
+    // Count the cycles that updates keep the clear from moving on. After
+    // eight, the histogram holds back events, because a steady stream to one
+    // bank would otherwise keep its clear from ever finishing.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_wait <= 3'd0;
+        end else if (!(clearing & update_valid) | clear_start) begin
+            clear_wait <= 3'd0;
+        end else if (clear_wait != 3'd7) begin
+            clear_wait <= clear_wait + 3'd1;
+        end
+    end
+
+    assign clear_stalled = clear_wait == 3'd7;
+
+    // Port B writes at the end of this cycle, and a read of the same address
     // on port A would return undefined data. Such a read is left out and the
     // capture stage takes the value from the written copies instead.
     wire transport_update = transport_valid & !transport_clear;

@@ -35,8 +35,8 @@ module evr_mapper (
     wire [SIDE_WIDTH-1:0] side_in = {record_hits, record_strip_valid, record_strip, wire_field,
                                      record_wire_valid, no_binning, record_start};
 
-    // The whole pipeline stops only when the output buffer is full, so the
-    // stall comes from a register.
+    // Stall the whole pipeline only when the output buffer is full, which
+    // keeps the stall on a register.
     wire buffer_full;
     wire stall = buffer_full;
 

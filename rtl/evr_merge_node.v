@@ -37,7 +37,7 @@ module evr_merge_node #(
     // compare by the sign of the difference
     wire left_first = $signed(right_bound - left_bound) >= 0;
 
-    // The left side holds the lower cassettes, so it wins a tie.
+    // The left side holds the lower cassettes and wins a tie.
     wire left_clear  = right_bound_inf | (right_bound_valid & left_first);
     wire right_clear = left_bound_inf | (left_bound_valid & !left_first);
 

@@ -129,8 +129,8 @@ module evr_time_order #(
         .idle(root_idle)
     );
 
-    // An infinite horizon means no cassette takes part, so there is no
-    // joining time.
+    // An infinite horizon means that no cassette takes part and that there is
+    // no joining time.
     assign out_horizon_valid = root_horizon_valid & !root_horizon_inf;
 
     assign idle = (&pair_idle) & (&half_idle) & root_idle;
