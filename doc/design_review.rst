@@ -274,3 +274,17 @@ changed. A run marked open has not landed yet.
      - ``SLOTS`` is set to 2, the value nearest the planned size. The area
        overrun stays open with its figures.
      - first synthesis; placement
+   * - D25
+     - Cassette 3 is disabled while two of its records (starts 500 and 510)
+       still wait inside the time order behind cassette 5's horizon of 300.
+       It is enabled again, joins at the output horizon of 300, and takes a
+       hit at 400, so its next record starts before the ones it already sent
+       and the time order's stream from cassette 3 is no longer sorted.
+     - Moderate
+     - None yet. Joining at the later of the output horizon and the cassette's
+       own last sent start would fix it, but a start remembered from more than
+       2^31 ticks ago would then look later than the present and reopen the
+       fault of D17, so the fix needs a bound on how long the start is kept.
+       Until then, software must wait until the event stream has passed a
+       disabled cassette's last event before enabling it again.
+     - open; no bench run covers it

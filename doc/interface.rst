@@ -281,7 +281,10 @@ dropped and counted in ``DROP_LATE``, and its horizon is the joining time until
 the first word. If no other cassette is active, it takes its first word's time.
 When a cassette is disabled, its open clusters close at once, its hit buffer is
 emptied with the words discarded, and it leaves the time order once its store
-is empty. ``hitC_ready`` stays high while the cassette is disabled.
+is empty. Before you enable a cassette again, wait until the event stream has
+passed the last event that it sent, because a cassette that joins while its
+own events still wait in the time order can send a later cluster ahead of
+them. ``hitC_ready`` stays high while the cassette is disabled.
 
 Mapping
 -------
