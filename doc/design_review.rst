@@ -284,7 +284,7 @@ changed. A run marked open has not landed yet.
      - None yet. Joining at the later of the output horizon and the cassette's
        own last sent start would fix it, but a start remembered from more than
        2^31 ticks ago would then look later than the present and reopen the
-       fault of D17, so the fix needs a bound on how long the start is kept.
+       fault of D18, so the fix needs a bound on how long the start is kept.
        Until then, software must wait until the event stream has passed a
        disabled cassette's last event before enabling it again.
      - open; no bench run covers it
