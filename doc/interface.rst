@@ -217,6 +217,12 @@ cluster already has a candidate that is earlier. A cluster without such a pair
 takes its earliest wire hit. When clusters merge, the earlier candidate wins,
 and a paired candidate wins over an unpaired one.
 
+When a wire hit joins one cluster and merges others into it, the neighbour
+test may use the most recent wire hit of any of those clusters; which one is
+free, and can change only the event's wire field. A cassette keeps its current
+and previous T0 across a disable and a memory BIST run; only ``rst_n`` clears
+them.
+
 A closed cluster's time of flight is its start minus T0, where T0 is the
 current T0 if that is not after the start, and otherwise the previous T0. The
 time of flight is valid when that T0 exists, is not after the start, and the

@@ -31,6 +31,9 @@ BIN_MAX = 0xFFFFFFFF
 # ambiguity flags that the scoreboard can absorb
 ORDER_FREE_FLAGS = {"holder_free", "same_start"}
 
+# event word field of the candidate wire
+WIRE_FIELD = 0xFF << 46
+
 
 def time_difference(a, b):
     difference = (a - b) & MASK32
@@ -121,6 +124,7 @@ class Cluster:
         self.tof_valid = False
         self.epoch = 0
         self.gone = False
+        self.pair_choices = None
 
     def has_kind(self, kind):
         if kind == KIND_WIRE:
@@ -138,8 +142,11 @@ class Cluster:
 
     def candidate(self):
         """Return (time, channel, paired) or None."""
-        if self.paired is not None:
-            return (self.paired[0], self.paired[1], True)
+        return self.candidate_with(self.paired)
+
+    def candidate_with(self, paired):
+        if paired is not None:
+            return (paired[0], paired[1], True)
         if self.earliest is not None:
             return (self.earliest[0], self.earliest[1], False)
         return None
@@ -359,6 +366,10 @@ class CassetteModel:
 
     def add_hit(self, base, kind, channel, time, others):
         window = self.config.window
+        # An open pairing choice stays exact only while no later wire hit or merge builds on it.
+        if any(cluster.pair_choices is not None for cluster in others) or (
+                base.pair_choices is not None and (kind == KIND_WIRE or others)):
+            base.flags.add("merge_pair_late")
         # keep the last wires from before the merge
         touched_last_wires = [base.last_wire] + [other.last_wire for other in others]
         base_last_wire = base.last_wire
@@ -401,6 +412,10 @@ class CassetteModel:
                 alternative_any = better_pair(alternative_any, pair_from(last_wire, time, channel, window), set(), "pair_tie")
             if alternative_base != outcome or alternative_any != outcome:
                 base.flags.add("merge_pair")
+                base.pair_choices = []
+                for choice in (alternative_base, alternative_any):
+                    if choice != outcome and choice not in base.pair_choices:
+                        base.pair_choices.append(choice)
         base.paired = outcome
 
         if base.earliest is None:
@@ -476,6 +491,10 @@ class Record:
             # drop a tie between unpaired wires, which matters only without a pair
             self.flags.discard("earliest_tie")
         self.epoch = cluster.epoch
+        # candidates that an open pairing choice would give instead
+        self.other_candidates = []
+        if cluster.pair_choices is not None:
+            self.other_candidates = [cluster.candidate_with(choice) for choice in cluster.pair_choices]
 
 
 def better_candidate(a, b):
@@ -499,6 +518,10 @@ def link_pair(low_side, high_side):
     record = Record(low_side)
     other = Record(high_side)
     record.flags |= other.flags
+    # a pairing choice on either side may also change which side wins the link
+    if low_side.pair_choices is not None or high_side.pair_choices is not None:
+        record.flags.add("merge_pair_linked")
+    record.other_candidates = []
     difference = time_difference(high_side.start, low_side.start)
     if difference < 0:
         record.holder = high_side.cassette
@@ -569,10 +592,20 @@ def link_boundary(lower_clusters, upper_clusters, window):
 
 
 class Event:
-    def __init__(self, word, holder, flags):
+    def __init__(self, word, holder, flags, other_words=()):
         self.word = word
         self.holder = holder
         self.flags = flags
+        self.other_words = [other for other in other_words if other != word]
+
+    def wire_choice(self):
+        """The other wire field that the scoreboard may accept, or None."""
+        if len(set(self.other_words)) != 1:
+            return None
+        other = self.other_words[0]
+        if (other ^ self.word) & ~WIRE_FIELD:
+            return None
+        return (other >> 46) & 0xFF
 
     @property
     def start(self):
@@ -687,7 +720,13 @@ class EvrModel:
         events = []
         for record in records:
             word = map_record(record, self.config)
-            events.append(Event(word, record.holder, set(record.flags)))
+            other_words = []
+            for candidate in record.other_candidates:
+                chosen = record.candidate
+                record.candidate = candidate
+                other_words.append(map_record(record, self.config))
+                record.candidate = chosen
+            events.append(Event(word, record.holder, set(record.flags), other_words))
         mark_free_groups(events)
         for event in events:
             self.events_total += 1
@@ -719,8 +758,12 @@ class EvrModel:
                 hard.append((cassette.index,) + flag)
         for event in self.emitted:
             for flag in event.flags:
-                if flag not in ORDER_FREE_FLAGS:
-                    hard.append((event.holder, flag, event.start))
+                if flag in ORDER_FREE_FLAGS:
+                    continue
+                # the scoreboard accepts either wire when nothing else differs
+                if flag == "merge_pair" and (not event.other_words or event.wire_choice() is not None):
+                    continue
+                hard.append((event.holder, flag, event.start))
         return hard
 
 

@@ -40,6 +40,7 @@ module evr_tb;
   localparam logic [7:0] SCRIPT_CALL = 8'h0F;
   localparam logic [7:0] SCRIPT_WAIT_RANDOM = 8'h10;
   localparam logic [7:0] SCRIPT_RATE = 8'h12;
+  localparam logic [7:0] SCRIPT_ORDER_RESTART = 8'h13;
 
   localparam int SCORE_EXACT = 0;
   localparam int SCORE_INVARIANT = 1;

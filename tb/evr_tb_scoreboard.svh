@@ -2,11 +2,18 @@
 
   function automatic bit word_matches(input logic [63:0] got, input logic [63:0] expected, input logic [15:0] flags);
     logic [63:0] mask;
+    logic [63:0] other;
     mask = '1;
     if (flags[0]) begin
       mask[59:54] = '0;
     end
-    return ((got ^ expected) & mask) == 64'd0;
+    if (((got ^ expected) & mask) == 64'd0) begin
+      return 1'b1;
+    end
+    // accept the other wire that a merging hit may pair with
+    other = expected;
+    other[53:46] = flags[15:8];
+    return flags[2] && ((got ^ other) & mask) == 64'd0;
   endfunction
 
   function automatic string describe_event(input logic [63:0] word);

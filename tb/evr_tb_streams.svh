@@ -212,6 +212,11 @@
         end
         SCRIPT_CALL: run_call(argument, value);
         SCRIPT_WAIT_RANDOM: repeat ($urandom_range(argument, 1)) @(posedge core_clk);
+        // Start the order check again after a gap of more than 2^31 ticks, which the sign rule cannot compare across.
+        SCRIPT_ORDER_RESTART: begin
+          have_last_start = 1'b0;
+          progress("event order check restarted");
+        end
         default: begin
           fail($sformatf("unknown script operation %h at %0d", operation, position));
           return;
