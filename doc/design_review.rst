@@ -159,7 +159,7 @@ changed. A run marked open has not landed yet.
        holds an entry but no open slot. ``DROP_SLOT`` and ``DROP_STORE``
        count the two cases. Partial, because ``DROP_STORE`` depends on
        back-pressure, as entries leave only when the time order takes them.
-     - ``slots``
+     - ``slots`` (closed clusters hold no slot)
    * - D15
      - Wire 3 at 100 and wire 5 at 101 opened two clusters, and wire 4 at 102
        joined only one of them, so one neutron gave two events. A strip hit
@@ -168,7 +168,7 @@ changed. A run marked open has not landed yet.
      - A hit joins all open clusters whose range of its kind it touches and
        merges them into the oldest. Otherwise it joins the oldest open
        cluster with no hit of its kind, and otherwise it opens a cluster.
-     - ``smoke``
+     - ``smoke`` (wires 3, 5 and 4, then a strip)
    * - D16
      - With ``WINDOW`` = 8, a cluster of cassette 2 had its last hit at 200,
        and a merge from cassette 1 moved its last-hit time to 205. A hit on
@@ -179,7 +179,7 @@ changed. A run marked open has not landed yet.
      - Joining and expiry use only a cluster's own hits. A neighbour merge
        writes separate foreign fields (end, hits, candidate, strip), so
        clustering depends only on the hit times.
-     - ``bursts``
+     - ``bursts``; ``edges`` (the same edge hits with cassette 1 behind and ahead)
    * - D17
      - The merge unit between cassettes 0 and 1 held an edge event of
        cassette 0 and lowered that stream's horizon to cover it. Cassette 1's
@@ -199,7 +199,7 @@ changed. A run marked open has not landed yet.
        when more than two clusters at one boundary link, the pairs that form
        can depend on the order in which the two cassettes process their
        hits. The sum of hits does not.
-     - ``edges``
+     - ``edges`` (edge event held while cassette 1's interior events wait)
    * - D18
      - After ``rst_n`` in mid-traffic, with hit times near 0x9000_0000, a
        cassette joined at the time of the last event sent, which was 0 after
@@ -212,7 +212,7 @@ changed. A run marked open has not landed yet.
        word when no other cassette is active. A disabled cassette is left out
        by its flag. Words earlier than the joining time are dropped and
        counted in ``DROP_LATE``, by design.
-     - ``enable``, ``resets``
+     - ``enable`` (reset at 0x9000_0000 and a 2^31-tick quiet period), ``resets``
    * - D19
      - A BIST start after traffic never finished draining. Open clusters
        expire only when time moves, and the stopped hit ports let no words
@@ -221,7 +221,7 @@ changed. A run marked open has not landed yet.
      - Once stopped with an empty buffer, a cassette closes all its clusters
        and its time counts as infinite, so its neighbours release their edge
        clusters and its store empties.
-     - ``bist``
+     - ``bist`` (BIST after traffic that leaves an open cluster)
    * - D20
      - Cluster X on cassette 1's high edge (start 100, 3 hits) and cluster Y
        on cassette 2's low edge (start 104, 2 hits) closed in one cycle and
