@@ -29,9 +29,11 @@ $(BUILD)/evr_partition/synth.v: $(RTL) constraints/evr_partition.sdc tools/synth
 	mkdir -p $(@D)
 	$(call SYNTHESIZE,evr_partition,constraints/evr_partition.sdc,$(@D))
 
-$(BUILD)/evr_top/synth.v: $(RTL) constraints/evr_top.sdc tools/synth.tcl
+# The top is synthesized against the placed partition's timing view, so a new
+# partition layout synthesizes the top again
+$(BUILD)/evr_top/synth.v: $(RTL) constraints/evr_top.sdc tools/synth.tcl $(PARTITION_LIB) $(PARTITION_LEF)
 	mkdir -p $(@D)
-	$(call SYNTHESIZE,evr_top,constraints/evr_top.sdc,$(@D),evr_partition,$(wildcard $(PARTITION_LIB)),$(wildcard $(PARTITION_LEF)))
+	$(call SYNTHESIZE,evr_top,constraints/evr_top.sdc,$(@D),evr_partition,$(PARTITION_LIB),$(PARTITION_LEF))
 
 counts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 	@for level in $(LEVELS); do \
@@ -49,7 +51,7 @@ layout_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SD
 	THREADS=$(THREADS) PARTITION_LIB=$(PARTITION_LIB) PARTITION_LEF=$(PARTITION_LEF)
 run_stage = $(call layout_env,$(1)) $(2) $(RUN_LAYOUT) -log $(BUILD)/$(1)/$(3).log flow/$(4).tcl
 
-.PHONY: views pictures check-floorplan test-check-floorplan
+.PHONY: views pictures check-floorplan test-check-floorplan merge-path
 .SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,2_1_floorplan 2_2_scan_swap 2_floorplan 3_1_scan_stitch 3_place,$(BUILD)/$(level)/$(stage).odb))
 
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
@@ -80,6 +82,66 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_scan_stitch.odb flow/place.tcl constraint
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/save_image.tcl
 	$(call layout_env,$*) STAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/save_image.tcl
 
+# Clock tree, global route, detailed route and final database of the partition. Each stage times
+# both corners in one session; the fast corner is reported once more in a session of its own.
+LATE_COMMON := $(LAYOUT_COMMON) flow/late_stages.tcl
+LATE_LEVEL := $(BUILD)/evr_partition
+
+.PHONY: cts global-route detail-route final
+.SECONDARY: $(foreach stage,4_cts 5_1_global_route 5_2_detail_route 6_final,$(LATE_LEVEL)/$(stage).odb)
+
+cts: $(LATE_LEVEL)/4_cts.odb $(LATE_LEVEL)/4_cts_fast.rpt
+
+global-route: $(LATE_LEVEL)/5_1_global_route.odb $(LATE_LEVEL)/5_1_global_route_fast.rpt
+
+detail-route: $(LATE_LEVEL)/5_2_detail_route.odb $(LATE_LEVEL)/5_2_detail_route_fast.rpt
+
+final: $(LATE_LEVEL)/6_final.odb $(LATE_LEVEL)/6_final_fast.rpt $(LATE_LEVEL)/final.gds $(LATE_LEVEL)/6_final.png
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl constraints/%.sdc $(LATE_COMMON)
+	$(call run_stage,$*,,4_cts,cts)
+
+$(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/4_cts.odb flow/global_route.tcl $(LATE_COMMON)
+	$(call run_stage,$*,,5_1_global_route,global_route)
+
+$(BUILD)/%/5_2_detail_route.odb: $(BUILD)/%/5_1_global_route.odb flow/detail_route.tcl $(LATE_COMMON)
+	$(call run_stage,$*,,5_2_detail_route,detail_route)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_detail_route.odb flow/final.tcl $(LATE_COMMON)
+	$(call run_stage,$*,,6_final,final)
+
+LATE_CORNER_REPORTS := $(foreach stage,4_cts 5_1_global_route 5_2_detail_route 6_final,$(LATE_LEVEL)/$(stage)_fast.rpt)
+$(LATE_CORNER_REPORTS): $(LATE_LEVEL)/%_fast.rpt: $(LATE_LEVEL)/%.odb flow/corner_timing.tcl
+	$(call run_stage,evr_partition,STAGE=$* CORNER=fast,$*_fast,corner_timing)
+
+$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.odb flow/save_image.tcl
+	$(call layout_env,$*) STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/save_image.tcl
+
+# Stream the final layout with the kit's cell and memory layouts merged in, by the open flow's
+# merge script. Its technology file finds the LEFs relative to the DEF's real folder. The memory's
+# layout leaves its bit-cell kit cells empty, as the kit ships them, so those may stay empty.
+# Sign-off reads final.def and final.gds.
+KLAYOUT ?= klayout
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REFERENCE := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PARTITION_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+$(BUILD)/%/final.gds: $(BUILD)/%/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $(@D)/final.lyt \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(KIT_REFERENCE)/sg13g2_sram/lef/$(PARTITION_SRAM).lef \
+		--reference-dir $(realpath $(@D)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=$(realpath $(@D))/6_final.def \
+		-rd in_files="$(KIT_REFERENCE)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REFERENCE)/sg13g2_sram/gds/$(PARTITION_SRAM).gds" \
+		-rd seal_file= -rd out_file=$(realpath $(@D))/final.gds -rd tech_file=$(@D)/final.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/final_gds.log
+	cp $(@D)/6_final.def $(@D)/final.def
+
+# Cross-boundary merge path at the top, through the partitions' views
+merge-path: $(BUILD)/evr_top/merge_path.rpt
+
+$(BUILD)/evr_top/merge_path.rpt: $(BUILD)/evr_top/3_place.odb flow/report_merge_path.tcl
+	$(call run_stage,evr_top,,merge_path,report_merge_path)
+
 # Partition views, one session for each corner
 $(BUILD)/evr_partition/evr_partition_%.lib: $(BUILD)/evr_partition/3_place.odb flow/write_views.tcl constraints/evr_partition.sdc
 	$(call run_stage,evr_partition,CORNER=$*,views_$*,write_views)
@@ -108,7 +170,7 @@ test-check-floorplan:
 
 # Sign-off checks
 SIGNOFF ?= signoff
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: function early ci
 
@@ -116,7 +178,7 @@ function:
 	$(SIGNOFF) run signoff/evr_partition.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/evr_partition.function
 	$(SIGNOFF) run signoff/evr_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/evr_top.function
 
-early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
+early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb) views
 	for level in $(LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/3_place.def --out $(BUILD)/signoff/$$level.early; \
 	done
@@ -159,5 +221,5 @@ test-equivalence: $(foreach level,$(LEVELS),$(call equivalence_inputs,$(level)))
 	@echo "test-equivalence: the check finds the changed gate at both levels"
 
 # Everything that runs on each landing
-ci: function place check-floorplan test-check-floorplan early equivalence test-equivalence
+ci: function place check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
 	@echo "ci: function checks, layout through placement, floorplan check, early sign-off and equivalence passed at both levels"

@@ -58,3 +58,20 @@ set ground_pin_pattern {^(VSS|VSS!)$}
 
 # Wire parasitics, from the open flow's correlation for this kit
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Clock tree
+# The kit has no cells made for clocks, so the tree takes its plain buffers. Drive 1 is left out: in a
+# trial on the partition it raised the tree's skew from 230 to 259 ps and cost 0.13 ns of routed setup slack.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The root drives the trunk from the clock pin, so it takes the strongest of them
+set clock_root_buffer sg13g2_buf_16
+# Liberty's fanout limit of 8 binds clock nets too, so no leaf cluster may hold more sinks
+set clock_cluster_size 8
+
+# Routing and fill
+# The kit's one antenna diode
+set antenna_cell sg13g2_antennanp
+# Fill cells only: the decap cells break the kit's Metal1 spacing rule M1.b
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Extraction rules of the open flow's platform, which sign-off takes for this kit too
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

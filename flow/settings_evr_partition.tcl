@@ -78,3 +78,17 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Checks
 set check_utilization {0.50 0.75}
 set check_top_layer Metal5
+
+# Clock tree
+# Hold into the memories needs about 0.1 ns of margin to pass at sign-off
+set hold_margin 0.1
+# The edge-link output paths lost 0.11 ns of setup slack from the global to the detailed route, so
+# repairs keep 0.15 ns in hand
+set setup_margin 0.15
+
+# Global route
+# The edge-link wires run along the north edge to the pin groups at both ends and went a few tracks over
+# the adjusted horizontal capacity there, with real tracks still free, so Metal3 holds back less than at placement
+set global_route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# Antenna ratios kept 30% under the limit, for the wires that the detailed route adds or moves
+set antenna_margin 30

@@ -1,0 +1,53 @@
+# Global route
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/late_stages.tcl
+
+set corners {slow fast}
+set ::clock_tree_built 1
+load_stage_corners 4_cts $corners
+
+# Route with capacity held back for the detailed route
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_file $results_dir/5_1_global_route_congestion.rpt
+file delete $congestion_file
+# Without -allow_congestion the router fails where an edge runs short of real tracks. Edges over the
+# adjusted capacity alone pass, and are counted from the congestion report below.
+step_message "global_route"
+global_route -congestion_report_file $congestion_file
+estimate_parasitics -global_routing
+step_message "routed: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+
+# Repair timing on the routed wires, and route the changed nets again
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
+  step_message "repair_timing on global routes"
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  connect_supplies
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $congestion_file
+  estimate_parasitics -global_routing
+}
+
+# Protect gates from long wires, with a margin for the detailed route's own wires
+step_message "repair_antennas"
+set diodes [repair_antennas $antenna_cell -ratio_margin $antenna_margin]
+connect_supplies
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $results_dir/5_1_global_route_antennas.rpt]
+save_stage 5_1_global_route
+
+# Report the edges over the adjusted capacity
+lassign [congestion_figures $congestion_file] congested_edges overflow worst_usage
+write_stage_report 5_1_global_route $corners [list \
+  [list "Edges over adjusted capacity" $congested_edges] \
+  [list "Tracks over adjusted capacity" $overflow] \
+  [list "Worst adjusted edge usage" [format "%.0f%%" [expr {100.0 * $worst_usage}]]] \
+  [list "Antenna diodes" $diodes] \
+  [list "Antenna violations left" $antenna_nets]]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end

@@ -1,0 +1,152 @@
+# Procedures of the stages after placement
+
+# Read a stage database with the libraries of each named corner, so that repairs hold at all of them.
+# Set ::clock_tree_built before this call once the tree exists, so that the port budgets follow it.
+proc load_stage_corners {name corners} {
+  set_thread_count $::threads
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::corner_cell_lib($corner)
+    foreach master $::sram_masters {
+      read_liberty -corner $corner $::sram_dir/lib/${master}_$::corner_sram_suffix($corner).lib
+    }
+  }
+  read_db $::results_dir/$name.odb
+  read_sdc [env_or SDC constraints/$::design.sdc]
+  set_parasitics
+  set_dont_use $::dont_use_cells
+}
+
+# Extract the routed wires into a SPEF file of the stage, and give it to the timer at each corner
+proc read_extracted_wires {stage corners} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  set spef $::results_dir/$stage.spef
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Early and late clock arrival at each register and memory clock pin of one corner, in ns
+proc clock_arrivals {corner} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      continue
+    }
+    set master [get_property [$pin instance] ref_name]
+    set kind [expr {$master in $::sram_masters ? "memory" : "register"}]
+    lappend arrivals [list $kind $early $late]
+  }
+  return $arrivals
+}
+
+# Insertion delay from the clock port, as min, max and their spread, for registers, memories and both
+proc clock_latency_rows {corner} {
+  set arrivals [clock_arrivals $corner]
+  set rows {}
+  foreach {label kinds} {Registers register Memories memory All {register memory}} {
+    set low ""
+    set high ""
+    set count 0
+    foreach item $arrivals {
+      lassign $item kind early late
+      if {$kind ni $kinds} {
+        continue
+      }
+      incr count
+      set low [expr {$low eq "" ? $early : min($low, $early)}]
+      set high [expr {$high eq "" ? $late : max($high, $late)}]
+    }
+    if {$count > 0} {
+      lappend rows [list "$label ($count)" $low $high [expr {$high - $low}]]
+    }
+  }
+  return $rows
+}
+
+# Cell count and area without fill
+proc cell_figures {} {
+  set cells 0
+  set buffers 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    incr cells
+    if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      incr buffers
+    }
+    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+  return [list $cells $buffers $area]
+}
+
+# Write the stage report: slack at each corner, insertion delay, cells and any stage lines
+proc write_stage_report {stage corners extra_rows} {
+  set report [open $::results_dir/$stage.rpt w]
+  puts $report "$stage of $::design"
+  puts $report ""
+  puts $report [format "%-34s %8s %12s %8s %12s" Corner "Setup" "Setup TNS" "Hold" "Hold TNS"]
+  foreach corner $corners {
+    puts $report [format "%-34s %8.3f %12.3f %8.3f %12.3f" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  puts $report ""
+  puts $report [format "%-34s %8s %8s %8s" "Clock insertion delay (ns)" Min Max Spread]
+  foreach corner $corners {
+    foreach row [clock_latency_rows $corner] {
+      lassign $row label low high spread
+      puts $report [format "%-34s %8.3f %8.3f %8.3f" "$corner, $label" $low $high $spread]
+    }
+  }
+  puts $report ""
+  lassign [cell_figures] cells buffers area
+  puts $report [format "%-34s %12d" "Standard cells, without fill" $cells]
+  puts $report [format "%-34s %12d" "Buffers and delay cells" $buffers]
+  puts $report [format "%-34s %12.0f" "Cell area (um2)" $area]
+  foreach row $extra_rows {
+    puts $report [format "%-34s %12s" {*}$row]
+  }
+  close $report
+  set stream [open $::results_dir/$stage.rpt]
+  puts [read $stream]
+  close $stream
+}
+
+# Congested gcell edges, their overflow in tracks and the worst usage, from a congestion report
+proc congestion_figures {file} {
+  set edges 0
+  set overflow 0
+  set worst 0.0
+  if {![file exists $file]} {
+    return [list 0 0 0.0]
+  }
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage excess]} {
+      incr edges
+      incr overflow $excess
+      if {$capacity > 0} {
+        set worst [expr {max($worst, double($usage) / $capacity)}]
+      }
+    }
+  }
+  close $stream
+  return [list $edges $overflow $worst]
+}
+
+# Violations listed in a router or checker report
+proc drc_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
