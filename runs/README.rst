@@ -91,10 +91,20 @@ noted.
      - 290
      - --
      - 4,192 x 2,332 um
+   * - 8
+     - partition
+     - SLOTS 2, clock tree and routing
+     - final
+     - +0.166
+     - 0
+     - +0.096 (fast)
+     - 46
+     - 0
+     - 981 x 1,327 um
 
 Hold is negative at every placement because the clocks are still ideal and
-hold is repaired after the clock tree. No run has reached detailed routing, so
-no router DRC count exists yet.
+hold is repaired after the clock tree. Run 8 gives hold at the fast corner and
+the router's DRC count.
 
 Records
 -------
@@ -103,3 +113,4 @@ Records
   choice of ``SLOTS``.
 - ``partition_placement.rst``: runs 1, 3, 4 and 6.
 - ``top_placement.rst``: runs 2, 5 and 7.
+- ``partition_route.rst``: run 8.
