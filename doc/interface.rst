@@ -473,8 +473,10 @@ address handshake). Each cassette then processes its buffered words, closes
 its clusters, and leaves the time order once its store is empty. The link
 block must take the remaining events. When every pipeline is empty and every
 SRAM has been idle for one cycle, the BIST engines run a March C- test with
-solid backgrounds on every SRAM through its BIST port, at speed. After the test
-each SRAM is idle for one cycle, the hit buffers are emptied and the histogram
+solid backgrounds on every SRAM through its BIST port, at speed. The test makes ten
+accesses to each of the 512 words of an SRAM port, one a cycle, and tests the
+two ports of a histogram memory one after the other, so a run lasts at least
+10,240 cycles. After the test each SRAM is idle for one cycle, the hit buffers are emptied and the histogram
 is cleared. The ports then open again, and every enabled cassette joins the
 time order as a newly enabled one. ``STATUS`` and ``MBIST_STATUS`` give the
 result. A start while BIST runs is ignored.

@@ -575,6 +575,7 @@ def build_smoke():
         case.check_counters()
         case.check_histogram(samples=64, counted=None)
         phase_join_all(case, end + 1000, 2)
+        phase_store_corners(case, end + 3000, 3)
         if not case.hard_flags():
             return case
     return checked(case)
@@ -601,6 +602,65 @@ def phase_join_all(case, begin, barrier):
     case.check_counters()
     case.check_histogram(samples=16)
 
+
+
+CORNER_ROUNDS = 6
+CORNER_SPACING = 170
+CORNER_PERIOD = 8 * CORNER_SPACING
+
+
+def corner_round(cassette, base):
+    """Eleven clusters, a number prime to STORE, so that each shape meets every store entry over the rounds."""
+    hits = [pulse(base)]
+    # merge a younger cluster whose lowest wire (8) lies above the older one's (5), then touch wire 4
+    time = base + 20
+    hits += [wire(time, 5), wire(time + 1, 8), wire(time + 2, 6), wire(time + 3, 9), wire(time + 4, 7),
+             wire(time + 6, 4)]
+    time += CORNER_SPACING
+    hits += [wire(time, 12), wire(time + 2, 13)]
+    # merge two unpaired candidates one tick apart through a strip, so the older one is kept
+    time += CORNER_SPACING
+    hits += [wire(time, 10), wire(time + 1, 14), strip(time + 2, 20), strip(time + 3, 22), strip(time + 5, 21)]
+    # a pulse at the start of an open cluster gives a time of flight of zero
+    time += CORNER_SPACING
+    hits += [wire(time, 20), pulse(time, exact=True), wire(time + 2, 21)]
+    # offer strips two below and two above a strip range, which touch neither side
+    time += CORNER_SPACING
+    hits += [wire(time, 16), strip(time + 1, 30), strip(time + 2, 31), strip(time + 3, 28), strip(time + 4, 33)]
+    # two pulses after the start leave the cluster without a valid T0
+    time += CORNER_SPACING
+    hits += [wire(time, 24), pulse(time + 2), pulse(time + 4), wire(time + 6, 25)]
+    # close a cluster at an outer edge, which has no neighbour to offer to
+    time += CORNER_SPACING
+    if cassette == 0:
+        hits += [wire(time, 0), wire(time + 2, 1)]
+    elif cassette == CASSETTES - 1:
+        hits += [wire(time, 31), wire(time + 2, 30)]
+    else:
+        hits += [wire(time, 15), wire(time + 2, 16)]
+    time += CORNER_SPACING
+    hits += [strip(time, 40), strip(time + 2, 41)]
+    return hits
+
+
+def phase_store_corners(case, begin, barrier):
+    """Touch, merge and time-of-flight corners, repeated until each shape has used every store entry."""
+    # TOF_DIV 8 makes a time of flight of 16 visible in the bin.
+    restart_cassettes(case, Config(window=8, longest=32, angle_div=7, tof_div=8), 0xFF)
+    end = begin + CORNER_PERIOD * CORNER_ROUNDS + 200
+    for cassette in range(CASSETTES):
+        hits = []
+        for index in range(CORNER_ROUNDS):
+            hits += corner_round(cassette, begin + 100 + CORNER_PERIOD * index)
+        words = assemble(hits, begin, end)
+        case.barrier([cassette], barrier)
+        # Eight idle cycles a word keep the eight streams, which share their times, below one event a cycle.
+        case.send_words(cassette, words, [8] * len(words))
+    case.go(barrier)
+    total = case.collect()
+    case.wait_done(range(CASSETTES), total, timeout=20000)
+    case.check_counters()
+    case.check_histogram(samples=16)
 
 def build_bursts():
     config = Config(window=8, longest=32, angle_div=9, tof_div=37)
@@ -1143,6 +1203,7 @@ def build_edges():
         case.rate(4)
         phase_held_edge(case, end + 1000, 2)
         phase_backlog(case, end + 4000, 3)
+        phase_bound_entries(case, end + 8000, 5)
         if not case.hard_flags():
             return case
     return checked(case)
@@ -1228,6 +1289,46 @@ def phase_backlog(case, begin, barrier):
     if len(runs[0]) != 2 or runs[0] != runs[1]:
         raise RuntimeError("backlog runs expect different events: %s" % [[hex(word) for word in run] for run in runs])
 
+
+
+BOUND_ROUNDS = 12
+BOUND_PERIOD = 400
+FAR_AHEAD = 1 << 27
+
+
+def phase_bound_entries(case, begin, barrier):
+    """Bound merges at the boundary of cassettes 0 and 1 in every store entry, then a release across a large gap."""
+    end = begin + BOUND_ROUNDS * BOUND_PERIOD + 200
+    low = []
+    high = []
+    for index in range(BOUND_ROUNDS):
+        base = begin + 100 + BOUND_PERIOD * index
+        # One extra cluster on cassette 0 halfway moves its store entries one step against cassette 1's.
+        if index == BOUND_ROUNDS // 2:
+            low += [wire(base - 150, 15), wire(base - 148, 16)]
+        # Cassette 0 closes its edge cluster while cassette 1's later one stays open, so the later one is bound.
+        low += [wire(base, 31), wire(base + 2, 30), marker(base + 28)]
+        high += [wire(base + 4, 0), wire(base + 20, 1), wire(base + 38, 0), marker(base + 80)]
+    # Park cassette 1 exactly 2^27 ticks after the start of cassette 0's last edge cluster.
+    parked = end + 200
+    low += [wire(parked, 31), wire(parked + 2, 30), marker(parked + 40)]
+    high += [marker(parked + 40)]
+    for cassette in range(CASSETTES):
+        if cassette == 0:
+            words = assemble(low, begin, end, final_marker=False)
+        elif cassette == 1:
+            words = assemble(high, begin, end, final_marker=False) + [marker(parked + FAR_AHEAD)]
+        else:
+            words = assemble([], begin, end) + [marker(parked + FAR_AHEAD + 100)]
+        case.barrier([cassette], barrier)
+        case.send_words(cassette, words)
+    # The front-end runs at one tick a cycle, so that cassette 0 offers well before cassette 1 closes.
+    case.rate(1)
+    case.go(barrier)
+    total = case.collect()
+    case.wait_done(range(CASSETTES), total, timeout=20000)
+    case.rate(4)
+    case.check_counters()
 
 def build_histogram():
     # map most events into one bin with one angle bin and one wide time-of-flight bin
@@ -1394,6 +1495,7 @@ def build_bist():
         case.op(SCRIPT_CHECK_COUNTS, 0, 0xFF)
         case.check_histogram(samples=16)
         phase_bist_open_cluster(case, end + 2000, 4)
+        phase_bist_at_rest(case, end + 12000, 6)
         if not case.hard_flags():
             return case
     return checked(case)
@@ -1448,6 +1550,30 @@ def phase_bist_open_cluster(case, begin, barrier):
     case.op(SCRIPT_CHECK_COUNTS, 0, 0xFF)
     case.check_histogram(samples=16)
 
+
+
+REST_MARKERS = 520
+
+
+def phase_bist_at_rest(case, begin, barrier):
+    """Start memory BIST with every event gone and nothing in any pipeline."""
+    # Fill every address of the hit buffers of cassettes 0 and 1 with markers, so that a test
+    # that reads an address before writing it finds a word that is not the expected background.
+    for cassette in range(CASSETTES):
+        if cassette < 2:
+            words = [marker(begin + index) for index in range(REST_MARKERS)]
+        else:
+            words = [marker(begin), marker(begin + REST_MARKERS)]
+        case.barrier([cassette], barrier)
+        case.send_words(cassette, words)
+    case.go(barrier)
+    total = case.collect()
+    case.wait_done(range(CASSETTES), total)
+    case.wait_cycles(100)
+    case.call(CALL_BIST_START)
+    case.call(CALL_WAIT_PORTS_STOPPED)
+    case.call(CALL_BIST_FINISH)
+    case.read_check(ADDRESS_STATUS, 0xFF02, 0xFF07)
 
 def build_resets():
     config = Config(window=8, longest=32, angle_div=8, tof_div=40)

@@ -68,3 +68,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition holds no reset bypass or clock mux, so scan mode reaches nothing inside it; the port keeps the scan interface the same at both levels"

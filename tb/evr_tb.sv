@@ -331,7 +331,9 @@ module evr_tb;
         fail("event_data is unknown while valid");
       end
     end
-    if (event_valid === 1'b1 && event_ready === 1'b1) begin
+    // Judge the event port only once the first reset has acted, because a
+    // netlist can start from any state.
+    if (checks_armed && event_valid === 1'b1 && event_ready === 1'b1) begin
       observe_event(event_data);
     end
     check_event_hold();

@@ -74,9 +74,15 @@
 
   // start memory BIST
 
+  // March C- makes ten passes over the 512 words, one operation a cycle at most.
+  localparam int MARCH_CYCLES = 10 * 512;
+  longint unsigned bist_start_cycle;
+
   task automatic bist_start();
     progress("memory BIST start from the TAP");
     tap_instruction(IR_MBIST_START);
+    // The test cannot start before the shift, so counting from here gives a safe lower bound.
+    bist_start_cycle = cycle;
     begin
       logic [63:0] ignored;
       tap_shift_dr(64'h1, 1, ignored);
@@ -175,7 +181,12 @@
     if (status !== 3'b010) begin
       fail($sformatf("MBIST_STATUS after the test is %b, expected done and passed", status));
     end
-    progress($sformatf("memory BIST passed, %0d cycles after the ports stopped", cycle - ports_stopped_cycle));
+    if (cycle < bist_start_cycle + MARCH_CYCLES) begin
+      fail($sformatf("MBIST_STATUS showed done %0d cycles after the start, shorter than one March C- pass",
+                     cycle - bist_start_cycle));
+    end
+    progress($sformatf("memory BIST passed, %0d cycles after the ports stopped and %0d after the start",
+                       cycle - ports_stopped_cycle, cycle - bist_start_cycle));
     limit = cycle + 20000;
     while (ports_stopped) begin
       @(posedge core_clk);
@@ -321,13 +332,49 @@
   task automatic axi_reset_alone();
     logic [31:0] value;
     int edges;
-    progress("AXI reset alone");
+    longint unsigned limit;
+    progress("AXI reset alone, with read data waiting for rready");
     axi_lock();
+    // leave the read data of ID unaccepted
+    @(negedge axi_clk);
+    s_axi_rready = 1'b0;
+    s_axi_araddr = ADDRESS_ID;
+    s_axi_arvalid = 1'b1;
+    limit = cycle + 2000;
+    forever begin
+      @(posedge axi_clk);
+      if (s_axi_arready === 1'b1 || cycle > limit) begin
+        break;
+      end
+    end
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b0;
+    while (s_axi_rvalid !== 1'b1 && cycle <= limit) begin
+      @(posedge axi_clk);
+    end
+    if (s_axi_rvalid !== 1'b1) begin
+      fail("no read data before the AXI reset");
+    end
     @(negedge axi_clk);
     axi_rst_n = 1'b0;
-    repeat (4) @(posedge axi_clk);
+    repeat (4) begin
+      @(posedge axi_clk);
+      if (s_axi_rvalid !== 1'b0) begin
+        fail("s_axi_rvalid stays high during the AXI reset");
+      end
+    end
     @(negedge axi_clk);
     axi_rst_n = 1'b1;
+    s_axi_rready = 1'b1;
+    // The abandoned read gives no response. No new handshake comes before the third edge.
+    fork
+      repeat (2) begin
+        @(posedge axi_clk);
+        if (s_axi_rvalid !== 1'b0) begin
+          fail("s_axi_rvalid high after the AXI reset without a read");
+        end
+      end
+    join_none
     axi_first_read_task(ADDRESS_ID, value, edges);
     if (edges < 3) begin
       fail($sformatf("AXI address handshake on edge %0d after the AXI reset", edges));
