@@ -537,26 +537,25 @@ module evr_tb;
     wait_axi_edges(4, "after the AXI reset");
   endtask
 
+  // count every axi_clk edge
+  int axi_edges_total = 0;
+
+  always @(posedge axi_clk) begin
+    axi_edges_total++;
+  end
+
   // wait for axi_clk edges with a limit, because the clock comes from the design
   task automatic wait_axi_edges(input int count, input string where);
     int seen;
+    int first;
     longint unsigned limit;
+    first = axi_edges_total;
     seen = 0;
     limit = cycle + 40 * count + 40;
-    fork
-      begin
-        while (seen < count) begin
-          @(posedge axi_clk);
-          seen++;
-        end
-      end
-      begin
-        while (seen < count && cycle <= limit) begin
-          @(posedge core_clk);
-        end
-      end
-    join_any
-    disable fork;
+    while (seen < count && cycle <= limit) begin
+      @(posedge core_clk);
+      seen = axi_edges_total - first;
+    end
     if (seen < count) begin
       fail($sformatf("axi_clk does not run %s (value %b)", where, axi_clk));
       $display("BENCH FAIL");
