@@ -170,7 +170,7 @@ test-check-floorplan:
 
 # Sign-off checks
 SIGNOFF ?= signoff
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: function early ci
 
