@@ -114,3 +114,4 @@ Records
 - ``partition_placement.rst``: runs 1, 3, 4 and 6.
 - ``top_placement.rst``: runs 2, 5 and 7.
 - ``partition_route.rst``: run 8.
+- ``partition_signoff.rst``: the whole sign-off of run 8, SIGNOFF PASS.

@@ -1,0 +1,15 @@
+name,figure,value
+evr_partition,bench_cassette_hits_per_kcycle,500
+evr_partition,bench_cycles,16154
+evr_partition,cell_area_um2,524080
+evr_partition,core_area_um2,1.26612e+06
+evr_partition,die_area_um2,1.30109e+06
+evr_partition,excepted_endpoints,0
+evr_partition,exceptions,4
+evr_partition,hold_slack_ns,0.115547
+evr_partition,period_ns,7.843
+evr_partition,power_mw,34.7801
+evr_partition,setup_slack_ns,0.30686
+evr_partition,synth_cells,24975
+evr_partition,timed_endpoints,38385
+evr_partition,wire_length_um,2.01393e+06
