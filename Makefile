@@ -82,37 +82,45 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_scan_stitch.odb flow/place.tcl constraint
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/save_image.tcl
 	$(call layout_env,$*) STAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/save_image.tcl
 
-# Clock tree, global route, detailed route and final database of the partition. Each stage times
-# both corners in one session; the fast corner is reported once more in a session of its own.
+# Clock tree, global route, detailed route and final database of each level, partition first. Each
+# stage times both corners in one session; the fast corner is reported once more in a session of its own.
 LATE_COMMON := $(LAYOUT_COMMON) flow/late_stages.tcl
-LATE_LEVEL := $(BUILD)/evr_partition
+LATE_STAGES := 4_cts 5_1_global_route 5_2_detail_route 6_final
+late_targets = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(1).odb $(BUILD)/$(level)/$(1)_fast.rpt)
 
 .PHONY: cts global-route detail-route final
-.SECONDARY: $(foreach stage,4_cts 5_1_global_route 5_2_detail_route 6_final,$(LATE_LEVEL)/$(stage).odb)
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,$(LATE_STAGES),$(BUILD)/$(level)/$(stage).odb))
 
-cts: $(LATE_LEVEL)/4_cts.odb $(LATE_LEVEL)/4_cts_fast.rpt
+cts: $(call late_targets,4_cts)
 
-global-route: $(LATE_LEVEL)/5_1_global_route.odb $(LATE_LEVEL)/5_1_global_route_fast.rpt
+global-route: $(call late_targets,5_1_global_route)
 
-detail-route: $(LATE_LEVEL)/5_2_detail_route.odb $(LATE_LEVEL)/5_2_detail_route_fast.rpt
+detail-route: $(call late_targets,5_2_detail_route)
 
-final: $(LATE_LEVEL)/6_final.odb $(LATE_LEVEL)/6_final_fast.rpt $(LATE_LEVEL)/final.gds $(LATE_LEVEL)/6_final.png
+final: $(call late_targets,6_final) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/6_final.png)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl constraints/%.sdc $(LATE_COMMON)
 	$(call run_stage,$*,,4_cts,cts)
 
+# The top's tree is balanced to the insertion delay in the partition's views, and its stages time both corners
+$(BUILD)/evr_top/4_cts.odb: $(foreach corner,slow fast,$(BUILD)/evr_partition/evr_partition_$(corner).lib)
+
 $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/4_cts.odb flow/global_route.tcl $(LATE_COMMON)
 	$(call run_stage,$*,,5_1_global_route,global_route)
 
-$(BUILD)/%/5_2_detail_route.odb: $(BUILD)/%/5_1_global_route.odb flow/detail_route.tcl $(LATE_COMMON)
+# Where the extracted wires still miss timing, the second script repairs them and routes the changed nets
+$(BUILD)/%/5_2_detail_route.odb: $(BUILD)/%/5_1_global_route.odb flow/detail_route.tcl flow/route_repair.tcl $(LATE_COMMON)
 	$(call run_stage,$*,,5_2_detail_route,detail_route)
+	$(call run_stage,$*,,5_2_route_repair,route_repair)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_detail_route.odb flow/final.tcl $(LATE_COMMON)
 	$(call run_stage,$*,,6_final,final)
 
-LATE_CORNER_REPORTS := $(foreach stage,4_cts 5_1_global_route 5_2_detail_route 6_final,$(LATE_LEVEL)/$(stage)_fast.rpt)
-$(LATE_CORNER_REPORTS): $(LATE_LEVEL)/%_fast.rpt: $(LATE_LEVEL)/%.odb flow/corner_timing.tcl
+$(BUILD)/evr_partition/%_fast.rpt: $(BUILD)/evr_partition/%.odb flow/corner_timing.tcl
 	$(call run_stage,evr_partition,STAGE=$* CORNER=fast,$*_fast,corner_timing)
+
+$(BUILD)/evr_top/%_fast.rpt: $(BUILD)/evr_top/%.odb flow/corner_timing.tcl
+	$(call run_stage,evr_top,STAGE=$* CORNER=fast,$*_fast,corner_timing)
 
 $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.odb flow/save_image.tcl
 	$(call layout_env,$*) STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/save_image.tcl
@@ -120,18 +128,26 @@ $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.odb flow/save_image.tcl
 # Stream the final layout with the kit's cell and memory layouts merged in, by the open flow's
 # merge script. Its technology file finds the LEFs relative to the DEF's real folder. The memory's
 # layout leaves its bit-cell kit cells empty, as the kit ships them, so those may stay empty.
-# Sign-off reads final.def and final.gds.
+# The top merges the partition's own final layout. Sign-off reads final.def and final.gds.
 KLAYOUT ?= klayout
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_REFERENCE := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PARTITION_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+TOP_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+macro_lefs_evr_partition := $(KIT_REFERENCE)/sg13g2_sram/lef/$(PARTITION_SRAM).lef
+macro_layouts_evr_partition := $(KIT_REFERENCE)/sg13g2_sram/gds/$(PARTITION_SRAM).gds
+macro_lefs_evr_top := $(KIT_REFERENCE)/sg13g2_sram/lef/$(TOP_SRAM).lef $(PARTITION_LEF)
+macro_layouts_evr_top := $(KIT_REFERENCE)/sg13g2_sram/gds/$(TOP_SRAM).gds $(BUILD)/evr_partition/final.gds
+
+$(BUILD)/evr_top/final.gds: $(BUILD)/evr_partition/final.gds
+
 $(BUILD)/%/final.gds: $(BUILD)/%/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $(@D)/final.lyt \
-		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(KIT_REFERENCE)/sg13g2_sram/lef/$(PARTITION_SRAM).lef \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(macro_lefs_$*) \
 		--reference-dir $(realpath $(@D)) --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=$(realpath $(@D))/6_final.def \
-		-rd in_files="$(KIT_REFERENCE)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REFERENCE)/sg13g2_sram/gds/$(PARTITION_SRAM).gds" \
+		-rd in_files="$(KIT_REFERENCE)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(macro_layouts_$*)" \
 		-rd seal_file= -rd out_file=$(realpath $(@D))/final.gds -rd tech_file=$(@D)/final.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/final_gds.log
 	cp $(@D)/6_final.def $(@D)/final.def
@@ -142,9 +158,10 @@ merge-path: $(BUILD)/evr_top/merge_path.rpt
 $(BUILD)/evr_top/merge_path.rpt: $(BUILD)/evr_top/3_place.odb flow/report_merge_path.tcl
 	$(call run_stage,evr_top,,merge_path,report_merge_path)
 
-# Partition views, one session for each corner
-$(BUILD)/evr_partition/evr_partition_%.lib: $(BUILD)/evr_partition/3_place.odb flow/write_views.tcl constraints/evr_partition.sdc
-	$(call run_stage,evr_partition,CORNER=$*,views_$*,write_views)
+# Partition views from its final database, with the tree's latency, one session for each corner
+VIEW_STAGE := 6_final
+$(BUILD)/evr_partition/evr_partition_%.lib: $(BUILD)/evr_partition/$(VIEW_STAGE).odb flow/write_views.tcl constraints/evr_partition.sdc
+	$(call run_stage,evr_partition,CORNER=$* VIEW_STAGE=$(VIEW_STAGE),views_$*,write_views)
 
 $(PARTITION_LEF): $(BUILD)/evr_partition/evr_partition_slow.lib
 
@@ -184,7 +201,7 @@ early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb) views
 	done
 
 # Equivalence of the last layout stage with the RTL, at both levels
-EQUIVALENCE_STAGE ?= 3_place
+EQUIVALENCE_STAGE ?= 5_2_detail_route
 EQUIVALENCE := $(BUILD)/equivalence
 
 .PHONY: equivalence test-equivalence
@@ -220,6 +237,7 @@ test-equivalence: $(foreach level,$(LEVELS),$(call equivalence_inputs,$(level)))
 	done
 	@echo "test-equivalence: the check finds the changed gate at both levels"
 
-# Everything that runs on each landing
-ci: function place check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
-	@echo "ci: function checks, layout through placement, floorplan check, early sign-off and equivalence passed at both levels"
+# Everything that runs on each landing. The partition is routed and finished first, because the
+# top is synthesized and its tree balanced against the partition's final views.
+ci: function pictures detail-route check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
+	@echo "ci: function checks, layout through detailed routing, floorplan check, early sign-off and equivalence passed at both levels"

@@ -19,6 +19,70 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 step_message "after the tree: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
+# Bring each memory clock pin to within the lead of the registers' median arrival, by buffers in
+# front of the pin. Left to itself the tree clocks the memories over 1 ns early, which helps their read
+# paths but breaks the skew limit through both levels.
+set register_lates {}
+foreach item [clock_arrivals slow] {
+  lassign $item kind early late
+  if {$kind eq "register"} {
+    lappend register_lates $late
+  }
+}
+set register_lates [lsort -real $register_lates]
+set target [expr {[lindex $register_lates [expr {[llength $register_lates] / 2}]] - $memory_clock_lead}]
+set memory_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [$pin instance] ref_name] in $sram_masters} {
+    lappend memory_pins [get_full_name $pin]
+  }
+}
+set delay_buffers 0
+foreach name $memory_pins {
+  for {set step 0} {$step < $memory_clock_max_buffers} {incr step} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $name]]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] || $late >= $target - $memory_clock_step / 2} {
+      break
+    }
+    insert_buffer -buffer_cell $memory_clock_delay_cell -load_pins [get_pins $name] \
+      -buffer_name memory_clock_delay_$delay_buffers -net_name memory_clock_delay_$delay_buffers
+    incr delay_buffers
+    estimate_parasitics -placement
+  }
+}
+step_message [format "%d buffers delay %d memory clock pins towards %.3f ns" $delay_buffers [llength $memory_pins] $target]
+
+# Give each scan input on the net of a clock source (a divider register that drives a generated
+# clock) a buffer of its own. Hold repair leaves such a net alone, and its scan path missed hold by
+# 0.6 ns at the top.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set scan_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set scan_input [$inst findITerm SCD]
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$scan_input getNet] getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $scan_input && [drives_clock [$iterm getInst]]} {
+      lappend scan_pins [get_pins [$inst getName]/SCD]
+      break
+    }
+  }
+}
+set index 0
+foreach pin $scan_pins {
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name scan_split_$index -net_name scan_split_$index
+  incr index
+}
+step_message "[llength $scan_pins] scan inputs split off the nets of clock sources"
+
 # Repair setup, then hold with a margin at both corners
 step_message "repair_timing setup"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

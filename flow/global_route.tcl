@@ -7,6 +7,45 @@ set corners {slow fast}
 set ::clock_tree_built 1
 load_stage_corners 4_cts $corners
 
+# The partition's abstract gives antenna figures for only some of its pins, so put a diode beside
+# each partition input and beside each gate that a partition output drives. Nets from ports are
+# left out, because no row lies between the die edge and the partitions.
+if {$uses_partition} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set targets {}
+  foreach part [instances_of_masters evr_partition] {
+    foreach iterm [$part getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend targets $iterm
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend targets $load
+        }
+      }
+    }
+  }
+  set index 0
+  foreach target $targets {
+    set box [$target getBBox]
+    set diode [odb::dbInst_create $block $diode_master partition_antenna_$index]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$target getNet]
+    incr index
+  }
+  connect_supplies
+  detailed_placement
+  check_placement -verbose
+  step_message "$index diodes beside the partition pins and the gates that they drive"
+}
+
 # Route with capacity held back for the detailed route
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -10,6 +10,9 @@ proc load_stage_corners {name corners} {
     foreach master $::sram_masters {
       read_liberty -corner $corner $::sram_dir/lib/${master}_$::corner_sram_suffix($corner).lib
     }
+    if {$::uses_partition} {
+      read_liberty -corner $corner [partition_lib $corner]
+    }
   }
   read_db $::results_dir/$name.odb
   read_sdc [env_or SDC constraints/$::design.sdc]
@@ -27,7 +30,7 @@ proc read_extracted_wires {stage corners} {
   }
 }
 
-# Early and late clock arrival at each register and memory clock pin of one corner, in ns
+# Early and late clock arrival at each register, memory and partition clock pin of one corner, in ns
 proc clock_arrivals {corner} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
@@ -36,33 +39,98 @@ proc clock_arrivals {corner} {
       continue
     }
     set master [get_property [$pin instance] ref_name]
-    set kind [expr {$master in $::sram_masters ? "memory" : "register"}]
+    if {$master in $::sram_masters} {
+      set kind memory
+    } elseif {$master eq "evr_partition"} {
+      set kind partition
+    } else {
+      set kind register
+    }
     lappend arrivals [list $kind $early $late]
   }
   return $arrivals
 }
 
-# Insertion delay from the clock port, as min, max and their spread, for registers, memories and both
+# Early and late clock arrival at each partition clock pin of one corner, as {pin early late}
+proc partition_pin_arrivals {corner} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == evr_partition" *] -filter "name == core_clk"] {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend found [list $pin $early $late]
+    }
+  }
+  return $found
+}
+
+# Insertion delay inside the partition from its own final report, as {min max} for one corner and
+# kind (Registers or Memories). The partition times its tree from its clock pin alone, so these
+# add to the arrival at each partition clock pin of the top.
+proc partition_latency {corner kind} {
+  set report [file join [file dirname [partition_lef]] 6_final.rpt]
+  if {![file exists $report]} {
+    return {}
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line "^$corner, $kind \\(\\d+\\) +(\\S+) +(\\S+)" $text -> low high]} {
+    return {}
+  }
+  return [list $low $high]
+}
+
+proc latency_row {label arrivals kinds {unit ""}} {
+  set low ""
+  set high ""
+  set count 0
+  foreach item $arrivals {
+    lassign $item kind early late
+    if {$kind ni $kinds} {
+      continue
+    }
+    incr count
+    set low [expr {$low eq "" ? $early : min($low, $early)}]
+    set high [expr {$high eq "" ? $late : max($high, $late)}]
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [list "$label ($count$unit)" $low $high [expr {$high - $low}]]]
+}
+
+# Insertion delay from the clock port, as min, max and their spread, for each kind of sink. At a
+# level with partitions, the sinks inside them count as their pin's arrival plus the partition's own
+# insertion delay, so that the last rows hold the whole tree through both levels.
 proc clock_latency_rows {corner} {
   set arrivals [clock_arrivals $corner]
   set rows {}
-  foreach {label kinds} {Registers register Memories memory All {register memory}} {
-    set low ""
-    set high ""
-    set count 0
-    foreach item $arrivals {
-      lassign $item kind early late
-      if {$kind ni $kinds} {
-        continue
-      }
-      incr count
-      set low [expr {$low eq "" ? $early : min($low, $early)}]
-      set high [expr {$high eq "" ? $late : max($high, $late)}]
+  foreach {label kinds} {Registers register Memories memory} {
+    lappend rows {*}[latency_row $label $arrivals $kinds]
+  }
+  if {!$::uses_partition} {
+    lappend rows {*}[latency_row All $arrivals {register memory}]
+    return $rows
+  }
+  lappend rows {*}[latency_row "Top sinks" $arrivals {register memory}]
+  lappend rows {*}[latency_row "Partition pins" $arrivals partition]
+  set through {}
+  foreach item $arrivals {
+    lassign $item kind early late
+    if {$kind ne "partition"} {
+      lappend through $item
+      continue
     }
-    if {$count > 0} {
-      lappend rows [list "$label ($count)" $low $high [expr {$high - $low}]]
+    foreach {inner_kind inner_label} {register Registers memory Memories} {
+      set inner [partition_latency $corner $inner_label]
+      if {$inner ne ""} {
+        lappend through [list inner_$inner_kind [expr {$early + [lindex $inner 0]}] [expr {$late + [lindex $inner 1]}]]
+      }
     }
   }
+  lappend rows {*}[latency_row "Partition registers" $through inner_register " pins"]
+  lappend rows {*}[latency_row "Partition memories" $through inner_memory " pins"]
+  lappend rows {*}[latency_row "All, both levels" $through {register memory inner_register inner_memory}]
   return $rows
 }
 
@@ -102,6 +170,22 @@ proc write_stage_report {stage corners extra_rows} {
     foreach row [clock_latency_rows $corner] {
       lassign $row label low high spread
       puts $report [format "%-34s %8.3f %8.3f %8.3f" "$corner, $label" $low $high $spread]
+    }
+  }
+  if {$::uses_partition} {
+    puts $report ""
+    puts $report [format "%-34s %8s %8s" "Partition clock pins (ns)" Early Late]
+    foreach corner $corners {
+      set lates {}
+      foreach item [partition_pin_arrivals $corner] {
+        lassign $item pin early late
+        puts $report [format "%-34s %8.3f %8.3f" "$corner, [get_full_name $pin]" $early $late]
+        lappend lates $late
+      }
+      if {[llength $lates] > 0} {
+        set balance [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+        puts $report [format "%-34s %17.3f" "$corner, spread of late arrivals" $balance]
+      }
     }
   }
   puts $report ""

@@ -67,6 +67,12 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 # Liberty's fanout limit of 8 binds clock nets too, so no leaf cluster may hold more sinks
 set clock_cluster_size 8
+# Memory clock pins may lead the registers' median arrival by this much (ns, slow corner). Each buffer
+# that delays a pin adds about the step.
+set memory_clock_lead 0.1
+set memory_clock_delay_cell sg13g2_buf_4
+set memory_clock_step 0.12
+set memory_clock_max_buffers 12
 
 # Routing and fill
 # The kit's one antenna diode

@@ -86,3 +86,13 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 # The south band adds free rows that serve mainly the wires, so the floor sits below 0.30
 set check_utilization {0.25 0.75}
 set check_top_layer TopMetal1
+
+# Clock tree
+# Hold into the memories needs about 0.1 ns of margin to pass at sign-off
+set hold_margin 0.1
+set setup_margin 0.15
+
+# Global route
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Antenna ratios kept 30% under the limit, for the wires that the detailed route adds or moves
+set antenna_margin 30

@@ -12,6 +12,12 @@ set bridge_layer [$tech findLayer TopMetal1]
 set cut_via [$tech findVia TopVia2EWNS]
 set die [$block getDieArea]
 set tap_spacing [to_dbu 3.0]
+set grid [$tech getManufacturingGrid]
+
+# Nearest point of the manufacturing grid, in database units
+proc on_grid {value} {
+  return [expr {round(double($value) / $::grid) * $::grid}]
+}
 
 proc special_boxes {net layer} {
   set boxes {}
@@ -63,6 +69,7 @@ proc add_cuts {swire x1 y1 x2 y2} {
 
 # Nearest x to the wish whose bridge keeps clear of every TopMetal1 shape between y1 and y2
 proc free_bridge_x {wish half y1 y2} {
+  set wish [on_grid $wish]
   set blocked {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial]} {
@@ -92,6 +99,7 @@ proc free_bridge_x {wish half y1 y2} {
 }
 
 proc add_tap {net bterm edge x outer} {
+  set x [on_grid $x]
   set die [[ord::get_db_block] getDieArea]
   set swire [odb::dbSWire_create $net ROUTED]
   set half [expr {[to_dbu $::tap_width] / 2}]
