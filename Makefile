@@ -241,3 +241,10 @@ test-equivalence: $(foreach level,$(LEVELS),$(call equivalence_inputs,$(level)))
 # top is synthesized and its tree balanced against the partition's final views.
 ci: function pictures detail-route check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
 	@echo "ci: function checks, layout through detailed routing, floorplan check, early sign-off and equivalence passed at both levels"
+
+# Whole sign-off of every level, partition first, on layouts rebuilt from this checkout
+.PHONY: signoff
+
+signoff: final merge-path check-floorplan equivalence
+	$(SIGNOFF) run signoff/evr_partition.toml --out $(BUILD)/signoff/evr_partition
+	$(SIGNOFF) run signoff/evr_top.toml --out $(BUILD)/signoff/evr_top
