@@ -101,10 +101,51 @@ noted.
      - 46
      - 0
      - 981 x 1,327 um
+   * - 9
+     - top
+     - routed partition views, clock tree
+     - final
+     - +0.158
+     - 0
+     - +0.040 (fast)
+     - 265
+     - 0
+     - 4,192 x 2,332 um
+   * - 10
+     - partition
+     - memory clocks delayed to the registers
+     - final
+     - +0.136
+     - 0
+     - +0.056 (fast)
+     - 45
+     - 0
+     - 981 x 1,327 um
+   * - 10
+     - top
+     - memory clocks delayed to the registers
+     - final
+     - +0.044
+     - 0
+     - +0.015 (fast)
+     - 192
+     - 0
+     - 4,192 x 2,332 um
+   * - 11
+     - top
+     - memory clock lead of 0.25 ns, rejected
+     - final
+     - -0.407
+     - -1.901
+     - +0.019 (fast)
+     - 188
+     - 0
+     - 4,192 x 2,332 um
 
 Hold is negative at every placement because the clocks are still ideal and
-hold is repaired after the clock tree. Run 8 gives hold at the fast corner and
-the router's DRC count.
+hold is repaired after the clock tree. Runs 8 to 11 give hold at the fast
+corner and the router's DRC count. Their overflow is the global route's, in
+tracks over the derated capacity; no edge went over its real tracks.
 
 Records
 -------
@@ -115,3 +156,4 @@ Records
 - ``top_placement.rst``: runs 2, 5 and 7.
 - ``partition_route.rst``: run 8.
 - ``partition_signoff.rst``: the whole sign-off of run 8, SIGNOFF PASS.
+- ``top_route.rst``: runs 9 to 11.
