@@ -245,6 +245,6 @@ ci: function pictures detail-route check-floorplan test-check-floorplan early me
 # Whole sign-off of every level, partition first, on layouts rebuilt from this checkout
 .PHONY: signoff
 
-signoff: final merge-path check-floorplan equivalence
+signoff: final views merge-path check-floorplan equivalence
 	$(SIGNOFF) run signoff/evr_partition.toml --out $(BUILD)/signoff/evr_partition
 	$(SIGNOFF) run signoff/evr_top.toml --out $(BUILD)/signoff/evr_top
