@@ -70,3 +70,20 @@ and was not searched for crossings, equivalence compared with ``scan_en`` and
 LVS, the RC rules are nominal with max and min taken as 1.12 and 0.88 times
 their capacitance, and power comes from a run without cell delays, so glitch
 power is left out. The scan chains themselves are not simulated by this run.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` in a clean checkout of commit ``291ec64`` rebuilt the
+partition from its RTL through run 10's flow, with the memory clocks delayed
+to the registers, and the whole sign-off then passed again:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The record check passed too, so every main figure lies within 2% of run 8's.
+Setup slack was +0.220 ns, hold slack +0.065 ns, clock skew 0.184 ns, power
+34.8 mW and the IR drop 0.86 mV. The top's sign-off in the same checkout
+stopped at a missing timing view of the partition, because ``make signoff``
+built only the slow one. The target now builds all three.
