@@ -28,3 +28,12 @@ tool-versions:
 	@$(EQCHECK) --version
 
 .PHONY: tool-versions
+
+# Stop early when a tool is missing
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+		command -v $$tool >/dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: every tool is installed"
+
+.PHONY: check-tools
