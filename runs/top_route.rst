@@ -181,7 +181,7 @@ Flow in CI
 ``make ci`` now routes both levels in detail, the partition first, since the
 top is synthesized and its tree balanced against the partition's final views.
 The equivalence check reads the routed netlists (``5_2_detail_route``), which
-The equivalence checker proved equal to the RTL at both levels, and it still refutes the
+the equivalence checker proved equal to the RTL at both levels, and it still refutes the
 one-gate fault at each. From an empty build folder the whole target took
 9 min 56 s on 4 threads, of which the function checks took about 7 minutes.
 With the final databases and both GDS files it took 10 min 30 s.
