@@ -157,3 +157,4 @@ Records
 - ``partition_route.rst``: run 8.
 - ``partition_signoff.rst``: the whole sign-off of run 8, SIGNOFF PASS.
 - ``top_route.rst``: runs 9 to 11.
+- ``top_signoff.rst``: the first whole sign-off of the top, not passed.
