@@ -237,9 +237,23 @@ test-equivalence: $(foreach level,$(LEVELS),$(call equivalence_inputs,$(level)))
 	done
 	@echo "test-equivalence: the check finds the changed gate at both levels"
 
+# Router violations and negative slack after detailed routing fail, unless signoff/pending lists them
+.PHONY: route-gate test-route-gate
+
+route_gate_level = --level $(1) $(BUILD)/$(1)/5_2_detail_route.rpt $(BUILD)/$(1)/5_2_detail_route_fast.rpt
+
+route-gate: detail-route
+	python3 scripts/check_route.py --pending signoff/pending $(foreach level,$(LEVELS),$(call route_gate_level,$(level)))
+
+test-route-gate:
+	if python3 scripts/check_route.py --pending tests/cases/route_gate/pending \
+		--level evr_top tests/cases/route_gate/stage.rpt tests/cases/route_gate/fast.rpt; then \
+		echo "test-route-gate: the gate passed the faulty reports"; exit 1; fi
+	@echo "test-route-gate: the gate fails the faulty reports"
+
 # Everything that runs on each landing. The partition is routed and finished first, because the
 # top is synthesized and its tree balanced against the partition's final views.
-ci: function pictures detail-route check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
+ci: function pictures detail-route route-gate test-route-gate check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
 	@echo "ci: function checks, layout through detailed routing, floorplan check, early sign-off and equivalence passed at both levels"
 
 # Whole sign-off of every level, partition first, on layouts rebuilt from this checkout

@@ -51,8 +51,11 @@ if {[env_or DIE_SIZE ""] ne ""} {
   # Keep the south band and the update band clear of the two memory rows
   set sram_stack [expr {2 * [to_um [$sram_master getHeight]] + $update_band_height + $south_band_height}]
   set strip_height [expr {max($strip_height, $sram_stack)}]
-  set die_height [expr {2 * $margin_y + $partition_height + $strip_height}]
-  step_message [format "northern strip %.1f um for %.0f um2 of cells" $strip_height $cell_area]
+  # Raise the partitions over the port buffer rows and their keep-out
+  set port_band_height [expr {ceil(($port_buffer_rows * $row_height + $partition_halo) / $row_height) * $row_height}]
+  set die_height [expr {2 * $margin_y + $port_band_height + $partition_height + $strip_height}]
+  step_message [format "northern strip %.1f um for %.0f um2 of cells, port buffer band %.2f um" \
+    $strip_height $cell_area $port_band_height]
 }
 set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
@@ -214,16 +217,17 @@ if {$design eq "evr_partition"} {
   }
   set_io_pin_constraint -pin_names $others -region top:*
 } else {
-  # Place the partitions in a row along the south edge
+  # Place the partitions in a row along the south edge, over the port buffer rows
+  set partition_y [expr {$core_lly + $port_band_height}]
   set index 0
   foreach inst [lsort -dictionary [lmap p [instances_of_masters evr_partition] {$p getName}]] {
     set part [$block findInst $inst]
     set x [expr {$core_llx + $index * ($partition_width + $partition_channel)}]
     set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
     $part setOrient R0
-    $part setLocation [to_dbu $x] [to_dbu $core_lly]
+    $part setLocation [to_dbu $x] [to_dbu $partition_y]
     $part setPlacementStatus FIRM
-    step_message "$inst at ($x, $core_lly) R0"
+    step_message "$inst at ($x, $partition_y) R0"
     incr index
   }
 
@@ -264,7 +268,7 @@ if {$design eq "evr_partition"} {
   }
   set band_bottom [expr {$south_row_y + $sram_height}]
   step_message [format "mapper zone from %.1f to %.1f um, update band from %.1f to %.1f um" \
-    [expr {$core_lly + $partition_height}] $south_row_y $band_bottom $north_row_y]
+    [expr {$partition_y + $partition_height}] $south_row_y $band_bottom $north_row_y]
 
   # Put hit ports straight below the partition pins that they feed
   set placed_hits {}
@@ -329,7 +333,7 @@ if {$design eq "evr_partition"} {
   set_io_pin_constraint -pin_names {core_clk rst_n} -region top:[expr {$best_gap + 5}]-[expr {$gap_end - 5}]
 
   # Put stream, register, test and scan ports on the east edge beside the east block
-  set east_low [expr {$core_lly + $partition_height}]
+  set east_low [expr {$partition_y + $partition_height}]
   set_io_pin_constraint -pin_names [bterms_matching $east_pin_patterns] -region right:$east_low-$die_height
 }
 

@@ -8,8 +8,8 @@ set ::clock_tree_built 1
 load_stage_corners 4_cts $corners
 
 # The partition's abstract gives antenna figures for only some of its pins, so put a diode beside
-# each partition input and beside each gate that a partition output drives. Nets from ports are
-# left out, because no row lies between the die edge and the partitions.
+# each partition input and beside each gate that a partition output drives. Every port has a
+# buffer, so a net that still reaches a port is left out.
 if {$uses_partition} {
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $antenna_cell]

@@ -23,8 +23,39 @@ step_message "$direct_nets port nets kept without buffers"
 # Buffer every other port, so that each is driven or loaded by one cell near it
 step_message "buffer_ports"
 buffer_ports
-step_message "repair_design"
-repair_design
+
+# Move the buffers of the band ports onto the rows under the partitions, straight below their pins
+if {[info exists band_port_patterns]} {
+  set core [$block getCoreArea]
+  set band_y [expr {[$core yMin] + [to_dbu [expr {($port_buffer_rows - 1) / 2 * $row_height}]]}]
+  set band_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![matches_any [$bterm getName] $band_port_patterns]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] $band_y
+      $inst setPlacementStatus PLACED
+      incr band_buffers
+    }
+  }
+  step_message "$band_buffers port buffers on the rows under the partitions"
+}
+
+# Repeat long wires and keep a margin under the slew and capacitance limits, which the routed
+# wires use up. A scan input wire across the die missed setup by 0.25 ns with two buffers on it.
+set repair_options {}
+if {[info exists max_wire_length]} {
+  set repair_options [list -max_wire_length $max_wire_length -slew_margin $electrical_margin -cap_margin $electrical_margin]
+}
+step_message "repair_design $repair_options"
+repair_design {*}$repair_options
 connect_supplies
 
 # Legalize

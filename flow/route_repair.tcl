@@ -14,7 +14,7 @@ foreach corner $corners {
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 step_message [format "routed: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= $route_setup_margin && $hold_slack >= $route_hold_margin} {
   step_message "no repair needed"
   exit
 }
@@ -22,8 +22,8 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 # Repair the misses, then route the changed nets again
 step_message "repair_timing on the routed wires"
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.0
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
 connect_supplies
 detailed_placement
 check_placement -verbose

@@ -92,3 +92,7 @@ set setup_margin 0.15
 set global_route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 # Antenna ratios kept 30% under the limit, for the wires that the detailed route adds or moves
 set antenna_margin 30
+
+# Repair after routing
+set route_setup_margin 0.0
+set route_hold_margin 0.0

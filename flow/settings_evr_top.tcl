@@ -29,8 +29,11 @@ set pin_layers_vertical {Metal2 Metal4}
 set hit_pin_length 0.72
 set east_pin_patterns {event_* s_axi_* axi_clk axi_rst_n jtag_* scan_*}
 set pin_min_tracks 2
-# Hit ports wired straight up to the partition pins; their buffers had crossed the channels twice
-set direct_port_patterns {hit*}
+set direct_port_patterns {}
+# Rows under the partitions, below their keep-out, for the buffers of the hit ports straight below
+# their pins. Without them the buffers crossed the channels twice.
+set port_buffer_rows 3
+set band_port_patterns {hit*}
 
 # Power grid
 # Layer, width, pitch, offset and gap to the other net's strap. TopMetal2 carries supply only.
@@ -77,6 +80,9 @@ set sync_first_stage_patterns {*sync*/sync_stage1*}
 set scan_enable_max_fanout 8
 
 # Placement
+# A buffer every millimetre, and 10% under the slew and capacitance limits for the routed wires
+set max_wire_length 1000
+set electrical_margin 10
 set place_density 0.58
 set initial_place_density 0.58
 # Global route capacity held back on each layer, for the overflow estimate
@@ -96,3 +102,8 @@ set setup_margin 0.15
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # Antenna ratios kept 30% under the limit, for the wires that the detailed route adds or moves
 set antenna_margin 30
+
+# Repair after routing
+# Sign-off's extraction read the top's outputs up to 0.1 ns later than the router's
+set route_setup_margin 0.1
+set route_hold_margin 0.02

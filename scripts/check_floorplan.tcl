@@ -240,6 +240,11 @@ if {$design eq "evr_partition"} {
       lappend parts [list [[$macro getBBox] xMin] $macro]
     }
   }
+  set partition_y [$core yMin]
+  if {[info exists port_buffer_rows]} {
+    set band [expr {ceil(($port_buffer_rows * $row_height + $partition_halo) / $row_height) * $row_height}]
+    set partition_y [expr {$partition_y + [to_dbu $band]}]
+  }
   set previous ""
   set problems {}
   foreach item [lsort -integer -index 0 $parts] {
@@ -248,8 +253,8 @@ if {$design eq "evr_partition"} {
     if {[$part getOrient] ne "R0"} {
       lappend problems "[plain_name $part] is [$part getOrient]"
     }
-    if {[$box yMin] != [$core yMin]} {
-      lappend problems "[plain_name $part] is not on the south edge of the core"
+    if {[$box yMin] != $partition_y} {
+      lappend problems "[plain_name $part] is not on the port buffer rows at the south edge of the core"
     }
     if {$previous ne ""} {
       set channel [to_um [expr {[$box xMin] - [$previous xMax]}]]

@@ -19,6 +19,11 @@ sdc = ["constraints/evr_top.sdc"]
 name = "mbist"
 sdc = ["constraints/evr_top.sdc"]
 
+# The die is about 10 mm2 with the partitions flat in its GDS, and the extra rules, which run on one
+# core, would take over an hour. A release leaves them out at this size too.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -53,3 +58,19 @@ reason = "every AXI4-Lite response is OKAY, as the register map specifies"
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb"]
 reason = "every access is a whole 32-bit word, so the byte offset and the strobes are ignored, and no register has a field above bit 24"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n", "jtag_trst_n"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in the domain that it resets; the AXI divider's synchronizer takes either reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start"]
+reason = "the TAP's BIST start level is held until the run ends, and is taken into the core clock domain by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.status_done", "u_bist_ctrl.status_failed", "u_bist_ctrl.stop"]
+reason = "the BIST controller's done, failed and running levels change once a run and are read in the TCK domain through two-stage synchronizers"
