@@ -37,3 +37,6 @@ check-tools:
 	@echo "check-tools: every tool is installed"
 
 .PHONY: check-tools
+
+# Gate-level simulation of a layout netlist, with the cells' timing paths and checks off
+GATE_SIM_OPTIONS = -nospecify
