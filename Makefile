@@ -259,6 +259,16 @@ ci: function pictures detail-route route-gate test-route-gate check-floorplan te
 # Whole sign-off of every level, partition first, on layouts rebuilt from this checkout
 .PHONY: signoff
 
+# The project's own checks follow, and read the sign-off IR results. Every part runs, and the
+# target fails at the end if any part failed.
+OWN_SIMULATION_CHECKS := scan-shift reset-check bist-final test-scan-shift test-reset-check test-bist-final
+
 signoff: final views merge-path check-floorplan equivalence
-	$(SIGNOFF) run signoff/evr_partition.toml --out $(BUILD)/signoff/evr_partition
-	$(SIGNOFF) run signoff/evr_top.toml --out $(BUILD)/signoff/evr_top
+	status=0; \
+	$(SIGNOFF) run signoff/evr_partition.toml --out $(BUILD)/signoff/evr_partition || status=1; \
+	$(SIGNOFF) run signoff/evr_top.toml --out $(BUILD)/signoff/evr_top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks $(OWN_SIMULATION_CHECKS) || status=1; \
+	exit $$status
+
+include scripts/simulation_checks.mk
+include scripts/layout_checks.mk

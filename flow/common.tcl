@@ -51,8 +51,32 @@ proc read_libraries {corner} {
   }
 }
 
-proc set_parasitics {} {
-  source $::rc_script
+# Wire models of the platform, with each corner's capacitance scaled as the extracted wires are.
+# Commands get -corner where the session has named corners.
+proc set_parasitics {corners {named 1}} {
+  set stream [open $::rc_script]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^set_(layer|wire)_rc } $line]} {
+      error "unexpected line in $::rc_script: $line"
+    }
+    foreach corner $corners {
+      set words $line
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $::corner_capacitance_scale($corner)}]
+      }
+      if {$named} {
+        lappend words -corner $corner
+      }
+      {*}$words
+    }
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
@@ -67,7 +91,7 @@ proc load_stage {name {corner slow} {sdc ""}} {
   if {$sdc ne ""} {
     read_sdc $sdc
   }
-  set_parasitics
+  set_parasitics [list $corner] 0
   set_dont_use $::dont_use_cells
 }
 

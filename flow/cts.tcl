@@ -31,11 +31,28 @@ foreach item [clock_arrivals slow] {
 }
 set register_lates [lsort -real $register_lates]
 set target [expr {[lindex $register_lates [expr {[llength $register_lates] / 2}]] - $memory_clock_lead}]
+# Take every clock pin of a memory, the BIST clocks too, since the tree may put them on other leaves
 set memory_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property [$pin instance] ref_name] in $sram_masters} {
-    lappend memory_pins [get_full_name $pin]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
   }
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend memory_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+# Take the pins of the same memory on the same net along, so that they stay balanced
+proc memory_clock_group {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  set names {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other getInst] eq [$iterm getInst]} {
+      lappend names [[$other getInst] getName]/[[$other getMTerm] getName]
+    }
+  }
+  return [get_pins $names]
 }
 set delay_buffers 0
 foreach name $memory_pins {
@@ -44,7 +61,7 @@ foreach name $memory_pins {
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] || $late >= $target - $memory_clock_step / 2} {
       break
     }
-    insert_buffer -buffer_cell $memory_clock_delay_cell -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell $memory_clock_delay_cell -load_pins [memory_clock_group $name] \
       -buffer_name memory_clock_delay_$delay_buffers -net_name memory_clock_delay_$delay_buffers
     incr delay_buffers
     estimate_parasitics -placement

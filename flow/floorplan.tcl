@@ -218,11 +218,13 @@ if {$design eq "evr_partition"} {
   set_io_pin_constraint -pin_names $others -region top:*
 } else {
   # Place the partitions in a row along the south edge, over the port buffer rows
+  # Round the channels down to whole sites, so that none is over its width
   set partition_y [expr {$core_lly + $port_band_height}]
+  set channel [expr {floor($partition_channel / $site_width + 1e-6) * $site_width}]
   set index 0
   foreach inst [lsort -dictionary [lmap p [instances_of_masters evr_partition] {$p getName}]] {
     set part [$block findInst $inst]
-    set x [expr {$core_llx + $index * ($partition_width + $partition_channel)}]
+    set x [expr {$core_llx + $index * ($partition_width + $channel)}]
     set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
     $part setOrient R0
     $part setLocation [to_dbu $x] [to_dbu $partition_y]

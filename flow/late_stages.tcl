@@ -16,7 +16,7 @@ proc load_stage_corners {name corners} {
   }
   read_db $::results_dir/$name.odb
   read_sdc [env_or SDC constraints/$::design.sdc]
-  set_parasitics
+  set_parasitics $corners
   set_dont_use $::dont_use_cells
 }
 
@@ -26,8 +26,23 @@ proc read_extracted_wires {stage corners} {
   set spef $::results_dir/$stage.spef
   write_spef $spef
   foreach corner $corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
+}
+
+# Copy of a nominal SPEF file with the corner's capacitance unit, as NAME.CORNER.spef
+proc corner_spef {spef corner} {
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::corner_capacitance_scale($corner) PF" text]} {
+    error "$spef has no capacitance unit of 1 PF"
+  }
+  set copy [file rootname $spef].$corner.spef
+  set stream [open $copy w]
+  puts -nonewline $stream $text
+  close $stream
+  return $copy
 }
 
 # Early and late clock arrival at each register, memory and partition clock pin of one corner, in ns

@@ -9,7 +9,7 @@ load_stage_corners 5_2_detail_route $corners
 
 # Time the wires that the detailed route extracted
 foreach corner $corners {
-  read_spef -corner $corner $results_dir/5_2_detail_route.spef
+  read_spef -corner $corner [corner_spef $results_dir/5_2_detail_route.spef $corner]
 }
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]

@@ -81,3 +81,8 @@ set antenna_cell sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Extraction rules of the open flow's platform, which sign-off takes for this kit too
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# The rules give nominal wires. Sign-off times the slow corner with max RC and the fast one with
+# min RC, about 11% from nominal, so the corners read the extracted capacitance scaled by these.
+set corner_capacitance_scale(slow) 1.12
+set corner_capacitance_scale(typ) 1.0
+set corner_capacitance_scale(fast) 0.88

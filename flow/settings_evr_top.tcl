@@ -104,6 +104,5 @@ set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 Top
 set antenna_margin 30
 
 # Repair after routing
-# Sign-off's extraction read the top's outputs up to 0.1 ns later than the router's
 set route_setup_margin 0.1
 set route_hold_margin 0.02

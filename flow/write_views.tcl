@@ -20,7 +20,8 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {[file exists $results_dir/$stage.spef]} {
-  read_spef $results_dir/$stage.spef
+  source $flow_dir/late_stages.tcl
+  read_spef [corner_spef $results_dir/$stage.spef $corner]
 } else {
   estimate_parasitics -placement
 }
