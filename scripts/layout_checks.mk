@@ -1,0 +1,185 @@
+# Physical checks beyond sign-off
+
+# These read the final layouts and the sign-off IR results as they stand and never build them,
+# so a missing input fails its check. Reports go to $(CHECKS).
+CHECKS ?= $(BUILD)/checks
+CHECK_PYTHON ?= python3
+INSERTION_LIMIT := 5.1
+SKEW_LIMIT := 0.7
+IR_LIMIT_MV := 24
+IR_POWER_SCALE := 1.25
+PARTITION_INSTANCES := u_partition0 u_partition1 u_partition2 u_partition3
+FLAT_MODES := func shift mbist
+FLAT_CORNERS := slow fast
+CHECK_CASES := tests/cases
+
+OWN_CHECKS := flat-timing clock-insertion clock-slew utilization topmetal2-spacing ir-instances ir-maps
+OWN_TESTS := $(addprefix test-,$(OWN_CHECKS))
+
+.PHONY: own-checks $(OWN_CHECKS) $(OWN_TESTS) check-inputs-force
+
+check-inputs-force:
+
+# Final netlists of both levels, written again whenever the database is newer
+$(CHECKS)/netlist/%.v: check-inputs-force
+	test -f $(BUILD)/$*/6_final.odb || { echo "no final database $(BUILD)/$*/6_final.odb"; exit 1; }
+	mkdir -p $(@D)
+	if [ ! -f $@ ] || [ $(BUILD)/$*/6_final.odb -nt $@ ]; then \
+		$(call layout_env,$*) STAGE=6_final NETLIST_FILE=$@ $(RUN_LAYOUT) -log $(@D)/$*.log flow/write_netlist.tcl; \
+	fi
+
+# One flat timing session for each mode and corner; the functional ones also measure the clock trees
+FLAT_NETLISTS := $(CHECKS)/netlist/evr_partition.v $(CHECKS)/netlist/evr_top.v
+flat_reports = $(foreach mode,$(1),$(foreach corner,$(2),$(CHECKS)/flat/$(mode)_$(corner).rpt))
+
+$(CHECKS)/flat/%.rpt: $(FLAT_NETLISTS) check-inputs-force
+	mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	spef_top=$(BUILD)/evr_top/6_final.$$corner.spef; \
+	spef_partition=$(BUILD)/evr_partition/6_final.$$corner.spef; \
+	test -f $$spef_top && test -f $$spef_partition || { echo "no parasitics $$spef_top or $$spef_partition"; exit 1; }; \
+	checks=timing; \
+	if [ $$mode = func ]; then checks="timing clock slew"; fi; \
+	CORNER=$$corner SIGNOFF_MODE=$$mode CHECKS="$$checks" REPORT=$@ NETLISTS="$(FLAT_NETLISTS)" \
+		TOP_SPEF=$$spef_top PARTITION_SPEF=$$spef_partition SDC=constraints/evr_top.sdc THREADS=$(THREADS) \
+		INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+		$(RUN_LAYOUT) -log $(CHECKS)/flat/$*.log scripts/flat_timing.tcl > /dev/null
+
+flat-timing: $(call flat_reports,$(FLAT_MODES),$(FLAT_CORNERS))
+	$(CHECK_PYTHON) scripts/check_results.py --label flat-timing --checks setup,hold,merge-path $^
+
+clock-insertion: $(call flat_reports,func,$(FLAT_CORNERS))
+	$(CHECK_PYTHON) scripts/check_results.py --label clock-insertion --checks insertion,skew $^
+
+clock-slew: $(call flat_reports,func,$(FLAT_CORNERS))
+	$(CHECK_PYTHON) scripts/check_results.py --label clock-slew --checks clock-slew $^
+
+# Utilization of each level and the channels between partitions
+utilization:
+	mkdir -p $(CHECKS)/utilization
+	status=0; \
+	for level in $(LEVELS); do \
+		test -f $(BUILD)/$$level/6_final.odb || { echo "utilization: no $(BUILD)/$$level/6_final.odb"; status=1; continue; }; \
+		$(call layout_env,$$level) LEVEL_DIR=$(CHECKS)/utilization ODB=$(BUILD)/$$level/6_final.odb \
+			REPORT=$(CHECKS)/utilization/$$level.rpt $(RUN_LAYOUT) -log $(CHECKS)/utilization/$$level.log \
+			scripts/check_utilization.tcl > /dev/null || status=1; \
+		cat $(CHECKS)/utilization/$$level.rpt; \
+	done; \
+	exit $$status
+
+# TopMetal2 spacing beside wide lines on the GDS of each level
+topmetal2-spacing:
+	mkdir -p $(CHECKS)/topmetal2
+	status=0; \
+	for level in $(LEVELS); do \
+		$(CHECK_PYTHON) scripts/topmetal2_spacing.py $(BUILD)/$$level/final.gds --report $(CHECKS)/topmetal2/$$level.rpt || status=1; \
+	done; \
+	exit $$status
+
+# Static IR drop through both levels at each partition instance, and the maps of each rail
+ir-instances:
+	mkdir -p $(CHECKS)/ir
+	$(CHECK_PYTHON) scripts/ir_instances.py --top $(BUILD)/signoff/evr_top/ir --partition $(BUILD)/signoff/evr_partition/ir \
+		--instances $(PARTITION_INSTANCES) --scale $(IR_POWER_SCALE) --limit-mv $(IR_LIMIT_MV) --report $(CHECKS)/ir/instances.rpt
+
+ir-maps:
+	mkdir -p $(CHECKS)/ir_maps
+	status=0; \
+	for level in $(LEVELS); do \
+		for rail in VDD VSS; do \
+			$(CHECK_PYTHON) scripts/ir_maps.py --csv $(BUILD)/signoff/$$level/ir/$$rail.voltage.csv --rail $$rail --level $$level \
+				--scale $(IR_POWER_SCALE) --out $(CHECKS)/ir_maps/$${level}_$$rail.png || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# Failing cases: each check must reject its faulty input and name what it found
+CASE_OUT := $(CHECKS)/cases
+FLAT_CASE := $(CHECK_CASES)/flat_timing
+flat_case = CORNER=slow SIGNOFF_MODE=func CHECKS="$(1)" REPORT=$(CASE_OUT)/flat_$(2).rpt \
+	NETLISTS="$(FLAT_CASE)/partition.v $(FLAT_CASE)/top.v" SDC=$(FLAT_CASE)/case.sdc THREADS=$(THREADS) \
+	INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	$(RUN_LAYOUT) -log $(CASE_OUT)/flat_$(2).log scripts/flat_timing.tcl > /dev/null
+expect_lines = for line in $(1); do grep -q "$$line" $(2) || { echo "$(3) missed: $$line"; exit 1; }; done
+
+# Lines that each faulty case must bring out
+FLAT_TIMING_FINDINGS := "MISS setup: func slow, worst -" "MISS merge-path: setup u_partition1/hi to u_partition2/lo"
+CLOCK_INSERTION_FINDINGS := "MISS insertion: slow, [0-9.]* ns at late_reg/CLK" "MISS skew: slow, without the clock-making registers"
+CLOCK_SLEW_FINDINGS := "MISS clock-slew: slow, 2 of"
+UTILIZATION_FINDINGS := "MISS utilization: 0.000" "MISS channel: u_partition0 to u_partition1, 60.00 um" \
+	"MISS channel: u_partition1 to u_partition2, 10.00 um"
+TOPMETAL2_FINDINGS := "space 4.000 um over a run of 100.0 um" "MISS topmetal2-spacing: topmetal2_case, 1 places"
+
+test-flat-timing:
+	mkdir -p $(CASE_OUT)
+	$(call flat_case,timing,timing)
+	if $(CHECK_PYTHON) scripts/check_results.py --label test-flat-timing --checks setup,hold,merge-path $(CASE_OUT)/flat_timing.rpt; then \
+		echo "test-flat-timing: the check passed a negative slack"; exit 1; fi
+	$(call expect_lines,$(FLAT_TIMING_FINDINGS),$(CASE_OUT)/flat_timing.rpt,test-flat-timing)
+	@echo "test-flat-timing: negative setup slack and the failing merge path found"
+
+test-clock-insertion:
+	mkdir -p $(CASE_OUT)
+	$(call flat_case,clock,clock)
+	if $(CHECK_PYTHON) scripts/check_results.py --label test-clock-insertion --checks insertion,skew $(CASE_OUT)/flat_clock.rpt; then \
+		echo "test-clock-insertion: the check passed a late sink"; exit 1; fi
+	$(call expect_lines,$(CLOCK_INSERTION_FINDINGS),$(CASE_OUT)/flat_clock.rpt,test-clock-insertion)
+	@echo "test-clock-insertion: the late register found"
+
+test-clock-slew:
+	mkdir -p $(CASE_OUT)
+	$(call flat_case,slew,slew)
+	if $(CHECK_PYTHON) scripts/check_results.py --label test-clock-slew --checks clock-slew $(CASE_OUT)/flat_slew.rpt; then \
+		echo "test-clock-slew: the check passed a slow clock edge"; exit 1; fi
+	$(call expect_lines,$(CLOCK_SLEW_FINDINGS),$(CASE_OUT)/flat_slew.rpt,test-clock-slew)
+	@echo "test-clock-slew: the overloaded clock net found"
+
+UTILIZATION_CASE := $(CHECK_CASES)/utilization
+utilization_case = LEVEL=evr_top LEVEL_DIR=$(CASE_OUT) DEF=$(UTILIZATION_CASE)/$(1).def PARTITION_LEF=$(UTILIZATION_CASE)/blocks.lef \
+	REPORT=$(CASE_OUT)/utilization_$(1).rpt $(RUN_LAYOUT) -log $(CASE_OUT)/utilization_$(1).log scripts/check_utilization.tcl > /dev/null
+
+test-utilization:
+	mkdir -p $(CASE_OUT)
+	$(call utilization_case,good)
+	if $(call utilization_case,bad); then echo "test-utilization: the check passed the faulty floorplan"; exit 1; fi
+	$(call expect_lines,$(UTILIZATION_FINDINGS),$(CASE_OUT)/utilization_bad.rpt,test-utilization)
+	@echo "test-utilization: passes the good floorplan and finds the empty core and both wrong channels"
+
+test-topmetal2-spacing:
+	mkdir -p $(CASE_OUT)
+	$(CHECK_PYTHON) $(CHECK_CASES)/topmetal2_spacing/draw_cases.py $(CASE_OUT)
+	$(CHECK_PYTHON) scripts/topmetal2_spacing.py $(CASE_OUT)/good.gds
+	if $(CHECK_PYTHON) scripts/topmetal2_spacing.py $(CASE_OUT)/bad.gds --report $(CASE_OUT)/topmetal2_bad.rpt; then \
+		echo "test-topmetal2-spacing: the check passed two close lines"; exit 1; fi
+	$(call expect_lines,$(TOPMETAL2_FINDINGS),$(CASE_OUT)/topmetal2_bad.rpt,test-topmetal2-spacing)
+	@echo "test-topmetal2-spacing: passes the three allowed pairs and finds the close one"
+
+IR_CASE := $(CHECK_CASES)/ir_instances
+ir_case = $(CHECK_PYTHON) scripts/ir_instances.py --top $(IR_CASE)/$(1)_top --partition $(IR_CASE)/partition \
+	--instances $(PARTITION_INSTANCES) --scale $(IR_POWER_SCALE) --limit-mv $(IR_LIMIT_MV) --report $(CASE_OUT)/ir_$(1).rpt
+
+test-ir-instances:
+	mkdir -p $(CASE_OUT)
+	$(call ir_case,good)
+	if $(call ir_case,large_drop); then echo "test-ir-instances: the check passed a large drop"; exit 1; fi
+	if $(call ir_case,missing_rail); then echo "test-ir-instances: the check passed a missing rail"; exit 1; fi
+	$(call expect_lines,"u_partition2 *VDD .* MISS",$(CASE_OUT)/ir_large_drop.rpt,test-ir-instances)
+	$(call expect_lines,"MISS ir-instances: VSS has no voltage file",$(CASE_OUT)/ir_missing_rail.rpt,test-ir-instances)
+	@echo "test-ir-instances: passes the good case and finds the large drop and the missing rail"
+
+test-ir-maps:
+	mkdir -p $(CASE_OUT)
+	rm -f $(CASE_OUT)/map_good.png $(CASE_OUT)/map_empty.png
+	$(CHECK_PYTHON) scripts/ir_maps.py --csv $(IR_CASE)/good_top/VDD.voltage.csv --rail VDD --level case --out $(CASE_OUT)/map_good.png
+	head -c 8 $(CASE_OUT)/map_good.png | od -An -tx1 | grep -q "89 50 4e 47 0d 0a 1a 0a" || { echo "test-ir-maps: no PNG written"; exit 1; }
+	if $(CHECK_PYTHON) scripts/ir_maps.py --csv $(CHECK_CASES)/ir_maps/empty.voltage.csv --rail VDD --level case --out $(CASE_OUT)/map_empty.png; then \
+		echo "test-ir-maps: drew a map from a file without rows"; exit 1; fi
+	if $(CHECK_PYTHON) scripts/ir_maps.py --csv $(CHECK_CASES)/ir_maps/absent.voltage.csv --rail VDD --level case --out $(CASE_OUT)/map_empty.png; then \
+		echo "test-ir-maps: drew a map from a missing file"; exit 1; fi
+	test ! -f $(CASE_OUT)/map_empty.png
+	@echo "test-ir-maps: draws the good case and refuses an empty and a missing file"
+
+# Every check and its failing case, going on past failures and failing at the end. The inner
+# make reads the makefile that includes this one.
+own-checks:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(OWN_TESTS) $(OWN_CHECKS)
