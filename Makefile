@@ -251,9 +251,15 @@ test-route-gate:
 		echo "test-route-gate: the gate passed the faulty reports"; exit 1; fi
 	@echo "test-route-gate: the gate fails the faulty reports"
 
+# The RTL testbench from random start states
+.PHONY: random-start
+
+random-start:
+	BUILD=$(BUILD) sh tb/random_start.sh
+
 # Everything that runs on each landing. The partition is routed and finished first, because the
 # top is synthesized and its tree balanced against the partition's final views.
-ci: function pictures detail-route route-gate test-route-gate check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
+ci: function random-start pictures detail-route route-gate test-route-gate check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
 	@echo "ci: function checks, layout through detailed routing, floorplan check, early sign-off and equivalence passed at both levels"
 
 # Whole sign-off of every level, partition first, on layouts rebuilt from this checkout

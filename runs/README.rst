@@ -141,10 +141,51 @@ noted.
      - 188
      - 0
      - 4,192 x 2,332 um
+   * - 12
+     - top
+     - hit port buffers under the partitions, wires repeated
+     - final
+     - +0.097
+     - 0
+     - +0.096 (fast)
+     - --
+     - 0
+     - 4,192 x 2,366 um
+   * - 13
+     - top
+     - top setup margin 0.3 ns
+     - final
+     - +0.103
+     - 0
+     - +0.088 (fast)
+     - --
+     - 0
+     - 4,192 x 2,366 um
+   * - 14
+     - top
+     - corners on max and min RC wires
+     - final
+     - -0.001
+     - -0.001
+     - +0.071 (fast)
+     - --
+     - 0
+     - 4,192 x 2,366 um
+   * - 15
+     - top
+     - every memory clock pin balanced
+     - final
+     - +0.007
+     - 0
+     - +0.086 (fast)
+     - 291
+     - 0
+     - 4,192 x 2,366 um
 
 Hold is negative at every placement because the clocks are still ideal and
-hold is repaired after the clock tree. Runs 8 to 11 give hold at the fast
-corner and the router's DRC count. Their overflow is the global route's, in
+hold is repaired after the clock tree. Runs 8 to 15 give hold at the fast
+corner and the router's DRC count, and runs 12 to 15 rebuilt both levels,
+of which the table gives the top. Their overflow is the global route's, in
 tracks over the derated capacity; no edge went over its real tracks.
 
 Records
@@ -157,4 +198,5 @@ Records
 - ``partition_route.rst``: run 8.
 - ``partition_signoff.rst``: the whole sign-off of run 8, SIGNOFF PASS.
 - ``top_route.rst``: runs 9 to 11.
-- ``top_signoff.rst``: the first whole sign-off of the top, not passed.
+- ``top_signoff.rst``: the whole sign-offs of the top.
+- ``top_closure.rst``: runs 12 to 15, the fixes after the first sign-off.

@@ -445,7 +445,7 @@ module evr_tb;
   end
 
   task automatic initialise_bench();
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     axi_rst_n = 1'b0;
     jtag_trst_n = 1'b0;
     jtag_tms = 1'b1;
@@ -520,8 +520,14 @@ module evr_tb;
     ports_stopped_cycle = 0;
   endtask
 
-  // assert every reset from time zero, then release them in turn
+  // Start with the core reset released and assert it after four cycles, when
+  // its synchronized copy is high. The registers behind clock gates see no
+  // clock edge in reset, so only that falling edge resets them in a simulation
+  // from a random start state.
   task automatic apply_initial_reset();
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    rst_n = 1'b0;
     repeat (20) @(posedge core_clk);
     if (tck_running) begin
       @(negedge jtag_tck);
