@@ -165,6 +165,23 @@ $(BUILD)/evr_partition/evr_partition_%.lib: $(BUILD)/evr_partition/$(VIEW_STAGE)
 
 $(PARTITION_LEF): $(BUILD)/evr_partition/evr_partition_slow.lib
 
+# Hand-off views of each level from its final database: GDS, LEF and Liberty (partition), netlist,
+# SPEF at the slow and fast corners, and the constraints
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+
+handoff: final views
+	for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF)/$$level; \
+		$(call layout_env,$$level) STAGE=6_final NETLIST_FILE=$(HANDOFF)/$$level/$$level.v \
+			$(RUN_LAYOUT) -log $(HANDOFF)/$$level/write_netlist.log flow/write_netlist.tcl; \
+		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+		for corner in slow fast; do cp $(BUILD)/$$level/6_final.$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
+		cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	done
+	cp $(PARTITION_LEF) $(foreach corner,$(CORNERS),$(BUILD)/evr_partition/evr_partition_$(corner).lib) $(HANDOFF)/evr_partition/
+	@echo "handoff: views of both levels in $(HANDOFF)"
+
 # Floorplan and scan targets held against the placed layouts
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
 	for level in $(LEVELS); do \

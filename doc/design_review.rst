@@ -74,7 +74,9 @@ changed. A run marked open has not landed yet.
      - The read data of each SRAM is captured in a register at its pins. The
        histogram adds in the next cycle behind one transport stage, which
        keeps the 6-cycle latency, and the BIST engines compare at the pins.
-     - Placed timing at the slow corner, read paths listed per macro (open)
+     - Run 15, routed, slow corner with max RC wires: read paths into the
+       capture registers have +0.234 and +0.235 ns in the partition and
+       +0.007 to +0.265 ns in the eight histogram banks (``runs/top_closure.rst``)
    * - D7
      - Full timestamps took about 124 registers a slot and 2,670 scan flops
        a partition (0.184 mm2). That left 7.4 um2 for each other cell against
@@ -87,8 +89,9 @@ changed. A run marked open has not landed yet.
        7 mm2 is a ceiling. Partial, because the store of D14, the foreign
        fields of D16 and the mappers of D21 add area, and the current
        estimate is about 8.7 mm2 at ``SLOTS`` = 8 (Plan, section Sizing).
-     - First synthesis, with register and cell counts per unit and the
-       outline resized from them (open)
+     - First synthesis (24,977 cells and 4,009 registers a partition,
+       ``runs/first_synthesis.rst``); the outline is sized from them, and the
+       area overrun stays open under D24
    * - D8
      - The merge path was budgeted at 1.5 + 3.0 + 2.5 = 7.0 ns. With 0.35 ns
        of data derate and 0.30 ns of clock derate on about 3 ns of unshared
@@ -98,7 +101,9 @@ changed. A run marked open has not landed yet.
        registers at the ends of the north edge beside their ports and the
        partition clock pins balanced within 0.1 ns. With derates and 0.3 ns
        of skew it comes to 7.53 ns. The top's share is now wire only.
-     - Flat timing across both levels, this path at each corner (open)
+     - ``make flat-timing`` on run 15: the worst merge path has +0.551 ns of
+       setup at the slow corner and +0.326 ns of hold at the fast one, and the
+       partition clock pins lie within 0.051 ns
    * - D9
      - An update read 1000 in cycle 3, a clear wrote 0 through port A in
        cycle 4, and the update wrote 1001 through port B in cycle 5, so the
@@ -147,7 +152,8 @@ changed. A run marked open has not landed yet.
      - The figure counts hits accepted after all hit buffers have first
        filled, and the rate is stated for events of four hits or more on
        average. Smaller events cannot reach 500, by design.
-     - Workload figure, with its cluster size in the run record (open)
+     - Bench run ``workload``: 500 hits per 1000 cycles on every cassette,
+       with every cluster closed after four hits (``tb/README.rst``)
    * - D14
      - With eight slots and ``WINDOW`` = 20, cluster X took hits at 0, 15 and
        30. Four short clusters that started after X had closed but kept their

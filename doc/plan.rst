@@ -250,7 +250,11 @@ Clock gates sit inside the partition tree, one per store entry, so an entry is
 clocked only in cycles where it changes. Count the gate's delay in the 2.6 ns
 when you build the partition tree. The divider register takes its clock
 from the trunk ahead of the balancing buffers, so the AXI-domain registers
-also land within 5.1 ns. The AXI port budget counts from the forwarded
+also land within 5.1 ns. Skew through both levels is therefore counted over
+every register and memory clock pin, the memories' BIST clock pins included,
+with the divider register left out. Its clock pin is the source of
+``axi_clk``, as a tree builder takes such a pin, and its paths to the core's
+registers are timed like any other. The AXI port budget counts from the forwarded
 ``axi_clk`` port, so the AXI registers and that port are balanced to each
 other. Spreading clock buffers to clear IR hot spots must keep the 5.1 ns
 limit.
