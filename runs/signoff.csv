@@ -1,7 +1,7 @@
 name,figure,value
 evr_partition,bench_cassette_hits_per_kcycle,500
 evr_partition,bench_cycles,16154
-evr_partition,cell_area_um2,524080
+evr_partition,cell_area_um2,539820
 evr_partition,core_area_um2,1.26612e+06
 evr_partition,die_area_um2,1.30109e+06
 evr_partition,excepted_endpoints,0
