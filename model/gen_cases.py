@@ -1203,7 +1203,9 @@ def build_edges():
         case.rate(4)
         phase_held_edge(case, end + 1000, 2)
         phase_backlog(case, end + 4000, 3)
-        phase_bound_entries(case, end + 8000, 5)
+        time = phase_bound_entries(case, end + 8000, 5)
+        time = phase_late_bind(case, time + 1000, 6)
+        phase_parked_release(case, time + 1000, 7)
         if not case.hard_flags():
             return case
     return checked(case)
@@ -1329,6 +1331,112 @@ def phase_bound_entries(case, begin, barrier):
     case.wait_done(range(CASSETTES), total, timeout=20000)
     case.rate(4)
     case.check_counters()
+    return parked + FAR_AHEAD + 100
+
+
+LATE_BIND_ROUNDS = 6
+LATE_BIND_HOLD = 120
+
+
+def late_bind_round(later_side, base):
+    """Hits and idle cycles of both cassettes for a pair whose later cluster offers before the two link."""
+    # The earlier cluster's second hit waits, so the later one is answered NONE first and bound afterwards.
+    early_channels = (31, 30) if later_side == 1 else (0, 1)
+    late_channel = 0 if later_side == 1 else 31
+    early = [wire(base, early_channels[0]), wire(base + 15, early_channels[1]), marker(base + 60)]
+    early_idles = [0, LATE_BIND_HOLD, 0]
+    late = [wire(base + 25, late_channel), marker(base + 50)]
+    late_idles = [0, 0]
+    if later_side == 1:
+        return (early, early_idles), (late, late_idles)
+    return (late, late_idles), (early, early_idles)
+
+
+def phase_late_bind(case, begin, barrier):
+    """Late bound merges at the boundary of cassettes 0 and 1 in every store entry of both sides."""
+    # Put each earlier start 10 ticks before a multiple of 1024, so every pair spans two blocks of the link test.
+    first = (begin + 1024 + 10) // 1024 * 1024 - 10
+    rounds = []
+    for index in range(LATE_BIND_ROUNDS):
+        rounds.append((0, first + 1024 * index))
+    # Cassette 1's later clusters twice round its store, with cassette 0 moved one entry on halfway.
+    second = first + 1024 * LATE_BIND_ROUNDS
+    for index in range(2 * LATE_BIND_ROUNDS):
+        rounds.append((1, second + 300 * index))
+    shift = second + 300 * LATE_BIND_ROUNDS - 150
+    end = second + 300 * 2 * LATE_BIND_ROUNDS + 200
+    words = {0: [], 1: []}
+    idles = {0: [], 1: []}
+    shifted = False
+    for later_side, base in rounds:
+        if base > shift and not shifted:
+            words[0] += [wire(shift, 15), wire(shift + 2, 16)]
+            idles[0] += [0, 0]
+            shifted = True
+        low, high = late_bind_round(later_side, base)
+        words[0] += low[0]
+        idles[0] += low[1]
+        words[1] += high[0]
+        idles[1] += high[1]
+    for cassette in range(CASSETTES):
+        if cassette in words:
+            hits = []
+            waits = []
+            last = begin
+            for hit, idle in zip([marker(begin)] + words[cassette] + [marker(end)], [0] + idles[cassette] + [0]):
+                # keep a marker at least every 1000 ticks, as the front-end must
+                while hit.time - last > 1000:
+                    last += 1000
+                    hits.append(marker(last))
+                    waits.append(0)
+                hits.append(hit)
+                waits.append(idle)
+                last = hit.time
+        else:
+            hits = assemble([], begin, end)
+            waits = None
+        case.barrier([cassette], barrier)
+        case.send_words(cassette, hits, waits)
+    case.go(barrier)
+    total = case.collect()
+    case.wait_done(range(CASSETTES), total, timeout=20000)
+    case.check_counters()
+    return end
+
+
+PARKED_ROUNDS = 2
+
+
+def phase_parked_release(case, begin, barrier):
+    """Cassette 0's one-hit edge cluster must leave while cassette 1 stands exactly one tick past its reach."""
+    window = case.config.window
+    time = begin
+    for index in range(PARKED_ROUNDS):
+        # Six clusters of two hits fill every store entry before the edge cluster takes the next one.
+        low = []
+        for cluster in range(STORE):
+            start = time + 100 + 90 * cluster
+            low += [wire(start, 10), wire(start + 3, 11)]
+        edge = time + 100 + 90 * STORE
+        low += [wire(edge, 31), marker(edge + window + 10)]
+        parked = edge + window + 1
+        end = edge + 100
+        for cassette in range(CASSETTES):
+            if cassette == 0:
+                hits = [marker(time)] + low
+            elif cassette == 1:
+                hits = assemble([], time, parked, max_gap=50)
+            else:
+                hits = assemble([], time, end, max_gap=50)
+            case.barrier([cassette], barrier + index)
+            case.send_words(cassette, hits)
+        case.go(barrier + index)
+        total = case.collect()
+        case.wait_done(range(CASSETTES), total, timeout=5000)
+        time = end + 100
+    case.check_counters()
+    return time
+
 
 def build_histogram():
     # map most events into one bin with one angle bin and one wide time-of-flight bin

@@ -34,10 +34,28 @@
   endtask
 
   // axi_clk stops while both the core and the AXI reset are asserted
+  // The resets are asserted while axi_clk is low, so a rising edge at the assertion counts too.
   task automatic check_axi_clock_stopped(input int edges_at_start);
-    if (axi_edges_in_reset - edges_at_start > 1) begin
+    if (axi_edges_in_reset - edges_at_start > 0) begin
       fail($sformatf("axi_clk gave %0d rising edges while both resets were asserted", axi_edges_in_reset - edges_at_start));
     end
+  endtask
+
+  // axi_clk starts again within four core_clk edges after a reset release
+  task automatic check_axi_clock_restart();
+    int first;
+    first = axi_edges_total;
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      @(posedge core_clk);
+      @(negedge core_clk);
+      if (axi_edges_total != first) begin
+        if (trace_events) begin
+          $display("axi_clk restarted on core edge %0d after the core reset release", edge_number);
+        end
+        return;
+      end
+    end
+    fail("axi_clk did not start again within four core_clk edges after the core reset release");
   endtask
 
 
@@ -509,6 +527,8 @@
     int edges_before;
     progress("all resets together");
     axi_lock();
+    // assert the resets in the low half of axi_clk
+    @(negedge axi_clk);
     @(negedge core_clk);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -529,6 +549,9 @@
         check_axi_clock_stopped(edges_before);
         rst_n = 1'b1;
         reset_release_cycle = cycle;
+        fork
+          check_axi_clock_restart();
+        join_none
         first_hit_after_reset();
       end
       begin
