@@ -294,3 +294,13 @@ changed. A run marked open has not landed yet.
        Until then, software must wait until the event stream has passed a
        disabled cassette's last event before enabling it again.
      - open; no bench run covers it
+   * - D26
+     - Cassette 2 holds a closed edge cluster linked with one in cassette 3
+       when cassette 3 is disabled. Section Cassette edges of the interface says
+       that linked clusters become one event, and also that a cassette whose
+       neighbour is disabled or flushed releases its edge clusters at once,
+       so the pair may leave as one event or as two.
+     - Moderate
+     - None yet. The reference model follows the linking rule. The interface
+       must say which rule wins, and a bench run must then cover the case.
+     - open; no bench run covers it
