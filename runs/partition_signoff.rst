@@ -87,3 +87,30 @@ Setup slack was +0.220 ns, hold slack +0.065 ns, clock skew 0.184 ns, power
 34.8 mW and the IR drop 0.86 mV. The top's sign-off in the same checkout
 stopped at a missing timing view of the partition, because ``make signoff``
 built only the slow one. The target now builds all three.
+
+After the top's closure
+-----------------------
+
+The changes of runs 12 to 15 (``top_closure.rst``) reached the partition
+through the wire corners and the balanced BIST clock pins. ``make signoff`` in
+a clean checkout of commit ``000c8a2`` then passed every check of the
+partition but ``record``:
+
+.. code-block:: text
+
+   FAIL  record       15 of 16 items passed, 0 s
+           fail cell_area_um2: 5.3982e+05, recorded as 5.2408e+05 (within 1.05e+04)
+
+The repairs on max-RC wires add 3% of cell area. The figure was recorded with
+``--only placement --record``, and the whole run of that build, at commit
+``9458c5c``, passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Setup slack is +0.262 ns, hold slack +0.101 ns, power 35.2 mW and the drop of
+its own grid 0.77 mV on VDD and 0.82 mV on VSS at the workload's power. The
+scan chains, the reset from an unknown state and the drop through both
+levels are now measured by the project's own checks (``tb/README.rst`` and
+``runs/top_signoff.rst``).
