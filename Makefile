@@ -269,14 +269,27 @@ test-route-gate:
 	@echo "test-route-gate: the gate fails the faulty reports"
 
 # The RTL testbench from random start states
-.PHONY: random-start
+.PHONY: random-start test-random-start
 
 random-start:
 	BUILD=$(BUILD) sh tb/random_start.sh
 
+# A copy of the sources whose event buffer loses the reset of its tail flag must fail from random starts
+RANDOM_START_FAULT := $(BUILD)/random_start_fault
+
+test-random-start:
+	rm -rf $(RANDOM_START_FAULT)
+	mkdir -p $(RANDOM_START_FAULT)
+	cp -r rtl tb tests $(RANDOM_START_FAULT)/
+	sed -i '0,/tail_valid <= 1.b0;/s///' $(RANDOM_START_FAULT)/rtl/evr_event_buffer.v
+	! diff -q rtl/evr_event_buffer.v $(RANDOM_START_FAULT)/rtl/evr_event_buffer.v > /dev/null
+	if (cd $(RANDOM_START_FAULT) && BUILD=build TESTS="smoke bursts slots" sh tb/random_start.sh); then \
+		echo "test-random-start: the runs passed an event buffer without reset"; exit 1; fi
+	@echo "test-random-start: the runs from random starts find the event buffer without reset"
+
 # Everything that runs on each landing. The partition is routed and finished first, because the
 # top is synthesized and its tree balanced against the partition's final views.
-ci: function random-start pictures detail-route route-gate test-route-gate check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
+ci: function random-start test-random-start pictures detail-route route-gate test-route-gate check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
 	@echo "ci: function checks, layout through detailed routing, floorplan check, early sign-off and equivalence passed at both levels"
 
 # Whole sign-off of every level, partition first, on layouts rebuilt from this checkout

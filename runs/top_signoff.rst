@@ -50,3 +50,69 @@ Causes and next fixes
   for the TAP's BIST start and status synchronizers.
 - The gate-level failure from random start seed 3 has not been diagnosed. The
   same runs pass on the RTL, from the three other starts and from all ones.
+
+Second whole run
+----------------
+
+``make signoff`` in a clean checkout of commit ``000c8a2`` rebuilt both
+levels with the fixes of runs 12 to 15 (``top_closure.rst``) and ran the whole
+sign-off of each, then the project's own checks. The top passed 28 checks,
+DRC (without the extra rules, 11 minutes) and LVS among them:
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row evr_top:drc: remove the row
+   OPEN  levels       0 of 1 items passed
+   OPEN  record       0 of 1 items passed
+   figures: ... power_mw=195.23 period_ns=7.843 setup_slack_ns=0.035558 hold_slack_ns=0.077584 ...
+
+The DRC failure is only the stale pending row. ``levels`` waited on the
+partition, whose run failed ``record`` on a 3% rise in cell area, and the top
+had no recorded figures yet. After the partition's area was recorded, the
+same build at commit ``9458c5c`` gave SIGNOFF PASS for the partition, and the
+top, run with ``--record``, passed 29 checks with ``levels``, while its
+figures were written to ``runs/signoff.csv``.
+
+Project checks on the same build
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``
+     - setup +0.007 ns (slow) and hold +0.057 ns (fast) in func and mbist,
+       shift +4.23 ns and +0.057 ns; merge paths at least +0.551 ns of setup
+       and +0.326 ns of hold
+   * - ``clock-insertion``
+     - insertion 2.61 ns (slow) and 1.09 ns (fast); skew 0.494 ns and
+       0.239 ns over 21,556 clock pins, AXI divider aside
+   * - ``clock-slew``
+     - no clock pin over its Liberty limit, at most 0.183 ns
+   * - ``utilization``
+     - partition 0.559 of the free core, top 0.286; channels 39.84 um
+   * - ``topmetal2-spacing``
+     - no space under 5 um beside a line 5 um wide or wider over 50 um
+   * - ``ir-instances``
+     - at most 12.44 mV (VSS, ``u_partition1``) and 9.73 mV (VDD) at 1.25
+       times the workload's power, against 24 mV
+   * - ``scan-shift``
+     - 4 partition chains and all 20 top chains shifted with the layout's
+       lengths and no unknown bit
+   * - ``reset-check``
+     - 15 control outputs and 20,604 registers known after reset at the
+       top, 24 and 3,881 in the partition
+   * - ``bist-final``
+     - March C- started from the TAP passes on every memory in 10,938 cycles
+
+The IR maps of both rails at both levels are in ``runs/ir/``, drawn by
+``scripts/ir_maps.py`` from this run's sign-off IR at 1.25 times the workload's
+power. No IR fix has followed, so they stand as the maps before any fix.
