@@ -157,10 +157,14 @@ Die margins        supply ring and taps, east-west and           74.9 and
 Die width          4 x 980.6 + 3 x 40 + 2 x 74.9                 4,192.3
 Top strip          250 south band, two SRAM rows with halos,     801.4
                    110 update band
-Die height         1,326.8 + 801.4 + 2 x 102.1                   2,332.3
+Hit buffer rows    three rows under the partitions' 20 um        34.0
+                   keep-out
+Die height         34.0 + 1,326.8 + 801.4 + 2 x 102.1            2,366.3
 =================  ============================================  ==========
 
-The die is 9.78 mm2, over the 7 mm2 allotment (design review D24). The south
+The die is 9.92 mm2, over the 7 mm2 allotment (design review D24). Each hit
+port's buffer stands on the rows under the partitions, straight below the pin
+that it feeds, so the hit wires never leave the column of their pin. The south
 band is 250 um because the partitions' north pins (records, horizons, counters
 and the links) must escape there, and a 200 um band overflowed in the trial
 global route.
@@ -219,9 +223,11 @@ with one mapper after the time order. Placement adds scan flops, port buffers
 and repair buffers, which took the partition from 24,977 to 30,079 cells and
 its cell area by 27%.
 
-The die comes out at 9.78 mm2, which is 40% over the 7 mm2 allotment. The
+The die comes out at 9.92 mm2, which is 42% over the 7 mm2 allotment. The
 histogram SRAMs alone take 1.2 mm2 of the top, and the partitions' store
-registers and their escape band set the rest. ``SLOTS`` is already at the
+registers and their escape band set the rest. After routing, the cells of the
+four partitions and the top cover 2.82 mm2 against 1.78 mm2 synthesized, and
+with the ten memories that needs about 8.4 mm2 at 62%. ``SLOTS`` is already at the
 bottom of its accepted range, so the area stays open with its cause.
 
 Clock plan
