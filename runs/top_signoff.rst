@@ -116,3 +116,30 @@ Project checks on the same build
 The IR maps of both rails at both levels are in ``runs/ir/``, drawn by
 ``scripts/ir_maps.py`` from this run's sign-off IR at 1.25 times the workload's
 power. No IR fix has followed, so they stand as the maps before any fix.
+
+Signed off
+----------
+
+With the top's figures recorded and the testbench that catches four more
+mutants, ``make signoff`` in a clean checkout of commit ``0144e35`` rebuilt
+both levels in 28 minutes on 4 threads, and both passed:
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      2 of 2 items passed    (27 of 30, 17 of 20)
+   PASS  levels       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS evr_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS evr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every project check of the table above passed again with the same figures,
+and each test target rejected its faulty case. The target exited 0.
+
+The run's notes say what it left out. DRC ran without the kit's extra rules,
+as a release does at this size, and without the density rules, since no fill
+is drawn. The memories are black boxes in DRC and LVS, and the partitions are
+timed at the top through their Liberty views. The project's flat timing
+covers the paths through them.
