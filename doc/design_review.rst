@@ -301,6 +301,13 @@ changed. A run marked open has not landed yet.
        neighbour is disabled or flushed releases its edge clusters at once,
        so the pair may leave as one event or as two.
      - Moderate
-     - None yet. The reference model follows the linking rule. The interface
-       must say which rule wins, and a bench run must then cover the case.
-     - open; no bench run covers it
+     - The RTL is unchanged. The neighbours of a disabled or flushed
+       cassette release their edge clusters without waiting for it and make
+       no offer to it, while its own edge clusters still offer and wait, so
+       the outcome depends on the state of both stores. The interface now says
+       that such a pair leaves as one event or as two, each half formed from
+       its own cluster, with every hit counted once. The model marks the
+       pairs that a disable or flush meets, and the bench accepts either
+       form and nothing else.
+     - ``enable`` phase 7 (seven shapes at the four boundaries of cassettes 3
+       and 6, disabled together; 13 pairs left as one event and 15 as two)

@@ -264,8 +264,21 @@ The link works through the boundary's two cassettes as follows.
    still due, and the neighbour has no open cluster on that edge that starts
    before its end plus ``WINDOW``.
 
-A cassette whose neighbour is disabled or flushed releases its edge clusters at
-once. When more than two clusters at one boundary are linked with each other,
+While a cassette is disabled, or flushed after a memory BIST start, its
+neighbours do not wait for its time. They release their closed edge clusters
+at that boundary at once, unless a bound cluster is still due, and an edge
+cluster of theirs that closes in that time makes no offer to it. The edge
+clusters of the disabled or flushed cassette, including those that the disable
+or flush closes, still offer themselves and still wait for the neighbour's
+time. A linked pair of which either cluster is open or stored when one of its
+two cassettes is disabled or flushed therefore leaves either as one event,
+formed as above, or as two events, each formed from its own cluster alone.
+Which one you get depends on the state of both stores at that moment, so you
+cannot rely on either. Every hit of the pair is counted in exactly one event.
+A pair whose clusters both open after the cassette is enabled again is linked
+as usual.
+
+When more than two clusters at one boundary are linked with each other,
 the pairs that form can depend on the order in which the two cassettes
 process their hits, but the sum of hits over the events does not.
 

@@ -125,6 +125,8 @@ class Cluster:
         self.epoch = 0
         self.gone = False
         self.pair_choices = None
+        # boundaries at which a disable or flush met this cluster in a store
+        self.cut_boundaries = set()
 
     def has_kind(self, kind):
         if kind == KIND_WIRE:
@@ -207,6 +209,7 @@ class CassetteModel:
         self.epoch = 0
         self.flags = []
         self.merged_away = []
+        self.last_time = None
 
     # lifetime
 
@@ -220,6 +223,7 @@ class CassetteModel:
         self.words = 0
         self.enabled = False
         self.join_time = None
+        self.last_time = None
         self.epoch += 1
         self.merged_away = []
         for cluster in self.closed:
@@ -252,6 +256,22 @@ class CassetteModel:
             if time_difference(other.start, cluster.start) <= 0:
                 return True
         return False
+
+    def possibly_stored(self):
+        """Open clusters, and closed ones that may not have left the store by the last word's time."""
+        stored = [cluster for cluster in self.closed
+                  if not cluster.gone and not getattr(cluster, "finished", False) and cluster.epoch == self.epoch]
+        stored.sort(key=lambda cluster: cluster.serial)
+        result = list(self.open)
+        held = False
+        for cluster in stored:
+            if self.last_time is None or self.blocked(cluster):
+                held = True
+            elif time_difference(self.last_time, cluster.end) <= self.drain_lag:
+                held = True
+            if held:
+                result.append(cluster)
+        return result
 
     def store_bounds(self, time):
         sure = len(self.open)
@@ -310,6 +330,7 @@ class CassetteModel:
                 self.drop_late += 1
                 return
             self.join_time = None
+        self.last_time = time
 
         # expiry by own hits
         for cluster in list(self.open):
@@ -495,6 +516,8 @@ class Record:
         self.other_candidates = []
         if cluster.pair_choices is not None:
             self.other_candidates = [cluster.candidate_with(choice) for choice in cluster.pair_choices]
+        # the two records of a linked pair that may leave apart
+        self.split = None
 
 
 def better_candidate(a, b):
@@ -513,10 +536,13 @@ def better_candidate(a, b):
     return 0 if order else 1
 
 
-def link_pair(low_side, high_side):
+def link_pair(low_side, high_side, boundary=None):
     """low_side is the high-edge cluster of cassette C, high_side the low-edge cluster of C + 1."""
     record = Record(low_side)
     other = Record(high_side)
+    # A pair that a disable or flush met in a store may leave as one event or as two.
+    if boundary in low_side.cut_boundaries or boundary in high_side.cut_boundaries:
+        record.split = (Record(low_side), other)
     record.flags |= other.flags
     # a pairing choice on either side may also change which side wins the link
     if low_side.pair_choices is not None or high_side.pair_choices is not None:
@@ -555,7 +581,7 @@ def near(a, b, window):
     return time_difference(a.start, b.end) <= window and time_difference(b.start, a.end) <= window
 
 
-def link_boundary(lower_clusters, upper_clusters, window):
+def link_boundary(lower_clusters, upper_clusters, window, boundary=None):
     """Pair edge clusters across one boundary; returns (records, consumed clusters, flags)."""
     low = [cluster for cluster in lower_clusters if cluster.high_edge()]
     high = [cluster for cluster in upper_clusters if cluster.low_edge()]
@@ -582,7 +608,7 @@ def link_boundary(lower_clusters, upper_clusters, window):
         if len(group) == 2 and sides[0] != sides[1]:
             low_cluster = group[0][0] if group[0][1] == 0 else group[1][0]
             high_cluster = group[0][0] if group[0][1] == 1 else group[1][0]
-            records.append(link_pair(low_cluster, high_cluster))
+            records.append(link_pair(low_cluster, high_cluster, boundary))
             consumed.add(id(low_cluster))
             consumed.add(id(high_cluster))
         elif len(group) > 2 and 0 in sides and 1 in sides:
@@ -592,11 +618,13 @@ def link_boundary(lower_clusters, upper_clusters, window):
 
 
 class Event:
-    def __init__(self, word, holder, flags, other_words=()):
+    def __init__(self, word, holder, flags, other_words=(), split_words=None):
         self.word = word
         self.holder = holder
         self.flags = flags
         self.other_words = [other for other in other_words if other != word]
+        # the words of the two clusters alone, low side first, when the pair may leave apart
+        self.split_words = split_words
 
     def wire_choice(self):
         """The other wire field that the scoreboard may accept, or None."""
@@ -671,6 +699,8 @@ class EvrModel:
         self.unbinned_total = 0
         self.emitted = []
         self.epoch_base = None
+        self.split_events = 0
+        self.split_bins = set()
 
     # operations in stream order
 
@@ -681,13 +711,24 @@ class EvrModel:
         model.process(word)
 
     def disable(self, cassette):
+        self.mark_cut(cassette)
         self.cassettes[cassette].disable()
 
     def enable(self, cassette, join_time=None):
         self.cassettes[cassette].enable(join_time)
 
     def flush(self, cassette):
+        self.mark_cut(cassette)
         self.cassettes[cassette].flush()
+
+    def mark_cut(self, cassette):
+        """Note the clusters still in the stores at both boundaries of a cassette that is disabled or flushed."""
+        for neighbour, boundaries in ((cassette, (cassette - 1, cassette)), (cassette - 1, (cassette - 1,)),
+                                      (cassette + 1, (cassette,))):
+            if not 0 <= neighbour < CASSETTES:
+                continue
+            for cluster in self.cassettes[neighbour].possibly_stored():
+                cluster.cut_boundaries.update(boundary for boundary in boundaries if 0 <= boundary < CASSETTES - 1)
 
     def drain(self, cassette):
         self.cassettes[cassette].drain()
@@ -706,7 +747,7 @@ class EvrModel:
         records = []
         consumed = set()
         for boundary in range(CASSETTES - 1):
-            linked, used = link_boundary(pending[boundary], pending[boundary + 1], window)
+            linked, used = link_boundary(pending[boundary], pending[boundary + 1], window, boundary)
             records.extend(linked)
             consumed |= used
         for clusters in pending:
@@ -726,7 +767,10 @@ class EvrModel:
                 record.candidate = candidate
                 other_words.append(map_record(record, self.config))
                 record.candidate = chosen
-            events.append(Event(word, record.holder, set(record.flags), other_words))
+            split_words = None
+            if record.split is not None:
+                split_words = [map_record(part, self.config) for part in record.split]
+            events.append(Event(word, record.holder, set(record.flags), other_words, split_words))
         mark_free_groups(events)
         for event in events:
             self.events_total += 1
@@ -736,6 +780,13 @@ class EvrModel:
                 bin_index = event.bin
                 if self.histogram[bin_index] < BIN_MAX:
                     self.histogram[bin_index] += 1
+            # count the pair as one event, and leave its bins and the event counters unchecked
+            if event.split_words is not None:
+                self.split_events += 1
+                for word in [event.word] + event.split_words:
+                    part = Event(word, event.holder, set())
+                    if not part.unbinned:
+                        self.split_bins.add(part.bin)
         self.emitted.extend(events)
         return events
 
@@ -746,9 +797,12 @@ class EvrModel:
         self.events_total = 0
         self.unbinned_total = 0
         self.epoch_base = None
+        self.split_events = 0
+        self.split_bins = set()
 
     def clear_histogram(self):
         self.histogram = [0] * BINS
+        self.split_bins = set()
 
     def hard_flags(self):
         """Ambiguities that the scoreboard cannot absorb."""

@@ -79,6 +79,8 @@ SINK_STALLS = 2
 EVENT_STRIP_FREE = 1
 EVENT_ORDER_FREE = 2
 EVENT_WIRE_CHOICE = 4
+EVENT_SPLIT_FREE = 8
+EVENT_SPLIT_PART = 16
 
 # registers
 ADDRESS_ID = 0x0000
@@ -259,8 +261,20 @@ class Case:
             choice = event.wire_choice()
             if choice is not None:
                 flags |= EVENT_WIRE_CHOICE | (choice << 8)
+            if event.split_words is not None:
+                flags |= EVENT_SPLIT_FREE
             self.events.append((flags, event.word))
-        return len(self.events)
+            # the two words of a pair that leaves apart follow it, outside the expected sequence
+            if event.split_words is not None:
+                for word in event.split_words:
+                    part_flags = EVENT_SPLIT_PART
+                    if not (word >> 60) & 1:
+                        part_flags |= EVENT_STRIP_FREE
+                    self.events.append((part_flags, word))
+        return self.expected_count()
+
+    def expected_count(self):
+        return len([flags for flags, _ in self.events if not flags & EVENT_SPLIT_PART])
 
     def wait_done(self, cassettes, expected_total, timeout=50000):
         mask = 0
@@ -276,8 +290,10 @@ class Case:
             self.read_check(address_drop_slot(cassette), model.drop_slot)
             self.read_check(address_drop_store(cassette), model.drop_store)
             self.read_check(address_drop_late(cassette), model.drop_late)
-        self.read_check(ADDRESS_EVENTS, self.model.events_total)
-        self.read_check(ADDRESS_UNBINNED, self.model.unbinned_total)
+        # A pair that may leave apart changes both counts, which the bench then checks against the events it saw.
+        if not self.model.split_events:
+            self.read_check(ADDRESS_EVENTS, self.model.events_total)
+            self.read_check(ADDRESS_UNBINNED, self.model.unbinned_total)
         mask = 0
         for cassette in cassettes:
             mask |= 1 << cassette
@@ -287,11 +303,13 @@ class Case:
         """Read back counted bins (all of them when counted is None) and a sample of empty ones."""
         if histogram is None:
             histogram = self.model.histogram
-        nonzero = [index for index, value in enumerate(histogram) if value]
+        # skip the bins of pairs that may leave as one event or as two
+        skipped = self.model.split_bins
+        nonzero = [index for index, value in enumerate(histogram) if value and index not in skipped]
         if counted is not None and len(nonzero) > counted:
             nonzero = self.rng.sample(nonzero, counted)
         chosen = set(nonzero)
-        zero = [index for index, value in enumerate(histogram) if not value]
+        zero = [index for index, value in enumerate(histogram) if not value and index not in skipped]
         chosen |= set(self.rng.sample(zero, min(samples, len(zero))))
         for index in sorted(chosen):
             self.read_check(ADDRESS_BIN + 4 * index, histogram[index])
@@ -327,7 +345,7 @@ class Case:
             summary.append("window %d longest %d angle_div %d tof_div %d" % (
                 config.window, config.longest, config.angle_div, config.tof_div))
         summary += [
-            "events %d" % len(self.events),
+            "events %d" % self.expected_count(),
             "words %s" % " ".join(str(len(stream)) for stream in self.streams),
             "script operations %d" % len(self.script),
         ]
@@ -1012,7 +1030,8 @@ def build_enable():
         case.check_counters()
         case.check_histogram(samples=16)
         quiet_end = phase_reset_far(case, config, t6 + 1000, 7)
-        phase_long_quiet(case, quiet_end + 200, 10)
+        time = phase_long_quiet(case, quiet_end + 200, 10)
+        phase_disabled_neighbour(case, time + 200, 13)
         if not case.hard_flags():
             return case
     return checked(case)
@@ -1127,6 +1146,101 @@ def phase_long_quiet(case, begin, barrier):
     case.wait_done(range(CASSETTES), total)
     case.check_counters()
     case.check_histogram(samples=16)
+    return end
+
+
+# Linked pairs met by a disable. Each shape gives the words of the disabled cassette, of its enabled
+# neighbour before the disable and of the neighbour after it, as (offset from the round's start, step in
+# from the boundary), with no step for a time marker.
+NEIGHBOUR_SHAPES = [
+    # the neighbour's earlier cluster has taken the one-hit cluster and waits for the disabled cassette's time
+    ([(3, 0), (12, None)], [(0, 0), (5, 1), (10, 0), (30, None)], []),
+    # the disabled cassette's earlier cluster has taken the neighbour's and waits for the neighbour's time
+    ([(0, 0), (5, 1), (10, 0), (30, None)], [(3, 0), (12, None)], []),
+    # the neighbour's earlier cluster is closed and waits, and the later one is still open at the disable
+    ([(4, 0), (8, 1)], [(0, 0), (2, 1), (11, None)], []),
+    # the disabled cassette's earlier cluster is closed and waits, and the neighbour's later one closes after the disable
+    ([(0, 0), (2, 1), (11, None)], [(4, 0), (8, 1)], [(14, 0), (40, None)]),
+    # both are open at the disable, the neighbour's first
+    ([(2, 0), (6, 1)], [(0, 0), (4, 1)], []),
+    # both are open at the disable, the disabled cassette's first
+    ([(0, 0), (4, 1)], [(2, 0), (6, 1)], []),
+    # the third shape again, with cassette 2's cluster queued behind one that waits for cassette 1's time
+    ([(4, 0), (8, 1)], [(0, 0), (2, 1), (11, None)], [], [(-2, 0), (4, 1)]),
+]
+NEIGHBOUR_PERIOD = 400
+DISABLED_PAIR = (3, 6)
+
+
+def phase_disabled_neighbour(case, begin, barrier):
+    """Disable cassettes 3 and 6 while each holds linked edge clusters with both of its neighbours."""
+    # Cassettes 3 and 6 meet an enabled neighbour on both sides, inside a partition and across one.
+    sides = []
+    for disabled in DISABLED_PAIR:
+        sides.append((disabled, disabled - 1, 0, 31))
+        sides.append((disabled, disabled + 1, 31, 0))
+    others = [cassette for cassette in range(CASSETTES)
+              if cassette not in DISABLED_PAIR and all(cassette != side[1] for side in sides)]
+    disabled_mask = 0
+    for disabled in DISABLED_PAIR:
+        disabled_mask |= 1 << disabled
+    for index, shape in enumerate(NEIGHBOUR_SHAPES):
+        disabled_words, before, after = shape[:3]
+        base = begin + 100 + NEIGHBOUR_PERIOD * index
+        first = {cassette: [pulse(base - 60, exact=True)] for cassette in range(CASSETTES)}
+        second = {cassette: [] for cassette in range(CASSETTES)}
+
+        # place the shape at the four boundaries
+        def place(words, target, edge):
+            step_sign = 1 if edge == 0 else -1
+            for offset, step in words:
+                if step is None:
+                    target.append(marker(base + offset, exact=True))
+                else:
+                    target.append(wire(base + offset, edge + step_sign * step, exact=True))
+
+        for disabled, neighbour, disabled_edge, neighbour_edge in sides:
+            place(disabled_words, first[disabled], disabled_edge)
+            place(before, first[neighbour], neighbour_edge)
+            place(after, second[neighbour], neighbour_edge)
+        # Hold cassette 1 below the queued cluster's end plus the window, so that it stays at the head of cassette 2's store.
+        others_park = 20
+        if len(shape) > 3:
+            place(shape[3], first[2], 0)
+            others_park = 10
+        for cassette in others:
+            first[cassette].append(marker(base + others_park, exact=True))
+        for cassette in range(CASSETTES):
+            if cassette not in DISABLED_PAIR:
+                second[cassette].append(marker(base + NEIGHBOUR_PERIOD - 100, exact=True))
+            words = sorted(first[cassette], key=lambda hit: hit.time)
+            # drop a repeated marker, because a disabled cassette takes the shape at both of its edges
+            first[cassette] = [hit for position, hit in enumerate(words)
+                               if hit.kind != KIND_MARKER or all(other.time != hit.time for other in words[position + 1:])]
+            case.barrier([cassette], barrier + 2 * index)
+            case.send_words(cassette, first[cassette])
+            case.barrier([cassette], barrier + 2 * index + 1)
+            case.send_words(cassette, sorted(second[cassette], key=lambda hit: hit.time))
+
+        # disable both once every word before the barrier has been processed
+        case.go(barrier + 2 * index)
+        case.wait_arrive(range(CASSETTES), barrier + 2 * index + 1)
+        case.wait_cycles(100)
+        case.enable(0xFF & ~disabled_mask)
+        for disabled in DISABLED_PAIR:
+            case.model.disable(disabled)
+        case.wait_cycles(60)
+        case.go(barrier + 2 * index + 1)
+        total = case.collect()
+        case.wait_done(range(CASSETTES), total)
+
+        # enable them again once their events have left
+        case.enable(0xFF)
+        for disabled in DISABLED_PAIR:
+            case.model.enable(disabled)
+    case.check_counters()
+    case.check_histogram(samples=16)
+    return begin + 100 + NEIGHBOUR_PERIOD * len(NEIGHBOUR_SHAPES)
 
 
 def build_edges():
@@ -1776,7 +1890,7 @@ def main(arguments):
         case = BUILDERS[name]()
         case.write_files(root)
         print("%-10s seed %2d  events %5d  words %6d  script %5d" % (
-            name, case.seed, len(case.events), sum(len(stream) for stream in case.streams), len(case.script)))
+            name, case.seed, case.expected_count(), sum(len(stream) for stream in case.streams), len(case.script)))
 
 
 if __name__ == "__main__":

@@ -287,6 +287,15 @@ module evr_tb;
   longint unsigned hist_read_ar_cycle;
   longint unsigned reset_release_cycle;
 
+  // linked pairs that may leave as one event or as two
+  localparam int EVENT_SPLIT_FREE = 8;
+  localparam int EVENT_SPLIT_PART = 16;
+  logic [63:0] split_low [int];
+  logic [63:0] split_high [int];
+  logic [63:0] split_waiting [$];
+  int split_joined;
+  int split_apart;
+
   // event sink
   int sink_mode;
   int sink_parameter;
@@ -298,6 +307,45 @@ module evr_tb;
   `include "evr_tb_streams.svh"
   `include "evr_tb_calls.svh"
   `include "evr_tb_workload.svh"
+
+  // Take a pair that leaves apart as its expected event, and expect the other half later.
+  task automatic observe_split(input logic [63:0] word);
+    if (score_mode != SCORE_EXACT) begin
+      return;
+    end
+    for (int i = 0; i < split_waiting.size(); i++) begin
+      if (word_matches(word, split_waiting[i], {15'd0, ~split_waiting[i][60]})) begin
+        split_waiting.delete(i);
+        return;
+      end
+    end
+    foreach (split_low[i]) begin
+      if (consumed[i]) begin
+        continue;
+      end
+      if (word_matches(word, expected_word[i], expected_flags[i])) begin
+        split_joined++;
+        progress($sformatf("linked pair at start %h, held by cassette %0d, left as one event", expected_word[i][31:0],
+                           expected_word[i][53:51]));
+        return;
+      end
+      if (word_matches(word, split_low[i], {15'd0, ~split_low[i][60]}) ||
+          word_matches(word, split_high[i], {15'd0, ~split_high[i][60]})) begin
+        split_apart++;
+        progress($sformatf("linked pair at start %h, held by cassette %0d, left as two events", expected_word[i][31:0],
+                           expected_word[i][53:51]));
+        consume(i);
+        leftover_expect.push_back(split_low[i]);
+        leftover_expect.push_back(split_high[i]);
+        if (word_matches(word, split_low[i], {15'd0, ~split_low[i][60]})) begin
+          split_waiting.push_back(split_high[i]);
+        end else begin
+          split_waiting.push_back(split_low[i]);
+        end
+        return;
+      end
+    end
+  endtask
 
   // count cycles and transfers
 
@@ -334,6 +382,7 @@ module evr_tb;
     // Judge the event port only once the first reset has acted, because a
     // netlist can start from any state.
     if (checks_armed && event_valid === 1'b1 && event_ready === 1'b1) begin
+      observe_split(event_data);
       observe_event(event_data);
     end
     check_event_hold();
@@ -583,6 +632,7 @@ module evr_tb;
   task automatic load_case();
     string folder;
     logic [79:0] event_lines [EVENT_DEPTH];
+    int place;
     folder = $sformatf("tests/cases/%s", test_name);
     for (int i = 0; i < SCRIPT_DEPTH; i++) begin
       script_memory[i] = '0;
@@ -594,12 +644,28 @@ module evr_tb;
     $readmemh({folder, "/script.hex"}, script_memory);
     $readmemh({folder, "/events.hex"}, event_lines);
     expected_count = 0;
+    split_low.delete();
+    split_high.delete();
+    split_waiting.delete();
+    split_joined = 0;
+    split_apart = 0;
+    // The two halves of a pair follow it in the file, low side first, and are not expected on their own.
+    place = 0;
     for (int i = 0; i < EVENT_DEPTH; i++) begin
-      expected_word[i] = event_lines[i][63:0];
-      expected_flags[i] = event_lines[i][79:64];
-      if (event_lines[i][63:61] != 3'd0) begin
-        expected_count = i + 1;
+      if (event_lines[i][68] && place > 0 && expected_flags[place - 1][3]) begin
+        if (split_low.exists(place - 1)) begin
+          split_high[place - 1] = event_lines[i][63:0];
+        end else begin
+          split_low[place - 1] = event_lines[i][63:0];
+        end
+        continue;
       end
+      expected_word[place] = event_lines[i][63:0];
+      expected_flags[place] = event_lines[i][79:64];
+      if (event_lines[i][63:61] != 3'd0) begin
+        expected_count = place + 1;
+      end
+      place++;
     end
     streams_loaded = 1'b1;
     wait (streams_ready == {CASSETTES{1'b1}});
@@ -614,6 +680,13 @@ module evr_tb;
           break;
         end
       end
+    end
+    if (split_low.size() > 0) begin
+      progress($sformatf("linked pairs next to a disabled cassette: %0d left as one event, %0d as two",
+                         split_joined, split_apart));
+    end
+    foreach (split_waiting[i]) begin
+      fail({"second event of a linked pair never arrived: ", describe_event(split_waiting[i])});
     end
   endtask
 
