@@ -143,3 +143,8 @@ as a release does at this size, and without the density rules, since no fill
 is drawn. The memories are black boxes in DRC and LVS, and the partitions are
 timed at the top through their Liberty views. The project's flat timing
 covers the paths through them.
+
+The same target in a clean checkout of commit ``7120438``, with the enable
+run's phase for a disabled neighbour (design review D26), passed again with
+the same figures and both verdicts, in 27 minutes, and ``.ci/run`` from a
+fresh clone with an empty home passed in 13.5 minutes.
