@@ -183,3 +183,41 @@ test-ir-maps:
 # make reads the makefile that includes this one.
 own-checks:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(OWN_TESTS) $(OWN_CHECKS)
+
+# Cell area of each level by stage and class, from the stage DEFs as they stand. AREA_DEFS may
+# point at the folders of another build; the table goes to the level's folder under $(BUILD).
+AREA_DEFS ?= $(BUILD)
+AREA_STAGES := 2_1_floorplan 2_2_scan_swap 3_1_scan_stitch 3_place 4_cts 5_1_global_route 5_2_detail_route 6_final
+CELL_LEF := $(KIT_REFERENCE)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+area_accounting = $(CHECK_PYTHON) scripts/area_accounting.py $(addprefix --lef ,$(1)) --output $(2) $(3)
+
+.PHONY: area-accounting test-area-accounting
+
+area-accounting: $(foreach level,$(LEVELS),$(BUILD)/$(level)/area_accounting.txt)
+
+$(BUILD)/%/area_accounting.txt: check-inputs-force
+	mkdir -p $(@D)
+	$(call area_accounting,$(CELL_LEF) $(macro_lefs_$*),$@,$(foreach stage,$(AREA_STAGES),$(AREA_DEFS)/$*/$(stage).def))
+
+# Each faulty case replaces one stage of the good case, and must fail with its own finding
+AREA_CASE := $(CHECK_CASES)/area_accounting
+AREA_CASE_LEFS := $(CELL_LEF) $(macro_lefs_evr_partition)
+area_case_defs = $(foreach stage,2_1_floorplan 2_2_scan_swap 3_place 4_cts 6_final,$(if $(filter $(stage),$(2)),$(AREA_CASE)/$(1)/$(stage).def,$(AREA_CASE)/good/$(stage).def))
+area_case = $(call area_accounting,$(AREA_CASE_LEFS),$(CASE_OUT)/area_$(1).txt,$(call area_case_defs,$(1),$(2))) > $(CASE_OUT)/area_$(1).log 2>&1
+AREA_GOOD_FINDINGS := "^Scan swap and enable tree  *0  *15  *29  *29  *29  *29$$" \
+	"^Hold buffers and delay cells  *0  *0  *0  *25  *25  *25$$" \
+	"^Resizing down  *0  *0  *0  *-2  *-2  *-2$$" \
+	"^Standard cells  *103  *118  *171  *254  *254  *151$$" \
+	"^Decap  *0  *0  *0  *0  *7  *7$$"
+
+test-area-accounting:
+	mkdir -p $(CASE_OUT)
+	$(call area_case,good,)
+	$(call expect_lines,$(AREA_GOOD_FINDINGS),$(CASE_OUT)/area_good.txt,test-area-accounting)
+	if $(call area_case,unknown_name,3_place); then echo "test-area-accounting: the script classed an unknown instance"; exit 1; fi
+	$(call expect_lines,"FAIL 3_place: 1 instances match no naming rule" "mystery8 (sg13g2_buf_1)",$(CASE_OUT)/area_unknown_name.log,test-area-accounting)
+	if $(call area_case,wrong_master,4_cts); then echo "test-area-accounting: the script took a logic gate as a hold buffer"; exit 1; fi
+	$(call expect_lines,"FAIL 4_cts: hold9 is named as hold but its master is sg13g2_nand2_1",$(CASE_OUT)/area_wrong_master.log,test-area-accounting)
+	if $(call area_case,broken,4_cts); then echo "test-area-accounting: the script read a cut-off DEF"; exit 1; fi
+	$(call expect_lines,"FAIL 4_cts: .*broken/4_cts.def: COMPONENTS section has no END line",$(CASE_OUT)/area_broken.log,test-area-accounting)
+	@echo "test-area-accounting: classes the good case and fails on an unknown name, a wrong master and a cut-off DEF"
