@@ -132,7 +132,9 @@ changed. A run marked open has not landed yet.
      - A BIST start closes the hit ports and the AXI port and drains the
        pipelines. Each SRAM is idle for one cycle around each ``BIST_EN``
        change, and the buffers and the histogram are cleared after the test.
-     - ``bist`` on RTL. The run on the final netlist is open.
+     - ``bist`` on RTL, and ``make bist-final`` on the final netlists in
+       ``make signoff``, where March C- started from the TAP passes on every
+       memory in 10,938 cycles (``runs/top_signoff.rst``)
    * - D12
      - A cluster from 999,960 to 999,990 closed after a pulse word with T0 =
        1,000,000. Its time of flight came out as -40 ticks and the event was
@@ -260,16 +262,18 @@ changed. A run marked open has not landed yet.
      - The engine takes one word every two cycles, which gives the store
        update two cycles at the same sustained rate. Bursts of one hit a
        cycle still enter the buffer.
-     - ``bursts``, and the workload figure (open)
+     - ``bursts``, and the figure ``cassette_hits_per_kcycle`` of bench run
+       ``workload``, 500 on every cassette and recorded at sign-off
+       (``runs/signoff.csv``)
    * - D23
-     - First synthesis with one mapper per stream gave the top 83,945 cells
+     - First synthesis with one mapper per stream gave the top 82,405 cells
        against the 46,000 of its limit, because each mapper's two Barrett
        dividers came to about 7,600 cells and only one record a cycle can
        leave the time order anyway.
      - Serious
      - The time order carries cluster records tagged with their cassette, and
        one mapper after it forms every event word. The top then synthesized
-       to 27,181 cells.
+       to 27,094 cells.
      - first synthesis; every bench run
    * - D24
      - First synthesis at ``SLOTS`` = 4 gave 30,901 cells a partition and at
@@ -287,13 +291,19 @@ changed. A run marked open has not landed yet.
        hit at 400, so its next record starts before the ones it already sent
        and the time order's stream from cassette 3 is no longer sorted.
      - Moderate
-     - None yet. Joining at the later of the output horizon and the cassette's
-       own last sent start would fix it, but a start remembered from more than
-       2^31 ticks ago would then look later than the present and reopen the
-       fault of D18, so the fix needs a bound on how long the start is kept.
-       Until then, software must wait until the event stream has passed a
-       disabled cassette's last event before enabling it again.
-     - open; no bench run covers it
+     - An enable bit that is set takes effect only once the cassette has left
+       the time order and the time order holds none of its records. The time
+       order counts each cassette's records between its port and its output,
+       and the cassette stays disabled as before until none is left. Beside
+       another active cassette it then joins at an output horizon no earlier
+       than its last sent start, and it keeps no start of its own, so D18 is
+       not reopened. ``STATUS`` bits 23:16 give the enables in effect, and the
+       rule for software is gone.
+     - ``enable`` run, phase 8 (open): cassette 3 disabled and enabled again
+       at once while two of its records wait behind cassette 5's horizon.
+       ``STATUS`` shows the enable only after both have left, the words sent
+       meanwhile count only in ``HITS``, and cassette 3's events stay in start
+       order
    * - D26
      - Cassette 2 holds a closed edge cluster linked with one in cassette 3
        when cassette 3 is disabled. Section Cassette edges of the interface says

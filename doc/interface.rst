@@ -298,12 +298,38 @@ its first word. If some other cassette is active at that moment, the new
 cassette joins at the current output horizon: its words with earlier times are
 dropped and counted in ``DROP_LATE``, and its horizon is the joining time until
 the first word. If no other cassette is active, it takes its first word's time.
+
 When a cassette is disabled, its open clusters close at once, its hit buffer is
 emptied with the words discarded, and it leaves the time order once its store
-is empty. Before you enable a cassette again, wait until the event stream has
-passed the last event that it sent, because a cassette that joins while its
-own events still wait in the time order can send a later cluster ahead of
-them. ``hitC_ready`` stays high while the cassette is disabled.
+is empty. ``hitC_ready`` stays high while the cassette is disabled, and every
+word that it accepts is counted in ``HITS`` and discarded.
+
+A cleared enable bit takes effect with its write. A bit that you set takes
+effect only when the cassette has left the time order and the time order holds
+none of its clusters, because a cassette that joined while its own clusters
+still waited there could send a later cluster ahead of them. If some of its
+clusters are still stored or in the time order when you set the bit, the
+enable takes effect at the second ``core_clk`` edge after the last of them has
+left the time order, which is always before that cluster's event is
+transferred on ``event_*``. If the cassette has already left the time order
+with none of its clusters still in it, the enable takes effect with its write.
+Bits 23:16 of ``STATUS`` give the enables in effect, while ``ENABLE`` reads
+back the bits as written.
+
+Until its enable takes effect, the cassette stays disabled exactly as above.
+Its neighbours do not wait for it, ``hitC_ready`` stays high, and the words
+that it accepts are counted in ``HITS`` and discarded, with no drop counted.
+Words accepted from the second ``core_clk`` edge after the enable takes effect
+are processed, so every word that you send after a ``STATUS`` read has shown
+the enable is processed. If you clear the bit before it takes effect, the
+cassette stays disabled.
+
+When the enable takes effect, the cassette joins as a newly enabled one. Every
+event that it sent before has then left the time order. If another cassette is
+active, the joining time is therefore no earlier than the start of its last
+event, and its new events follow its earlier ones. If no other cassette is
+active, it takes its first word's time, so its events follow its earlier ones
+only if that word is not earlier than the start of its last event.
 
 Mapping
 -------
@@ -362,7 +388,7 @@ word.
      - ``ENABLE``
      - RW
      - 0
-     - 7:0 cassette enables
+     - 7:0 cassette enables, as written
    * - 0x0008
      - ``WINDOW``
      - RW
@@ -402,7 +428,8 @@ word.
      - ``STATUS``
      - RO
      - 0
-     - 0 BIST running, 1 BIST done, 2 BIST failed, 15:8 cassettes in the time order
+     - 0 BIST running, 1 BIST done, 2 BIST failed, 15:8 cassettes in the time
+       order, 23:16 enables in effect
    * - 0x0040 + 16 C
      - ``HITS`` of cassette C
      - RO
@@ -440,9 +467,10 @@ word.
      - count of bin B
 
 Counters are 32 bits and wrap. A configuration write takes effect in the cycle
-after its write response at the latest. ``WINDOW``, ``LONGEST`` and the
-dividers must only change while every cassette is disabled. Changing an enable
-bit is allowed at any time.
+after its write response at the latest, except an enable bit that you set,
+which takes effect as section Time order describes. ``WINDOW``, ``LONGEST`` and
+the dividers must only change while every cassette is disabled. Changing an
+enable bit is allowed at any time.
 
 The AXI slave takes one transaction at a time. A write needs its address and
 its data, in either order, and gives its response after both. A read gives its

@@ -11,7 +11,7 @@ module evr_regs (
     output reg          response_toggle,
     output reg  [31:0]  response_data,
 
-    output reg  [7:0]   cfg_enable,
+    output reg  [7:0]   enable_in_effect,
     output reg  [5:0]   cfg_window,
     output reg  [5:0]   cfg_longest,
     output reg  [7:0]   cfg_angle_div,
@@ -23,6 +23,7 @@ module evr_regs (
     input  wire         event_accepted,
     input  wire         event_unbinned,
     input  wire [7:0]   time_order_member,
+    input  wire [7:0]   time_order_drained,
 
     input  wire         bist_running,
     input  wire         bist_done,
@@ -43,6 +44,7 @@ module evr_regs (
 
     localparam [31:0] IDENTITY = 32'h4556_5201;
 
+    reg  [7:0]  cfg_enable;
     reg         core_active;
     reg         request_seen;
     reg         read_waiting;
@@ -101,7 +103,7 @@ module evr_regs (
                 6'd6: register_value[23:0] = cfg_tof_div;
                 6'd7: register_value[24:0] = cfg_tof_mu;
                 6'd8: register_value[0] = histogram_clear_running;
-                6'd9: register_value = {16'd0, time_order_member, 5'd0, bist_failed, bist_done, bist_running};
+                6'd9: register_value = {8'd0, enable_in_effect, time_order_member, 5'd0, bist_failed, bist_done, bist_running};
                 6'd48: register_value = event_total;
                 6'd49: register_value = unbinned_total;
                 default: begin
@@ -144,6 +146,22 @@ module evr_regs (
                 6'd7: cfg_tof_mu <= request_data[24:0];
                 default: ;
             endcase
+        end
+    end
+
+    // Hold a new enable until its cassette has drained from the time order,
+    // because a cassette that joins while its own records still wait there
+    // can send a later cluster ahead of them. A cleared bit acts at once.
+    // The drained flags show a clear three cycles late, which no new write
+    // can meet, because two writes to ENABLE lie at least eight cycles apart.
+    wire       enable_write = write_new & register_space & (request_address[7:2] == 6'd1);
+    wire [7:0] enable_next  = enable_write ? request_data[7:0] : cfg_enable;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_in_effect <= 8'd0;
+        end else begin
+            enable_in_effect <= enable_next & (enable_in_effect | time_order_drained);
         end
     end
 

@@ -15,6 +15,7 @@ module evr_time_order #(
     output wire [WIDTH-1:0] out_event,
     output wire [31:0]  out_horizon,
     output wire         out_horizon_valid,
+    output wire [7:0]   drained,
     output wire         idle
 );
 
@@ -37,6 +38,11 @@ module evr_time_order #(
     wire root_horizon_valid;
     wire root_horizon_inf;
     wire root_idle;
+
+    reg [7:0]    offered;
+    reg [7:0]    taken;
+    reg          sent;
+    reg [2:0]    sent_cassette;
 
     genvar i;
 
@@ -134,5 +140,46 @@ module evr_time_order #(
     assign out_horizon_valid = root_horizon_valid & !root_horizon_inf;
 
     assign idle = (&pair_idle) & (&half_idle) & root_idle;
+
+    // Register the ports and handshakes first, so that the counters put no
+    // more than a register's load on the valid and ready paths.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offered       <= 8'd0;
+            taken         <= 8'd0;
+            sent          <= 1'b0;
+            sent_cassette <= 3'd0;
+        end else begin
+            offered       <= in_valid;
+            taken         <= in_ready;
+            sent          <= out_valid & out_ready;
+            sent_cassette <= out_event[WIDTH-1 -: 3];
+        end
+    end
+
+    // count each cassette's records inside the tree
+    // The top three bits of a record name its cassette. The three buffers on
+    // a cassette's path hold six records at most.
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_held
+            localparam [2:0] CASSETTE = i;
+
+            reg [2:0] held;
+            wire      sent_here = sent & (sent_cassette == CASSETTE);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    held <= 3'd0;
+                end else if (taken[i] & !sent_here) begin
+                    held <= held + 3'd1;
+                end else if (sent_here & !taken[i]) begin
+                    held <= held - 3'd1;
+                end
+            end
+
+            // flag a cassette that has left the order with no record at its port or inside
+            assign drained[i] = in_horizon_inf[i] & !offered[i] & !taken[i] & (held == 3'd0);
+        end
+    endgenerate
 
 endmodule

@@ -71,7 +71,7 @@ module evr_top (
     wire         axi_clock_divided;
     reg          phase;
 
-    wire [7:0]   cfg_enable;
+    wire [7:0]   enable_in_effect;
     wire [5:0]   cfg_window;
     wire [5:0]   cfg_longest;
     wire [7:0]   cfg_angle_div;
@@ -116,6 +116,7 @@ module evr_top (
     wire [63:0]  ordered_event;
     wire [31:0]  join_time;
     wire         join_valid;
+    wire [7:0]   time_order_drained;
 
     wire         event_accepted;
     wire [63:0]  accepted_event;
@@ -229,7 +230,7 @@ module evr_top (
         .hit1_data(hit1_data),
         .hit1_valid(hit1_valid),
         .hit1_ready(hit1_ready),
-        .cfg_enable(cfg_enable[1:0]),
+        .cfg_enable(enable_in_effect[1:0]),
         .cfg_window(cfg_window),
         .cfg_longest(cfg_longest),
         .join_time(join_time),
@@ -306,7 +307,7 @@ module evr_top (
         .hit1_data(hit3_data),
         .hit1_valid(hit3_valid),
         .hit1_ready(hit3_ready),
-        .cfg_enable(cfg_enable[3:2]),
+        .cfg_enable(enable_in_effect[3:2]),
         .cfg_window(cfg_window),
         .cfg_longest(cfg_longest),
         .join_time(join_time),
@@ -383,7 +384,7 @@ module evr_top (
         .hit1_data(hit5_data),
         .hit1_valid(hit5_valid),
         .hit1_ready(hit5_ready),
-        .cfg_enable(cfg_enable[5:4]),
+        .cfg_enable(enable_in_effect[5:4]),
         .cfg_window(cfg_window),
         .cfg_longest(cfg_longest),
         .join_time(join_time),
@@ -460,7 +461,7 @@ module evr_top (
         .hit1_data(hit7_data),
         .hit1_valid(hit7_valid),
         .hit1_ready(hit7_ready),
-        .cfg_enable(cfg_enable[7:6]),
+        .cfg_enable(enable_in_effect[7:6]),
         .cfg_window(cfg_window),
         .cfg_longest(cfg_longest),
         .join_time(join_time),
@@ -550,6 +551,7 @@ module evr_top (
         .out_event(ordered_record),
         .out_horizon(join_time),
         .out_horizon_valid(join_valid),
+        .drained(time_order_drained),
         .idle(time_order_idle)
     );
 
@@ -648,7 +650,7 @@ module evr_top (
         .request_data(request_data),
         .response_toggle(response_toggle),
         .response_data(response_data),
-        .cfg_enable(cfg_enable),
+        .enable_in_effect(enable_in_effect),
         .cfg_window(cfg_window),
         .cfg_longest(cfg_longest),
         .cfg_angle_div(cfg_angle_div),
@@ -659,6 +661,7 @@ module evr_top (
         .event_accepted(event_accepted),
         .event_unbinned(accepted_event[44]),
         .time_order_member(~horizon_inf),
+        .time_order_drained(time_order_drained),
         .bist_running(bist_stop),
         .bist_done(bist_status_done),
         .bist_failed(bist_status_failed),
