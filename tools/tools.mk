@@ -12,7 +12,8 @@ SYNTHESIZE = $(GATESYN) --run-record $(3)/synth.run.json tools/synth.tcl \
 	2>&1 | tee $(3)/synth.log
 
 # Layout script: $(RUN_LAYOUT) -log FILE SCRIPT, settings in the environment
-RUN_LAYOUT = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
+# Settings of its own for some stages stand in tools/hooks.
+RUN_LAYOUT = STAGE_HOOKS=tools/hooks $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
 
 # Simulation: $(RUN_SIM) -f FILES.f --top tb --seed N
 RUN_SIM = $(POPPY) sim --threads $(THREADS)
