@@ -95,6 +95,15 @@ proc load_stage {name {corner slow} {sdc ""}} {
   set_dont_use $::dont_use_cells
 }
 
+# Source the layout tool's own settings for a stage, from the folder that STAGE_HOOKS names
+proc run_hook {stage} {
+  set folder [env_or STAGE_HOOKS ""]
+  if {$folder ne "" && [file exists $folder/$stage.tcl]} {
+    step_message "settings of $folder/$stage.tcl"
+    uplevel #0 [list source $folder/$stage.tcl]
+  }
+}
+
 proc save_stage {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def

@@ -54,11 +54,58 @@ proc memory_clock_group {name} {
   }
   return [get_pins $names]
 }
+# Keep each memory ahead of the registers that capture its read data, whose path from the clock
+# pin takes most of the period. A memory behind those registers missed setup by 0.07 ns at the top.
+proc read_register_arrival {inst} {
+  set registers {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  # Follow the read data through buffers and inverters to the registers, a few cells deep
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[is_register $master]} {
+          lappend registers [$cell getName]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set earliest ""
+  foreach name [lsort -unique $registers] {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $name/CLK]]
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] && ($earliest eq "" || $late < $earliest)} {
+      set earliest $late
+    }
+  }
+  return $earliest
+}
 set delay_buffers 0
 foreach name $memory_pins {
+  set pin_target $target
+  set captured [read_register_arrival [[[ord::get_db_block] findITerm $name] getInst]]
+  if {$captured ne "" && $captured - $memory_read_lead < $pin_target} {
+    set pin_target [expr {$captured - $memory_read_lead}]
+  }
   for {set step 0} {$step < $memory_clock_max_buffers} {incr step} {
     with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $name]]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] || $late >= $target - $memory_clock_step / 2} {
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] || $late >= $pin_target - $memory_clock_step / 2} {
       break
     }
     insert_buffer -buffer_cell $memory_clock_delay_cell -load_pins [memory_clock_group $name] \

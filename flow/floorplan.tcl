@@ -31,10 +31,9 @@ lassign $die_margin margin_x margin_y
 if {[env_or DIE_SIZE ""] ne ""} {
   lassign $::env(DIE_SIZE) die_width die_height
 } elseif {$design eq "evr_partition"} {
-  # Keep the nominal aspect ratio and scale the area to the target utilization
-  lassign $nominal_die nominal_width nominal_height
+  # Hold the width that the top's row of four allows, and take the height from the area at the target utilization
   set footprint [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
-  set die_width [expr {sqrt($footprint * $nominal_width / $nominal_height)}]
+  set die_width $partition_width
   set die_height [expr {$footprint / $die_width}]
 } else {
   set partition_master [[ord::get_db] findMaster evr_partition]
@@ -42,23 +41,18 @@ if {[env_or DIE_SIZE ""] ne ""} {
   set partition_height [to_um [$partition_master getHeight]]
   set die_width [expr {2 * $margin_x + 4 * $partition_width + 3 * $partition_channel}]
 
-  # Grow the northern strip until its rows hold the top's cells at the target utilization
+  # Stack the south band, the two memory rows and the update band between them over the partitions
   set sram_master [[ord::get_db] findMaster $histogram_sram_master]
-  set kept_out [expr {8 * ([to_um [$sram_master getWidth]] + 2 * $sram_halo) * ([to_um [$sram_master getHeight]] + 2 * $sram_halo)}]
-  set needed [expr {($cell_area * $cell_growth / $target_utilization + $kept_out) / ($die_width - 2 * $margin_x)}]
-  set strip_height [expr {max($north_strip_height, $needed)}]
+  set strip_height [expr {2 * [to_um [$sram_master getHeight]] + $update_band_height + $south_band_height}]
 
-  # Keep the south band and the update band clear of the two memory rows
-  set sram_stack [expr {2 * [to_um [$sram_master getHeight]] + $update_band_height + $south_band_height}]
-  set strip_height [expr {max($strip_height, $sram_stack)}]
   # Raise the partitions over the port buffer rows and their keep-out
-  set port_band_height [expr {ceil(($port_buffer_rows * $row_height + $partition_halo) / $row_height) * $row_height}]
+  set port_band_height [expr {ceil(($port_buffer_rows * $row_height + $partition_halo) / $row_height - 1e-6) * $row_height}]
   set die_height [expr {2 * $margin_y + $port_band_height + $partition_height + $strip_height}]
   step_message [format "northern strip %.1f um for %.0f um2 of cells, port buffer band %.2f um" \
     $strip_height $cell_area $port_band_height]
 }
 set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_box [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -147,9 +141,9 @@ if {$design eq "evr_partition"} {
   set_io_pin_constraint -pin_names [bterms_matching {hit0_*}] -region bottom:$west_start-$die_center_x
   set_io_pin_constraint -pin_names [bterms_matching {hit1_*}] -region bottom:$die_center_x-$east_end
 
-  # Order the edge-link pins from each end of the north edge inwards, each hi pin at the mirror
-  # of the lo pin that it meets in the neighbour. The wires between two partitions then run
-  # side by side across the channel instead of crossing each other above it.
+  # Put the edge-link pins on the west (lo) and east (hi) edges above the strips, from the north
+  # end down, each hi pin level with the lo pin that it meets in the neighbour. The wires between
+  # two partitions then cross the channel straight, one track each.
   set link_pins {}
   foreach name [bterms_matching {lo_*}] {
     if {![regexp {^lo_([a-z]+)_(out|in)(_valid|_inf)?(\[([0-9]+)\])?$} $name -> bus direction flag - bit]} {
@@ -172,27 +166,26 @@ if {$design eq "evr_partition"} {
     }
     return 0
   }}} $link_pins]
-  set link_end [expr {$link_pin_start + ([llength $link_pins] - 1) * $link_pin_step}]
-  lassign [lrange $north_pin_groups 1 2] - lo_region_end
-  if {$link_end > $lo_region_end * $die_width} {
-    error [format "%d edge-link pins need %.1f um, beyond their region" [llength $link_pins] $link_end]
+  set link_bottom [expr {$die_height - $link_pin_start - ([llength $link_pins] - 1) * $link_pin_step}]
+  if {$link_bottom < $core_lly + $strip_height + $sram_halo} {
+    error [format "%d edge-link pins reach down to %.1f um, beside the strips" [llength $link_pins] $link_bottom]
   }
   set placed_links {}
   set index 0
   foreach item $link_pins {
     lassign $item - name mirror
-    set x [expr {$link_pin_start + $index * $link_pin_step}]
-    set layer [lindex $pin_layers_vertical [expr {$index % [llength $pin_layers_vertical]}]]
-    place_pin -pin_name $name -layer $layer -location [list $x $die_height] -pin_size $link_pin_size -force_to_die_boundary
-    place_pin -pin_name $mirror -layer $layer -location [list [expr {$die_width - $x}] $die_height] \
-      -pin_size $link_pin_size -force_to_die_boundary
+    set y [expr {$die_height - $link_pin_start - $index * $link_pin_step}]
+    set layer [lindex $link_pin_layers [expr {$index % [llength $link_pin_layers]}]]
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size $link_pin_size -force_to_die_boundary
+    place_pin -pin_name $mirror -layer $layer -location [list $die_width $y] -pin_size $link_pin_size -force_to_die_boundary
     lappend placed_links $name $mirror
     incr index
   }
-  step_message [format "%d edge-link pin pairs from each end of the north edge to %.1f um" [llength $link_pins] $link_end]
+  step_message [format "%d edge-link pin pairs on the west and east edges, %.1f to %.1f um" \
+    [llength $link_pins] $link_bottom [expr {$die_height - $link_pin_start}]]
 
   # Put streams in the middle of the north edge, the rest anywhere on it
-  set grouped {hit0_* hit1_*}
+  set grouped {hit0_* hit1_* lo_* hi_*}
   foreach {patterns start end} $north_pin_groups {
     set x1 [expr {$start * $die_width}]
     set x2 [expr {$end * $die_width}]
@@ -242,9 +235,8 @@ if {$design eq "evr_partition"} {
   set south_row_y [expr {$north_row_y - $sram_height - $update_band_height}]
   set south_row_y [expr {$core_lly + floor(($south_row_y - $core_lly) / $row_height) * $row_height}]
 
-  # Spread the columns over what the east block leaves
-  set columns_width [expr {$core_urx - $core_llx - $east_block_width}]
-  set sram_column_gap [expr {max($min_sram_column_gap, floor(($columns_width - 4 * $sram_width) / 3.0 / $site_width) * $site_width)}]
+  # Set the columns from the west edge, and leave the rest to the east block
+  set sram_column_gap [expr {floor($sram_column_gap / $site_width + 1e-6) * $site_width}]
   set column_pitch [expr {$sram_width + $sram_column_gap}]
   step_message [format "memory columns %.1f um apart, east block %.1f um wide" $sram_column_gap \
     [expr {$core_urx - $core_llx - 4 * $sram_width - 3 * $sram_column_gap}]]
@@ -260,6 +252,17 @@ if {$design eq "evr_partition"} {
     incr index
   }
   cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+  # Keep cells out of the channels, which carry the edge links straight across
+  set part_boxes [lsort -integer -index 0 [lmap p [instances_of_masters evr_partition] {
+    set box [$p getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  for {set index 1} {$index < [llength $part_boxes]} {incr index} {
+    lassign [lindex $part_boxes [expr {$index - 1}]] - y1 x1 y2
+    lassign [lindex $part_boxes $index] x2
+    create_blockage -region [list [to_um $x1] [to_um $y1] [to_um $x2] [to_um $y2]]
+  }
   if {$sram_halo > $partition_halo} {
     foreach name $banks {
       set box [[$block findInst $name] getBBox]

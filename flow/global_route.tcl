@@ -7,9 +7,8 @@ set corners {slow fast}
 set ::clock_tree_built 1
 load_stage_corners 4_cts $corners
 
-# The partition's abstract gives antenna figures for only some of its pins, so put a diode beside
-# each partition input and beside each gate that a partition output drives. Every port has a
-# buffer, so a net that still reaches a port is left out.
+# The partition's abstract gives antenna figures for its pins, which repair_antennas reads, except
+# for an input whose gates it could not trace. Put a diode beside each such input instead.
 if {$uses_partition} {
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $antenna_cell]
@@ -17,17 +16,12 @@ if {$uses_partition} {
   foreach part [instances_of_masters evr_partition] {
     foreach iterm [$part getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
         continue
       }
-      if {[$iterm isInputSignal]} {
+      set model [[$iterm getMTerm] getDefaultAntennaModel]
+      if {$model eq "NULL" || [llength [$model getGateArea]] == 0} {
         lappend targets $iterm
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lappend targets $load
-        }
       }
     }
   }
@@ -43,7 +37,7 @@ if {$uses_partition} {
   connect_supplies
   detailed_placement
   check_placement -verbose
-  step_message "$index diodes beside the partition pins and the gates that they drive"
+  step_message "$index diodes beside partition inputs without antenna figures"
 }
 
 # Route with capacity held back for the detailed route

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_1_scan_stitch
 set block [ord::get_db_block]
+run_hook place
 
 # Global placement afresh, with the scan nets, then electrical repair
 step_message "timing-driven global placement"
@@ -46,6 +47,25 @@ if {[info exists band_port_patterns]} {
     }
   }
   step_message "$band_buffers port buffers on the rows under the partitions"
+
+  # Fence the rows under the partitions for these buffers alone, so that later repairs legalize
+  # nothing there, far from its net
+  set band_top [expr {[$core yMin] + [to_dbu [expr {$port_buffer_rows * $row_height}]]}]
+  set region [odb::dbRegion_create $block port_buffer_rows]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $band_top
+  set group [odb::dbGroup_create $region port_buffer_rows]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![matches_any [$bterm getName] $band_port_patterns]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        $group addInst [$iterm getInst]
+      }
+    }
+  }
 }
 
 # Repeat long wires and keep a margin under the slew and capacitance limits, which the routed

@@ -3,11 +3,12 @@
 set uses_partition 0
 
 # Floorplan
-set nominal_die {880 1190}
-set target_utilization 0.62
-# Scan flops and timing repair grew the cells from 486,000 um2 synthesized to
-# 619,000 um2 placed, so the outline is sized for the placed area
-set cell_growth 1.27
+# A quarter of the top's width less its channels and margins
+set partition_width 900.0
+# Sized at 70% of the synthesized area at RTL freeze, which leaves the top's strip room for its
+# bands. At 63% and 66% the partition also routed clean, with more slack but a taller die.
+set target_utilization 0.70
+set cell_growth 1.0
 set die_margin {7.68 7.56}
 set hit_sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set west_sram_pattern {*hit_buffer0/*}
@@ -19,20 +20,20 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
-# Three tracks apart, so that each group of north pins spreads over its region
-set pin_min_tracks 3
+# Two tracks apart, so that the record and horizon groups fit the middle of the north edge
+set pin_min_tracks 2
 set direct_port_patterns {}
-# Edge-link pins, placed in pairs from both ends of the north edge at two tracks a pin
+# Edge-link pins in pairs on the west and east edges, from this far under the north edge down,
+# two tracks a pin on alternate layers
 set link_bus_order {offer reply open time}
-set link_pin_start 1.92
-set link_pin_step 0.96
-set link_pin_size {0.2 0.72}
+set link_pin_start 10.08
+set link_pin_step 0.84
+set link_pin_size {0.72 0.2}
+set link_pin_layers {Metal3 Metal5}
 # Regions of the north edge as fractions of the width, west to east
 set north_pin_groups {
-  {lo_*} 0.00 0.30
-  {ev0_* horizon0* count0*} 0.30 0.50
-  {ev1_* horizon1* count1*} 0.50 0.70
-  {hi_*} 0.70 1.00
+  {ev0_* horizon0* count0*} 0.10 0.50
+  {ev1_* horizon1* count1*} 0.50 0.90
 }
 
 # Power grid
@@ -76,15 +77,16 @@ set initial_place_density 0.60
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Checks
-set check_utilization {0.50 0.75}
+# Scan flops and repairs bring the cells to about 79% of the free core
+set check_utilization {0.60 0.85}
 set check_top_layer Metal5
 
 # Clock tree
 # Hold into the memories needs about 0.1 ns of margin to pass at sign-off
 set hold_margin 0.1
-# The edge-link output paths lost 0.11 ns of setup slack from the global to the detailed route, so
-# repairs keep 0.15 ns in hand
-set setup_margin 0.15
+# The edge-link output paths lost 0.11 ns of setup slack from the global to the detailed route, and
+# the routed partition kept 0.26 ns at sign-off with 0.15 ns in hand, so repairs keep 0.10 ns
+set setup_margin 0.10
 
 # Global route
 # The edge-link wires run along the north edge to the pin groups at both ends and went a few tracks over

@@ -3,23 +3,19 @@
 set uses_partition 1
 
 # Floorplan
-# The margin holds the supply ring and the taps outside it.
-set die_margin {74.88 102.06}
+# The margins hold the supply ring, and on the north and south edges the taps outside it
+set die_margin {15.36 22.68}
 set partition_channel 40.0
-set partition_halo 20.0
-set north_strip_height 640.0
-set target_utilization 0.50
-set cell_growth 1.27
-set east_block_width 800.0
+# Rows reach into the channels up to this keep-out around each partition
+set partition_halo 3.78
 set histogram_sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
-# Between the memory rows. At 150 um the trial route left it nearly empty, and 110 um still
-# holds the bank pipelines with a few tracks of overflow, for 40 um less die height.
-set update_band_height 110.0
-# Clear height between the partitions and the lower memory row, for the partitions' north pins,
-# the edge links across the channels and the first time-order level (200 um still overflowed)
-set south_band_height 250.0
-set min_sram_column_gap 40.0
-set sram_halo 20.0
+# Between the memory rows, for the bank pipelines in front of the memories' pins
+set update_band_height 100.0
+# Between the partitions and the lower memory row, for the partitions' north pins and the edge links
+set south_band_height 150.0
+# Between the memory columns, for the clock trunk and the first time-order levels
+set sram_column_gap 60.0
+set sram_halo 10.0
 
 # Pins
 set signal_layers Metal2-TopMetal1
@@ -40,9 +36,9 @@ set band_port_patterns {hit*}
 set supply_pin_layer TopMetal2
 set rail_width 0.44
 set ring_layers {TopMetal2 TopMetal1}
-set ring_width 30.0
-set ring_spacing 5.0
-set ring_core_offset 4.0
+set ring_width 4.8
+set ring_spacing 2.5
+set ring_core_offset 2.0
 set core_straps {
   TopMetal1 10.0 60.0 20.0 20.0
   TopMetal2 24.0 75.0 10.0 13.5
@@ -61,7 +57,7 @@ set sram_connects {{Metal4 Metal5} {Metal5 TopMetal1} {TopMetal1 TopMetal2}}
 set partition_grid_halo 2.0
 # Five taps for each supply on the north and on the south edge
 set taps_per_edge 5
-set tap_depth 26.0
+set tap_depth 6.0
 set tap_width 30.0
 set bridge_width 12.0
 set channel_strap_width 8.0
@@ -83,8 +79,8 @@ set scan_enable_max_fanout 8
 # A buffer every millimetre, and 10% under the slew and capacitance limits for the routed wires
 set max_wire_length 1000
 set electrical_margin 10
-set place_density 0.58
-set initial_place_density 0.58
+set place_density 0.70
+set initial_place_density 0.70
 # Global route capacity held back on each layer, for the overflow estimate
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 

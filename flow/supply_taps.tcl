@@ -67,10 +67,10 @@ proc add_cuts {swire x1 y1 x2 y2} {
   }
 }
 
-# Nearest x to the wish whose bridge keeps clear of every TopMetal1 shape between y1 and y2
-proc free_bridge_x {wish half y1 y2} {
+# Nearest x to the wish whose bridge keeps clear of every TopMetal1 shape between y1 and y2,
+# and of the given spans
+proc free_bridge_x {wish half y1 y2 {blocked {}}} {
   set wish [on_grid $wish]
-  set blocked {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial]} {
       continue
@@ -124,7 +124,14 @@ proc add_tap {net bterm edge x outer} {
     # Pad at the edge, bridge under the outer line, cuts at both ends
     set bridge_y1 [expr {min($pad_y1, $line_y1)}]
     set bridge_y2 [expr {max($pad_y2, $line_y2)}]
-    set x [free_bridge_x $x $bridge_half $bridge_y1 $bridge_y2]
+    # Keep the pad clear of the other net's taps beside it
+    set pads {}
+    foreach box [special_boxes [[ord::get_db_block] findNet [expr {[$net getName] eq $::power_net ? $::ground_net : $::power_net}]] $::top_layer] {
+      if {[$box yMax] > $pad_y1 && [$box yMin] < $pad_y2} {
+        lappend pads [list [expr {[$box xMin] - $::tap_spacing - $half}] [expr {[$box xMax] + $::tap_spacing + $half}]]
+      }
+    }
+    set x [free_bridge_x $x $bridge_half $bridge_y1 $bridge_y2 $pads]
     odb::dbSBox_create $swire $::top_layer [expr {$x - $half}] $pad_y1 [expr {$x + $half}] $pad_y2 STRIPE
     odb::dbSBox_create $swire $::bridge_layer [expr {$x - $bridge_half}] $bridge_y1 [expr {$x + $bridge_half}] $bridge_y2 STRIPE
     add_cuts $swire [expr {$x - $bridge_half}] $pad_y1 [expr {$x + $bridge_half}] $pad_y2
@@ -146,19 +153,24 @@ foreach {net use} $supply_nets {
   $bterm setIoType INOUT
   $bterm setSigType $use
   $bterm setSpecial
-  set side [expr {$use eq "POWER" ? -1 : 1}]
-  foreach edge {north south} {
-    set own [ring_line $net $edge]
-    set other_net [$block findNet [expr {$use eq "POWER" ? $ground_net : $power_net}]]
-    set other [ring_line $other_net $edge]
-    if {$edge eq "north"} {
-      set outer [expr {[lindex $own 3] > [lindex $other 3]}]
-    } else {
-      set outer [expr {[lindex $own 1] < [lindex $other 1]}]
-    }
+}
+
+# Put the stubs onto the outer line of each edge first, then the pads of the other net beside them
+foreach edge {north south} {
+  set power_line [ring_line [$block findNet $power_net] $edge]
+  set ground_line [ring_line [$block findNet $ground_net] $edge]
+  if {$edge eq "north"} {
+    set power_outer [expr {[lindex $power_line 3] > [lindex $ground_line 3]}]
+  } else {
+    set power_outer [expr {[lindex $power_line 1] < [lindex $ground_line 1]}]
+  }
+  set order [expr {$power_outer ? [list $power_net $ground_net] : [list $ground_net $power_net]}]
+  foreach name $order outer {1 0} {
+    set net [$block findNet $name]
+    set side [expr {$name eq $power_net ? -1 : 1}]
     for {set tap 0} {$tap < $taps_per_edge} {incr tap} {
       set center [expr {[$die xMin] + ($tap + 0.5) * [$die dx] / $taps_per_edge}]
-      add_tap $net $bterm $edge [expr {round($center + $side * $offset)}] $outer
+      add_tap $net [$block findBTerm $name] $edge [expr {round($center + $side * $offset)}] $outer
     }
   }
 }

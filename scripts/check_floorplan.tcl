@@ -218,7 +218,9 @@ if {$design eq "evr_partition"} {
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
   check_pins pins-hit0 [bterms_named {hit0_*}] bottom [$die xMin] $middle
   check_pins pins-hit1 [bterms_named {hit1_*}] bottom $middle [$die xMax]
-  set grouped {hit0_* hit1_*}
+  check_pins pins-lo [bterms_named {lo_*}] left
+  check_pins pins-hi [bterms_named {hi_*}] right
+  set grouped {hit0_* hit1_* lo_* hi_*}
   foreach {patterns start end} $north_pin_groups {
     set x1 [expr {round([$die xMin] + $start * [$die dx])}]
     set x2 [expr {round([$die xMin] + $end * [$die dx])}]
