@@ -20,3 +20,9 @@ name = ["*"]
 modes = ["func", "mbist"]
 period_ns = 7.843
 uncertainty_ns = [0.05, 0.235]
+
+# Outline at RTL freeze: 62% utilization of the frozen synthesized area
+# (0.398 mm2 of logic and 0.300 mm2 of memory) is 1.126 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 1126000

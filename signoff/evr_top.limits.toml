@@ -78,3 +78,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_cassette_hits_per_kcycle"
 min = 500
+
+# Outline at RTL freeze: the die within the chip's 7 mm2 allotment
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
