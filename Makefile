@@ -165,22 +165,68 @@ $(BUILD)/evr_partition/evr_partition_%.lib: $(BUILD)/evr_partition/$(VIEW_STAGE)
 
 $(PARTITION_LEF): $(BUILD)/evr_partition/evr_partition_slow.lib
 
-# Hand-off views of each level from its final database: GDS, LEF and Liberty (partition), netlist,
-# SPEF at the slow and fast corners, and the constraints
+# Hand-off of the top as integration receives it, with the partition's own views. HANDOFF_TOP names
+# the folder that the top comes from (final.gds, 6_final.odb and its SPEF files), so that an ECO'd
+# top can take the place of the routed one. Each timing view is written in a session of its own.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP ?= $(BUILD)/evr_top
+IR_MAPS_BEFORE ?= runs/ir/before
+IR_MAPS_AFTER ?= runs/ir/after
+MODES := func shift mbist
+handoff_source_evr_partition = $(BUILD)/evr_partition
+handoff_source_evr_top = $(HANDOFF_TOP)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib .$(corner).spef) \
+	$(foreach mode,$(MODES),.$(mode).sdc))
+
+# Layout script on the source folder of a level: $(call handoff_run,level,settings,log,script)
+handoff_run = $(call layout_env,$(1)) LEVEL_DIR=$(handoff_source_$(1)) $(2) \
+	$(RUN_LAYOUT) -log $(HANDOFF)/logs/$(1)_$(3).log flow/$(4).tcl > /dev/null
+
+# Netlist, wires of each corner and constraints of each mode of one level
+handoff_level = echo "handoff: $(1) netlist, wires and constraints"; \
+	$(call handoff_run,$(1),STAGE=6_final NETLIST_FILE=$(HANDOFF)/$(1)/$(1).v,netlist,write_netlist); \
+	for corner in $(CORNERS); do \
+		cp $(handoff_source_$(1))/6_final.$$corner.spef $(HANDOFF)/$(1)/$(1).$$corner.spef; \
+	done; \
+	for mode in $(MODES); do \
+		$(call handoff_run,$(1),SIGNOFF_MODE=$$mode VIEW_STAGE=6_final SDC_FILE=$(HANDOFF)/$(1)/$(1).$$mode.sdc,sdc_$$mode,write_constraints); \
+	done
+
+# PNG maps of one folder, which must hold some: $(call copy_ir_maps,folder,name)
+copy_ir_maps = maps=$$(ls $(1)/*.png 2>/dev/null || true); \
+	test -n "$$maps" || { echo "handoff: no IR maps in $(1)"; exit 1; }; \
+	mkdir -p $(HANDOFF)/evr_top/ir/$(2); \
+	cp $$maps $(HANDOFF)/evr_top/ir/$(2)/
+
 .PHONY: handoff
 
-handoff: final views
-	for level in $(LEVELS); do \
-		mkdir -p $(HANDOFF)/$$level; \
-		$(call layout_env,$$level) STAGE=6_final NETLIST_FILE=$(HANDOFF)/$$level/$$level.v \
-			$(RUN_LAYOUT) -log $(HANDOFF)/$$level/write_netlist.log flow/write_netlist.tcl; \
-		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-		for corner in slow fast; do cp $(BUILD)/$$level/6_final.$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
-		cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+handoff: $(BUILD)/evr_partition/final.gds views $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/6_final.odb
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/evr_partition $(HANDOFF)/evr_top
+	@echo "handoff: top from $(HANDOFF_TOP)"
+
+	$(call copy_ir_maps,$(IR_MAPS_BEFORE),before)
+	$(call copy_ir_maps,$(IR_MAPS_AFTER),after)
+
+	cp $(BUILD)/evr_partition/final.gds $(HANDOFF)/evr_partition/evr_partition.gds
+	cp $(PARTITION_LEF) $(HANDOFF)/evr_partition/evr_partition.lef
+	for corner in $(CORNERS); do \
+		cp $(BUILD)/evr_partition/evr_partition_$$corner.lib $(HANDOFF)/evr_partition/; \
 	done
-	cp $(PARTITION_LEF) $(foreach corner,$(CORNERS),$(BUILD)/evr_partition/evr_partition_$(corner).lib) $(HANDOFF)/evr_partition/
-	@echo "handoff: views of both levels in $(HANDOFF)"
+
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/evr_top/evr_top.gds
+	for corner in $(CORNERS); do \
+		echo "handoff: evr_top timing view, $$corner"; \
+		$(call handoff_run,evr_top,CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(HANDOFF)/evr_top,views_$$corner,write_views); \
+	done
+
+	$(foreach level,$(LEVELS),$(call handoff_level,$(level));)
+
+	for file in $(foreach level,$(LEVELS),$(call handoff_files,$(level))); do \
+		test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	cd $(HANDOFF) && find evr_partition evr_top -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files of both levels in $(HANDOFF)"
 
 # Floorplan and scan targets held against the placed layouts
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
@@ -277,6 +323,11 @@ random-start:
 # A copy of the sources whose event buffer loses the reset of its tail flag must fail from random starts
 RANDOM_START_FAULT := $(BUILD)/random_start_fault
 
+# Each faulty copy of the RTL must fail the bench run that measures what it breaks
+.PHONY: test-bench-faults
+test-bench-faults:
+	BUILD=$(BUILD) sh tests/cases/bench_faults/faults.sh
+
 test-random-start:
 	rm -rf $(RANDOM_START_FAULT)
 	mkdir -p $(RANDOM_START_FAULT)
@@ -289,7 +340,7 @@ test-random-start:
 
 # Everything that runs on each landing. The partition is routed and finished first, because the
 # top is synthesized and its tree balanced against the partition's final views.
-ci: function random-start test-random-start pictures detail-route route-gate test-route-gate check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
+ci: function random-start test-random-start test-bench-faults pictures detail-route route-gate test-route-gate check-floorplan test-check-floorplan early merge-path equivalence test-equivalence
 	@echo "ci: function checks, layout through detailed routing, floorplan check, early sign-off and equivalence passed at both levels"
 
 # Whole sign-off of every level, partition first, on layouts rebuilt from this checkout

@@ -299,7 +299,7 @@ changed. A run marked open has not landed yet.
        than its last sent start, and it keeps no start of its own, so D18 is
        not reopened. ``STATUS`` bits 23:16 give the enables in effect, and the
        rule for software is gone.
-     - ``enable`` run, phase 8 (open): cassette 3 disabled and enabled again
+     - ``enable`` run, phase 8: cassette 3 disabled and enabled again
        at once while two of its records wait behind cassette 5's horizon.
        ``STATUS`` shows the enable only after both have left, the words sent
        meanwhile count only in ``HITS``, and cassette 3's events stay in start

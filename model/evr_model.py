@@ -206,6 +206,9 @@ class CassetteModel:
         self.serial = 0
         self.enabled = True
         self.join_time = None
+        # joining time of an enable that waits for the cassette's records to leave the time order
+        self.pending_join = None
+        self.enable_pending = False
         self.epoch = 0
         self.flags = []
         self.merged_away = []
@@ -223,6 +226,8 @@ class CassetteModel:
         self.words = 0
         self.enabled = False
         self.join_time = None
+        self.pending_join = None
+        self.enable_pending = False
         self.last_time = None
         self.epoch += 1
         self.merged_away = []
@@ -233,6 +238,8 @@ class CassetteModel:
         for cluster in list(self.open):
             self.close(cluster)
         self.enabled = False
+        self.enable_pending = False
+        self.pending_join = None
 
     def enable(self, join_time=None):
         self.enabled = True
@@ -708,6 +715,10 @@ class EvrModel:
         model = self.cassettes[cassette]
         if self.epoch_base is None:
             self.epoch_base = word & MASK32
+        # A cassette whose enable still waits is disabled, so it counts the word in HITS and discards it.
+        if model.enable_pending:
+            model.words += 1
+            return
         model.process(word)
 
     def disable(self, cassette):
@@ -715,7 +726,29 @@ class EvrModel:
         self.cassettes[cassette].disable()
 
     def enable(self, cassette, join_time=None):
-        self.cassettes[cassette].enable(join_time)
+        """Enable a cassette. The enable waits while records of the cassette may still be in the time order.
+
+        join_time is the output horizon at the moment the enable takes effect, which the case must fix.
+        """
+        model = self.cassettes[cassette]
+        if self.holds_records(cassette):
+            model.enable_pending = True
+            model.pending_join = join_time
+            return
+        model.enable(join_time)
+
+    def holds_records(self, cassette):
+        """Closed clusters of the cassette that have not yet left as events."""
+        model = self.cassettes[cassette]
+        return any(not getattr(cluster, "finished", False) and cluster.epoch == model.epoch for cluster in model.closed)
+
+    def enables_in_effect(self):
+        """The enables in effect, as STATUS shows them."""
+        mask = 0
+        for model in self.cassettes:
+            if model.enabled:
+                mask |= 1 << model.index
+        return mask
 
     def flush(self, cassette):
         self.mark_cut(cassette)
@@ -772,6 +805,12 @@ class EvrModel:
                 split_words = [map_record(part, self.config) for part in record.split]
             events.append(Event(word, record.holder, set(record.flags), other_words, split_words))
         mark_free_groups(events)
+        # every record has left the time order, so the enables that waited for them take effect
+        for cassette in self.cassettes:
+            if cassette.enable_pending:
+                cassette.enable_pending = False
+                cassette.enable(cassette.pending_join)
+                cassette.pending_join = None
         for event in events:
             self.events_total += 1
             if event.unbinned:

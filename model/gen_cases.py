@@ -50,6 +50,7 @@ SCRIPT_CALL = 0x0F
 SCRIPT_WAIT_RANDOM = 0x10
 SCRIPT_RATE = 0x12
 SCRIPT_ORDER_RESTART = 0x13
+SCRIPT_POLL = 0x14
 
 # bench tasks reached through SCRIPT_CALL
 CALL_JTAG_BASIC = 1
@@ -1031,7 +1032,8 @@ def build_enable():
         case.check_histogram(samples=16)
         quiet_end = phase_reset_far(case, config, t6 + 1000, 7)
         time = phase_long_quiet(case, quiet_end + 200, 10)
-        phase_disabled_neighbour(case, time + 200, 13)
+        time = phase_disabled_neighbour(case, time + 200, 13)
+        phase_enable_behind_records(case, time + 200, 27)
         if not case.hard_flags():
             return case
     return checked(case)
@@ -1241,6 +1243,84 @@ def phase_disabled_neighbour(case, begin, barrier):
     case.check_counters()
     case.check_histogram(samples=16)
     return begin + 100 + NEIGHBOUR_PERIOD * len(NEIGHBOUR_SHAPES)
+
+
+REJOIN_TARGET = 3
+REJOIN_HOLDER = 5
+
+
+def phase_enable_behind_records(case, begin, barrier):
+    """Disable and enable cassette 3 at once while two of its records wait in the time order behind cassette 5."""
+    rng = case.rng
+    target = REJOIN_TARGET
+    holder = REJOIN_HOLDER
+    others = [cassette for cassette in range(CASSETTES) if cassette not in (target, holder)]
+    holder_release = begin + 900
+    effect_mask = 0xFF << 16
+    member_mask = 0xFF << 8
+
+    # The target sends two clusters at 500 and 510 and closes them, the holder stops at 300, and the
+    # others stop at 1000, so the two records wait in the time order for the holder's time.
+    words = {cassette: [marker(begin + 500), marker(begin + 1000)] for cassette in others}
+    words[holder] = [marker(begin + 300)]
+    words[target] = [pulse(begin + 50), wire(begin + 500, 10), wire(begin + 502, 11),
+                     wire(begin + 510, 20), wire(begin + 512, 21), marker(begin + 600)]
+    for cassette in range(CASSETTES):
+        case.barrier([cassette], barrier)
+        case.send_words(cassette, words[cassette])
+        case.barrier([cassette], barrier + 1)
+    case.go(barrier)
+    case.wait_arrive(range(CASSETTES), barrier + 1)
+    case.wait_cycles(100)
+    case.read_check(ADDRESS_STATUS, 0xFFFF << 8, effect_mask | member_mask)
+
+    # Disable the target and enable it again at once. The enable waits for the two records, so the
+    # joining time is no earlier than 510. The holder's 900 is the earliest horizon then, and no word of
+    # the target lies between the two.
+    case.enable(0xFF & ~(1 << target))
+    case.model.disable(target)
+    case.enable(0xFF)
+    case.model.enable(target, join_time=holder_release)
+    waiting = case.model.enables_in_effect()
+    case.read_check(ADDRESS_STATUS, (waiting << 16) | (waiting << 8), effect_mask | member_mask)
+
+    # The hit at 400 and a marker that would close its cluster reach the target while its enable waits.
+    case.send_words(target, [wire(begin + 400, 12, exact=True), marker(begin + 450, exact=True)])
+    case.barrier([target], barrier + 2)
+    case.go(barrier + 1)
+    case.wait_arrive([target], barrier + 2)
+    case.wait_cycles(200)
+    case.read_check(ADDRESS_STATUS, waiting << 16, effect_mask)
+
+    # Move the holder on, so that the records leave and the enable takes effect.
+    case.barrier([holder], barrier + 2)
+    case.send_words(holder, [marker(holder_release)])
+    case.barrier([holder], barrier + 3)
+    case.go(barrier + 2)
+    released = case.collect()
+    case.op(SCRIPT_WAIT_EVENTS, 0, 0, released)
+    case.op(SCRIPT_POLL, ADDRESS_STATUS, effect_mask, case.model.enables_in_effect() << 16)
+
+    # Run every cassette again. The target's first hit lies before the joining time and is dropped late.
+    end = begin + 4000
+    pulses = [begin + 1100, begin + 2600]
+    streams = random_cassette_traffic(case, rng, begin + 1000, end, pulses, spacing=(120, 220))
+    for cassette in range(CASSETTES):
+        words = streams[cassette][1:]
+        if cassette == target:
+            words = [wire(begin + 460, 12, exact=True)] + words
+        if cassette == holder:
+            words = [hit for hit in words if hit.time > holder_release]
+        if cassette != holder:
+            case.barrier([cassette], barrier + 3)
+        case.send_words(cassette, words)
+    case.go(barrier + 3)
+    total = case.collect()
+    case.wait_done(range(CASSETTES), total)
+    case.read_check(ADDRESS_STATUS, 0xFFFF << 8, effect_mask | member_mask)
+    case.check_counters()
+    case.check_histogram(samples=16)
+    return end
 
 
 def build_edges():

@@ -41,6 +41,7 @@ module evr_tb;
   localparam logic [7:0] SCRIPT_WAIT_RANDOM = 8'h10;
   localparam logic [7:0] SCRIPT_RATE = 8'h12;
   localparam logic [7:0] SCRIPT_ORDER_RESTART = 8'h13;
+  localparam logic [7:0] SCRIPT_POLL = 8'h14;
 
   localparam int SCORE_EXACT = 0;
   localparam int SCORE_INVARIANT = 1;

@@ -147,6 +147,28 @@
     end
   endtask
 
+  // read a register until it shows a value
+  task automatic axi_poll(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    longint unsigned first;
+    longint unsigned limit;
+    first = cycle;
+    limit = cycle + 20000;
+    forever begin
+      axi_read(address, data);
+      if (((data ^ expected) & mask) == 0) begin
+        progress($sformatf("register %h read %h after %0d cycles", address, data, cycle - first));
+        return;
+      end
+      if (cycle > limit) begin
+        fail($sformatf("register %h still reads %h after %0d cycles, expected %h (mask %h)",
+                       address, data, cycle - first, expected, mask));
+        return;
+      end
+      repeat (10) @(posedge core_clk);
+    end
+  endtask
+
   // check the slave's handshake outputs for unknowns
   always @(posedge axi_clk) begin
     if (checks_armed && axi_rst_n === 1'b1) begin

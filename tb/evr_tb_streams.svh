@@ -167,6 +167,7 @@
         end
         SCRIPT_WRITE: axi_write(argument[15:0], value, mask[3:0]);
         SCRIPT_READ_CHECK: axi_read_check(argument[15:0], value, mask);
+        SCRIPT_POLL: axi_poll(argument[15:0], value, mask);
         SCRIPT_WAIT_CYCLES: repeat (argument) @(posedge core_clk);
         SCRIPT_WAIT_ARRIVE: begin
           limit = cycle + 50000;

@@ -1,0 +1,63 @@
+#!/bin/sh
+# Bench runs on faulty copies of the RTL
+
+BUILD=${BUILD:-build}
+folder=$BUILD/bench_faults
+rm -rf "$folder"
+mkdir -p "$folder"
+
+# build a copy of the sources with one line changed and require a run to fail with a message
+# arguments: name, run, file, line as written, faulty line, message
+run_fault() {
+    name=$1
+    run=$2
+    file=$3
+    copy=$folder/$name
+    mkdir -p "$copy"
+    cp -r rtl tb tests "$copy/"
+    if [ "$(grep -cF -- "$4" "$copy/$file")" != 1 ]; then
+        echo "$name: $file does not hold the line to change exactly once"
+        return 1
+    fi
+    python3 -c 'import sys; p, old, new = sys.argv[1:]; t = open(p).read(); open(p, "w").write(t.replace(old, new))' \
+        "$copy/$file" "$4" "$5"
+    echo "$name: building"
+    if ! (cd "$copy" && verilator --binary --timing --top-module evr_tb -f tb/bench.f --timescale 1ns/1ps \
+            -Wno-fatal --Mdir obj -j 4 -o bench > build.log 2>&1); then
+        echo "$name: build failed, see $copy/build.log"
+        return 1
+    fi
+    echo "$name: running $run"
+    (cd "$copy" && obj/bench +test="$run" +period_ns=7.843 +error_limit=1000 > "$run.log" 2>&1)
+    grep '^FIGURE' "$copy/$run.log"
+    if grep -q '^BENCH PASS' "$copy/$run.log"; then
+        echo "$name: $run passed the faulty copy"
+        return 1
+    fi
+    if ! grep -qF -- "$6" "$copy/$run.log"; then
+        echo "$name: $run failed without '$6', see $copy/$run.log"
+        return 1
+    fi
+    echo "$name: $run fails with '$6'"
+}
+
+failures=0
+
+# Clusters close one tick before LONGEST, which leaves the events unchanged but frees a slot between words.
+run_fault close_early workload rtl/evr_cluster_entry.v \
+    "(word_low_gap <= cfg_longest)" "(word_low_gap < cfg_longest)" \
+    "of the cycles, below" || failures=$((failures + 1))
+
+# The two-entry buffers of the time order and the mapper take a record only while empty, one every second cycle.
+run_fault half_rate_order workload rtl/evr_event_buffer.v \
+    "assign full = tail_valid;" "assign full = tail_valid | head_valid;" \
+    "histogram updates per 1000 cycles, below" || failures=$((failures + 1))
+
+# A set enable bit takes effect at once, so a cassette joins while its own records still wait in the time order.
+run_fault enable_at_once enable rtl/evr_regs.v \
+    "enable_in_effect <= enable_next & (enable_in_effect | time_order_drained);" \
+    "enable_in_effect <= enable_next;" \
+    "event order: start" || failures=$((failures + 1))
+
+echo "$failures faults passed unnoticed"
+[ "$failures" -eq 0 ]
