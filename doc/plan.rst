@@ -127,65 +127,97 @@ The top has these units.
 
 The event port and the histogram take one event a cycle. With all eight
 cassettes at one hit every two cycles, the rate holds for events of four hits
-or more on average. The workload run states its cluster size and prints
-``FIGURE cassette_hits_per_kcycle N``, the lowest rate over the eight
-cassettes of hits accepted per 1000 cycles after all hit buffers have first
-filled. It must be at least 500.
+or more on average. The workload run states its cluster size and prints its
+figures over the cycles after all hit buffers have first filled.
+``FIGURE cassette_hits_per_kcycle N`` is the lowest rate over the eight
+cassettes of hits accepted per 1000 cycles, and it must be at least 500.
+``FIGURE all_slots_open_percent N`` is the share of cycles in which every slot
+of every cassette holds an open cluster, and it must be at least 95.
+``FIGURE histogram_updates_per_kcycle N`` counts the binned events sent per
+1000 cycles, and it must be at least 950.
 
 Floorplan
 ---------
 
-The die is a rectangle about twice as wide as tall. The four partitions stand
-in a row along the south edge, with 40 um channels between them, so the hits
-of each cassette enter directly below the logic that takes them. The top uses
-the strip above. A 20 um margin at the die edges holds the power ring.
+The die is a rectangle about twice as wide as tall, within the chip's 7 mm2
+allotment. The four partitions stand in a row along the south edge, with
+40 um channels between them, so the hits of each cassette enter directly below
+the logic that takes them. The top uses the strip above. The outline follows
+the synthesized netlists at RTL freeze, and every dimension below is derived
+from them, from the memories and from the supply.
 
-The outline follows the first synthesis. The partition is sized for its
-placed cell area (synthesized area times 1.27 for scan flops and repair
-buffers) plus its two SRAMs at 62% utilization, with the plan's aspect ratio.
-The top's width follows from the partitions, and its strip from the histogram
-rows, the bands between them and its own cells.
+=================  ===============================================  ============
+Dimension          Derivation                                       Value (um)
+=================  ===============================================  ============
+Partition width    (die width less margins and channels) / 4        900.00
+Partition height   (0.398 + 0.300) mm2 / 0.70 / 900 um, whole rows  1,107.54
+Channels           Whole sites under 40 um, no rows                 39.84
+Die margins,       Ring offset 2.0, two 4.8 um lines 2.5 apart,     15.36
+east and west      1.3 to the edge
+Die margins,       Tap pads 6.0 deep, 2.6 to the ring, ring 12.1,   22.68
+north and south    offset 2.0
+Die width          4 x 900 + 3 x 40 + 2 x 15.36                     3,750.72
+Port buffer band   Three rows and one row of keep-out               15.12
+South band         Partitions' north pins and the first             143.64
+                   time-order levels
+Memory rows        Two rows of 219.77                               439.54
+Update band        Bank pipelines in front of the memories' pins    101.53
+Die height         2 x 22.68 + 15.12 + 1,107.54 + 143.64            1,855.98
+                   + 439.54 + 101.53
+=================  ===============================================  ============
 
-=================  ============================================  ==========
-Dimension          Derivation                                    Value (um)
-=================  ============================================  ==========
-Partition          (0.398 x 1.27 + 0.300) mm2 / 0.62 at the      980.6 x
-                   plan's aspect ratio                           1,326.8
-Channels           between partitions, no cell rows              40
-Die margins        supply ring and taps, east-west and           74.9 and
-                   north-south                                   102.1
-Die width          4 x 980.6 + 3 x 40 + 2 x 74.9                 4,192.3
-Top strip          250 south band, two SRAM rows with halos,     801.4
-                   110 update band
-Hit buffer rows    three rows under the partitions' 20 um        34.0
-                   keep-out
-Die height         34.0 + 1,326.8 + 801.4 + 2 x 102.1            2,366.3
-=================  ============================================  ==========
+The die is 3,750.72 x 1,855.98 um, 6.961 mm2, at an aspect ratio of 2.02.
+The partition is 0.997 mm2 against its goal of 1.126 mm2 (62% of the frozen
+synthesized area).
 
-The die is 9.92 mm2, over the 7 mm2 allotment (design review D24). Each hit
-port's buffer stands on the rows under the partitions, straight below the pin
-that it feeds, so the hit wires never leave the column of their pin. The south
-band is 250 um because the partitions' north pins (records, horizons, counters
-and the links) must escape there, and a 200 um band overflowed in the trial
-global route.
+The partition is sized at 70% of its synthesized area rather than 62%, so
+that the top's strip keeps its two bands. Scan flops, the clock tree and the
+repairs then bring its cells to about 79% of the free core, and it still
+routes with no violation and about 20 tracks of global overflow. Its width is
+a quarter of the die's less the channels and margins.
+
+The margins hold only the supply ring and the taps. Each rail draws about
+0.2 A at 1.25 times the virus power, 20 mA a tap. A ring line carries a tap's
+current only as far as the nearest TopMetal1 straps of its net, which stand
+every 60 um, so a 4.8 um line stays far under the kit's 16 mA/um on
+TopMetal2. At 4.8 um the lines are narrower than the 5 um above which the
+kit's TM2.bR asks for 5 um of space, so 2.5 um separate them. Each tap of the
+outer net is a TopMetal2 stub from the edge onto its ring line. Each tap of
+the inner net is a TopMetal2 pad at the edge, clear of the outer net's stubs,
+with a TopMetal1 bridge under the outer line.
+
+The south band was set from the congestion of trial routes. With the edge
+links on the partitions' north edges, their 304 wires at each boundary ran
+side by side along that edge and needed a band of 250 um. The links now leave
+from the partitions' west and east edges, above the SRAM strips, level with
+their partners, so each crosses its channel straight on one track and the band
+carries only the records, horizons and counters. A 57 um band then overflowed
+by 60,000 tracks at the trial route, because the time-order buses between the
+levels had no room. At 143.64 um the trial route overflows by 2,100 tracks and
+the global route by 730 over its adjusted capacity, all with free tracks, and
+both levels route with no violation.
 
 Inside the partition, the two hit-buffer SRAMs stand as vertical strips along
 the west and east edges, from the south edge up, with their pins facing the
 centre. Cassette 0 uses the west strip and cassette 1 the east strip. Each
 cluster store sits beside the north end of its strip, and the engines, the
 link and the output registers sit in the northern band. The boundary between
-the two cassettes lies in the middle of that band. The ``lo`` and ``hi`` link
-ports lie at the west and east ends of the north edge, so the link registers
-of neighbouring partitions face each other across a channel. Over the strips
-only Metal5 is free for routing, because the macros block Metal1 to Metal4.
+the two cassettes lies in the middle of that band. The ``lo`` link pins lie on
+the west edge and the ``hi`` pins on the east edge, in the 255 um under the
+north-west and north-east corners, so the link registers of neighbouring
+partitions face each other across a channel. Over the strips only Metal5 is
+free for routing, because the macros block Metal1 to Metal4.
 
-The top strip holds, from south to north, the south band with the boundary
-wiring and the first levels of the time order, then two rows of
-four histogram SRAMs. The lower row is flipped so that both rows face the
-update band between them. The four columns are 685.5 um wide with 166.6 um
-gaps. That leaves an east block about 800 um wide for the last
-time-order level, the event output, the AXI slave, the register file, the TAP
-and the BIST controller, beside the east-edge ports.
+The top strip holds, from south to north, the south band with the first
+levels of the time order, then two rows of four histogram SRAMs. The lower
+row is flipped so that both rows face the update band between them, and the
+upper row stands against the north edge of the core. The four columns are
+685.49 um wide with 60 um gaps, which hold the clock trunk and cells of the
+time order. That leaves an east block 798 um wide for the last time-order
+level, the mapper, the event output, the AXI slave, the register file, the TAP
+and the BIST controller, beside the east-edge ports. Three rows under each
+partition hold the buffers of its hit ports, each straight below the pin that
+it feeds, fenced so that no other cell is placed there.
 
 ==================================  =====  =============================================
 Ports                               Edge   Placement
@@ -196,10 +228,13 @@ Ports                               Edge   Placement
 ``axi_clk``, ``axi_rst_n``,
 ``jtag_*``, ``scan_*``
 ``core_clk``, ``rst_n``             North  In the column gap nearest the die centre,
-                                           about x = 2,150 um
+                                           about x = 2,220 um
 Partition ``hit0_*``, ``hit1_*``    South  Under the west and east halves
-Partition ``lo_*``, ``hi_*``        North  West and east ends
-Other partition ports               North  Middle, with ``core_clk`` at the centre
+Partition ``lo_*``                  West   From 10 um under the north edge down
+Partition ``hi_*``                  East   Level with the ``lo`` pin that each meets
+Partition records and horizons      North  Cassette 0 at 0.1 to 0.5 of the width,
+                                           cassette 1 at 0.5 to 0.9
+Other partition ports               North  Anywhere on that edge
 ==================================  =====  =============================================
 
 Sizing
@@ -218,17 +253,12 @@ sizes, so ``SLOTS`` is 2, the value nearest the planned 26,000 cells.
 =========  =======  =======  ==========  ===============
 
 At ``SLOTS`` = 2 each cassette engine takes 11,700 cells and 1,719 registers,
-most of them in its six store entries. The top synthesizes to 27,094 cells
-with one mapper after the time order. Placement adds scan flops, port buffers
-and repair buffers, which took the partition from 24,977 to 30,079 cells and
-its cell area by 27%.
-
-The die comes out at 9.92 mm2, which is 42% over the 7 mm2 allotment. The
-histogram SRAMs alone take 1.2 mm2 of the top, and the partitions' store
-registers and their escape band set the rest. After routing, the cells of the
-four partitions and the top cover 2.82 mm2 against 1.78 mm2 synthesized, and
-with the ten memories that needs about 8.4 mm2 at 62%. ``SLOTS`` is already at the
-bottom of its accepted range, so the area stays open with its cause.
+most of them in its six store entries. The top synthesizes to about 27,200
+cells and 0.487 mm2 of logic with one mapper after the time order. Scan flops,
+the clock tree and the repairs add about a third to the cell area of each
+level (``runs/area_accounting.rst``), so the routed partition holds about
+0.525 mm2 of cells and the top about 0.65 mm2. With the ten memories, the
+cells of the whole die cover about 5.2 mm2 of its 6.96 mm2.
 
 Clock plan
 ----------
@@ -236,7 +266,7 @@ Clock plan
 ``core_clk`` enters at the north edge in the column gap nearest the die
 centre. The trunk runs south through that gap to the south band, and a
 balanced tree there splits it to the four partition clock pins at the centres
-of the partitions' north edges (x = 460, 1,380, 2,300 and 3,220 um). The four
+of the partitions' north edges (x = 465, 1,405, 2,345 and 3,285 um). The four
 pins are balanced within 0.1 ns. Each partition builds its tree from that pin,
 and its timing views give the latency to the top. The registers and SRAMs of
 the top are balanced to the pin latency plus that partition latency. Insertion

@@ -8,7 +8,9 @@ set ::clock_tree_built 1
 load_stage_corners 4_cts $corners
 
 # The partition's abstract gives antenna figures for its pins, which repair_antennas reads, except
-# for an input whose gates it could not trace. Put a diode beside each such input instead.
+# for an input whose gates it could not trace. Put a diode beside each such input instead, and beside
+# each input on a net that spans the die: two such nets into four partitions still broke the ratio
+# at sign-off by 10%, where the router's own check passed them.
 if {$uses_partition} {
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $antenna_cell]
@@ -20,7 +22,15 @@ if {$uses_partition} {
         continue
       }
       set model [[$iterm getMTerm] getDefaultAntennaModel]
-      if {$model eq "NULL" || [llength [$model getGateArea]] == 0} {
+      set span 0
+      foreach other [$net getITerms] {
+        set box [[$other getInst] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+      set span [expr {[to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
+      unset xs ys
+      if {$model eq "NULL" || [llength [$model getGateArea]] == 0 || $span > $antenna_net_span} {
         lappend targets $iterm
       }
     }
@@ -37,7 +47,7 @@ if {$uses_partition} {
   connect_supplies
   detailed_placement
   check_placement -verbose
-  step_message "$index diodes beside partition inputs without antenna figures"
+  step_message "$index diodes beside partition inputs without antenna figures or on nets across the die"
 }
 
 # Route with capacity held back for the detailed route

@@ -98,6 +98,8 @@ set setup_margin 0.15
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # Antenna ratios kept 30% under the limit, for the wires that the detailed route adds or moves
 set antenna_margin 30
+# Partition inputs on nets that span more than this (um, half perimeter of the pins' cells) get a diode
+set antenna_net_span 1000.0
 
 # Repair after routing
 set route_setup_margin 0.1
