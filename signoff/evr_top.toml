@@ -74,3 +74,12 @@ reason = "the TAP's BIST start level is held until the run ends, and is taken in
 scheme = "synchroniser"
 from = ["u_bist_ctrl.status_done", "u_bist_ctrl.status_failed", "u_bist_ctrl.stop"]
 reason = "the BIST controller's done, failed and running levels change once a run and are read in the TCK domain through two-stage synchronizers"
+
+# Power virus: the workload run must hold every slot open and update the histogram every cycle
+[[goal]]
+figure = "bench_all_slots_open_percent"
+min = 95
+
+[[goal]]
+figure = "bench_histogram_updates_per_kcycle"
+min = 950
