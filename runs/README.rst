@@ -181,12 +181,72 @@ noted.
      - 291
      - 0
      - 4,192 x 2,366 um
+   * - 16
+     - both
+     - partition at 63%, top margins 15/23 um, 57 um south band
+     - placement
+     - -1.544
+     - -474.5
+     - -0.619
+     - 78,662
+     - --
+     - 3,751 x 1,860 um
+   * - 17
+     - top
+     - edge links on the partitions' side edges
+     - placement
+     - -2.712
+     - -280.9
+     - -0.627
+     - 60,664
+     - --
+     - 3,751 x 1,860 um
+   * - 18
+     - partition
+     - partition at 66% of synthesized area
+     - final
+     - +0.102
+     - 0
+     - +0.034 (fast)
+     - 22
+     - 0
+     - 900 x 1,176 um
+   * - 19
+     - both
+     - partition at 70%, 150 um south band, fenced port rows
+     - placement
+     - -0.187
+     - -0.864
+     - -0.658
+     - 2,136
+     - --
+     - 3,751 x 1,856 um
+   * - 20
+     - both
+     - diodes only where the view lacks figures, D25 RTL
+     - final
+     - -0.107
+     - -0.161
+     - +0.087 (fast)
+     - 734
+     - 0
+     - 3,751 x 1,856 um
+   * - 21
+     - both
+     - memory clocks ahead of their read registers
+     - final
+     - +0.108
+     - 0
+     - +0.094 (fast)
+     - 734
+     - 0
+     - 3,751 x 1,856 um
 
 Hold is negative at every placement because the clocks are still ideal and
-hold is repaired after the clock tree. Runs 8 to 15 give hold at the fast
-corner and the router's DRC count, and runs 12 to 15 rebuilt both levels,
-of which the table gives the top. Their overflow is the global route's, in
-tracks over the derated capacity; no edge went over its real tracks.
+hold is repaired after the clock tree. Runs 8 to 15, 18, 20 and 21 give hold at the fast
+corner and the router's DRC count, and runs 12 to 15 and 19 to 21 rebuilt both
+levels, of which the table gives the top. Their overflow is the global route's,
+in tracks over the derated capacity; no edge went over its real tracks.
 
 Records
 -------
@@ -200,3 +260,7 @@ Records
 - ``top_route.rst``: runs 9 to 11.
 - ``top_signoff.rst``: the whole sign-offs of the top.
 - ``top_closure.rst``: runs 12 to 15, the fixes after the first sign-off.
+- ``floorplan_allotment.rst``: runs 16 to 21, the outline for the 7 mm2
+  allotment.
+- ``area_accounting.rst``: cell area by stage and class, before and after
+  the new outline.

@@ -214,6 +214,85 @@ design then grows from 2.07 mm2 of standard cells (4 x 0.398 + 0.479) to
 2.81 mm2 routed, by 36%, before the antenna diodes. The README's 1.78 mm2
 start rests on the same subtraction.
 
+After the new outline
+---------------------
+
+Run 22 (``floorplan_allotment.rst``) rebuilt both levels on the outline for
+the 7 mm2 allotment, with the RTL of the time-order enable rule (D25), and
+``make area-accounting`` read its stage DEFs. The causes above were answered
+as follows.
+
+- Antenna diodes at the top, 3,245 (0.018 mm2) to 548 (0.003 mm2). The
+  diode step now takes only the partition inputs that the abstract gives no
+  antenna figure (``scan_mode``) and those on nets that span more than 1 mm,
+  where sign-off still found two ratios 10% over the limit without a diode.
+- Setup repair in the partition. ``setup_margin`` fell from 0.15 to 0.10 ns,
+  since the routed partition kept 0.26 ns at sign-off, and setup repair now
+  gives the slack beyond its target back as area. Rebuilt logic fell from
+  0.034 to 0.015 mm2 and sizing up from 0.012 to 0.009 mm2. Setup buffers stay
+  at 0.023 mm2, most of them added at placement, where the repair still starts
+  from about -4 ns on the cluster stores' record paths. That comes from the
+  synthesized netlist, timed on estimated wires, and the RTL is frozen.
+- Repair buffers at the top stay at 0.021 mm2. The reset tree needs about a
+  third, and the 10% electrical margin stays, because the top failed the
+  electrical check at sign-off without it.
+- Scan stays at 0.065 and 0.090 mm2, since the plan requires full scan.
+
+The partition's cells fell from 0.540 to 0.525 mm2. The top's fell from
+0.648 to 0.647 mm2, although its synthesized logic grew by 0.008 mm2 for the
+enable rule, and 0.015 mm2 of diodes fewer stand beside them. The die fell from 9.92 to 6.96 mm2,
+mostly from the outline itself (``floorplan_allotment.rst``).
+
+Partition
+~~~~~~~~~
+
+============================  =========  =========  ===========  ======  ==========  ============  ======  ======
+Class (mm2)                   Floorplan  Scan swap  Scan stitch  Placed  Clock tree  Global route   Final  Growth
+============================  =========  =========  ===========  ======  ==========  ============  ======  ======
+Registers                         0.196      0.196        0.196   0.196       0.196         0.196   0.196  +0.000
+Clock gates                       0.001      0.001        0.001   0.001       0.001         0.001   0.001  +0.000
+Other logic                       0.200      0.200        0.200   0.187       0.184         0.182   0.182  -0.018
+Scan swap and enable tree         0.000      0.058        0.067   0.065       0.065         0.065   0.065  +0.065
+Port buffers                      0.000      0.000        0.000   0.009       0.009         0.009   0.009  +0.009
+Repair buffers                    0.000      0.000        0.000   0.014       0.013         0.013   0.013  +0.013
+Tie copies                        0.000      0.000        0.000   0.002       0.002         0.002   0.002  +0.002
+Setup buffers                     0.000      0.000        0.000   0.017       0.021         0.023   0.023  +0.023
+Rebuilt logic                     0.000      0.000        0.000   0.011       0.013         0.015   0.015  +0.015
+Hold buffers and delay cells      0.000      0.000        0.000   0.000       0.004         0.004   0.005  +0.005
+Clock tree                        0.000      0.000        0.000   0.000       0.016         0.016   0.016  +0.016
+Resizing up                       0.000      0.000        0.000   0.002       0.005         0.009   0.009  +0.009
+Resizing down                     0.000      0.000        0.000  -0.004      -0.008        -0.009  -0.009  -0.009
+
+Standard cells                    0.398      0.456        0.465   0.501       0.521         0.525   0.525  +0.127
+
+Antenna diodes                    0.000      0.000        0.000   0.000       0.000         0.000   0.000  +0.000
+============================  =========  =========  ===========  ======  ==========  ============  ======  ======
+
+Top
+~~~
+
+============================  =========  =========  ===========  ======  ==========  ============  ======  ======
+Class (mm2)                   Floorplan  Scan swap  Scan stitch  Placed  Clock tree  Global route   Final  Growth
+============================  =========  =========  ===========  ======  ==========  ============  ======  ======
+Registers                         0.278      0.278        0.278   0.278       0.278         0.278   0.278  +0.000
+Other logic                       0.208      0.208        0.208   0.202       0.198         0.197   0.197  -0.011
+Scan swap and enable tree         0.000      0.082        0.093   0.091       0.090         0.090   0.090  +0.090
+Port buffers                      0.000      0.000        0.000   0.006       0.006         0.006   0.006  +0.006
+Repair buffers                    0.000      0.000        0.000   0.026       0.022         0.021   0.021  +0.021
+Tie copies                        0.000      0.000        0.000   0.011       0.011         0.012   0.012  +0.012
+Repeaters                         0.000      0.000        0.000   0.001       0.001         0.001   0.001  +0.001
+Setup buffers                     0.000      0.000        0.000   0.011       0.015         0.017   0.017  +0.017
+Rebuilt logic                     0.000      0.000        0.000   0.005       0.005         0.005   0.005  +0.005
+Hold buffers and delay cells      0.000      0.000        0.000   0.000       0.007         0.009   0.009  +0.009
+Clock tree                        0.000      0.000        0.000   0.000       0.016         0.016   0.016  +0.016
+Resizing up                       0.000      0.000        0.000   0.002       0.003         0.006   0.007  +0.007
+Resizing down                     0.000      0.000        0.000  -0.007      -0.011        -0.011  -0.011  -0.011
+
+Standard cells                    0.487      0.568        0.580   0.625       0.640         0.646   0.647  +0.160
+
+Antenna diodes                    0.000      0.000        0.000   0.000       0.000         0.003   0.003  +0.003
+============================  =========  =========  ===========  ======  ==========  ============  ======  ======
+
 Not checked
 -----------
 
