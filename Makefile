@@ -178,9 +178,11 @@ handoff_source_evr_top = $(HANDOFF_TOP)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib .$(corner).spef) \
 	$(foreach mode,$(MODES),.$(mode).sdc))
 
-# Layout script on the source folder of a level: $(call handoff_run,level,settings,log,script)
+# Layout script on the source folder of a level, with its log shown if it fails:
+# $(call handoff_run,level,settings,log,script)
 handoff_run = $(call layout_env,$(1)) LEVEL_DIR=$(handoff_source_$(1)) $(2) \
-	$(RUN_LAYOUT) -log $(HANDOFF)/logs/$(1)_$(3).log flow/$(4).tcl > /dev/null
+	$(RUN_LAYOUT) -log $(HANDOFF)/logs/$(1)_$(3).log flow/$(4).tcl > /dev/null \
+	|| { tail -n 5 $(HANDOFF)/logs/$(1)_$(3).log; exit 1; }
 
 # Netlist, wires of each corner and constraints of each mode of one level
 handoff_level = echo "handoff: $(1) netlist, wires and constraints"; \
@@ -201,9 +203,12 @@ copy_ir_maps = maps=$$(ls $(1)/*.png 2>/dev/null || true); \
 .PHONY: handoff
 
 handoff: $(BUILD)/evr_partition/final.gds views $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/6_final.odb
+	@echo "handoff: top from $(HANDOFF_TOP)"
+	for file in final.gds 6_final.odb 6_final.slow.spef 6_final.fast.spef; do \
+		test -s $(HANDOFF_TOP)/$$file || { echo "handoff: $(HANDOFF_TOP)/$$file is missing"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs $(HANDOFF)/evr_partition $(HANDOFF)/evr_top
-	@echo "handoff: top from $(HANDOFF_TOP)"
 
 	$(call copy_ir_maps,$(IR_MAPS_BEFORE),before)
 	$(call copy_ir_maps,$(IR_MAPS_AFTER),after)

@@ -1,0 +1,395 @@
+Integration
+===========
+
+The block that you integrate is ``evr_top``, a hard macro of 3,750.72 x
+1,855.98 um (6.961 mm2) in IHP SG13G2. It holds four placements of the
+hardened partition ``evr_partition`` in a row along the south edge, eight
+histogram memories in two rows above them, and the control logic in an east
+block. It takes one 1.2 V supply and three clocks. The ports and registers are
+specified in the Interface document, and the structure behind them in the
+Plan.
+
+The figures taken from the layout come from the flow run of commit ``ef4b30f``
+and its final layout. Section Sources of the figures names the source of
+each.
+
+Outline
+-------
+
+Every coordinate below is in the block's own frame, with the origin at the
+south-west corner of the die and the block placed R0, as the LEF and DEF give
+it.
+
+=================================  ==========================================
+Region                             Place (um)
+=================================  ==========================================
+Die                                0 to 3,750.72 in x, 0 to 1,855.98 in y
+``u_partition0`` to                900.00 x 1,107.54 each, from y = 37.80, at
+``u_partition3``                   x = 15.36, 955.20, 1,895.04 and 2,834.88
+Histogram memories                 Four columns from x = 15.36, rows at
+                                   y = 1,288.98 and 1,610.28
+Control logic                      East block, east of x = 2,937
+Supply ring and taps               Margins of 15.36 (east, west) and 22.68
+                                   (north, south)
+=================================  ==========================================
+
+The west edge has no pins. The hit ports enter at the south edge under the
+partitions, the clock and core reset at the north edge near the die centre,
+and every other port at the east edge.
+
+Pins
+----
+
+The block has 759 signal pins and 20 supply taps, counted in the final DEF of
+the top. Each signal pin is a rectangle at the die edge, 0.20 x 0.72 um on
+Metal2 or Metal4 at the south and north edges, and 0.72 x 0.20 um on Metal3 at
+the east edge. The LEF gives the place of each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - ``hit0_*`` (cassette 0)
+     - 66
+     - South
+     - Metal2 (37), Metal4 (29)
+     - x = 235.20 to 337.92
+   * - ``hit1_*``
+     - 66
+     - South
+     - Metal2 (34), Metal4 (32)
+     - x = 645.12 to 694.08
+   * - ``hit2_*``
+     - 66
+     - South
+     - Metal2 (37), Metal4 (29)
+     - x = 1,175.04 to 1,277.76
+   * - ``hit3_*``
+     - 66
+     - South
+     - Metal2 (34), Metal4 (32)
+     - x = 1,584.96 to 1,633.92
+   * - ``hit4_*``
+     - 66
+     - South
+     - Metal2 (37), Metal4 (29)
+     - x = 2,114.88 to 2,217.60
+   * - ``hit5_*``
+     - 66
+     - South
+     - Metal2 (34), Metal4 (32)
+     - x = 2,524.80 to 2,573.76
+   * - ``hit6_*``
+     - 66
+     - South
+     - Metal2 (37), Metal4 (29)
+     - x = 3,054.72 to 3,157.44
+   * - ``hit7_*``
+     - 66
+     - South
+     - Metal2 (34), Metal4 (32)
+     - x = 3,464.64 to 3,513.60
+   * - ``event_*``
+     - 66
+     - East
+     - Metal3
+     - y = 1,206.24 to 1,414.56
+   * - ``s_axi_*`` (AXI4-Lite)
+     - 114
+     - East
+     - Metal3
+     - y = 1,234.80 to 1,850.52
+   * - ``jtag_*``
+     - 5
+     - East
+     - Metal3
+     - y = 1,479.24 to 1,502.76
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 42
+     - East
+     - Metal3
+     - y = 1,145.76 to 1,853.88
+   * - ``core_clk``, ``rst_n``
+     - 2
+     - North
+     - Metal2
+     - x = 2,240.64 and 2,246.40
+   * - ``axi_clk``, ``axi_rst_n``
+     - 2
+     - East
+     - Metal3
+     - y = 1,478.40 and 1,517.88
+   * - ``VDD``, ``VSS``
+     - 20
+     - North, south
+     - TopMetal2
+     - Section Supply
+
+The east groups are interleaved between y = 1,145.76 and 1,853.88 um. Each
+input is timed with an ``sg13g2_buf_4`` driving it and each output with a load
+of 20 fF, so your drivers must be at least that strong and your loads no
+larger.
+
+Supply
+------
+
+``VDD`` and ``VSS`` enter at five taps each on the north edge and five on the
+south edge. Each tap is a 30 x 6 um TopMetal2 pad flush with the edge, from
+y = 0 to 6.00 um on the south edge and from y = 1,849.98 to 1,855.98 um on the
+north edge. Inside the die the taps join the supply ring, which is on
+TopMetal2 along the north and south sides. The memories' ``VDDARRAY!`` is
+tied to ``VDD``.
+
+====  =====  ===================================================================
+Rail  Edge   Tap centres, x (um)
+====  =====  ===================================================================
+VDD   North  355.070, 1,105.215, 1,855.360, 2,605.505, 3,355.650
+VDD   South  355.070, 1,105.215, 1,855.360, 2,605.505, 3,355.650
+VSS   North  395.070, 1,145.215, 1,895.360, 2,645.505, 3,409.570
+VSS   South  409.470, 1,159.615, 1,909.760, 2,659.425, 3,409.570
+====  =====  ===================================================================
+
+The power at the virus workload (the testbench run ``workload``, at the
+typical corner) is 54.5 mW for the top's own cells and memories and 34.9 mW
+for each partition, 193.9 mW in all. At 1.25 times that power each rail
+carries 202 mA, or 20.2 mA a tap if the ten taps share it evenly. The share
+follows your grid and the load near each tap, so some taps carry more. A 30 um
+TopMetal2 tap is good for 480 mA at the kit's 16 mA/um.
+
+TopMetal2 carries supply only. The block uses it for the ring, for horizontal
+straps 24 um wide at a 75 um pitch across the whole die, and for the taps, and
+routes its signals on Metal1 to TopMetal1. The LEF obstructs every layer from
+Metal1 to TopMetal2 over the whole outline. Route nothing of your own over the
+block, and reach its supply only at the taps.
+
+The static IR limit is 2% (24 mV) per rail at 1.25 times the virus power,
+which is 1.6% (19.2 mV) at the virus power itself. The block takes all of it,
+shared between its levels.
+
+=========================================  =====  =========  ==============
+Share                                      %      mV         mV at 1.25 x
+=========================================  =====  =========  ==============
+Top, taps to partition pins                1.0    12.0       15.0
+Partition, pins to cells                   0.6    7.2        9.0
+Block, taps to cells                       1.6    19.2       24.0
+=========================================  =====  =========  ==============
+
+Sign-off analyses the block with each rail's ten taps as ideal sources at
+1.2 V and 0 V. The drop of your grid up to the taps is therefore no part of
+the block's 1.6%, and must fit a budget of the chip's own.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Notes
+   * - ``core_clk``
+     - Input, north edge
+     - 127.5 MHz (7.843 ns), 25 MHz (40 ns) in scan shift
+     - Clocks the partitions, the memories and every core register
+   * - ``axi_clk``
+     - Output, east edge
+     - 63.75 MHz (15.686 ns)
+     - ``core_clk`` divided by two inside the block and forwarded. In scan
+       mode it is ``core_clk`` itself. Clock your AXI master from this pin.
+   * - ``jtag_tck``
+     - Input, east edge
+     - 20 MHz (50 ns)
+     - Asynchronous to the others
+
+The insertion delay from the ``core_clk`` pin to the registers and memories of
+both levels is 1.49 to 2.57 ns at the slow corner and 0.59 to 1.03 ns at the
+fast corner, against the specification's limit of 5.1 ns. The port budgets
+below count from the block's mean clock arrival at its registers, which is
+2.21 to 2.49 ns (early and late) after the edge at the ``core_clk`` pin at the
+slow corner and 0.88 to 1.00 ns at the fast corner. Balance your tree so that
+the front-end and link blocks, which drive the hit ports and take the event
+port, clock their registers at that arrival. The Liberty views carry this
+latency in their arcs, so your timing with them already counts it.
+
+==========================  ========================  =====================
+Ports                       Budget outside the block  Counted from
+==========================  ========================  =====================
+``hitC_*``                  3.1 ns each way           ``core_clk`` at the
+                                                      registers
+``event_*``                 3.5 ns each way           ``core_clk`` at the
+                                                      registers
+``s_axi_*``                 7.8 ns each way           ``axi_clk`` at its pin
+``jtag_tms``, ``jtag_tdi``  20 ns each way            ``jtag_tck`` at the
+and ``jtag_tdo``                                      TAP
+``scan_in``, ``scan_out``   Half the period           ``core_clk`` at the
+                                                      registers
+==========================  ========================  =====================
+
+In scan shift every port has 20 ns. ``jtag_tdo`` changes on the falling edge
+of ``jtag_tck``.
+
+Resets
+------
+
+Each reset is low active, asserted asynchronously and released through a
+two-stage synchronizer in its own domain, so you can release it at any time
+against the clocks. Only its wires to the register pins are timed, within one
+core period. The resets may overlap in any order.
+
+===============  ====================  ========================================
+Reset            Minimum length        Clears
+===============  ====================  ========================================
+``rst_n``        4 ``core_clk``        Every core register and the BIST
+                 cycles                controller. The histogram is cleared
+                                       after release.
+``axi_rst_n``    4 ``axi_clk`` cycles  The AXI slave
+``jtag_trst_n``  2 ``jtag_tck``        The TAP, which goes to
+                 cycles                Test-Logic-Reset
+===============  ====================  ========================================
+
+``axi_clk`` stops while ``rst_n`` and ``axi_rst_n`` are both asserted, and
+starts again within four ``core_clk`` edges after either is released. The
+first accesses after each release are given in the Interface document,
+section Resets.
+
+Scan
+----
+
+The block has twenty scan chains, four in each partition and four in the top.
+Every register is scanned except the TAP and the first stage of each
+synchronizer.
+
+===========================  ===========================================  ===========
+Chains                       Ports                                        Registers
+===========================  ===========================================  ===========
+Four in ``u_partition(p)``   ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``  1,002 to
+                                                                          1,003
+Four in the top              ``scan_in[19:16]``, ``scan_out[19:16]``      1,404 to
+                                                                          1,405
+===========================  ===========================================  ===========
+
+For the scan test, hold ``scan_mode`` high throughout and ``scan_en`` high
+while you shift, and shift on ``core_clk`` at 25 MHz. Scan mode bypasses the
+reset synchronizers and clocks the AXI domain from ``core_clk``, and the clock
+gates are open while ``scan_en`` is high. The longest chain loads in 1,405
+cycles (56.2 us). In normal operation, tie ``scan_en`` and ``scan_mode`` low.
+
+Memory BIST
+-----------
+
+You run memory BIST through the TAP, whose 4-bit instruction register selects
+these data registers.
+
+==========  ================  ================================================
+Code        Instruction       Data register
+==========  ================  ================================================
+0x8         ``MBIST_START``   1 bit. Update-DR with 1 starts the test.
+0x9         ``MBIST_STATUS``  3 bits captured: 0 running, 1 done, 2 failed
+==========  ================  ================================================
+
+1. Load ``MBIST_START`` and shift a 1 through the data register.
+2. Load ``MBIST_STATUS`` and scan its data register until bit 1 (done) is
+   set.
+3. The test passed if the status is 010 and failed if it is 110.
+
+The start closes every hit port and the AXI port. The block then processes
+the words in its hit buffers and sends the remaining events, so the link block
+must go on taking events. March C- then runs at speed on all sixteen
+memories, and after it the hit buffers are emptied, the histogram is cleared
+and the ports open again. The test takes at least 10,240 cycles. Draining the
+buffers and pipelines comes on top, at least two cycles for each buffered
+word. In the testbench's ``bist`` run, the done status came 10,881 to 11,696
+cycles (85 to 92 us) after the start, and on the final netlist 10,938 cycles
+after it, to within one poll.
+
+Views
+-----
+
+``make handoff`` collects the views in ``build/handoff/``, one folder for each
+level, and lists every file in ``SHA256SUMS``. The top's netlist and SPEF
+treat each partition as a cell, whose own views are in ``evr_partition/``. The
+top's GDS and Liberty already contain the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``evr_top.gds``
+     - Final layout with the cells, memories and partitions merged in
+   * - ``evr_top.lef``
+     - Abstract, with the pins and taps as above
+   * - ``evr_top_slow.lib``, ``evr_top_typ.lib``, ``evr_top_fast.lib``
+     - Timing model at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C (the memories at -55 C)
+   * - ``evr_top.v``
+     - Netlist without supply connections
+   * - ``evr_top.slow.spef``, ``evr_top.typ.spef``, ``evr_top.fast.spef``
+     - Extracted wires of the top, with maximum RC at slow and minimum RC at
+       fast
+   * - ``evr_top.func.sdc``, ``evr_top.shift.sdc``, ``evr_top.mbist.sdc``
+     - Constraints of each mode, resolved against the routed tree
+   * - ``ir/before/*.png``, ``ir/after/*.png``
+     - Static IR maps before and after the supply fixes
+   * - ``evr_partition/``
+     - The same views of the partition, without IR maps
+
+These views rest on estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Estimate
+   * - Liberty of the top
+     - Written from the top's layout, in which each partition is its own
+       abstract and timing model. The model leaves out the top's exceptions
+       that name ``-through`` or ``-to``, which bound the reset and
+       synchronizer paths, so those arcs may be too tight. It holds no power
+       figures.
+   * - SPEF at slow and fast
+     - The extraction rules give nominal wires. The slow and fast files scale
+       their capacitance by 1.12 and 0.88 for maximum and minimum RC.
+   * - Memories
+     - Timing comes from the kit's Liberty of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+       and ``RM_IHPSG13_2P_512x32_c2_bm_bist``, and simulation from the kit's
+       behavioural models. Their layouts leave the bit-cell kit cells empty,
+       as the kit ships them.
+   * - Power and IR maps
+     - The workload's activity comes from simulation without cell delays, so
+       glitch power is left out. The top's analysis sees no current in the
+       partitions, whose views carry no power, and each partition is
+       analysed on its own.
+   * - GDS
+     - No metal fill is drawn, so density is left to the chip's fill.
+
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Source
+   * - Pins, taps and outline
+     - Final DEF of the top
+   * - Power of the top and of the partition
+     - Sign-off's power check on the final layout of each level
+   * - Insertion delay, 1.49 to 2.57 ns and 0.59 to 1.03 ns
+     - Final report of the top in the flow, and ``make clock-insertion`` on
+       the same layout (2.568 ns slow, 1.026 ns fast)
+   * - Mean clock arrival for the port budgets
+     - Timing of the hand-off's netlist, SPEF and ``func`` constraints
+   * - Scan chain lengths
+     - ``scan_chains.rpt`` of both levels, and ``make scan-shift`` on the
+       final netlists
+   * - BIST duration
+     - Testbench run ``bist`` and ``make bist-final``
+   * - Budgets, clocks, resets and the IR shares
+     - The Interface document, the Plan (sections Clocks and modes, Power
+       plan) and the constraints
