@@ -8,10 +8,10 @@ connect_supplies
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # Straps given as layer, width, pitch, offset and gap to the other net
-proc add_straps {grid straps} {
+proc add_straps {grid straps {extension -extend_to_core_ring}} {
   foreach {layer width pitch offset spacing} $straps {
     add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset \
-      -spacing $spacing -extend_to_core_ring
+      -spacing $spacing $extension
   }
 }
 
@@ -27,7 +27,8 @@ if {$design eq "evr_partition"} {
   # Build rails and straps, with the supply pins on the top layer of the grid
   define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
   add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-  add_straps core $core_straps
+  # Take the straps, which are the supply pins, to the die edge, where the top feeds them from below
+  add_straps core $core_straps -extend_to_boundary
   foreach layers $core_connects {
     add_pdn_connect -grid core -layers $layers {*}[rail_via_options $layers]
   }

@@ -59,7 +59,7 @@ set partition_grid_halo 2.0
 set taps_per_edge 5
 set tap_depth 6.0
 set tap_width 30.0
-set bridge_width 12.0
+set bridge_width 24.0
 set channel_strap_width 8.0
 
 # Scan

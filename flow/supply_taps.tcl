@@ -2,8 +2,9 @@
 
 # Each supply enters at taps on the north and south edges. A tap of the net whose ring line lies
 # nearer the edge is a TopMetal2 stub onto that line. A tap of the other net is a TopMetal2 pad
-# at the edge with a TopMetal1 bridge under the outer line up to its own line, because a stub on
-# TopMetal2 would short the outer line.
+# at the edge with a TopMetal1 bridge under the outer line, because a stub on TopMetal2 would short
+# the outer line. The bridge is as wide as the pad allows, and joins a strap of its own net that
+# crosses its line, since a narrow bridge with cuts at both ends put 30 mV into the taps alone.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -33,6 +34,10 @@ proc special_boxes {net layer} {
 
 # Ring line of a net along one edge: the long TopMetal2 box nearest to it
 proc ring_line {net edge} {
+  set key "[$net getName] $edge"
+  if {[info exists ::ring_lines($key)]} {
+    return $::ring_lines($key)
+  }
   set die [[ord::get_db_block] getDieArea]
   set best ""
   foreach box [special_boxes $net $::top_layer] {
@@ -48,7 +53,8 @@ proc ring_line {net edge} {
   if {$best eq ""} {
     error "no TopMetal2 ring line of [$net getName] along the $edge edge"
   }
-  return [list [$best xMin] [$best yMin] [$best xMax] [$best yMax]]
+  set ::ring_lines($key) [list [$best xMin] [$best yMin] [$best xMax] [$best yMax]]
+  return $::ring_lines($key)
 }
 
 # Array of TopVia2 cuts inside an overlap of TopMetal1 and TopMetal2
@@ -98,6 +104,42 @@ proc free_bridge_x {wish half y1 y2 {blocked {}}} {
   error "no free place for a supply bridge near x = [to_um $wish] um"
 }
 
+# Centre of the strap of the net, crossing its line, nearest to the wish, where a bridge and a pad
+# centred on it keep clear of every shape of the other net
+proc strap_bridge_x {net other wish half bridge_half pad_y1 pad_y2 y1 y2 line_y1 line_y2} {
+  set best ""
+  foreach strap [special_boxes $net $::bridge_layer] {
+    if {[$strap yMax] < $line_y2 || [$strap yMin] > $line_y1} {
+      continue
+    }
+    set x [on_grid [expr {([$strap xMin] + [$strap xMax]) / 2}]]
+    if {$best ne "" && abs($x - $wish) >= abs($best - $wish)} {
+      continue
+    }
+    set clear 1
+    foreach box [special_boxes $other $::bridge_layer] {
+      if {[$box yMax] > $y1 - $::tap_spacing && [$box yMin] < $y2 + $::tap_spacing \
+          && [$box xMax] > $x - $bridge_half - $::tap_spacing && [$box xMin] < $x + $bridge_half + $::tap_spacing} {
+        set clear 0
+        break
+      }
+    }
+    # Keep clear of the pads beside it, of both nets
+    foreach box [concat [special_boxes $other $::top_layer] [special_boxes $net $::top_layer]] {
+      if {$clear && [$box yMax] > $pad_y1 && [$box yMin] < $pad_y2 && [$box xMax] > $x - $half - $::tap_spacing && [$box xMin] < $x + $half + $::tap_spacing} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      set best $x
+    }
+  }
+  if {$best eq ""} {
+    error "no strap of [$net getName] to bridge onto near x = [to_um $wish] um"
+  }
+  return $best
+}
+
 proc add_tap {net bterm edge x outer} {
   set x [on_grid $x]
   set die [[ord::get_db_block] getDieArea]
@@ -121,21 +163,15 @@ proc add_tap {net bterm edge x outer} {
       odb::dbSBox_create $swire $::top_layer [expr {$x - $half}] $pad_y1 [expr {$x + $half}] $line_y2 STRIPE
     }
   } else {
-    # Pad at the edge, bridge under the outer line, cuts at both ends
+    # Pad at the edge and a bridge under the outer line onto a strap of the net that crosses its own
+    # line, so that the current goes on into the core without a second array of cuts
     set bridge_y1 [expr {min($pad_y1, $line_y1)}]
     set bridge_y2 [expr {max($pad_y2, $line_y2)}]
-    # Keep the pad clear of the other net's taps beside it
-    set pads {}
-    foreach box [special_boxes [[ord::get_db_block] findNet [expr {[$net getName] eq $::power_net ? $::ground_net : $::power_net}]] $::top_layer] {
-      if {[$box yMax] > $pad_y1 && [$box yMin] < $pad_y2} {
-        lappend pads [list [expr {[$box xMin] - $::tap_spacing - $half}] [expr {[$box xMax] + $::tap_spacing + $half}]]
-      }
-    }
-    set x [free_bridge_x $x $bridge_half $bridge_y1 $bridge_y2 $pads]
+    set other [[ord::get_db_block] findNet [expr {[$net getName] eq $::power_net ? $::ground_net : $::power_net}]]
+    set x [strap_bridge_x $net $other $x $half $bridge_half $pad_y1 $pad_y2 $bridge_y1 $bridge_y2 $line_y1 $line_y2]
     odb::dbSBox_create $swire $::top_layer [expr {$x - $half}] $pad_y1 [expr {$x + $half}] $pad_y2 STRIPE
     odb::dbSBox_create $swire $::bridge_layer [expr {$x - $bridge_half}] $bridge_y1 [expr {$x + $bridge_half}] $bridge_y2 STRIPE
     add_cuts $swire [expr {$x - $bridge_half}] $pad_y1 [expr {$x + $bridge_half}] $pad_y2
-    add_cuts $swire [expr {$x - $bridge_half}] $line_y1 [expr {$x + $bridge_half}] $line_y2
   }
   set pin [odb::dbBPin_create $bterm]
   odb::dbBox_create $pin $::top_layer [expr {$x - $half}] $pad_y1 [expr {$x + $half}] $pad_y2
@@ -154,6 +190,41 @@ foreach {net use} $supply_nets {
   $bterm setSigType $use
   $bterm setSpecial
 }
+
+# Join the straps that end under the north edge to their own ring line. The memory row stands against
+# that edge, and its own grid's straps stopped short of the ring, which then met the grid only in the
+# column gaps and over the east block.
+set clearance [to_dbu 3.0]
+set core [$block getCoreArea]
+set north_feeds 0
+foreach name [list $power_net $ground_net] {
+  set net [$block findNet $name]
+  set other [$block findNet [expr {$name eq $power_net ? $ground_net : $power_net}]]
+  lassign [ring_line $net north] - line_y1 - line_y2
+  foreach box [special_boxes $net $bridge_layer] {
+    if {[$box yMax] >= $line_y1 || [$box yMax] < [$core yMax] - [to_dbu 20.0] || [$box getDX] > [to_dbu 20.0]} {
+      continue
+    }
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    set blocked 0
+    foreach shape [concat [special_boxes $net $bridge_layer] [special_boxes $other $bridge_layer]] {
+      if {$shape ne $box && [$shape xMax] > $x1 - $clearance && [$shape xMin] < $x2 + $clearance \
+          && [$shape yMax] > [$box yMax] && [$shape yMin] < $line_y2} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $bridge_layer $x1 [$box yMax] $x2 $line_y2 STRIPE
+    add_cuts $swire $x1 $line_y1 $x2 $line_y2
+    incr north_feeds
+  }
+}
+step_message "north feeds: $north_feeds TopMetal1 straps joined to their ring line"
 
 # Put the stubs onto the outer line of each edge first, then the pads of the other net beside them
 foreach edge {north south} {
@@ -175,6 +246,7 @@ foreach edge {north south} {
   }
 }
 step_message "supply taps: $taps_per_edge for each supply on the north and on the south edge"
+
 
 # Feed the TopMetal2 straps over the partitions from below as well. The partitions block
 # TopMetal1, so each channel between two of them gets a TopMetal1 strap of every supply that
@@ -247,3 +319,70 @@ for {set index 1} {$index < [llength $parts]} {incr index} {
   }
 }
 step_message "channel straps: $added on TopMetal1"
+
+# Feed each partition's supply pins from below. The first TopMetal2 strap over the partitions carries
+# one net only, so the other reached them through the channels alone and dropped 53 mV. A TopMetal1
+# stub runs from the net's south ring line up to each pin that reaches the partition's south edge,
+# where no other shape stands within the clearance.
+set clearance [to_dbu 3.0]
+set stubs 0
+set skipped 0
+foreach part [instances_of_masters evr_partition] {
+  lassign [$part getLocation] part_x part_y
+  foreach name [list $power_net $ground_net] {
+    set net [$block findNet $name]
+    set other [$block findNet [expr {$name eq $power_net ? $ground_net : $power_net}]]
+    lassign [ring_line $net south] - line_y1 - line_y2
+    set spans {}
+    foreach mpin [[[$part getMaster] findMTerm $name] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] eq $bridge_layer && [$geometry yMin] == 0} {
+          lappend spans [list [expr {$part_x + [$geometry xMin]}] [expr {$part_x + [$geometry xMax]}]]
+        }
+      }
+    }
+    foreach span [lsort -unique $spans] {
+      lassign $span x1 x2
+      set blocked 0
+      foreach box [special_boxes $other $bridge_layer] {
+        if {[$box xMax] > $x1 - $clearance && [$box xMin] < $x2 + $clearance && [$box yMax] > $line_y1 && [$box yMin] < $part_y} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} {
+        incr skipped
+        continue
+      }
+      # Leave the cuts to a strap of the net that already crosses the line there, and keep clear of
+      # one that stands close beside the stub without touching it
+      set crossed 0
+      foreach box [special_boxes $net $bridge_layer] {
+        if {[$box yMax] <= $line_y1 || [$box yMin] >= $part_y} {
+          continue
+        }
+        if {[$box xMax] > $x1 && [$box xMin] < $x2} {
+          if {[$box yMax] > $line_y1 && [$box yMin] < $line_y2} {
+            set crossed 1
+          }
+        } elseif {[$box xMax] > $x1 - $clearance && [$box xMin] < $x2 + $clearance} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        incr skipped
+        continue
+      }
+      set swire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $swire $bridge_layer $x1 $line_y1 $x2 $part_y STRIPE
+      if {!$crossed} {
+        add_cuts $swire $x1 $line_y1 $x2 $line_y2
+      }
+      incr stubs
+    }
+  }
+}
+if {$stubs == 0} {
+  error "no partition supply pin reaches the south edge of its partition"
+}
+step_message "partition feeds: $stubs TopMetal1 stubs from the south ring, $skipped blocked"
