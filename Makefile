@@ -45,7 +45,7 @@ counts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 # Layout stages, one script each in flow/, partition first. Each stage writes its database and
 # a DEF into the level's folder; the top needs the partition's abstract and timing views.
 OPENROAD ?= openroad
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/settings_%.tcl
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/settings_%.tcl $(wildcard tools/hooks/*.tcl)
 CORNERS := slow typ fast
 layout_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc \
 	THREADS=$(THREADS) PARTITION_LIB=$(PARTITION_LIB) PARTITION_LEF=$(PARTITION_LEF)

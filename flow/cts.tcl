@@ -7,9 +7,12 @@ set corners {slow fast}
 load_stage_corners 3_place $corners
 estimate_parasitics -placement
 
-# Build the tree from the clock port
-step_message "clock_tree_synthesis"
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
+# Build the tree from the clock port, with any options of the router's own from its settings
+set cts_tool_options {}
+run_hook cts
+step_message "clock_tree_synthesis $cts_tool_options"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+  {*}$cts_tool_options
 report_cts -out_file $results_dir/4_cts_tree.rpt
 
 # Read the constraints again, so that the port budgets count from the built tree

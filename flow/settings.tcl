@@ -71,8 +71,9 @@ set clock_cluster_size 8
 # that delays a pin adds about the step.
 set memory_clock_lead 0.1
 # and lead the registers that capture their read data by at least this much. Repairs after the tree
-# moved such registers 0.27 ns earlier at the top, so the lead leaves room for that.
-set memory_read_lead 0.3
+# moved such registers 0.27 ns earlier at the top, so the lead leaves room for most of that; at 0.3 ns
+# the earliest memories set the skew through both levels at 0.710 ns.
+set memory_read_lead 0.25
 set memory_clock_delay_cell sg13g2_buf_4
 set memory_clock_step 0.12
 set memory_clock_max_buffers 12
