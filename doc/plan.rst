@@ -363,6 +363,20 @@ TopMetal2 straps over the whole die that join the partitions' TopMetal1 pins.
 The ring is on TopMetal2 along the north and south sides and on TopMetal1
 along the east and west sides.
 
+The first TopMetal2 strap over the partitions carries one net only, and the
+partitions block TopMetal1, so the other net once reached the partitions only
+through the channels and dropped 53 mV at the workload. The partition's
+TopMetal1 straps, which are its supply pins, therefore run to its south edge,
+and the top joins each of them that has room to its own south ring line with
+a TopMetal1 stub under the port buffer rows. Along the north edge the memory
+row stands against the core, and the memories' own TopMetal1 straps are
+joined up to their ring lines in the same way. A tap of the inner ring line's
+net is a pad at the edge and a 24 um TopMetal1 bridge under the outer line,
+onto a strap of its net that crosses its line, so that the current goes on
+into the core without a second array of cuts. With these the top's own drop
+at the workload fell from 18.2 mV (VDD) and 53.5 mV (VSS) to 5.9 mV and
+7.4 mV.
+
 Each rail enters at five TopMetal2 taps on the north edge and five on the
 south edge, and these ten are the supply sources for sign-off. TopMetal2
 carries power only. Where a TopMetal2 line is wider than 5 um and runs beside
