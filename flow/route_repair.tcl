@@ -13,15 +13,22 @@ foreach corner $corners {
 }
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-step_message [format "routed: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-if {$setup_slack >= $route_setup_margin && $hold_slack >= $route_hold_margin} {
+set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+step_message [format "routed: setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit" \
+  $setup_slack $hold_slack $electrical]
+if {$setup_slack >= $route_setup_margin && $hold_slack >= $route_hold_margin && $electrical == 0} {
   step_message "no repair needed"
   exit
 }
 
-# Repair the misses, then route the changed nets again
-step_message "repair_timing on the routed wires"
+# Repair the misses, then route the changed nets again. A repeater placed for a millimetre of wire
+# drove 338 fF once routed round the memories, against the 300 fF limit.
 global_route -start_incremental
+if {$electrical > 0} {
+  step_message "repair_design on the routed wires"
+  repair_design
+}
+step_message "repair_timing on the routed wires"
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
 connect_supplies
