@@ -6,8 +6,9 @@ set uses_partition 1
 # The margins hold the supply ring, and on the north and south edges the taps outside it
 set die_margin {15.36 22.68}
 set partition_channel 40.0
-# Rows reach into the channels up to this keep-out around each partition
-set partition_halo 3.78
+# Rows stop this far from each partition. At one row the rails beside the partitions got no via up
+# to the straps (PDN-0257), and the first row over each partition dropped 12.3 mV on VSS.
+set partition_halo 7.56
 set histogram_sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 # Between the memory rows, for the bank pipelines in front of the memories' pins
 set update_band_height 100.0
