@@ -157,16 +157,16 @@ east and west      1.3 to the edge
 Die margins,       Tap pads 6.0 deep, 2.6 to the ring, ring 12.1,   22.68
 north and south    offset 2.0
 Die width          4 x 900 + 3 x 40 + 2 x 15.36                     3,750.72
-Port buffer band   Three rows and one row of keep-out               15.12
+Port buffer band   Three rows and two rows of keep-out              18.90
 South band         Partitions' north pins and the first             143.64
                    time-order levels
 Memory rows        Two rows of 219.77                               439.54
 Update band        Bank pipelines in front of the memories' pins    101.53
-Die height         2 x 22.68 + 15.12 + 1,107.54 + 143.64            1,855.98
+Die height         2 x 22.68 + 18.90 + 1,107.54 + 143.64            1,859.76
                    + 439.54 + 101.53
 =================  ===============================================  ============
 
-The die is 3,750.72 x 1,855.98 um, 6.961 mm2, at an aspect ratio of 2.02.
+The die is 3,750.72 x 1,859.76 um, 6.975 mm2, at an aspect ratio of 2.02.
 The partition is 0.997 mm2 against its goal of 1.126 mm2 (62% of the frozen
 synthesized area).
 
