@@ -136,6 +136,7 @@ test-clock-slew:
 
 UTILIZATION_CASE := $(CHECK_CASES)/utilization
 utilization_case = LEVEL=evr_top LEVEL_DIR=$(CASE_OUT) DEF=$(UTILIZATION_CASE)/$(1).def PARTITION_LEF=$(UTILIZATION_CASE)/blocks.lef \
+	SETTINGS=$(UTILIZATION_CASE)/settings.tcl \
 	REPORT=$(CASE_OUT)/utilization_$(1).rpt $(RUN_LAYOUT) -log $(CASE_OUT)/utilization_$(1).log scripts/check_utilization.tcl > /dev/null
 
 test-utilization:
