@@ -241,6 +241,56 @@ noted.
      - 734
      - 0
      - 3,751 x 1,856 um
+   * - 22
+     - both
+     - diodes on partition inputs of die-wide nets
+     - sign-off
+     - +0.158 / +0.157
+     - 0
+     - +0.101 / +0.105
+     - 734
+     - 0
+     - 3,751 x 1,856 um
+   * - 23
+     - top
+     - partition and north supply feeds, tap bridges
+     - final
+     - +0.105
+     - 0
+     - +0.084 (fast)
+     - --
+     - 0
+     - 3,751 x 1,856 um
+   * - 24
+     - both
+     - tree skew bound, memory leads 0.25 and 0.1 ns
+     - final
+     - +0.155
+     - 0
+     - +0.079 (fast)
+     - --
+     - 0
+     - 3,751 x 1,856 um
+   * - 25
+     - both
+     - clean checkout of run 24
+     - sign-off
+     - +0.116 / +0.157
+     - 0
+     - +0.061 / +0.105
+     - --
+     - 0
+     - 3,751 x 1,856 um
+   * - 26
+     - both
+     - route repair of slew and load, two-row keep-out
+     - sign-off
+     - +0.116 / +0.224
+     - 0
+     - +0.061 / +0.059
+     - --
+     - 0
+     - 3,751 x 1,860 um
 
 Hold is negative at every placement because the clocks are still ideal and
 hold is repaired after the clock tree. Runs 8 to 15, 18, 20 and 21 give hold at the fast
@@ -260,7 +310,8 @@ Records
 - ``top_route.rst``: runs 9 to 11.
 - ``top_signoff.rst``: the whole sign-offs of the top.
 - ``top_closure.rst``: runs 12 to 15, the fixes after the first sign-off.
-- ``floorplan_allotment.rst``: runs 16 to 21, the outline for the 7 mm2
-  allotment.
+- ``floorplan_allotment.rst``: runs 16 to 26, the outline for the 7 mm2
+  allotment and its sign-off. Sign-off rows give the partition's figure and
+  the top's, separated by a slash.
 - ``area_accounting.rst``: cell area by stage and class, before and after
   the new outline.
