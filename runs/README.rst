@@ -275,9 +275,9 @@ noted.
      - both
      - clean checkout of run 24
      - sign-off
-     - +0.116 / +0.157
+     - +0.116 / +0.059
      - 0
-     - +0.061 / +0.105
+     - +0.061 / +0.102
      - --
      - 0
      - 3,751 x 1,856 um
