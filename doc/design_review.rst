@@ -91,19 +91,20 @@ changed. A run marked open has not landed yet.
        estimate is about 8.7 mm2 at ``SLOTS`` = 8 (Plan, section Sizing).
      - First synthesis (24,977 cells and 4,009 registers a partition,
        ``runs/first_synthesis.rst``); the outline is sized from them, and the
-       area overrun stays open under D24
+       die meets the allotment under D24
    * - D8
      - The merge path was budgeted at 1.5 + 3.0 + 2.5 = 7.0 ns. With 0.35 ns
        of data derate and 0.30 ns of clock derate on about 3 ns of unshared
        tree it came to 7.65 ns against 7.608 ns, before any skew.
      - Serious
      - The path is budgeted at 6.6 ns (1.2 + 3.0 + 2.4), with the link
-       registers at the ends of the north edge beside their ports and the
-       partition clock pins balanced within 0.1 ns. With derates and 0.3 ns
-       of skew it comes to 7.53 ns. The top's share is now wire only.
-     - ``make flat-timing`` on run 15: the worst merge path has +0.551 ns of
-       setup at the slow corner and +0.326 ns of hold at the fast one, and the
-       partition clock pins lie within 0.051 ns
+       registers beside their ports and the partition clock pins balanced
+       within 0.1 ns. With derates and 0.3 ns of skew it comes to 7.53 ns.
+       The top's share is now wire only, straight across a channel since the
+       link ports moved to the partitions' side edges.
+     - ``make flat-timing`` on run 26: the worst merge path has +1.154 ns of
+       setup at the slow corner and +0.362 ns of hold at the fast one, and the
+       partition clock pins lie within 0.081 ns
    * - D9
      - An update read 1000 in cycle 3, a clear wrote 0 through port A in
        cycle 4, and the update wrote 1001 through port B in cycle 5, so the
@@ -281,9 +282,13 @@ changed. A run marked open has not landed yet.
        laid out at 62% with its scan flops and repair buffers then needs
        about 1.30 mm2, so the die comes out well over the 7 mm2 allotment.
      - Serious
-     - ``SLOTS`` is set to 2, the value nearest the planned size. The area
-       overrun stays open with its figures.
-     - first synthesis; placement
+     - ``SLOTS`` is set to 2, the value nearest the planned size. The outline
+       was then redesigned for the allotment: the partition at 70% of its
+       synthesized area (0.997 mm2), narrow supply margins, the edge links on
+       the partitions' side edges, and the top's bands sized from trial
+       routes (Plan, section Floorplan).
+     - first synthesis; runs 16 to 26 (``runs/floorplan_allotment.rst``):
+       the die is 6.975 mm2 and both levels pass sign-off on it
    * - D25
      - Cassette 3 is disabled while two of its records (starts 500 and 510)
        still wait inside the time order behind cassette 5's horizon of 300.
