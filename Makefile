@@ -165,22 +165,24 @@ $(BUILD)/evr_partition/evr_partition_%.lib: $(BUILD)/evr_partition/$(VIEW_STAGE)
 
 $(PARTITION_LEF): $(BUILD)/evr_partition/evr_partition_slow.lib
 
-# Hand-off of the top as integration receives it, with the partition's own views. HANDOFF_TOP names
-# the folder that the top comes from (final.gds, 6_final.odb and its SPEF files), so that an ECO'd
-# top can take the place of the routed one. Each timing view is written in a session of its own.
+# Hand-off of the top as integration receives it, after the supply ECO, with the partition's own views.
+# HANDOFF_TOP and HANDOFF_PARTITION name the folders that they come from (final.gds, 6_final.odb and
+# its SPEF files, and the partition's views). Each timing view is written in a session of its own.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP ?= $(BUILD)/evr_top
+HANDOFF_TOP ?= $(BUILD)/evr_top_eco
+HANDOFF_PARTITION ?= $(BUILD)/evr_partition
 IR_MAPS_BEFORE ?= runs/ir/before
 IR_MAPS_AFTER ?= runs/ir/after
 MODES := func shift mbist
-handoff_source_evr_partition = $(BUILD)/evr_partition
+handoff_source_evr_partition = $(HANDOFF_PARTITION)
 handoff_source_evr_top = $(HANDOFF_TOP)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib .$(corner).spef) \
 	$(foreach mode,$(MODES),.$(mode).sdc))
 
 # Layout script on the source folder of a level, with its log shown if it fails:
 # $(call handoff_run,level,settings,log,script)
-handoff_run = $(call layout_env,$(1)) LEVEL_DIR=$(handoff_source_$(1)) $(2) \
+handoff_run = $(call layout_env,$(1)) LEVEL_DIR=$(handoff_source_$(1)) \
+	PARTITION_LIB=$(HANDOFF_PARTITION)/evr_partition_slow.lib PARTITION_LEF=$(HANDOFF_PARTITION)/evr_partition.lef $(2) \
 	$(RUN_LAYOUT) -log $(HANDOFF)/logs/$(1)_$(3).log flow/$(4).tcl > /dev/null \
 	|| { tail -n 5 $(HANDOFF)/logs/$(1)_$(3).log; exit 1; }
 
@@ -202,7 +204,7 @@ copy_ir_maps = maps=$$(ls $(1)/*.png 2>/dev/null || true); \
 
 .PHONY: handoff
 
-handoff: $(BUILD)/evr_partition/final.gds views $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/6_final.odb
+handoff: $(HANDOFF_PARTITION)/final.gds views $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/6_final.odb
 	@echo "handoff: top from $(HANDOFF_TOP)"
 	for file in final.gds 6_final.odb 6_final.slow.spef 6_final.fast.spef; do \
 		test -s $(HANDOFF_TOP)/$$file || { echo "handoff: $(HANDOFF_TOP)/$$file is missing"; exit 1; }; \
@@ -213,10 +215,10 @@ handoff: $(BUILD)/evr_partition/final.gds views $(HANDOFF_TOP)/final.gds $(HANDO
 	$(call copy_ir_maps,$(IR_MAPS_BEFORE),before)
 	$(call copy_ir_maps,$(IR_MAPS_AFTER),after)
 
-	cp $(BUILD)/evr_partition/final.gds $(HANDOFF)/evr_partition/evr_partition.gds
-	cp $(PARTITION_LEF) $(HANDOFF)/evr_partition/evr_partition.lef
+	cp $(HANDOFF_PARTITION)/final.gds $(HANDOFF)/evr_partition/evr_partition.gds
+	cp $(HANDOFF_PARTITION)/evr_partition.lef $(HANDOFF)/evr_partition/evr_partition.lef
 	for corner in $(CORNERS); do \
-		cp $(BUILD)/evr_partition/evr_partition_$$corner.lib $(HANDOFF)/evr_partition/; \
+		cp $(HANDOFF_PARTITION)/evr_partition_$$corner.lib $(HANDOFF)/evr_partition/; \
 	done
 
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/evr_top/evr_top.gds
@@ -355,12 +357,36 @@ ci: function random-start test-random-start test-bench-faults pictures detail-ro
 # target fails at the end if any part failed.
 OWN_SIMULATION_CHECKS := scan-shift reset-check bist-final test-scan-shift test-reset-check test-bist-final
 
-signoff: final views merge-path check-floorplan equivalence
+# Sign-off of both levels and of the top's supply ECO, then the project's checks on the layouts before
+# the ECO, and its timing, clock and IR checks on the ECO. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+SIGNOFF_CONFIGS := evr_partition evr_top evr_top_eco
+ECO_CHECKS := flat-timing clock-insertion clock-slew ir-instances ir-maps
+
+signoff: final views merge-path check-floorplan equivalence eco
 	status=0; \
-	$(SIGNOFF) run signoff/evr_partition.toml --out $(BUILD)/signoff/evr_partition || status=1; \
-	$(SIGNOFF) run signoff/evr_top.toml --out $(BUILD)/signoff/evr_top || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml --out $(BUILD)/signoff/$$config $(SIGNOFF_OPTIONS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory -k own-checks $(OWN_SIMULATION_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) TOP_SUFFIX=_eco CHECKS=$(BUILD)/checks_eco || status=1; \
 	exit $$status
+
+# The release bars at every level and ECO configuration, on the layouts that make signoff built
+.PHONY: release
+release:
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml --out $(BUILD)/signoff/$$config.release --release || status=1; \
+	done; \
+	exit $$status
+
+# The README's picture: the top as handed off, drawn small
+.PHONY: readme-picture
+readme-picture: $(HANDOFF_TOP)/6_final.odb
+	$(call layout_env,evr_top) LEVEL_DIR=$(HANDOFF_TOP) STAGE=6_final IMAGE_WIDTH=700 IMAGE_FILE=doc/layout.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/save_image.tcl
 
 include scripts/simulation_checks.mk
 include scripts/layout_checks.mk
+include eco/eco.mk

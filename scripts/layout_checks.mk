@@ -1,8 +1,12 @@
 # Physical checks beyond sign-off
 
 # These read the final layouts and the sign-off IR results as they stand and never build them,
-# so a missing input fails its check. Reports go to $(CHECKS).
+# so a missing input fails its check. Reports go to $(CHECKS). TOP_SUFFIX=_eco points them at the
+# top's supply ECO, its layout and its sign-off run.
 CHECKS ?= $(BUILD)/checks
+TOP_SUFFIX ?=
+suffix_evr_top = $(TOP_SUFFIX)
+suffix_evr_partition =
 CHECK_PYTHON ?= python3
 INSERTION_LIMIT := 5.1
 SKEW_LIMIT := 0.7
@@ -22,10 +26,11 @@ check-inputs-force:
 
 # Final netlists of both levels, written again whenever the database is newer
 $(CHECKS)/netlist/%.v: check-inputs-force
-	test -f $(BUILD)/$*/6_final.odb || { echo "no final database $(BUILD)/$*/6_final.odb"; exit 1; }
+	test -f $(BUILD)/$*$(suffix_$*)/6_final.odb || { echo "no final database $(BUILD)/$*$(suffix_$*)/6_final.odb"; exit 1; }
 	mkdir -p $(@D)
-	if [ ! -f $@ ] || [ $(BUILD)/$*/6_final.odb -nt $@ ]; then \
-		$(call layout_env,$*) STAGE=6_final NETLIST_FILE=$@ $(RUN_LAYOUT) -log $(@D)/$*.log flow/write_netlist.tcl; \
+	if [ ! -f $@ ] || [ $(BUILD)/$*$(suffix_$*)/6_final.odb -nt $@ ]; then \
+		$(call layout_env,$*) LEVEL_DIR=$(BUILD)/$*$(suffix_$*) STAGE=6_final NETLIST_FILE=$@ \
+			$(RUN_LAYOUT) -log $(@D)/$*.log flow/write_netlist.tcl; \
 	fi
 
 # One flat timing session for each mode and corner; the functional ones also measure the clock trees
@@ -35,7 +40,7 @@ flat_reports = $(foreach mode,$(1),$(foreach corner,$(2),$(CHECKS)/flat/$(mode)_
 $(CHECKS)/flat/%.rpt: $(FLAT_NETLISTS) check-inputs-force
 	mkdir -p $(@D)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	spef_top=$(BUILD)/evr_top/6_final.$$corner.spef; \
+	spef_top=$(BUILD)/evr_top$(TOP_SUFFIX)/6_final.$$corner.spef; \
 	spef_partition=$(BUILD)/evr_partition/6_final.$$corner.spef; \
 	test -f $$spef_top && test -f $$spef_partition || { echo "no parasitics $$spef_top or $$spef_partition"; exit 1; }; \
 	checks=timing; \
@@ -79,15 +84,16 @@ topmetal2-spacing:
 # Static IR drop through both levels at each partition instance, and the maps of each rail
 ir-instances:
 	mkdir -p $(CHECKS)/ir
-	$(CHECK_PYTHON) scripts/ir_instances.py --top $(BUILD)/signoff/evr_top/ir --partition $(BUILD)/signoff/evr_partition/ir \
+	$(CHECK_PYTHON) scripts/ir_instances.py --top $(BUILD)/signoff/evr_top$(TOP_SUFFIX)/ir \
+		--partition $(BUILD)/signoff/evr_partition/ir \
 		--instances $(PARTITION_INSTANCES) --scale $(IR_POWER_SCALE) --limit-mv $(IR_LIMIT_MV) --report $(CHECKS)/ir/instances.rpt
 
 ir-maps:
 	mkdir -p $(CHECKS)/ir_maps
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(foreach level,$(LEVELS),$(level)$(suffix_$(level))); do \
 		for rail in VDD VSS; do \
-			$(CHECK_PYTHON) scripts/ir_maps.py --csv $(BUILD)/signoff/$$level/ir/$$rail.voltage.csv --rail $$rail --level $$level \
+			$(CHECK_PYTHON) scripts/ir_maps.py --csv $(BUILD)/signoff/$$level/ir/$$rail.voltage.csv --rail $$rail --level $${level%_eco} \
 				--scale $(IR_POWER_SCALE) --out $(CHECKS)/ir_maps/$${level}_$$rail.png || status=1; \
 		done; \
 	done; \

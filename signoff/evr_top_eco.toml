@@ -1,0 +1,188 @@
+include = "signoff/evr_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/evr_top/synth.v"
+def = "build/evr_top_eco/final.def"
+gds = "build/evr_top_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/evr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evr_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/evr_top.sdc"]
+
+# The die is about 10 mm2 with the partitions flat in its GDS, and the extra rules, which run on one
+# core, would take over an hour. A release leaves them out at this size too.
+[decks]
+extra_rules = false
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "evr_partition"
+lef = "build/evr_partition/evr_partition.lef"
+gds = "build/evr_partition/final.gds"
+lib = { slow = "build/evr_partition/evr_partition_slow.lib", typical = "build/evr_partition/evr_partition_typ.lib", fast = "build/evr_partition/evr_partition_fast.lib" }
+
+# Scan ports keep half the period outside the scan test
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.9215]
+output_ns = [0.0, 3.9215]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the register map specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb"]
+reason = "every access is a whole 32-bit word, so the byte offset and the strobes are ignored, and no register has a field above bit 24"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n", "jtag_trst_n"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in the domain that it resets; the AXI divider's synchronizer takes either reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start"]
+reason = "the TAP's BIST start level is held until the run ends, and is taken into the core clock domain by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.status_done", "u_bist_ctrl.status_failed", "u_bist_ctrl.stop"]
+reason = "the BIST controller's done, failed and running levels change once a run and are read in the TCK domain through two-stage synchronizers"
+
+# Power virus: the workload run must hold every slot open and update the histogram every cycle
+[[goal]]
+figure = "bench_all_slots_open_percent"
+min = 95
+
+[[goal]]
+figure = "bench_histogram_updates_per_kcycle"
+min = 950
+
+# Supply ECO on the routed top. Only supply shapes are added, and the signal wires that they
+# block are routed again.
+[frozen]
+start = "build/evr_top/final.def"
+keep = ["ports", "pins", "outline", "logic"]
+reason = "the ECO adds straps, vias and cuts to the supply grid and reroutes the signal nets beside them; every cell, port and pin stays"
+
+# Static drop of the worse rail within the level's share of the IR budget, 1.0% of 1.2 V at the workload's power
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
+
+# The worse rail's peak below the start's 6.734 mV. Sign-off gives the peak of each rail only as an item
+# (drop/VDD, drop/VSS), so the peaks of both rails are compared in the run record.
+[[goal]]
+figure = "ir_drop_lowered_mv"
+value = "6.734 - ir_drop_mv"
+min = 0.001
+
+# Setup and hold slack in every mode and corner no lower than at the start
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.223882
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0.186099
+
+[[goal]]
+figure = "setup_slack_func_typ_1p20V_25C_ns"
+min = 1.712113
+
+[[goal]]
+figure = "hold_slack_func_typ_1p20V_25C_ns"
+min = 0.117536
+
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min = 2.358851
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.059254
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 4.167877
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min = 0.186098
+
+[[goal]]
+figure = "setup_slack_shift_typ_1p20V_25C_ns"
+min = 4.392865
+
+[[goal]]
+figure = "hold_slack_shift_typ_1p20V_25C_ns"
+min = 0.117512
+
+[[goal]]
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min = 4.532311
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.059277
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min = 0.223882
+
+[[goal]]
+figure = "hold_slack_mbist_slow_1p08V_125C_ns"
+min = 0.186099
+
+[[goal]]
+figure = "setup_slack_mbist_typ_1p20V_25C_ns"
+min = 1.712113
+
+[[goal]]
+figure = "hold_slack_mbist_typ_1p20V_25C_ns"
+min = 0.117536
+
+[[goal]]
+figure = "setup_slack_mbist_fast_1p32V_m40C_ns"
+min = 2.358851
+
+[[goal]]
+figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
+min = 0.059254
+
+# Clock insertion delay and skew of the level's own tree, no worse than at the start. This skew counts
+# the AXI divider register, the source of axi_clk, which the plan leaves out. The limits of 5.1 ns and
+# 0.7 ns through both levels are measured by the project's clock insertion check on the ECO's netlists.
+[[goal]]
+figure = "clock_latency_ns"
+max = 5.1
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 1.2349
