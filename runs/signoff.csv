@@ -32,3 +32,21 @@ evr_top,setup_slack_ns,0.223882
 evr_top,synth_cells,27201
 evr_top,timed_endpoints,57961
 evr_top,wire_length_um,3.05118e+06
+evr_top_eco,bench_all_slots_open_percent,100
+evr_top_eco,bench_cassette_hits_per_kcycle,500
+evr_top_eco,bench_cycles,16374
+evr_top_eco,bench_histogram_updates_per_kcycle,982
+evr_top_eco,cell_area_um2,643357
+evr_top_eco,core_area_um2,6.74957e+06
+evr_top_eco,die_area_um2,6.97544e+06
+evr_top_eco,excepted_endpoints,10300
+evr_top_eco,exceptions,10
+evr_top_eco,hold_slack_ns,0.059254
+evr_top_eco,ir_drop_lowered_mv,1.11
+evr_top_eco,max_delays_ns,27.843
+evr_top_eco,period_ns,7.843
+evr_top_eco,power_mw,192.036
+evr_top_eco,setup_slack_ns,0.223882
+evr_top_eco,synth_cells,27201
+evr_top_eco,timed_endpoints,57961
+evr_top_eco,wire_length_um,3.05118e+06

@@ -42,7 +42,11 @@ def main():
             continue
 
         # Feed it from the scan input of the register before, which drops that register from the chain
-        changed = re.sub(r"\.SCD\([^()]*\)", f".SCD({pin_net(before, 'SCD')})", instance, count=1)
+        # Take the new connection literally, since escaped net names hold backslashes, and end an
+        # escaped name with its space
+        net = pin_net(before, "SCD")
+        feed = f".SCD({net} )" if net.startswith("\\") else f".SCD({net})"
+        changed = re.sub(r"\.SCD\([^()]*\)", lambda match: feed, instance, count=1)
         Path(output).write_text(text[:start] + changed + text[end:])
         print(f"skip_register: chain {chain} skips {members[index - 1]}, one register shorter")
         return
