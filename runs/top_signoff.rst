@@ -113,9 +113,10 @@ Project checks on the same build
    * - ``bist-final``
      - March C- started from the TAP passes on every memory in 10,938 cycles
 
-The IR maps of both rails at both levels of that run were kept in ``runs/ir/``, drawn by
+The IR maps of both rails at both levels of that run were in ``runs/ir/``, drawn by
 ``scripts/ir_maps.py`` from this run's sign-off IR at 1.25 times the workload's
-power. No IR fix has followed, so they stand as the maps before any fix.
+power. The new outline replaced them with the maps before and after the
+power ECO in ``runs/ir/before`` and ``runs/ir/after`` (``ir_eco.rst``).
 
 Signed off
 ----------
