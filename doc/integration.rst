@@ -2,16 +2,17 @@ Integration
 ===========
 
 The block that you integrate is ``evr_top``, a hard macro of 3,750.72 x
-1,855.98 um (6.961 mm2) in IHP SG13G2. It holds four placements of the
+1,859.76 um (6.975 mm2) in IHP SG13G2. It holds four placements of the
 hardened partition ``evr_partition`` in a row along the south edge, eight
 histogram memories in two rows above them, and the control logic in an east
 block. It takes one 1.2 V supply and three clocks. The ports and registers are
 specified in the Interface document, and the structure behind them in the
 Plan.
 
-The figures taken from the layout come from the flow run of commit ``ef4b30f``
-and its final layout. Section Sources of the figures names the source of
-each.
+The figures taken from the layout come from the ``make signoff`` run of a
+clean checkout of commit ``3bf02de``, whose top after the power ECO
+(``evr_top_eco``) is what ``make handoff`` collects. Section Sources of the
+figures names the source of each.
 
 Outline
 -------
@@ -23,11 +24,11 @@ it.
 =================================  ==========================================
 Region                             Place (um)
 =================================  ==========================================
-Die                                0 to 3,750.72 in x, 0 to 1,855.98 in y
-``u_partition0`` to                900.00 x 1,107.54 each, from y = 37.80, at
+Die                                0 to 3,750.72 in x, 0 to 1,859.76 in y
+``u_partition0`` to                900.00 x 1,107.54 each, from y = 41.58, at
 ``u_partition3``                   x = 15.36, 955.20, 1,895.04 and 2,834.88
 Histogram memories                 Four columns from x = 15.36, rows at
-                                   y = 1,288.98 and 1,610.28
+                                   y = 1,292.76 and 1,614.06
 Control logic                      East block, east of x = 2,937
 Supply ring and taps               Margins of 15.36 (east, west) and 22.68
                                    (north, south)
@@ -97,39 +98,39 @@ the east edge. The LEF gives the place of each one.
      - 66
      - East
      - Metal3
-     - y = 1,206.24 to 1,414.56
+     - y = 1,239.84 to 1,569.12
    * - ``s_axi_*`` (AXI4-Lite)
      - 114
      - East
      - Metal3
-     - y = 1,234.80 to 1,850.52
+     - y = 1,265.88 to 1,854.72
    * - ``jtag_*``
      - 5
      - East
      - Metal3
-     - y = 1,479.24 to 1,502.76
+     - y = 1,491.00 to 1,510.32
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 42
      - East
      - Metal3
-     - y = 1,145.76 to 1,853.88
+     - y = 1,149.12 to 1,858.08
    * - ``core_clk``, ``rst_n``
      - 2
      - North
-     - Metal2
-     - x = 2,240.64 and 2,246.40
+     - Metal2, Metal4
+     - x = 2,246.40
    * - ``axi_clk``, ``axi_rst_n``
      - 2
      - East
      - Metal3
-     - y = 1,478.40 and 1,517.88
+     - y = 1,443.96 and 1,495.20
    * - ``VDD``, ``VSS``
      - 20
      - North, south
      - TopMetal2
      - Section Supply
 
-The east groups are interleaved between y = 1,145.76 and 1,853.88 um. Each
+The east groups are interleaved between y = 1,149.12 and 1,858.08 um. Each
 input is timed with an ``sg13g2_buf_4`` driving it and each output with a load
 of 20 fF, so your drivers must be at least that strong and your loads no
 larger.
@@ -139,9 +140,10 @@ Supply
 
 ``VDD`` and ``VSS`` enter at five taps each on the north edge and five on the
 south edge. Each tap is a 30 x 6 um TopMetal2 pad flush with the edge, from
-y = 0 to 6.00 um on the south edge and from y = 1,849.98 to 1,855.98 um on the
+y = 0 to 6.00 um on the south edge and from y = 1,853.76 to 1,859.76 um on the
 north edge. Inside the die the taps join the supply ring, which is on
-TopMetal2 along the north and south sides. The memories' ``VDDARRAY!`` is
+TopMetal2 along the north and south sides. A ``VSS`` tap reaches its ring
+line through a TopMetal1 bridge under the ``VDD`` line. The memories' ``VDDARRAY!`` is
 tied to ``VDD``.
 
 ====  =====  ===================================================================
@@ -149,14 +151,14 @@ Rail  Edge   Tap centres, x (um)
 ====  =====  ===================================================================
 VDD   North  355.070, 1,105.215, 1,855.360, 2,605.505, 3,355.650
 VDD   South  355.070, 1,105.215, 1,855.360, 2,605.505, 3,355.650
-VSS   North  395.070, 1,145.215, 1,895.360, 2,645.505, 3,409.570
-VSS   South  409.470, 1,159.615, 1,909.760, 2,659.425, 3,409.570
+VSS   North  425.360, 1,170.800, 1,916.240, 2,661.680, 3,395.360
+VSS   South  395.360, 1,175.360, 1,895.360, 2,675.360, 3,395.360
 ====  =====  ===================================================================
 
 The power at the virus workload (the testbench run ``workload``, at the
-typical corner) is 54.5 mW for the top's own cells and memories and 34.9 mW
-for each partition, 193.9 mW in all. At 1.25 times that power each rail
-carries 202 mA, or 20.2 mA a tap if the ten taps share it evenly. The share
+typical corner) is 53.5 mW for the top's own cells and memories and 34.6 mW
+for each partition, 192.0 mW in all. At 1.25 times that power each rail
+carries 200 mA, or 20.0 mA a tap if the ten taps share it evenly. The share
 follows your grid and the load near each tap, so some taps carry more. A 30 um
 TopMetal2 tap is good for 480 mA at the kit's 16 mA/um.
 
@@ -207,11 +209,12 @@ Clocks
      - Asynchronous to the others
 
 The insertion delay from the ``core_clk`` pin to the registers and memories of
-both levels is 1.49 to 2.57 ns at the slow corner and 0.59 to 1.03 ns at the
-fast corner, against the specification's limit of 5.1 ns. The port budgets
-below count from the block's mean clock arrival at its registers, which is
-2.21 to 2.49 ns (early and late) after the edge at the ``core_clk`` pin at the
-slow corner and 0.88 to 1.00 ns at the fast corner. Balance your tree so that
+both levels is 1.56 to 2.15 ns at the slow corner and 0.62 to 0.86 ns at the
+fast corner, against the specification's limit of 5.1 ns, and the skew
+through both levels is 0.586 ns and 0.233 ns against 0.7 ns. The AXI divider
+register, which makes ``axi_clk``, takes its clock at 0.72 ns (slow) and is
+left out of these figures. The port budgets below count from the block's mean
+clock arrival at its registers. Balance your tree so that
 the front-end and link blocks, which drive the hit ports and take the event
 port, clock their registers at that arrival. The Liberty views carry this
 latency in their arcs, so your timing with them already counts it.
@@ -377,14 +380,15 @@ Sources of the figures
    * - Figure
      - Source
    * - Pins, taps and outline
-     - Final DEF of the top
+     - Final DEF of the top after the power ECO
    * - Power of the top and of the partition
      - Sign-off's power check on the final layout of each level
-   * - Insertion delay, 1.49 to 2.57 ns and 0.59 to 1.03 ns
-     - Final report of the top in the flow, and ``make clock-insertion`` on
-       the same layout (2.568 ns slow, 1.026 ns fast)
-   * - Mean clock arrival for the port budgets
-     - Timing of the hand-off's netlist, SPEF and ``func`` constraints
+   * - Insertion delay and skew through both levels
+     - ``make clock-insertion`` on the ECO'd top and the partition, as
+       ``make signoff`` runs it (earliest and latest sinks in its report)
+   * - IR at the taps
+     - Sign-off's IR check of ``evr_top_eco`` (5.58 mV ``VDD``, 5.62 mV
+       ``VSS`` at the workload's power), ``runs/ir_eco.rst``
    * - Scan chain lengths
      - ``scan_chains.rpt`` of both levels, and ``make scan-shift`` on the
        final netlists
