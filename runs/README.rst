@@ -291,6 +291,16 @@ noted.
      - --
      - 0
      - 3,751 x 1,860 um
+   * - 27
+     - top
+     - supply ECO on the routed top (``evr_top_eco``)
+     - sign-off
+     - +0.224
+     - 0
+     - +0.059
+     - --
+     - 0
+     - 3,751 x 1,860 um
 
 Hold is negative at every placement because the clocks are still ideal and
 hold is repaired after the clock tree. Runs 8 to 15, 18, 20 and 21 give hold at the fast
@@ -315,3 +325,5 @@ Records
   the top's, separated by a slash.
 - ``area_accounting.rst``: cell area by stage and class, before and after
   the new outline.
+- ``ir_eco.rst``: run 27, the power ECO with the IR maps before and after it.
+- ``release.rst``: the release bars of both levels and the ECO.
