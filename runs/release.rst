@@ -1,0 +1,53 @@
+Release 1.0
+===========
+
+``make signoff SIGNOFF_OPTIONS=--record`` rebuilt both levels and the top's
+supply ECO from a clean checkout of commit ``3bf02de`` on 4 threads in 40
+minutes, and ``signoff run --release`` then ran on the three configurations
+of that build. Every release bar passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS evr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS evr_top_eco: 32 passed; not applicable: rebuilt, faults
+
+In the same build the whole sign-off of the three configurations passed, and
+so did every project check but ``test-scan-shift``, whose faulty copy of the
+partition's netlist broke an escaped net name:
+
+.. code-block:: text
+
+   re.error: bad escape \u at position 5
+   make[1]: *** [scripts/simulation_checks.mk:97: test-scan-shift] Error 1
+
+The script now takes the new connection literally and ends an escaped name
+with its space. Run again in that build, the test found the skipped register
+and the swapped partition inputs. ``make signoff`` from a clean checkout of
+commit ``cf15ff7``, which holds that fix and the recorded figures, rebuilt
+identical final DEFs and passed the whole sign-off of the partition (30
+checks, record included) and of the top (31 checks). It stopped in the ECO's
+sign-off, whose power and IR checks could not compile the workload when the
+machine's disk ran full:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 176 s
+   OSError: [Errno 28] No space left on device
+
+That run's ECO configuration and its project checks were therefore not
+repeated.
+
+================================  ==============  ==============  ==============
+Figure                            evr_partition   evr_top         evr_top_eco
+================================  ==============  ==============  ==============
+Die (um2)                         996,786         6,975,440       6,975,440
+Setup, worst (ns)                 +0.116          +0.224          +0.224
+Hold, worst (ns)                  +0.061          +0.059          +0.059
+Power at the workload (mW)        34.6            192.0           192.0
+IR, worse rail (mV)               0.769           6.73            5.62
+================================  ==============  ==============  ==============
+
+The DRC of the top runs without the kit's extra rules, as
+``signoff/evr_top.toml`` sets for a die of this size, and the release bars
+take the same deck.
