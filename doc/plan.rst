@@ -170,6 +170,30 @@ The die is 3,750.72 x 1,859.76 um, 6.975 mm2, at an aspect ratio of 2.02.
 The partition is 0.997 mm2 against its goal of 1.126 mm2 (62% of the frozen
 synthesized area).
 
+The specification asks that the synthesized cells and memories fill at most
+62% of the core at RTL freeze. They do not:
+
+===========================  ====================  ==========
+Part                         Derivation            Area (mm2)
+===========================  ====================  ==========
+Partitions                   4 x (0.398 + 0.300)   2.792
+Top logic                                          0.487
+Top memories                 8 x 0.151             1.205
+Synthesized cells and        Sum                   4.484
+memories
+Core                         3,720.0 x 1,814.4 um  6.750
+Utilization                  4.484 / 6.750         66.4%
+Core needed at 62%           4.484 / 0.62          7.23
+===========================  ====================  ==========
+
+The core is the die less its margins, and 62% would need 7.23 mm2 of it,
+which the 7 mm2 allotment does not hold. The cell counts match the estimates
+(about 127,000), but the areas do not. The eight two-port memories take
+1.205 mm2 against about 0.96 mm2, and the logic averages 16.4 um2 a cell,
+half of it in about 21,700 reset flops of 49 um2 each. To reach 62% inside
+this core, the synthesized area must fall by about 0.30 mm2 (0.28 mm2 at a
+die of 7.0 mm2), about 14% of the logic, with nothing cut from the function.
+
 The partition is sized at 70% of its synthesized area rather than 62%, so
 that the top's strip keeps its two bands. Scan flops, the clock tree and the
 repairs then bring its cells to about 79% of the free core, and it still

@@ -19,8 +19,8 @@ sdc = ["constraints/evr_top.sdc"]
 name = "mbist"
 sdc = ["constraints/evr_top.sdc"]
 
-# The die is about 10 mm2 with the partitions flat in its GDS, and the extra rules, which run on one
-# core, would take over an hour. A release leaves them out at this size too.
+# The kit's extra rules run on one core and take over an hour on this die (6.975 mm2, partitions flat
+# in its GDS). A release leaves them out for a design of over 10,000 cells.
 [decks]
 extra_rules = false
 
