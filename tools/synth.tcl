@@ -88,7 +88,7 @@ if {[llength $gates]} {
 puts "synth: [llength $gates] clock gates kept"
 
 puts "synth: building"
-synthesize
+synthesize -effort high
 
 # Write the reports
 report_results > $out/synth_results.txt
