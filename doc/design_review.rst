@@ -114,7 +114,10 @@ changed. A run marked open has not landed yet.
      - A clear is a write of zero through the update pipeline on port B, and
        forwarding orders it against the updates in flight. For events
        accepted while a clear runs, the outcome of a bin is free between
-       cleared and counted.
+       cleared and counted. Since the area recovery of release 1.1 the
+       access stage carries the one-bit match of the write that met its
+       read, in place of a second copy of the written address, with the same
+       forwarding in every cycle.
      - ``histogram``
    * - D10
      - ``axi_rst_n`` fell 0.1 ns before the core edge that captured a

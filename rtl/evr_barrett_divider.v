@@ -1,7 +1,8 @@
 // Barrett quotient pipeline
 module evr_barrett_divider #(
-    parameter WIDTH = 24,
-    parameter K     = 24
+    parameter WIDTH     = 24,
+    parameter K         = 24,
+    parameter BIN_WIDTH = 7
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -11,8 +12,9 @@ module evr_barrett_divider #(
     input  wire [WIDTH-1:0] divisor,
     input  wire [K:0]       mu,
     output wire [4:0]       stage_valid,
-    output wire             out_valid,
-    output reg  [WIDTH-1:0] out_quotient
+    output wire                 out_valid,
+    output reg  [BIN_WIDTH-1:0] out_bin,
+    output reg                  out_over
 );
 
     localparam MU_WIDTH        = K + 1;
@@ -33,11 +35,13 @@ module evr_barrett_divider #(
 
     reg [WIDTH-1:0]           back_low;
     reg [BACK_HIGH_WIDTH-1:0] back_high;
-    reg [WIDTH-1:0]           estimate_3;
+    reg [BIN_WIDTH-1:0]       estimate_3;
+    reg                       estimate_over_3;
     reg [WIDTH-1:0]           x_3;
 
-    reg [WIDTH-1:0]           remainder_4;
-    reg [WIDTH-1:0]           estimate_4;
+    reg                       remainder_high_4;
+    reg [BIN_WIDTH-1:0]       estimate_4;
+    reg                       estimate_over_4;
 
     assign stage_valid = valid;
     assign out_valid   = valid[4];
@@ -89,42 +93,51 @@ module evr_barrett_divider #(
     wire [WIDTH-1:0]           next_back_low  = estimate_2 * divisor[DIVISOR_LOW-1:0];
     wire [BACK_HIGH_WIDTH-1:0] next_back_high = estimate_2[BACK_HIGH_WIDTH-1:0] * divisor[WIDTH-1:DIVISOR_LOW];
 
+    // The mapper uses only the bin bits of the quotient and whether it is
+    // above them, so the estimate is carried on in that form.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            back_low   <= {WIDTH{1'b0}};
-            back_high  <= {BACK_HIGH_WIDTH{1'b0}};
-            estimate_3 <= {WIDTH{1'b0}};
-            x_3        <= {WIDTH{1'b0}};
+            back_low        <= {WIDTH{1'b0}};
+            back_high       <= {BACK_HIGH_WIDTH{1'b0}};
+            estimate_3      <= {BIN_WIDTH{1'b0}};
+            estimate_over_3 <= 1'b0;
+            x_3             <= {WIDTH{1'b0}};
         end else if (!stall & valid[1]) begin
-            back_low   <= next_back_low;
-            back_high  <= next_back_high;
-            estimate_3 <= estimate_2;
-            x_3        <= x_2;
+            back_low        <= next_back_low;
+            back_high       <= next_back_high;
+            estimate_3      <= estimate_2[BIN_WIDTH-1:0];
+            estimate_over_3 <= |estimate_2[WIDTH-1:BIN_WIDTH];
+            x_3             <= x_2;
         end
     end
 
-    // subtract to get the remainder
+    // subtract to get the remainder, and compare it with the divisor
     wire [WIDTH-1:0] back_high_wide = {back_high, {DIVISOR_LOW{1'b0}}};
     wire [WIDTH-1:0] next_remainder = x_3 - back_low - back_high_wide;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            remainder_4 <= {WIDTH{1'b0}};
-            estimate_4  <= {WIDTH{1'b0}};
+            remainder_high_4 <= 1'b0;
+            estimate_4       <= {BIN_WIDTH{1'b0}};
+            estimate_over_4  <= 1'b0;
         end else if (!stall & valid[2]) begin
-            remainder_4 <= next_remainder;
-            estimate_4  <= estimate_3;
+            remainder_high_4 <= next_remainder >= divisor;
+            estimate_4       <= estimate_3;
+            estimate_over_4  <= estimate_over_3;
         end
     end
 
-    // correct the estimate once
-    wire remainder_high = remainder_4 >= divisor;
+    // Correct the estimate once. A carry out of the bin bits also puts the
+    // quotient above them.
+    wire [BIN_WIDTH:0] corrected = {1'b0, estimate_4} + {{BIN_WIDTH{1'b0}}, remainder_high_4};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_quotient <= {WIDTH{1'b0}};
+            out_bin  <= {BIN_WIDTH{1'b0}};
+            out_over <= 1'b0;
         end else if (!stall & valid[3]) begin
-            out_quotient <= estimate_4 + {{(WIDTH-1){1'b0}}, remainder_high};
+            out_bin  <= corrected[BIN_WIDTH-1:0];
+            out_over <= estimate_over_4 | corrected[BIN_WIDTH];
         end
     end
 

@@ -36,6 +36,7 @@ module evr_histogram_bank (
     reg       access_valid;
     reg       access_clear;
     reg [8:0] access_addr;
+    reg       access_from_written;
 
     // capture stage, with the read data in the wrapper's register
     reg       capture_valid;
@@ -49,8 +50,6 @@ module evr_histogram_bank (
     reg        write_valid;
     reg [8:0]  write_addr;
     reg [31:0] write_data;
-    reg        written_valid;
-    reg [8:0]  written_addr;
     reg [31:0] written_data;
     reg [31:0] older_data;
 
@@ -106,23 +105,27 @@ module evr_histogram_bank (
     // on port A would return undefined data. Such a read is left out and the
     // capture stage takes the value from the written copies instead.
     wire transport_update = transport_valid & !transport_clear;
-    wire update_read      = transport_update & !(write_valid & (write_addr == transport_addr));
+    wire write_conflict   = write_valid & (write_addr == transport_addr);
+    wire update_read      = transport_update & !write_conflict;
 
     assign read_issue = read_enable & !transport_update & !(write_valid & (write_addr == read_addr));
 
     wire       port_a_enable = update_read | read_issue;
     wire [8:0] port_a_addr   = transport_update ? transport_addr : read_addr;
 
-    // move to the access stage
+    // Move to the access stage. The match with the write that met the read
+    // is kept here, because that write is the oldest one to forward.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            access_valid <= 1'b0;
-            access_clear <= 1'b0;
-            access_addr  <= 9'd0;
+            access_valid        <= 1'b0;
+            access_clear        <= 1'b0;
+            access_addr         <= 9'd0;
+            access_from_written <= 1'b0;
         end else begin
-            access_valid <= transport_valid;
-            access_clear <= transport_clear;
-            access_addr  <= transport_addr;
+            access_valid        <= transport_valid;
+            access_clear        <= transport_clear;
+            access_addr         <= transport_addr;
+            access_from_written <= write_conflict;
         end
     end
 
@@ -142,7 +145,7 @@ module evr_histogram_bank (
             capture_addr         <= access_addr;
             capture_from_write   <= capture_valid & (capture_addr == access_addr);
             capture_from_written <= write_valid & (write_addr == access_addr);
-            capture_from_older   <= written_valid & (written_addr == access_addr);
+            capture_from_older   <= access_from_written;
         end
     end
 
@@ -178,15 +181,11 @@ module evr_histogram_bank (
     // keep the last two writes for forwarding
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            written_valid <= 1'b0;
-            written_addr  <= 9'd0;
-            written_data  <= 32'd0;
-            older_data    <= 32'd0;
+            written_data <= 32'd0;
+            older_data   <= 32'd0;
         end else begin
-            written_valid <= write_valid;
-            written_addr  <= write_addr;
-            written_data  <= write_data;
-            older_data    <= written_data;
+            written_data <= write_data;
+            older_data   <= written_data;
         end
     end
 

@@ -47,11 +47,13 @@ module evr_mapper (
     // divide the wire by ANGLE_DIV
     wire [4:0] stage_valid;
     wire       angle_valid;
-    wire [7:0] angle_quotient;
+    wire [4:0] angle_quotient;
+    wire       angle_over;
 
     evr_barrett_divider #(
         .WIDTH(8),
-        .K(16)
+        .K(16),
+        .BIN_WIDTH(5)
     ) u_angle_divider (
         .clk(clk),
         .rst_n(rst_n),
@@ -62,15 +64,18 @@ module evr_mapper (
         .mu(cfg_angle_mu),
         .stage_valid(stage_valid),
         .out_valid(angle_valid),
-        .out_quotient(angle_quotient)
+        .out_bin(angle_quotient),
+        .out_over(angle_over)
     );
 
     // divide the time of flight by TOF_DIV
-    wire [23:0] tof_quotient;
+    wire [6:0] tof_quotient;
+    wire       tof_over;
 
     evr_barrett_divider #(
         .WIDTH(24),
-        .K(24)
+        .K(24),
+        .BIN_WIDTH(7)
     ) u_tof_divider (
         .clk(clk),
         .rst_n(rst_n),
@@ -81,7 +86,8 @@ module evr_mapper (
         .mu(cfg_tof_mu),
         .stage_valid(),
         .out_valid(),
-        .out_quotient(tof_quotient)
+        .out_bin(tof_quotient),
+        .out_over(tof_over)
     );
 
     // carry the other fields beside the dividers
@@ -118,12 +124,10 @@ module evr_mapper (
     end
 
     // apply the unbinned rule
-    wire angle_over = |angle_quotient[7:5];
-    wire tof_over   = |tof_quotient[23:7];
-    wire unbinned   = side_5[32] | angle_over | tof_over;
+    wire unbinned = side_5[32] | angle_over | tof_over;
 
-    wire [4:0] angle_bin = unbinned ? 5'd0 : angle_quotient[4:0];
-    wire [6:0] tof_bin   = unbinned ? 7'd0 : tof_quotient[6:0];
+    wire [4:0] angle_bin = unbinned ? 5'd0 : angle_quotient;
+    wire [6:0] tof_bin   = unbinned ? 7'd0 : tof_quotient;
 
     wire [63:0] mapped_event = {side_5[51:33], unbinned, angle_bin, tof_bin, side_5[31:0]};
 
