@@ -88,8 +88,6 @@ module evr_cassette (
     wire [STORE-1:0]    entry_touch;
     wire [STORE-1:0]    entry_lacks;
     wire [6*STORE-1:0]  entry_word_offset;
-    wire [6*STORE-1:0]  entry_recent_age;
-    wire [6*STORE-1:0]  entry_candidate_age;
     wire [STORE-1:0]    entry_linked;
     wire [STORE-1:0]    entry_no_later;
     wire [9*STORE-1:0]  entry_offer_offset;
@@ -106,7 +104,7 @@ module evr_cassette (
     wire [STORE-1:0]    entry_waiting;
     wire [STORE-1:0]    entry_due;
     wire [STORE-1:0]    entry_bound;
-    wire [4*STORE-1:0]  entry_bind_index;
+    wire [3*STORE-1:0]  entry_bind_index;
 
     wire [STORE-1:0] entry_open;
     wire [STORE-1:0] entry_closed;
@@ -164,7 +162,7 @@ module evr_cassette (
     reg             apply_pulse;
 
     // An offer merge lands one cycle after its compare and holds the engine for that cycle.
-    // A second copy of the flag selects the merge inputs, which keeps its load small.
+    // A second copy of the flag marks the merge source valid, which keeps its load small.
     reg  pending_valid;
     reg  pending_merge;
 
@@ -198,34 +196,33 @@ module evr_cassette (
     wire [31:0] offer_start;
     wire [56:0] merged_own;
     wire [35:0] merged_foreign;
-    wire [3:0]  offer_source;
+    wire [2:0]  offer_source;
 
-    // Measure the time of flight as the word is taken, in three parts whose borrows are joined
-    // at the opening two cycles later. T0 moves when a pulse is planned, so it is current by then.
-    wire [12:0] t0_low_part  = {1'b0, word_data[11:0]} - {1'b0, t0_time[11:0]};
-    wire [12:0] t0_mid_part  = {1'b0, word_data[23:12]} - {1'b0, t0_time[23:12]};
-    wire [7:0]  t0_high_part = word_data[31:24] - t0_time[31:24];
+    // Measure the time of flight at the opening. T0 moves only when a pulse word is planned,
+    // and an opening is the last step of a hit word, so T0 stays that of the word.
+    // The borrow of the low part and the range test are taken while the word is planned,
+    // which keeps the carry chains of the opening short.
+    wire [12:0] tof_low_part    = {1'b0, engine_time[11:0]} - {1'b0, t0_time[11:0]};
+    wire        tof_mid_behind  = engine_time[23:12] < t0_time[23:12];
+    wire        tof_mid_same    = engine_time[23:12] == t0_time[23:12];
+    wire        tof_high_borrow = tof_mid_behind | (tof_mid_same & tof_low_part[12]);
+    wire [7:0]  tof_high_part   = engine_time[31:24] - t0_time[31:24];
 
-    reg [12:0] tof_low;
-    reg [12:0] tof_mid;
-    reg [7:0]  tof_high;
+    reg tof_low_borrow;
+    reg tof_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tof_low  <= 13'd0;
-            tof_mid  <= 13'd0;
-            tof_high <= 8'd0;
-        end else if (word_take) begin
-            tof_low  <= t0_low_part;
-            tof_mid  <= t0_mid_part;
-            tof_high <= t0_high_part;
+            tof_low_borrow <= 1'b0;
+            tof_valid      <= 1'b0;
+        end else if (plan_valid) begin
+            tof_low_borrow <= tof_low_part[12];
+            tof_valid      <= t0_valid & (tof_high_part == {7'd0, tof_high_borrow});
         end
     end
 
-    wire [11:0] tof_mid_joined = tof_mid[11:0] - {11'd0, tof_low[12]};
-    wire        high_borrow    = tof_mid[12] | (tof_low[12] & (tof_mid[11:0] == 12'd0));
-    wire        tof_valid      = t0_valid & (high_borrow ? (tof_high == 8'd1) : (tof_high == 8'd0));
-    wire [24:0] open_tof       = {tof_valid, tof_mid_joined, tof_low[11:0]};
+    wire [11:0] tof_mid  = engine_time[23:12] - t0_time[23:12] - {11'd0, tof_low_borrow};
+    wire [24:0] open_tof = {tof_valid, tof_mid, tof_low_part[11:0]};
 
     // share the neighbouring block numbers of the range tests
     wire [25:0] word_block_before  = engine_time[31:6] - 26'd1;
@@ -242,7 +239,6 @@ module evr_cassette (
                 .cfg_window(cfg_window),
                 .cfg_longest(cfg_longest),
                 .word_time(engine_time),
-                .word_capture(plan_valid),
                 .word_block_before(word_block_before),
                 .word_strip(engine_kind == 2'd1),
                 .word_channel(engine_channel),
@@ -250,8 +246,6 @@ module evr_cassette (
                 .touch(entry_touch[i]),
                 .lacks_kind(entry_lacks[i]),
                 .word_offset(entry_word_offset[6*i +: 6]),
-                .recent_age(entry_recent_age[6*i +: 6]),
-                .candidate_age(entry_candidate_age[6*i +: 6]),
                 .offer_start(offer_start),
                 .offer_block_before(offer_block_before),
                 .offer_block_after(offer_block_after),
@@ -291,7 +285,7 @@ module evr_cassette (
                 .waiting(entry_waiting[i]),
                 .due(entry_due[i]),
                 .bound(entry_bound[i]),
-                .bind_index(entry_bind_index[4*i +: 4])
+                .bind_index(entry_bind_index[3*i +: 3])
             );
 
             assign entry_open[i]    = entry_state[2*i +: 2] == 2'd1;
@@ -324,6 +318,23 @@ module evr_cassette (
         open_count = 4'd0;
         for (k = 0; k < STORE; k = k + 1) begin
             open_count = open_count + {3'd0, entry_keep[k]};
+        end
+    end
+
+    // read select of the next engine cycle
+    reg [STORE-1:0] engine_pick_next;
+
+    always @* begin
+        engine_pick_next = engine_pick;
+        if (plan_valid & !late) begin
+            engine_pick_next = (plan_sources != {STORE{1'b0}}) ? first_source :
+                               (plan_join & !plan_allocate) ? join_target : {STORE{1'b0}};
+        end else if (apply_done) begin
+            engine_pick_next = engine_pick;
+        end else if (merge_cycle) begin
+            engine_pick_next = lowest(apply_rest);
+        end else if (apply_go & fetch_cycle) begin
+            engine_pick_next = apply_target;
         end
     end
 
@@ -380,8 +391,6 @@ module evr_cassette (
                 apply_pulse    <= engine_pulse;
                 source_any     <= plan_sources != {STORE{1'b0}};
                 rest_empty     <= (plan_sources & ~first_source) == {STORE{1'b0}};
-                engine_pick    <= (plan_sources != {STORE{1'b0}}) ? first_source :
-                                  (plan_join & !plan_allocate) ? join_target : {STORE{1'b0}};
             end else if (apply_done) begin
                 apply_valid <= 1'b0;
             end else if (merge_cycle) begin
@@ -390,21 +399,16 @@ module evr_cassette (
                 apply_rest   <= apply_rest & ~lowest(apply_rest);
                 source_any   <= 1'b1;
                 rest_empty   <= (apply_rest & ~lowest(apply_rest)) == {STORE{1'b0}};
-                engine_pick  <= lowest(apply_rest);
             end else if (apply_go) begin
                 apply_first <= 1'b0;
-                if (fetch_cycle) begin
-                    engine_pick <= apply_target;
-                end
             end
+            engine_pick   <= engine_pick_next;
             apply_fetched <= apply_go & fetch_cycle;
         end
     end
 
     // read the offer merge target, else the target of the plan
     reg [STORE-1:0] pending_target;
-    reg [8:0]       pending_offset;
-    reg [35:0]      pending_foreign;
     reg             pending_bound;
 
     wire [STORE-1:0] target_pick = pending_valid ? pending_target : engine_pick;
@@ -412,21 +416,46 @@ module evr_cassette (
     reg [56:0] target_own;
     reg [35:0] target_foreign;
     reg [5:0]  target_offset;
-    reg [5:0]  target_recent_age;
-    reg [5:0]  target_candidate_age;
 
     always @* begin
-        target_own           = 57'd0;
-        target_foreign       = 36'd0;
-        target_offset        = 6'd0;
-        target_recent_age    = 6'd0;
-        target_candidate_age = 6'd0;
+        target_own     = 57'd0;
+        target_foreign = 36'd0;
+        target_offset  = 6'd0;
         for (k = 0; k < STORE; k = k + 1) begin
-            target_own           = target_own | (entry_own[57*k +: 57] & {57{target_pick[k]}});
-            target_foreign       = target_foreign | (entry_foreign[36*k +: 36] & {36{target_pick[k]}});
-            target_offset        = target_offset | (entry_word_offset[6*k +: 6] & {6{target_pick[k]}});
-            target_recent_age    = target_recent_age | (entry_recent_age[6*k +: 6] & {6{target_pick[k]}});
-            target_candidate_age = target_candidate_age | (entry_candidate_age[6*k +: 6] & {6{target_pick[k]}});
+            target_own     = target_own | (entry_own[57*k +: 57] & {57{target_pick[k]}});
+            target_foreign = target_foreign | (entry_foreign[36*k +: 36] & {36{target_pick[k]}});
+            target_offset  = target_offset | (entry_word_offset[6*k +: 6] & {6{target_pick[k]}});
+        end
+    end
+
+    // Take the ages of the wire hits of the next engine read a cycle ahead, so the merge needs no
+    // subtractor. The engine never reads an entry in the cycle after it wrote it, so they are current.
+    // An offer merge reads another entry but uses no ages.
+    reg [5:0] next_offset;
+    reg [5:0] next_recent_time;
+    reg [5:0] next_candidate_time;
+
+    always @* begin
+        next_offset         = 6'd0;
+        next_recent_time    = 6'd0;
+        next_candidate_time = 6'd0;
+        for (k = 0; k < STORE; k = k + 1) begin
+            next_offset         = next_offset | (entry_word_offset[6*k +: 6] & {6{engine_pick_next[k]}});
+            next_recent_time    = next_recent_time | (entry_own[57*k + 13 +: 6] & {6{engine_pick_next[k]}});
+            next_candidate_time = next_candidate_time | (entry_own[57*k +: 6] & {6{engine_pick_next[k]}});
+        end
+    end
+
+    reg [5:0] target_recent_age;
+    reg [5:0] target_candidate_age;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            target_recent_age    <= 6'd0;
+            target_candidate_age <= 6'd0;
+        end else begin
+            target_recent_age    <= next_offset - next_recent_time;
+            target_candidate_age <= next_offset - next_candidate_time;
         end
     end
 
@@ -437,28 +466,6 @@ module evr_cassette (
         plan_target_offset = 6'd0;
         for (k = 0; k < STORE; k = k + 1) begin
             plan_target_offset = plan_target_offset | (entry_word_offset[6*k +: 6] & {6{apply_target[k]}});
-        end
-    end
-
-    reg [56:0] source_own;
-    reg [35:0] source_foreign;
-    reg [5:0]  source_recent_age;
-    reg [5:0]  source_candidate_age;
-    reg [5:0]  source_shift;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            source_own           <= 57'd0;
-            source_foreign       <= 36'd0;
-            source_recent_age    <= 6'd0;
-            source_candidate_age <= 6'd0;
-            source_shift         <= 6'd0;
-        end else begin
-            source_own           <= target_own;
-            source_foreign       <= target_foreign;
-            source_recent_age    <= target_recent_age;
-            source_candidate_age <= target_candidate_age;
-            source_shift         <= plan_target_offset - target_offset;
         end
     end
 
@@ -477,8 +484,9 @@ module evr_cassette (
     wire [3:0] offer_bind_index = offer_word[72:69];
     wire [8:0] offer_span  = {1'b0, offer_end} + {3'b000, cfg_window};
 
+    // Both offer indices are store positions below STORE, so their top bits are always 0.
     assign offer_start   = offer_word[31:0];
-    assign offer_source  = offer_word[76:73];
+    assign offer_source  = offer_word[75:73];
     assign offer_reach   = 11'd1024 - {2'b00, offer_span};
 
     wire [35:0] offer_foreign = {offer_end, offer_word[42:40], offer_word[59], offer_word[60], offer_word[50:43],
@@ -533,32 +541,53 @@ module evr_cassette (
     // merge in the next cycle
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending_valid   <= 1'b0;
-            pending_merge   <= 1'b0;
-            pending_target  <= {STORE{1'b0}};
-            pending_offset  <= 9'd0;
-            pending_foreign <= 36'd0;
-            pending_bound   <= 1'b0;
+            pending_valid  <= 1'b0;
+            pending_merge  <= 1'b0;
+            pending_target <= {STORE{1'b0}};
+            pending_bound  <= 1'b0;
         end else begin
             pending_valid  <= offer_taken;
             pending_merge  <= offer_taken;
             pending_target <= merge_pick;
             if (offer_taken) begin
-                pending_offset  <= merge_offset;
-                pending_foreign <= offer_foreign;
-                pending_bound   <= offer_bound;
+                pending_bound <= offer_bound;
             end
+        end
+    end
+
+    // Hold the merge source, a taken offer or else the entry read in this cycle.
+    // An offer merge holds the engine for its cycle, and a source fetched in the cycle of a
+    // taken offer is fetched again, so both kinds share the foreign and shift registers.
+    reg [56:0] source_own;
+    reg [35:0] source_foreign;
+    reg [5:0]  source_recent_age;
+    reg [5:0]  source_candidate_age;
+    reg [8:0]  source_shift;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            source_own           <= 57'd0;
+            source_foreign       <= 36'd0;
+            source_recent_age    <= 6'd0;
+            source_candidate_age <= 6'd0;
+            source_shift         <= 9'd0;
+        end else begin
+            source_own           <= target_own;
+            source_foreign       <= offer_taken ? offer_foreign : target_foreign;
+            source_recent_age    <= target_recent_age;
+            source_candidate_age <= target_candidate_age;
+            source_shift         <= offer_taken ? merge_offset : {3'b000, plan_target_offset - target_offset};
         end
     end
 
     assign entry_foreign_write = pending_valid ? pending_target : {STORE{1'b0}};
     assign entry_bound_merge   = (pending_valid & pending_bound) ? pending_target : {STORE{1'b0}};
 
-    reg [5:0] reply_data;
+    reg [4:0] reply_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            reply_data         <= 6'd0;
+            reply_data         <= 5'd0;
             lo_reply_out_valid <= 1'b0;
             hi_reply_out_valid <= 1'b0;
         end else begin
@@ -570,8 +599,8 @@ module evr_cassette (
         end
     end
 
-    assign lo_reply_out = reply_data;
-    assign hi_reply_out = reply_data;
+    assign lo_reply_out = {1'b0, reply_data};
+    assign hi_reply_out = {1'b0, reply_data};
 
     // read this side's next offer, else the head
     wire [STORE-1:0] offer_need   = entry_need_offer & edge_entries;
@@ -591,8 +620,8 @@ module evr_cassette (
     reg [35:0] read_foreign;
     reg [24:0] read_tof;
     reg        read_bound;
-    reg [3:0]  read_bind_index;
-    reg [3:0]  read_index;
+    reg [2:0]  read_bind_index;
+    reg [2:0]  read_index;
 
     always @* begin
         read_start      = 32'd0;
@@ -600,16 +629,16 @@ module evr_cassette (
         read_foreign    = 36'd0;
         read_tof        = 25'd0;
         read_bound      = 1'b0;
-        read_bind_index = 4'd0;
-        read_index      = 4'd0;
+        read_bind_index = 3'd0;
+        read_index      = 3'd0;
         for (k = 0; k < STORE; k = k + 1) begin
             read_start      = read_start | (entry_start[32*k +: 32] & {32{read_pick[k]}});
             read_own        = read_own | (entry_own[57*k +: 57] & {57{read_pick[k]}});
             read_foreign    = read_foreign | (entry_foreign[36*k +: 36] & {36{read_pick[k]}});
             read_tof        = read_tof | (entry_tof[25*k +: 25] & {25{read_pick[k]}});
             read_bound      = read_bound | (entry_bound[k] & read_pick[k]);
-            read_bind_index = read_bind_index | (entry_bind_index[4*k +: 4] & {4{read_pick[k]}});
-            read_index      = read_index | (k[3:0] & {4{read_pick[k]}});
+            read_bind_index = read_bind_index | (entry_bind_index[3*k +: 3] & {3{read_pick[k]}});
+            read_index      = read_index | (k[2:0] & {3{read_pick[k]}});
         end
     end
 
@@ -625,9 +654,9 @@ module evr_cassette (
         .source_recent_age(source_recent_age),
         .source_candidate_age(source_candidate_age),
         .source_own(source_own),
-        .source_shift(pending_merge ? pending_offset : {3'b000, source_shift}),
+        .source_shift(source_shift),
         .source_foreign_valid(pending_merge | merge_cycle),
-        .source_foreign(pending_merge ? pending_foreign : source_foreign),
+        .source_foreign(source_foreign),
         .hit_valid(apply_done & apply_hit),
         .hit_strip(engine_kind == 2'd1),
         .hit_channel(engine_channel),
@@ -668,11 +697,11 @@ module evr_cassette (
         .strip(read_strip)
     );
 
-    reg [76:0] offer_data;
+    reg [74:0] offer_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            offer_data         <= 77'd0;
+            offer_data         <= 75'd0;
             lo_offer_out_valid <= 1'b0;
             hi_offer_out_valid <= 1'b0;
         end else begin
@@ -686,8 +715,10 @@ module evr_cassette (
         end
     end
 
-    assign lo_offer_out = offer_data;
-    assign hi_offer_out = offer_data;
+    wire [76:0] offer_out = {1'b0, offer_data[74:72], 1'b0, offer_data[71:0]};
+
+    assign lo_offer_out = offer_out;
+    assign hi_offer_out = offer_out;
 
     // The release test is used only after a cycle of head reads, so it reads the head alone.
     reg [31:0] head_start;
@@ -857,15 +888,13 @@ module evr_cassette (
 
     reg [31:0] time_out;
     reg        time_out_valid;
-    reg        lo_inf_out;
-    reg        hi_inf_out;
+    reg        time_out_inf;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             time_out       <= 32'd0;
             time_out_valid <= 1'b0;
-            lo_inf_out     <= 1'b0;
-            hi_inf_out     <= 1'b0;
+            time_out_inf   <= 1'b0;
             horizon        <= 32'd0;
             horizon_valid  <= 1'b0;
             horizon_inf    <= 1'b0;
@@ -873,8 +902,7 @@ module evr_cassette (
         end else begin
             time_out       <= time_now;
             time_out_valid <= time_now_valid;
-            lo_inf_out     <= !cfg_enable | flushed;
-            hi_inf_out     <= !cfg_enable | flushed;
+            time_out_inf   <= !cfg_enable | flushed;
             if (store_empty) begin
                 horizon <= time_now;
             end else if (head_read) begin
@@ -888,10 +916,10 @@ module evr_cassette (
 
     assign lo_time_out       = time_out;
     assign lo_time_out_valid = time_out_valid;
-    assign lo_time_out_inf   = lo_inf_out;
+    assign lo_time_out_inf   = time_out_inf;
     assign hi_time_out       = time_out;
     assign hi_time_out_valid = time_out_valid;
-    assign hi_time_out_inf   = hi_inf_out;
+    assign hi_time_out_inf   = time_out_inf;
 
     // one-hot of a store position
     function [STORE-1:0] decode;

@@ -7,7 +7,6 @@ module evr_cluster_entry (
     input  wire [5:0]  cfg_longest,
 
     input  wire [31:0] word_time,
-    input  wire        word_capture,
     input  wire [25:0] word_block_before,
     input  wire        word_strip,
     input  wire [5:0]  word_channel,
@@ -15,8 +14,6 @@ module evr_cluster_entry (
     output wire        touch,
     output wire        lacks_kind,
     output wire [5:0]  word_offset,
-    output wire [5:0]  recent_age,
-    output wire [5:0]  candidate_age,
 
     input  wire [31:0] offer_start,
     input  wire [21:0] offer_block_before,
@@ -45,7 +42,7 @@ module evr_cluster_entry (
     input  wire        foreign_write,
     input  wire        bound_merge,
     input  wire        bind_offer,
-    input  wire [3:0]  bind_source,
+    input  wire [2:0]  bind_source,
     input  wire        offer_sent,
     input  wire        reply_clear,
     input  wire        reply_taken,
@@ -60,7 +57,7 @@ module evr_cluster_entry (
     output wire        waiting,
     output wire        due,
     output wire        bound,
-    output wire [3:0]  bind_index
+    output wire [2:0]  bind_index
 );
 
     localparam FREE    = 2'd0;
@@ -79,7 +76,7 @@ module evr_cluster_entry (
     reg        waiting_q;
     reg        due_q;
     reg        bound_q;
-    reg [3:0]  bind_index_q;
+    reg [2:0]  bind_index_q;
 
     wire is_open   = state_q == OPEN;
     wire is_closed = state_q == CLOSED;
@@ -111,30 +108,7 @@ module evr_cluster_entry (
     wire [5:0] word_gap       = word_time[5:0] - last_low;
     assign keep = is_open & within_longest & (word_gap <= cfg_window);
 
-    // Hold the offset and the ages of the wire hits for the merge cycles, so they need no subtractor.
-    // The start changes only at an allocation, which ends the word. The engine never reads an
-    // entry in the cycle after it wrote it, so ages taken one cycle earlier are current.
-    reg [5:0] offset_q;
-    reg [5:0] recent_age_q;
-    reg [5:0] candidate_age_q;
-
-    wire [5:0] offset_now = word_capture ? word_low_gap : offset_q;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            offset_q        <= 6'd0;
-            recent_age_q    <= 6'd0;
-            candidate_age_q <= 6'd0;
-        end else begin
-            offset_q        <= offset_now;
-            recent_age_q    <= offset_now - own_q[18:13];
-            candidate_age_q <= offset_now - own_q[5:0];
-        end
-    end
-
-    assign word_offset   = offset_q;
-    assign recent_age    = recent_age_q;
-    assign candidate_age = candidate_age_q;
+    assign word_offset = word_low_gap;
 
     // test whether the hit touches
     wire [5:0] wire_channel  = {1'b0, word_channel[4:0]};
@@ -217,7 +191,7 @@ module evr_cluster_entry (
             waiting_q    <= 1'b0;
             due_q        <= 1'b0;
             bound_q      <= 1'b0;
-            bind_index_q <= 4'd0;
+            bind_index_q <= 3'd0;
         end else begin
             if (allocate) begin
                 state_q <= OPEN;
@@ -234,7 +208,7 @@ module evr_cluster_entry (
                 waiting_q    <= 1'b0;
                 due_q        <= 1'b0;
                 bound_q      <= 1'b0;
-                bind_index_q <= 4'd0;
+                bind_index_q <= 3'd0;
             end else begin
                 if (offer_sent) begin
                     offered_q <= 1'b1;

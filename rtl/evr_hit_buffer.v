@@ -27,8 +27,10 @@ module evr_hit_buffer (
     localparam OUTPUT_SLOTS = 2'd3;
 
     // Input register
+    // Only the time, channel and kind fields (bits 39:0) are used downstream, so the
+    // amplitude and reserved bits are written to the SRAM as zeros.
     reg        in_valid;
-    reg [63:0] in_data;
+    reg [39:0] in_data;
 
     // Storage
     reg [8:0]  write_ptr;
@@ -56,7 +58,7 @@ module evr_hit_buffer (
         .enable(sram_enable),
         .write(sram_write),
         .addr(sram_addr),
-        .write_data(in_data),
+        .write_data({24'd0, in_data}),
         .read_data_reg(read_data_reg),
         .bist_enable(bist_enable),
         .bist_mem_enable(bist_mem_enable),
@@ -95,12 +97,12 @@ module evr_hit_buffer (
             hit_ready <= 1'b0;
             word_accepted <= 1'b0;
             in_valid <= 1'b0;
-            in_data <= 64'd0;
+            in_data <= 40'd0;
         end else begin
             hit_ready <= ready_next;
             word_accepted <= accept;
             in_valid <= in_valid_next;
-            in_data <= hit_data;
+            in_data <= hit_data[39:0];
         end
     end
 
