@@ -31,10 +31,9 @@ lassign $die_margin margin_x margin_y
 if {[env_or DIE_SIZE ""] ne ""} {
   lassign $::env(DIE_SIZE) die_width die_height
 } elseif {$design eq "evr_partition"} {
-  # Hold the width that the top's row of four allows, and take the height from the area at the target utilization
-  set footprint [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
+  # Hold the width that the top's row of four allows, and the height that the allotment leaves
   set die_width $partition_width
-  set die_height [expr {$footprint / $die_width}]
+  set die_height $partition_height
 } else {
   set partition_master [[ord::get_db] findMaster evr_partition]
   set partition_width [to_um [$partition_master getWidth]]

@@ -5,10 +5,8 @@ set uses_partition 0
 # Floorplan
 # A quarter of the top's width less its channels and margins
 set partition_width 900.0
-# Sized at 70% of the synthesized area at RTL freeze, which leaves the top's strip room for its
-# bands. At 63% and 66% the partition also routed clean, with more slack but a taller die.
-set target_utilization 0.70
-set cell_growth 1.0
+# The tallest outline in whole rows under which the top's die stays within the 7 mm2 allotment
+set partition_height 1111.32
 set die_margin {7.68 7.56}
 set hit_sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set west_sram_pattern {*hit_buffer0/*}

@@ -4,7 +4,6 @@
 source [file join [file dirname [info script]] .. .. .. flow settings_evr_partition.tcl]
 set sram_masters {RM_IHPSG13_1P_256x16_c2_bm_bist}
 set hit_sram_master RM_IHPSG13_1P_256x16_c2_bm_bist
-set target_utilization 0.25
 set scan_chains {
   {scan_in[0]} {scan_out[0]}
   {scan_in[1]} {scan_out[1]}
