@@ -104,7 +104,7 @@ module evr_cassette (
     wire [STORE-1:0]    entry_waiting;
     wire [STORE-1:0]    entry_due;
     wire [STORE-1:0]    entry_bound;
-    wire [3*STORE-1:0]  entry_bind_index;
+    wire [4*STORE-1:0]  entry_bind_index;
 
     wire [STORE-1:0] entry_open;
     wire [STORE-1:0] entry_closed;
@@ -196,7 +196,7 @@ module evr_cassette (
     wire [31:0] offer_start;
     wire [56:0] merged_own;
     wire [35:0] merged_foreign;
-    wire [2:0]  offer_source;
+    wire [3:0]  offer_source;
 
     // Measure the time of flight at the opening. T0 moves only when a pulse word is planned,
     // and an opening is the last step of a hit word, so T0 stays that of the word.
@@ -285,7 +285,7 @@ module evr_cassette (
                 .waiting(entry_waiting[i]),
                 .due(entry_due[i]),
                 .bound(entry_bound[i]),
-                .bind_index(entry_bind_index[3*i +: 3])
+                .bind_index(entry_bind_index[4*i +: 4])
             );
 
             assign entry_open[i]    = entry_state[2*i +: 2] == 2'd1;
@@ -486,7 +486,7 @@ module evr_cassette (
 
     // Both offer indices are store positions below STORE, so their top bits are always 0.
     assign offer_start   = offer_word[31:0];
-    assign offer_source  = offer_word[75:73];
+    assign offer_source  = offer_word[76:73];
     assign offer_reach   = 11'd1024 - {2'b00, offer_span};
 
     wire [35:0] offer_foreign = {offer_end, offer_word[42:40], offer_word[59], offer_word[60], offer_word[50:43],
@@ -583,11 +583,11 @@ module evr_cassette (
     assign entry_foreign_write = pending_valid ? pending_target : {STORE{1'b0}};
     assign entry_bound_merge   = (pending_valid & pending_bound) ? pending_target : {STORE{1'b0}};
 
-    reg [4:0] reply_data;
+    reg [5:0] reply_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            reply_data         <= 5'd0;
+            reply_data         <= 6'd0;
             lo_reply_out_valid <= 1'b0;
             hi_reply_out_valid <= 1'b0;
         end else begin
@@ -599,8 +599,8 @@ module evr_cassette (
         end
     end
 
-    assign lo_reply_out = {1'b0, reply_data};
-    assign hi_reply_out = {1'b0, reply_data};
+    assign lo_reply_out = reply_data;
+    assign hi_reply_out = reply_data;
 
     // read this side's next offer, else the head
     wire [STORE-1:0] offer_need   = entry_need_offer & edge_entries;
@@ -620,8 +620,8 @@ module evr_cassette (
     reg [35:0] read_foreign;
     reg [24:0] read_tof;
     reg        read_bound;
-    reg [2:0]  read_bind_index;
-    reg [2:0]  read_index;
+    reg [3:0]  read_bind_index;
+    reg [3:0]  read_index;
 
     always @* begin
         read_start      = 32'd0;
@@ -629,16 +629,16 @@ module evr_cassette (
         read_foreign    = 36'd0;
         read_tof        = 25'd0;
         read_bound      = 1'b0;
-        read_bind_index = 3'd0;
-        read_index      = 3'd0;
+        read_bind_index = 4'd0;
+        read_index      = 4'd0;
         for (k = 0; k < STORE; k = k + 1) begin
             read_start      = read_start | (entry_start[32*k +: 32] & {32{read_pick[k]}});
             read_own        = read_own | (entry_own[57*k +: 57] & {57{read_pick[k]}});
             read_foreign    = read_foreign | (entry_foreign[36*k +: 36] & {36{read_pick[k]}});
             read_tof        = read_tof | (entry_tof[25*k +: 25] & {25{read_pick[k]}});
             read_bound      = read_bound | (entry_bound[k] & read_pick[k]);
-            read_bind_index = read_bind_index | (entry_bind_index[3*k +: 3] & {3{read_pick[k]}});
-            read_index      = read_index | (k[2:0] & {3{read_pick[k]}});
+            read_bind_index = read_bind_index | (entry_bind_index[4*k +: 4] & {4{read_pick[k]}});
+            read_index      = read_index | (k[3:0] & {4{read_pick[k]}});
         end
     end
 
@@ -697,11 +697,11 @@ module evr_cassette (
         .strip(read_strip)
     );
 
-    reg [74:0] offer_data;
+    reg [76:0] offer_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            offer_data         <= 75'd0;
+            offer_data         <= 77'd0;
             lo_offer_out_valid <= 1'b0;
             hi_offer_out_valid <= 1'b0;
         end else begin
@@ -715,10 +715,8 @@ module evr_cassette (
         end
     end
 
-    wire [76:0] offer_out = {1'b0, offer_data[74:72], 1'b0, offer_data[71:0]};
-
-    assign lo_offer_out = offer_out;
-    assign hi_offer_out = offer_out;
+    assign lo_offer_out = offer_data;
+    assign hi_offer_out = offer_data;
 
     // The release test is used only after a cycle of head reads, so it reads the head alone.
     reg [31:0] head_start;
@@ -888,13 +886,15 @@ module evr_cassette (
 
     reg [31:0] time_out;
     reg        time_out_valid;
-    reg        time_out_inf;
+    reg        lo_inf_out;
+    reg        hi_inf_out;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             time_out       <= 32'd0;
             time_out_valid <= 1'b0;
-            time_out_inf   <= 1'b0;
+            lo_inf_out     <= 1'b0;
+            hi_inf_out     <= 1'b0;
             horizon        <= 32'd0;
             horizon_valid  <= 1'b0;
             horizon_inf    <= 1'b0;
@@ -902,7 +902,8 @@ module evr_cassette (
         end else begin
             time_out       <= time_now;
             time_out_valid <= time_now_valid;
-            time_out_inf   <= !cfg_enable | flushed;
+            lo_inf_out     <= !cfg_enable | flushed;
+            hi_inf_out     <= !cfg_enable | flushed;
             if (store_empty) begin
                 horizon <= time_now;
             end else if (head_read) begin
@@ -916,10 +917,10 @@ module evr_cassette (
 
     assign lo_time_out       = time_out;
     assign lo_time_out_valid = time_out_valid;
-    assign lo_time_out_inf   = time_out_inf;
+    assign lo_time_out_inf   = lo_inf_out;
     assign hi_time_out       = time_out;
     assign hi_time_out_valid = time_out_valid;
-    assign hi_time_out_inf   = time_out_inf;
+    assign hi_time_out_inf   = hi_inf_out;
 
     // one-hot of a store position
     function [STORE-1:0] decode;

@@ -42,7 +42,7 @@ module evr_cluster_entry (
     input  wire        foreign_write,
     input  wire        bound_merge,
     input  wire        bind_offer,
-    input  wire [2:0]  bind_source,
+    input  wire [3:0]  bind_source,
     input  wire        offer_sent,
     input  wire        reply_clear,
     input  wire        reply_taken,
@@ -57,7 +57,7 @@ module evr_cluster_entry (
     output wire        waiting,
     output wire        due,
     output wire        bound,
-    output wire [2:0]  bind_index
+    output wire [3:0]  bind_index
 );
 
     localparam FREE    = 2'd0;
@@ -76,7 +76,7 @@ module evr_cluster_entry (
     reg        waiting_q;
     reg        due_q;
     reg        bound_q;
-    reg [2:0]  bind_index_q;
+    reg [3:0]  bind_index_q;
 
     wire is_open   = state_q == OPEN;
     wire is_closed = state_q == CLOSED;
@@ -191,7 +191,7 @@ module evr_cluster_entry (
             waiting_q    <= 1'b0;
             due_q        <= 1'b0;
             bound_q      <= 1'b0;
-            bind_index_q <= 3'd0;
+            bind_index_q <= 4'd0;
         end else begin
             if (allocate) begin
                 state_q <= OPEN;
@@ -208,7 +208,7 @@ module evr_cluster_entry (
                 waiting_q    <= 1'b0;
                 due_q        <= 1'b0;
                 bound_q      <= 1'b0;
-                bind_index_q <= 3'd0;
+                bind_index_q <= 4'd0;
             end else begin
                 if (offer_sent) begin
                     offered_q <= 1'b1;
