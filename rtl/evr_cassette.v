@@ -101,6 +101,7 @@ module evr_cassette (
     wire [57*STORE-1:0] entry_own;
     wire [36*STORE-1:0] entry_foreign;
     wire [25*STORE-1:0] entry_tof;
+    wire [STORE-1:0]    entry_tof_zero;
     wire [STORE-1:0]    entry_waiting;
     wire [STORE-1:0]    entry_due;
     wire [STORE-1:0]    entry_bound;
@@ -282,6 +283,7 @@ module evr_cassette (
                 .own(entry_own[57*i +: 57]),
                 .foreign(entry_foreign[36*i +: 36]),
                 .tof(entry_tof[25*i +: 25]),
+                .tof_zero(entry_tof_zero[i]),
                 .waiting(entry_waiting[i]),
                 .due(entry_due[i]),
                 .bound(entry_bound[i]),
@@ -347,9 +349,6 @@ module evr_cassette (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             plan_valid     <= 1'b0;
-            engine_time    <= 32'd0;
-            engine_kind    <= 2'd0;
-            engine_channel <= 6'd0;
             apply_valid    <= 1'b0;
             apply_first    <= 1'b0;
             apply_fetched  <= 1'b0;
@@ -368,11 +367,6 @@ module evr_cassette (
             drop_late      <= 1'b0;
         end else begin
             plan_valid <= word_take;
-            if (word_take) begin
-                engine_time    <= word_data[31:0];
-                engine_channel <= word_data[37:32];
-                engine_kind    <= word_data[39:38];
-            end
 
             drop_slot  <= plan_valid & !late & plan_drop_slot;
             drop_store <= plan_valid & !late & plan_drop_store;
@@ -404,6 +398,28 @@ module evr_cassette (
             end
             engine_pick   <= engine_pick_next;
             apply_fetched <= apply_go & fetch_cycle;
+        end
+    end
+
+    // Wide registers that load on a condition sit behind clock gates, so they need no hold multiplexers.
+    wire word_clk;
+
+    evr_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(word_take),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+    );
+
+    always @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            engine_time    <= 32'd0;
+            engine_kind    <= 2'd0;
+            engine_channel <= 6'd0;
+        end else begin
+            engine_time    <= word_data[31:0];
+            engine_channel <= word_data[37:32];
+            engine_kind    <= word_data[39:38];
         end
     end
 
@@ -635,7 +651,8 @@ module evr_cassette (
             read_start      = read_start | (entry_start[32*k +: 32] & {32{read_pick[k]}});
             read_own        = read_own | (entry_own[57*k +: 57] & {57{read_pick[k]}});
             read_foreign    = read_foreign | (entry_foreign[36*k +: 36] & {36{read_pick[k]}});
-            read_tof        = read_tof | (entry_tof[25*k +: 25] & {25{read_pick[k]}});
+            read_tof[24]    = read_tof[24] | (entry_tof[25*k + 24] & read_pick[k]);
+            read_tof[23:0]  = read_tof[23:0] | (entry_tof[25*k +: 24] & {24{read_pick[k] & !entry_tof_zero[k]}});
             read_bound      = read_bound | (entry_bound[k] & read_pick[k]);
             read_bind_index = read_bind_index | (entry_bind_index[4*k +: 4] & {4{read_pick[k]}});
             read_index      = read_index | (k[3:0] & {4{read_pick[k]}});
@@ -701,17 +718,30 @@ module evr_cassette (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            offer_data         <= 77'd0;
             lo_offer_out_valid <= 1'b0;
             hi_offer_out_valid <= 1'b0;
         end else begin
             lo_offer_out_valid <= !phase_now & offer_go;
             hi_offer_out_valid <= phase_now & offer_go;
-            if (offer_wanted) begin
-                offer_data <= {read_index, read_bind_index, read_bound, read_strip_valid, read_strip,
-                               read_paired, read_candidate_valid, read_candidate_time, read_candidate_wire,
-                               read_hits, read_end, read_start};
-            end
+        end
+    end
+
+    wire offer_clk;
+
+    evr_clock_gate u_offer_gate (
+        .clk(clk),
+        .enable(offer_wanted),
+        .test_enable(scan_en),
+        .gated_clk(offer_clk)
+    );
+
+    always @(posedge offer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offer_data <= 77'd0;
+        end else begin
+            offer_data <= {read_index, read_bind_index, read_bound, read_strip_valid, read_strip,
+                           read_paired, read_candidate_valid, read_candidate_time, read_candidate_wire,
+                           read_hits, read_end, read_start};
         end
     end
 
@@ -800,15 +830,30 @@ module evr_cassette (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             record_valid <= 1'b0;
-            record_data  <= 76'd0;
         end else begin
             if (release_go) begin
                 record_valid <= 1'b1;
-                record_data  <= {read_hits, read_strip_valid, read_strip, read_candidate_valid, record_wire,
-                                 read_tof[24], read_tof[23:0], read_start};
             end else if (record_ready) begin
                 record_valid <= 1'b0;
             end
+        end
+    end
+
+    wire record_clk;
+
+    evr_clock_gate u_record_gate (
+        .clk(clk),
+        .enable(release_go),
+        .test_enable(scan_en),
+        .gated_clk(record_clk)
+    );
+
+    always @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_data <= 76'd0;
+        end else begin
+            record_data <= {read_hits, read_strip_valid, read_strip, read_candidate_valid, record_wire,
+                            read_tof[24], read_tof[23:0], read_start};
         end
     end
 
@@ -837,9 +882,6 @@ module evr_cassette (
             join_active <= 1'b0;
             time_known  <= 1'b0;
             flushed     <= 1'b0;
-            last_time   <= 32'd0;
-            t0_time     <= 32'd0;
-            t0_valid    <= 1'b0;
         end else begin
             enable_seen <= cfg_enable;
             stop_seen   <= stop;
@@ -847,25 +889,56 @@ module evr_cassette (
                 join_active <= join_valid;
                 time_known  <= join_valid;
                 flushed     <= 1'b0;
-                if (join_valid) begin
-                    last_time <= join_time;
-                end
             end else begin
                 if (plan_valid & !late) begin
                     join_active <= 1'b0;
                 end
                 if (apply_done) begin
-                    last_time  <= engine_time;
                     time_known <= 1'b1;
                 end
                 if (flush_now) begin
                     flushed <= 1'b1;
                 end
             end
-            if (plan_valid & !late & engine_pulse) begin
-                t0_time  <= engine_time;
-                t0_valid <= 1'b1;
-            end
+        end
+    end
+
+    // A join time loads at a fresh start, else the time of each finished word.
+    wire last_time_load = fresh ? join_valid : apply_done;
+    wire last_time_clk;
+
+    evr_clock_gate u_last_time_gate (
+        .clk(clk),
+        .enable(last_time_load),
+        .test_enable(scan_en),
+        .gated_clk(last_time_clk)
+    );
+
+    always @(posedge last_time_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_time <= 32'd0;
+        end else begin
+            last_time <= fresh ? join_time : engine_time;
+        end
+    end
+
+    wire t0_load = plan_valid & !late & engine_pulse;
+    wire t0_clk;
+
+    evr_clock_gate u_t0_gate (
+        .clk(clk),
+        .enable(t0_load),
+        .test_enable(scan_en),
+        .gated_clk(t0_clk)
+    );
+
+    always @(posedge t0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            t0_time  <= 32'd0;
+            t0_valid <= 1'b0;
+        end else begin
+            t0_time  <= engine_time;
+            t0_valid <= 1'b1;
         end
     end
 
@@ -895,7 +968,6 @@ module evr_cassette (
             time_out_valid <= 1'b0;
             lo_inf_out     <= 1'b0;
             hi_inf_out     <= 1'b0;
-            horizon        <= 32'd0;
             horizon_valid  <= 1'b0;
             horizon_inf    <= 1'b0;
             idle           <= 1'b0;
@@ -904,14 +976,27 @@ module evr_cassette (
             time_out_valid <= time_now_valid;
             lo_inf_out     <= !cfg_enable | flushed;
             hi_inf_out     <= !cfg_enable | flushed;
-            if (store_empty) begin
-                horizon <= time_now;
-            end else if (head_read) begin
-                horizon <= read_start;
-            end
             horizon_inf    <= (!cfg_enable | flushed) & store_empty & !engine_busy;
             horizon_valid  <= !((!cfg_enable | flushed) & store_empty & !engine_busy) & (!store_empty | time_now_valid);
             idle           <= stop & buffer_empty & !word_valid & store_empty & !engine_busy & !record_valid;
+        end
+    end
+
+    // The horizon follows the time while the store is empty, else the start of the head.
+    wire horizon_clk;
+
+    evr_clock_gate u_horizon_gate (
+        .clk(clk),
+        .enable(store_empty | head_read),
+        .test_enable(scan_en),
+        .gated_clk(horizon_clk)
+    );
+
+    always @(posedge horizon_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            horizon <= 32'd0;
+        end else begin
+            horizon <= store_empty ? time_now : read_start;
         end
     end
 

@@ -54,6 +54,7 @@ module evr_cluster_entry (
     output wire [56:0] own,
     output wire [35:0] foreign,
     output wire [24:0] tof,
+    output wire        tof_zero,
     output wire        waiting,
     output wire        due,
     output wire        bound,
@@ -72,6 +73,7 @@ module evr_cluster_entry (
     reg [23:0] tof_q;
     reg        tof_valid_q;
     reg        tof_moved_q;
+    reg        tof_zero_q;
     reg        offered_q;
     reg        waiting_q;
     reg        due_q;
@@ -246,24 +248,28 @@ module evr_cluster_entry (
     always @(posedge start_clk or negedge rst_n) begin
         if (!rst_n) begin
             start_q <= 32'd0;
+            tof_q   <= 24'd0;
         end else begin
             start_q <= word_time;
+            tof_q   <= allocate_tof[23:0];
         end
     end
 
     // The time of flight is taken at opening and corrected by each pulse while open,
     // which gives the value of the rule at closing time.
+    // A pulse at the start sets the zero flag instead of clearing the value, so the value
+    // loads only at opening and needs no hold multiplexer.
     always @(posedge tof_clk or negedge rst_n) begin
         if (!rst_n) begin
-            tof_q       <= 24'd0;
             tof_valid_q <= 1'b0;
             tof_moved_q <= 1'b0;
+            tof_zero_q  <= 1'b0;
         end else if (allocate) begin
             tof_valid_q <= allocate_tof[24];
-            tof_q       <= allocate_tof[23:0];
             tof_moved_q <= 1'b0;
+            tof_zero_q  <= 1'b0;
         end else if (word_offset == 6'd0) begin
-            tof_q       <= 24'd0;
+            tof_zero_q  <= 1'b1;
             tof_valid_q <= 1'b1;
         end else if (tof_moved_q) begin
             tof_valid_q <= 1'b0;
@@ -275,8 +281,9 @@ module evr_cluster_entry (
     assign state      = state_q;
     assign start      = start_q;
     assign own        = own_q;
-    assign foreign        = foreign_q;
+    assign foreign    = foreign_q;
     assign tof        = {tof_valid_q, tof_q};
+    assign tof_zero   = tof_zero_q;
     assign waiting    = waiting_q;
     assign due        = due_q;
     assign bound      = bound_q;

@@ -2,6 +2,7 @@
 module evr_hit_buffer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [63:0] hit_data,
     input  wire        hit_valid,
     output reg         hit_ready,
@@ -35,7 +36,7 @@ module evr_hit_buffer (
     // Storage
     reg [8:0]  write_ptr;
     reg [8:0]  read_ptr;
-    reg [9:0]  stored;
+    reg        full;
 
     // Read pipeline and output queue
     reg        read_slot;
@@ -79,6 +80,10 @@ module evr_hit_buffer (
     wire [1:0] out_count_after_take = out_count - {1'b0, take};
     wire move = capture_full & (out_count_after_take != 2'd2);
 
+    // The pointers give the fill level, and the full flag tells a full buffer from an empty one.
+    wire [8:0] pointer_gap = write_ptr - read_ptr;
+    wire [9:0] stored = {full, pointer_gap};
+
     // Schedule of the next cycle
     wire       in_valid_next = accept & ~discard & ~flush;
     wire [9:0] stored_next = stored + {9'd0, in_valid} - {9'd0, read_slot};
@@ -111,7 +116,7 @@ module evr_hit_buffer (
         if (!rst_n) begin
             write_ptr <= 9'd0;
             read_ptr <= 9'd0;
-            stored <= 10'd0;
+            full <= 1'b0;
             read_slot <= 1'b0;
             read_landing <= 1'b0;
             capture_full <= 1'b0;
@@ -120,7 +125,7 @@ module evr_hit_buffer (
         end else if (flush) begin
             write_ptr <= 9'd0;
             read_ptr <= 9'd0;
-            stored <= 10'd0;
+            full <= 1'b0;
             read_slot <= 1'b0;
             read_landing <= 1'b0;
             capture_full <= 1'b0;
@@ -129,7 +134,7 @@ module evr_hit_buffer (
         end else begin
             write_ptr <= write_ptr + {8'd0, in_valid};
             read_ptr <= read_ptr + {8'd0, read_slot};
-            stored <= stored_next;
+            full <= stored_next[9];
             read_slot <= read_slot_next;
             read_landing <= read_slot;
             capture_full <= read_landing | (capture_full & ~move);
@@ -142,21 +147,46 @@ module evr_hit_buffer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_count <= 2'd0;
-            out_data0 <= 64'd0;
-            out_data1 <= 64'd0;
         end else if (flush) begin
             out_count <= 2'd0;
         end else begin
             out_count <= out_count_after_take + {1'b0, move};
-            if (take) begin
-                out_data0 <= out_data1;
-            end
-            if (move && out_count_after_take == 2'd0) begin
-                out_data0 <= read_data_reg;
-            end
-            if (move && out_count_after_take == 2'd1) begin
-                out_data1 <= read_data_reg;
-            end
+        end
+    end
+
+    // The output registers sit behind clock gates, so they need no hold multiplexers.
+    wire move_to_head   = move & (out_count_after_take == 2'd0);
+    wire move_to_second = move & (out_count_after_take == 2'd1);
+    wire head_clk;
+    wire second_clk;
+
+    evr_clock_gate u_head_gate (
+        .clk(clk),
+        .enable(~flush & (take | move_to_head)),
+        .test_enable(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    evr_clock_gate u_second_gate (
+        .clk(clk),
+        .enable(~flush & move_to_second),
+        .test_enable(scan_en),
+        .gated_clk(second_clk)
+    );
+
+    always @(posedge head_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_data0 <= 64'd0;
+        end else begin
+            out_data0 <= move_to_head ? read_data_reg : out_data1;
+        end
+    end
+
+    always @(posedge second_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_data1 <= 64'd0;
+        end else begin
+            out_data1 <= read_data_reg;
         end
     end
 

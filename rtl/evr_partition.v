@@ -163,6 +163,7 @@ module evr_partition (
     evr_hit_buffer u_hit_buffer0 (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .hit_data(hit0_data),
         .hit_valid(hit0_valid),
         .hit_ready(hit0_ready),
@@ -255,6 +256,7 @@ module evr_partition (
     evr_hit_buffer u_hit_buffer1 (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .hit_data(hit1_data),
         .hit_valid(hit1_valid),
         .hit_ready(hit1_ready),
