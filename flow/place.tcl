@@ -9,6 +9,45 @@ run_hook place
 # Global placement afresh, with the scan nets, then electrical repair
 step_message "timing-driven global placement"
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
+
+# Put each register that a memory output drives just outside the memory, level with its pin. Left
+# to the placer, the top's port B read registers, which only the BIST compare reads, went up to
+# 1.3 mm from their pins, and that read path missed setup by 0.08 ns once routed.
+set read_registers 0
+set reach [to_dbu [expr {$sram_halo + $row_height}]]
+foreach memory [$block getInsts] {
+  if {[[$memory getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set outline [$memory getBBox]
+  foreach iterm [$memory getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    # Step out of the outline across the edge nearest the pin
+    set gaps [list [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}] \
+      [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}]]
+    set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    switch $side {
+      0 { set y [expr {[$outline yMin] - $reach}] }
+      1 { set y [expr {[$outline yMax] + $reach}] }
+      2 { set x [expr {[$outline xMin] - $reach}] }
+      3 { set x [expr {[$outline xMax] + $reach}] }
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {[$load isInputSignal] && [is_register [[$register getMaster] getName]]} {
+        $register setLocation $x $y
+        $register setPlacementStatus PLACED
+        incr read_registers
+      }
+    }
+  }
+}
+step_message "$read_registers memory read registers beside their pins"
 estimate_parasitics -placement
 # Keep the listed ports wired straight to their block pins. A port buffer has no row
 # between the die edge and a block, so it lands beyond the block and its wires run back.
