@@ -71,9 +71,10 @@ set scan_enable_max_fanout 8
 # packing under the north edge, where vertical demand was twice the capacity
 set place_density 0.60
 set initial_place_density 0.60
-# Lead the hit buffers' read registers by less than the top's memories do, because these memories
-# are the earliest sinks through both levels: at 0.3 and 0.2 ns the skew came to 0.736 and 0.714 ns
-set memory_read_lead 0.1
+# Give the hit buffers' memories no lead, because they are the earliest sinks through both levels:
+# at a lead of 0.1 ns the skew came to 0.723 ns. Their read registers stand beside the pins.
+set memory_clock_lead 0.0
+set memory_read_lead 0.0
 
 # Global route capacity held back on each layer, for the overflow estimate
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
