@@ -96,85 +96,85 @@ reason = "the ECO adds straps, vias and cuts to the supply grid and reroutes the
 figure = "ir_drop_pct"
 max = 1.0
 
-# The worse rail's peak below the start's 6.734 mV. Sign-off gives the peak of each rail only as an item
+# The worse rail's peak below the start's 4.535 mV. Sign-off gives the peak of each rail only as an item
 # (drop/VDD, drop/VSS), so the peaks of both rails are compared in the run record.
 [[goal]]
 figure = "ir_drop_lowered_mv"
-value = "6.734 - ir_drop_mv"
+value = "4.535 - ir_drop_mv"
 min = 0.001
 
 # Setup and hold slack in every mode and corner no lower than at the start
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.223882
+min = 0.209483
 
 [[goal]]
 figure = "hold_slack_func_slow_1p08V_125C_ns"
-min = 0.186099
+min = 0.244744
 
 [[goal]]
 figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 1.712113
+min = 1.703146
 
 [[goal]]
 figure = "hold_slack_func_typ_1p20V_25C_ns"
-min = 0.117536
+min = 0.152738
 
 [[goal]]
 figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 2.358851
+min = 2.362705
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.059254
+min = 0.079172
 
 [[goal]]
 figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 4.167877
+min = 4.249099
 
 [[goal]]
 figure = "hold_slack_shift_slow_1p08V_125C_ns"
-min = 0.186098
+min = 0.244740
 
 [[goal]]
 figure = "setup_slack_shift_typ_1p20V_25C_ns"
-min = 4.392865
+min = 4.439578
 
 [[goal]]
 figure = "hold_slack_shift_typ_1p20V_25C_ns"
-min = 0.117512
+min = 0.152711
 
 [[goal]]
 figure = "setup_slack_shift_fast_1p32V_m40C_ns"
-min = 4.532311
+min = 4.555288
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.059277
+min = 0.079171
 
 [[goal]]
 figure = "setup_slack_mbist_slow_1p08V_125C_ns"
-min = 0.223882
+min = 0.209483
 
 [[goal]]
 figure = "hold_slack_mbist_slow_1p08V_125C_ns"
-min = 0.186099
+min = 0.244744
 
 [[goal]]
 figure = "setup_slack_mbist_typ_1p20V_25C_ns"
-min = 1.712113
+min = 1.703146
 
 [[goal]]
 figure = "hold_slack_mbist_typ_1p20V_25C_ns"
-min = 0.117536
+min = 0.152738
 
 [[goal]]
 figure = "setup_slack_mbist_fast_1p32V_m40C_ns"
-min = 2.358851
+min = 2.362705
 
 [[goal]]
 figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
-min = 0.059254
+min = 0.079172
 
 # Clock insertion delay and skew of the level's own tree, no worse than at the start. This skew counts
 # the AXI divider register, the source of axi_clk, which the plan leaves out. The limits of 5.1 ns and
@@ -185,4 +185,4 @@ max = 5.1
 
 [[goal]]
 figure = "clock_skew_ns"
-max = 1.2349
+max = 1.2778
