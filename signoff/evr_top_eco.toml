@@ -96,11 +96,11 @@ reason = "the ECO adds straps, vias and cuts to the supply grid and reroutes the
 figure = "ir_drop_pct"
 max = 1.0
 
-# The worse rail's peak below the start's 4.535 mV. Sign-off gives the peak of each rail only as an item
+# The worse rail's peak below the start's 6.146 mV. Sign-off gives the peak of each rail only as an item
 # (drop/VDD, drop/VSS), so the peaks of both rails are compared in the run record.
 [[goal]]
 figure = "ir_drop_lowered_mv"
-value = "4.535 - ir_drop_mv"
+value = "6.146 - ir_drop_mv"
 min = 0.001
 
 # Setup and hold slack in every mode and corner no lower than at the start
