@@ -302,6 +302,57 @@ noted.
      - 0
      - 3,751 x 1,860 um
 
+   * - 28
+     - both
+     - synthesis at high effort (area, attempt 1)
+     - global route
+     - +0.174 / +0.201
+     - 0
+     - +0.100 / +0.037 (fast)
+     - 63 / 2,219
+     - --
+     - 3,751 x 1,860 um
+   * - 29
+     - both
+     - registers the function does not need (area, attempt 2)
+     - sign-off
+     - +0.203 / +0.107
+     - 0
+     - +0.072 / +0.095
+     - 1,002 / 1,152
+     - 0
+     - 3,751 x 1,864 um
+   * - 30
+     - both
+     - clock gates in place of hold multiplexers (area, attempt 3)
+     - detailed route
+     - +0.140 / -0.077
+     - -0.2 (top)
+     - +0.040 / +0.084 (fast)
+     - 27 / 1,402
+     - 0
+     - 3,751 x 1,864 um
+   * - 31
+     - both
+     - memory read registers beside their pins
+     - detailed route
+     - +0.153 / +0.137
+     - 0
+     - +0.039 / +0.080 (fast)
+     - 19 / 1,641
+     - 0
+     - 3,751 x 1,864 um
+   * - 32
+     - both
+     - no memory clock lead in the partition (release 1.1)
+     - detailed route
+     - +0.114 / +0.089
+     - 0
+     - +0.059 / +0.075 (fast)
+     - 11 / 1,792
+     - 0
+     - 3,751 x 1,864 um
+
 Hold is negative at every placement because the clocks are still ideal and
 hold is repaired after the clock tree. Runs 8 to 15, 18, 20 and 21 give hold at the fast
 corner and the router's DRC count, and runs 12 to 15 and 19 to 21 rebuilt both
@@ -327,3 +378,7 @@ Records
   the new outline.
 - ``ir_eco.rst``: run 27, the power ECO with the IR maps before and after it.
 - ``release.rst``: the release bars of both levels and the ECO.
+- ``area_recovery.rst``: runs 28 to 32, the three attempts to reach 62%
+  utilization at RTL freeze, by unit and by class.
+- ``partition_timing_gap.rst``: where the flow's and sign-off's timings of
+  the routed partition part.
