@@ -74,6 +74,9 @@ changed. A run marked open has not landed yet.
      - The read data of each SRAM is captured in a register at its pins. The
        histogram adds in the next cycle behind one transport stage, which
        keeps the 6-cycle latency, and the BIST engines compare at the pins.
+       Placement puts each capture register beside its pin, since the placer
+       had drawn the port B registers, read only by the BIST compare, up to
+       1.3 mm away (run 30, -0.077 ns).
      - Run 15, routed, slow corner with max RC wires: read paths into the
        capture registers have +0.234 and +0.235 ns in the partition and
        +0.007 to +0.265 ns in the eight histogram banks (``runs/top_closure.rst``)
@@ -102,9 +105,10 @@ changed. A run marked open has not landed yet.
        within 0.1 ns. With derates and 0.3 ns of skew it comes to 7.53 ns.
        The top's share is now wire only, straight across a channel since the
        link ports moved to the partitions' side edges.
-     - ``make flat-timing`` on run 26: the worst merge path has +1.154 ns of
-       setup at the slow corner and +0.362 ns of hold at the fast one, and the
-       partition clock pins lie within 0.081 ns
+     - ``make flat-timing`` on run 32 (release 1.1): the worst of the six
+       merge directions has +1.410 ns of setup at the slow corner and
+       +0.417 ns of hold at the fast one, and the partition clock pins lie
+       within 0.031 ns
    * - D9
      - An update read 1000 in cycle 3, a clear wrote 0 through port A in
        cycle 4, and the update wrote 1001 through port B in cycle 5, so the
@@ -289,9 +293,13 @@ changed. A run marked open has not landed yet.
        was then redesigned for the allotment: the partition at 70% of its
        synthesized area (0.997 mm2), narrow supply margins, the edge links on
        the partitions' side edges, and the top's bands sized from trial
-       routes (Plan, section Floorplan).
+       routes (Plan, section Floorplan). Partial, because the synthesized
+       area still fills more than 62% of the core. Release 1.1 recovered
+       4.8% of it after the freeze and gave the partition the tallest
+       outline that the allotment allows (1.000 mm2).
      - first synthesis; runs 16 to 26 (``runs/floorplan_allotment.rst``):
-       the die is 6.975 mm2 and both levels pass sign-off on it
+       the die is 6.975 mm2 and both levels pass sign-off on it; runs 28 to
+       32 (``runs/area_recovery.rst``): 63.1% of a 6.990 mm2 die
    * - D25
      - Cassette 3 is disabled while two of its records (starts 500 and 510)
        still wait inside the time order behind cassette 5's horizon of 300.

@@ -150,7 +150,7 @@ from them, from the memories and from the supply.
 Dimension          Derivation                                       Value (um)
 =================  ===============================================  ============
 Partition width    (die width less margins and channels) / 4        900.00
-Partition height   (0.398 + 0.300) mm2 / 0.70 / 900 um, whole rows  1,107.54
+Partition height   The tallest in whole rows with the die in 7 mm2  1,111.32
 Channels           Whole sites under 40 um, no rows                 39.84
 Die margins,       Ring offset 2.0, two 4.8 um lines 2.5 apart,     15.36
 east and west      1.3 to the edge
@@ -162,43 +162,43 @@ South band         Partitions' north pins and the first             143.64
                    time-order levels
 Memory rows        Two rows of 219.77                               439.54
 Update band        Bank pipelines in front of the memories' pins    101.53
-Die height         2 x 22.68 + 18.90 + 1,107.54 + 143.64            1,859.76
-                   + 439.54 + 101.53
+Die height         2 x 22.68 + 18.90 + 1,111.32 + 143.64            1,863.54
+                   + 439.54 + 101.53, whole rows
 =================  ===============================================  ============
 
-The die is 3,750.72 x 1,859.76 um, 6.975 mm2, at an aspect ratio of 2.02.
-The partition is 0.997 mm2 against its goal of 1.126 mm2 (62% of the frozen
-synthesized area).
+The die is 3,750.72 x 1,863.54 um, 6.990 mm2, at an aspect ratio of 2.01.
+One more row of the partition would take it to 7.004 mm2. The partition is
+900.00 x 1,111.32 um, 1.000 mm2, against its goal of 1.126 mm2 (62% of the
+frozen synthesized area).
 
 The specification asks that the synthesized cells and memories fill at most
-62% of the core at RTL freeze. They do not:
+62% of the core at RTL freeze. They do not, at the freeze or in release 1.1:
 
-===========================  ====================  ==========
-Part                         Derivation            Area (mm2)
-===========================  ====================  ==========
-Partitions                   4 x (0.398 + 0.300)   2.792
-Top logic                                          0.487
-Top memories                 8 x 0.151             1.205
-Synthesized cells and        Sum                   4.484
-memories
-Core                         3,720.0 x 1,814.4 um  6.750
-Utilization                  4.484 / 6.750         66.4%
-Core needed at 62%           4.484 / 0.62          7.23
-===========================  ====================  ==========
+=====================  ====================  ===========  ===========
+Part (mm2)             Derivation            Freeze       Release 1.1
+=====================  ====================  ===========  ===========
+Partitions             4 x (logic + 0.300)   2.792        2.595
+Top logic                                    0.487        0.466
+Top memories           8 x 0.151             1.205        1.205
+Synthesized area       Sum                   4.484        4.267
+Core                   Die less margins      6.750        6.764
+Utilization            Area / core           66.4%        63.1%
+Core needed at 62%     Area / 0.62           7.23         6.88
+=====================  ====================  ===========  ===========
 
-The core is the die less its margins, and 62% would need 7.23 mm2 of it,
-which the 7 mm2 allotment does not hold. The cell counts match the estimates
-(about 127,000), but the areas do not. The eight two-port memories take
-1.205 mm2 against about 0.96 mm2, and the logic averages 16.4 um2 a cell,
-half of it in about 21,700 reset flops of 49 um2 each. To reach 62% inside
-this core, the synthesized area must fall by about 0.30 mm2 (0.28 mm2 at a
-die of 7.0 mm2), about 14% of the logic, with nothing cut from the function.
+The cell counts match the estimates (about 127,000 at freeze), but the areas
+do not. The eight two-port memories take 1.205 mm2 against about 0.96 mm2,
+and at freeze the logic averaged 16.4 um2 a cell, half of it in about 21,700
+reset flops of 49 um2 each. Release 1.1 recovered 4.8% of the area without
+changing the function (``runs/area_recovery.rst``), and 62% would still need
+0.074 mm2 less.
 
-The partition is sized at 70% of its synthesized area rather than 62%, so
-that the top's strip keeps its two bands. Scan flops, the clock tree and the
-repairs then bring its cells to about 79% of the free core, and it still
-routes with no violation and about 20 tracks of global overflow. Its width is
-a quarter of the die's less the channels and margins.
+The partition takes the tallest outline in whole rows that keeps the die
+within 7 mm2, one row more than at freeze, where it was sized at 70% of its
+synthesized area. Its synthesized cells and memories fill 64.9% of it. Scan
+flops, the clock tree and the repairs then bring its cells to about 70% of
+the free core, and it routes with no violation and about 10 tracks of global
+overflow. Its width is a quarter of the die's less the channels and margins.
 
 The margins hold only the supply ring and the taps. Each rail draws about
 0.2 A at 1.25 times the virus power, 20 mA a tap. A ring line carries a tap's
@@ -276,13 +276,15 @@ sizes, so ``SLOTS`` is 2, the value nearest the planned 26,000 cells.
 4          8        30,901   4,757       0.486
 =========  =======  =======  ==========  ===============
 
-At ``SLOTS`` = 2 each cassette engine takes 11,700 cells and 1,719 registers,
-most of them in its six store entries. The top synthesizes to about 27,200
-cells and 0.487 mm2 of logic with one mapper after the time order. Scan flops,
-the clock tree and the repairs add about a third to the cell area of each
-level (``runs/area_accounting.rst``), so the routed partition holds about
-0.525 mm2 of cells and the top about 0.65 mm2. With the ten memories, the
-cells of the whole die cover about 5.2 mm2 of its 6.96 mm2.
+At ``SLOTS`` = 2 each cassette engine took 11,700 cells and 1,719 registers
+at freeze, most of them in its six store entries, and 9,800 cells and 1,555
+registers in release 1.1. The top synthesizes to about 26,500 cells and
+0.466 mm2 of logic with one mapper after the time order. Scan flops, the
+clock tree and the repairs add about a third to the cell area of each level
+(``runs/area_accounting.rst``, ``runs/area_recovery.rst``), so the routed
+partition holds about 0.47 mm2 of cells and the top about 0.65 mm2. With the
+ten memories, the cells of the whole die cover about 4.9 mm2 of its
+6.99 mm2.
 
 Clock plan
 ----------
@@ -306,8 +308,12 @@ Top sinks against the partitions' total                                0.3
 Total through both levels (limit 5.1 and 0.7)               4.9        0.7
 ==========================================================  =========  =====
 
-Clock gates sit inside the partition tree, one per store entry, so an entry is
-clocked only in cycles where it changes. Count the gate's delay in the 2.6 ns
+Clock gates sit inside the partition tree, so that each store entry is
+clocked only in cycles where it changes. The cassettes' wide load-enabled
+registers (the engine word, offer, record, last time, T0 and horizon) and the
+hit buffers' output registers load behind gates too, in place of hold
+multiplexers, since every flop of the kit has a reset pin and none an enable.
+That makes 64 gates a partition. Count the gate's delay in the 2.6 ns
 when you build the partition tree. The divider register takes its clock
 from the trunk ahead of the balancing buffers, so the AXI-domain registers
 also land within 5.1 ns. Skew through both levels is therefore counted over
