@@ -1,6 +1,44 @@
 Supply ECO for the power virus
 ==============================
 
+Release 1.1
+-----------
+
+The ECO was applied again, by its script (``make eco``), to the routed top
+of release 1.1 in the ``make signoff SIGNOFF_OPTIONS=--record`` run of commit
+``da9187a`` (run 32). Its goals in ``signoff/evr_top_eco.toml`` come from the
+sign-off of that start: every setup and hold figure in each mode and corner,
+the clock skew of the level's tree, and the worse rail's peak of 6.146 mV,
+which the ECO must lower. The maps in ``runs/ir/before`` and
+``runs/ir/after`` are from that run.
+
+=================================  =================  =================
+Figure (sign-off, virus power)     Before the ECO     After the ECO
+=================================  =================  =================
+Top, ``VDD`` peak                  5.68 mV            5.57 mV
+Top, ``VSS`` peak                  6.15 mV            5.66 mV
+Through both levels at 1.25 x      6.16 mV            5.68 mV
+Setup and hold, every mode         start figures      unchanged
+=================================  =================  =================
+
+The peaks moved with the new layout. Both now lie in the first column gap
+of the lower memory row (about x = 715 um, y = 1,442 um), and the
+south band is the broad warm area of both maps. On this layout the ECO adds
+11 ``VDD`` fingers with 55 cuts and 9 ``VSS`` plates with 207 cuts under the
+partitions, against 49 and 47 in release 1.0, and 140 columns of cuts in the
+hot rows (112 before). The other fingers are left out, since kept port and
+critical wires run beside their stubs on the layers that the guard covers.
+The worse rail still falls by 0.48 mV. The ECO's first attempt on run 31, a
+layout whose partition memories led the clock, lowered the ``VSS`` peak but
+left the ``VDD`` peak in the south band unchanged, which the goal would have
+failed.
+
+The rest of this record describes the ECO's design on the layout of release
+1.0.
+
+Release 1.0
+-----------
+
 The static IR drop of both rails was measured at both levels with the power
 of the bench run ``workload``, on the layouts that ``make signoff
 SIGNOFF_OPTIONS=--record`` built from a clean checkout of commit ``3bf02de``.
@@ -22,7 +60,7 @@ partition's peaks without moving its timing (section Sign-off of the ECO
 results), so the partition's grid and views stay as the flow built them.
 
 Hot spots
----------
+~~~~~~~~~
 
 The drops are sign-off's, at the workload's power. The top's hot spots lie
 outside the partitions, so they are on no partition instance. Every
@@ -50,7 +88,7 @@ Between the strips,      VSS    partition  0.745 mV at ``_30646_``          Regi
 =======================  =====  =========  ===============================  ==============================================
 
 Fixes
------
+~~~~~
 
 At the top, 49 ``VDD`` TopMetal2 fingers join the grid's ``VDD`` stubs under
 the partitions to the first ``VDD`` strap, 47 ``VSS`` TopMetal2 plates
@@ -66,7 +104,7 @@ a clock or port net (see below), so the peaks fall less than the narrow
 stacks there would allow.
 
 Timing
-------
+~~~~~~
 
 The first ECO lost 0.02 to 4.1 ps of slack. Run on this build unchanged, it
 lost 0.57 ps of shift-mode setup in the partition. The cause is the way
@@ -107,7 +145,7 @@ At the top, sign-off's extraction still gave a partition input net
 their layers and two either side. No sizing step is needed.
 
 Results
--------
+~~~~~~~
 
 Drop through both levels at each partition instance, at 1.25 times the
 workload's power, from the project's ``ir-instances`` check. The limit is
@@ -179,7 +217,7 @@ clock insertion delay as 1.245 ns and its skew as 0.155 ns, and the top's as
 levels gave the same insertion delay and skew before and after.
 
 Sign-off of the ECO results
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the ``make signoff`` run of commit ``3bf02de`` the top's ECO
 configuration passed, with frozen (no port, pin, outline or logic changed)
@@ -210,7 +248,7 @@ a net beside a clock leaf, and the earlier runs show that this costs up to
 ECO was left out rather than lose slack.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The per-rail peaks are items of the IR check, not figures, so the goal on
   the lowered peak holds only the worse rail. The table above compares both.
