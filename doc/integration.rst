@@ -2,17 +2,18 @@ Integration
 ===========
 
 The block that you integrate is ``evr_top``, a hard macro of 3,750.72 x
-1,859.76 um (6.975 mm2) in IHP SG13G2. It holds four placements of the
+1,863.54 um (6.990 mm2) in IHP SG13G2. It holds four placements of the
 hardened partition ``evr_partition`` in a row along the south edge, eight
 histogram memories in two rows above them, and the control logic in an east
 block. It takes one 1.2 V supply and three clocks. The ports and registers are
 specified in the Interface document, and the structure behind them in the
 Plan.
 
-The figures taken from the layout come from the ``make signoff`` run of a
-clean checkout of commit ``3bf02de``, whose top after the power ECO
-(``evr_top_eco``) is what ``make handoff`` collects. Section Sources of the
-figures names the source of each.
+The figures taken from the layout come from the release 1.1 run of ``make
+signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit ``da9187a``
+with 4 threads, whose top after the power ECO (``evr_top_eco``) is what
+``make handoff`` collects. Section Sources of the figures names the source of
+each.
 
 Outline
 -------
@@ -24,11 +25,11 @@ it.
 =================================  ==========================================
 Region                             Place (um)
 =================================  ==========================================
-Die                                0 to 3,750.72 in x, 0 to 1,859.76 in y
-``u_partition0`` to                900.00 x 1,107.54 each, from y = 41.58, at
+Die                                0 to 3,750.72 in x, 0 to 1,863.54 in y
+``u_partition0`` to                900.00 x 1,111.32 each, from y = 41.58, at
 ``u_partition3``                   x = 15.36, 955.20, 1,895.04 and 2,834.88
 Histogram memories                 Four columns from x = 15.36, rows at
-                                   y = 1,292.76 and 1,614.06
+                                   y = 1,296.54 and 1,617.84
 Control logic                      East block, east of x = 2,937
 Supply ring and taps               Margins of 15.36 (east, west) and 22.68
                                    (north, south)
@@ -57,63 +58,63 @@ the east edge. The LEF gives the place of each one.
    * - ``hit0_*`` (cassette 0)
      - 66
      - South
-     - Metal2 (37), Metal4 (29)
-     - x = 235.20 to 337.92
+     - Metal2 (34), Metal4 (32)
+     - x = 235.20 to 445.44
    * - ``hit1_*``
      - 66
      - South
-     - Metal2 (34), Metal4 (32)
-     - x = 645.12 to 694.08
+     - Metal2 (41), Metal4 (25)
+     - x = 465.60 to 696.00
    * - ``hit2_*``
      - 66
      - South
-     - Metal2 (37), Metal4 (29)
-     - x = 1,175.04 to 1,277.76
+     - Metal2 (34), Metal4 (32)
+     - x = 1,175.04 to 1,385.28
    * - ``hit3_*``
      - 66
      - South
-     - Metal2 (34), Metal4 (32)
-     - x = 1,584.96 to 1,633.92
+     - Metal2 (41), Metal4 (25)
+     - x = 1,405.44 to 1,635.84
    * - ``hit4_*``
      - 66
      - South
-     - Metal2 (37), Metal4 (29)
-     - x = 2,114.88 to 2,217.60
+     - Metal2 (34), Metal4 (32)
+     - x = 2,114.88 to 2,325.12
    * - ``hit5_*``
      - 66
      - South
-     - Metal2 (34), Metal4 (32)
-     - x = 2,524.80 to 2,573.76
+     - Metal2 (41), Metal4 (25)
+     - x = 2,345.28 to 2,575.68
    * - ``hit6_*``
      - 66
      - South
-     - Metal2 (37), Metal4 (29)
-     - x = 3,054.72 to 3,157.44
+     - Metal2 (34), Metal4 (32)
+     - x = 3,054.72 to 3,264.96
    * - ``hit7_*``
      - 66
      - South
-     - Metal2 (34), Metal4 (32)
-     - x = 3,464.64 to 3,513.60
+     - Metal2 (41), Metal4 (25)
+     - x = 3,285.12 to 3,515.52
    * - ``event_*``
      - 66
      - East
      - Metal3
-     - y = 1,239.84 to 1,569.12
+     - y = 1,470.84 to 1,788.36
    * - ``s_axi_*`` (AXI4-Lite)
      - 114
      - East
      - Metal3
-     - y = 1,265.88 to 1,854.72
+     - y = 1,240.68 to 1,858.08
    * - ``jtag_*``
      - 5
      - East
      - Metal3
-     - y = 1,491.00 to 1,510.32
+     - y = 1,356.60 to 1,369.20
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 42
      - East
      - Metal3
-     - y = 1,149.12 to 1,858.08
+     - y = 1,153.32 to 1,861.44
    * - ``core_clk``, ``rst_n``
      - 2
      - North
@@ -123,14 +124,14 @@ the east edge. The LEF gives the place of each one.
      - 2
      - East
      - Metal3
-     - y = 1,443.96 and 1,495.20
+     - y = 1,476.72 and 1,456.56
    * - ``VDD``, ``VSS``
      - 20
      - North, south
      - TopMetal2
      - Section Supply
 
-The east groups are interleaved between y = 1,149.12 and 1,858.08 um. Each
+The east groups are interleaved between y = 1,153.32 and 1,861.44 um. Each
 input is timed with an ``sg13g2_buf_4`` driving it and each output with a load
 of 20 fF, so your drivers must be at least that strong and your loads no
 larger.
@@ -140,7 +141,7 @@ Supply
 
 ``VDD`` and ``VSS`` enter at five taps each on the north edge and five on the
 south edge. Each tap is a 30 x 6 um TopMetal2 pad flush with the edge, from
-y = 0 to 6.00 um on the south edge and from y = 1,853.76 to 1,859.76 um on the
+y = 0 to 6.00 um on the south edge and from y = 1,857.54 to 1,863.54 um on the
 north edge. Inside the die the taps join the supply ring, which is on
 TopMetal2 along the north and south sides. A ``VSS`` tap reaches its ring
 line through a TopMetal1 bridge under the ``VDD`` line. The memories' ``VDDARRAY!`` is
@@ -156,9 +157,9 @@ VSS   South  395.360, 1,175.360, 1,895.360, 2,675.360, 3,395.360
 ====  =====  ===================================================================
 
 The power at the virus workload (the testbench run ``workload``, at the
-typical corner) is 53.5 mW for the top's own cells and memories and 34.6 mW
-for each partition, 192.0 mW in all. At 1.25 times that power each rail
-carries 200 mA, or 20.0 mA a tap if the ten taps share it evenly. The share
+typical corner) is 53.3 mW for the top's own cells and memories and 27.6 mW
+for each partition, 163.6 mW in all. At 1.25 times that power each rail
+carries 170 mA, or 17.0 mA a tap if the ten taps share it evenly. The share
 follows your grid and the load near each tap, so some taps carry more. A 30 um
 TopMetal2 tap is good for 480 mA at the kit's 16 mA/um.
 
@@ -209,10 +210,10 @@ Clocks
      - Asynchronous to the others
 
 The insertion delay from the ``core_clk`` pin to the registers and memories of
-both levels is 1.56 to 2.15 ns at the slow corner and 0.62 to 0.86 ns at the
+both levels is 2.08 to 2.73 ns at the slow corner and 0.83 to 1.08 ns at the
 fast corner, against the specification's limit of 5.1 ns, and the skew
-through both levels is 0.586 ns and 0.233 ns against 0.7 ns. The AXI divider
-register, which makes ``axi_clk``, takes its clock at 0.72 ns (slow) and is
+through both levels is 0.650 ns and 0.246 ns against 0.7 ns. The AXI divider
+register, which makes ``axi_clk``, takes its clock at 1.24 ns (slow) and is
 left out of these figures. The port budgets below count from the block's mean
 clock arrival at its registers. Balance your tree so that
 the front-end and link blocks, which drive the hit ports and take the event
@@ -270,17 +271,17 @@ synchronizer.
 ===========================  ===========================================  ===========
 Chains                       Ports                                        Registers
 ===========================  ===========================================  ===========
-Four in ``u_partition(p)``   ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``  1,002 to
-                                                                          1,003
-Four in the top              ``scan_in[19:16]``, ``scan_out[19:16]``      1,404 to
-                                                                          1,405
+Four in ``u_partition(p)``   ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``  903 to
+                                                                          904
+Four in the top              ``scan_in[19:16]``, ``scan_out[19:16]``      1,365 to
+                                                                          1,366
 ===========================  ===========================================  ===========
 
 For the scan test, hold ``scan_mode`` high throughout and ``scan_en`` high
 while you shift, and shift on ``core_clk`` at 25 MHz. Scan mode bypasses the
 reset synchronizers and clocks the AXI domain from ``core_clk``, and the clock
-gates are open while ``scan_en`` is high. The longest chain loads in 1,405
-cycles (56.2 us). In normal operation, tie ``scan_en`` and ``scan_mode`` low.
+gates are open while ``scan_en`` is high. The longest chain loads in 1,366
+cycles (54.6 us). In normal operation, tie ``scan_en`` and ``scan_mode`` low.
 
 Memory BIST
 -----------
@@ -387,7 +388,7 @@ Sources of the figures
      - ``make clock-insertion`` on the ECO'd top and the partition, as
        ``make signoff`` runs it (earliest and latest sinks in its report)
    * - IR at the taps
-     - Sign-off's IR check of ``evr_top_eco`` (5.58 mV ``VDD``, 5.62 mV
+     - Sign-off's IR check of ``evr_top_eco`` (5.57 mV ``VDD``, 5.66 mV
        ``VSS`` at the workload's power), ``runs/ir_eco.rst``
    * - Scan chain lengths
      - ``scan_chains.rpt`` of both levels, and ``make scan-shift`` on the
