@@ -345,10 +345,10 @@ noted.
    * - 32
      - both
      - no memory clock lead in the partition (release 1.1)
-     - detailed route
-     - +0.114 / +0.089
+     - sign-off
+     - +0.248 / +0.209
      - 0
-     - +0.059 / +0.075 (fast)
+     - +0.063 / +0.079
      - 11 / 1,792
      - 0
      - 3,751 x 1,864 um
