@@ -1,5 +1,40 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_OPTIONS=--record`` rebuilt both levels and the top's
+supply ECO from a clean checkout of commit ``da9187a`` on 4 threads in 44
+minutes, and passed the whole sign-off of the three configurations and every
+project check. ``make release`` then ran ``signoff run --release`` on the
+three configurations of that build. Every release bar passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS evr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS evr_top_eco: 32 passed; not applicable: rebuilt, faults
+
+The row ``utilization_at_freeze`` of ``signoff/pending`` is a project row,
+which no check of sign-off reads, and the release bars passed with it. An
+earlier clean run of commit ``56597b6`` rebuilt identical final DEFs and
+passed the partition and the top, and failed only the ECO's IR goal, whose
+start figure had been taken from a run of the IR check alone (4.535 mV,
+against 6.146 mV in the whole run).
+
+================================  ==============  ==============  ==============
+Figure                            evr_partition   evr_top         evr_top_eco
+================================  ==============  ==============  ==============
+Die (um2)                         1,000,188       6,989,617       6,989,617
+Setup, worst (ns)                 +0.248          +0.209          +0.209
+Hold, worst (ns)                  +0.063          +0.079          +0.079
+Power at the workload (mW)        27.6            163.6           163.6
+IR, worse rail (mV)               0.856           6.15            5.66
+================================  ==============  ==============  ==============
+
 Release 1.0
-===========
+-----------
 
 ``make signoff SIGNOFF_OPTIONS=--record`` rebuilt both levels and the top's
 supply ECO from a clean checkout of commit ``3bf02de`` on 4 threads in 40
