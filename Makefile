@@ -361,7 +361,7 @@ OWN_SIMULATION_CHECKS := scan-shift reset-check bist-final test-scan-shift test-
 # the ECO, and its timing, clock and IR checks on the ECO. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_CONFIGS := evr_partition evr_top evr_top_eco
-ECO_CHECKS := flat-timing clock-insertion clock-slew ir-instances ir-maps
+ECO_CHECKS := flat-timing clock-insertion clock-slew ir-instances ir-maps current-density
 
 signoff: final views merge-path check-floorplan equivalence eco
 	status=0; \
@@ -389,4 +389,5 @@ readme-picture: $(HANDOFF_TOP)/6_final.odb
 
 include scripts/simulation_checks.mk
 include scripts/layout_checks.mk
+include scripts/supply_checks.mk
 include eco/eco.mk
