@@ -11,25 +11,40 @@ proc env_or {name default} {
 
 set corner [env_or CORNER slow]
 set mode [env_or SIGNOFF_MODE func]
+set source [env_or SOURCE flow]
 set checks [env_or CHECKS timing]
 set report_file [env_or REPORT flat_${mode}_$corner.rpt]
+set results_file [env_or RESULTS [file rootname $report_file].tsv]
 set insertion_limit [env_or INSERTION_LIMIT 5.1]
 set skew_limit [env_or SKEW_LIMIT 0.7]
 set misses 0
 set report [open $report_file w]
+set results [open $results_file w]
 
 proc note {text} {
   puts $::report $text
   puts $text
 }
 
-proc miss {check text} {
-  incr ::misses
-  note "MISS $check: $text"
+# Each result goes to the report and, with its value, to the results table. A value is in ns, and
+# worse tells whether the lower or the higher of two readings is the worse one.
+proc record {verdict check item value worse text} {
+  if {$verdict eq "MISS"} {
+    incr ::misses
+  }
+  note [format "%-4s %s: %s" $verdict $check $text]
+  if {$value ne ""} {
+    set value [format %.4f $value]
+  }
+  puts $::results [join [list $verdict $check $item $value $worse $text] \t]
 }
 
-proc pass {check text} {
-  note "ok   $check: $text"
+proc miss {check item value worse text} {
+  record MISS $check $item $value $worse $text
+}
+
+proc pass {check item value worse text} {
+  record ok $check $item $value $worse $text
 }
 
 proc ns {value} {
@@ -65,20 +80,30 @@ set ::clock_tree_built 1
 read_sdc [env_or SDC constraints/evr_top.sdc]
 set_propagated_clock [all_clocks]
 
-note "Flat timing of [env_or TOP evr_top] with [llength $partitions] partitions, mode $mode, $corner corner"
+set title "[env_or TOP evr_top] with [llength $partitions] partitions, mode $mode, $corner corner"
+note "Flat timing of $title, $source extraction"
 note "Wires of the top from [expr {$top_spef eq "" ? "no SPEF" : $top_spef}], of each partition from [expr {$partition_spef eq "" ? "no SPEF" : $partition_spef}]"
+with_output_to_variable text {report_parasitic_annotation}
+foreach line [split $text \n] {
+  if {[string match Found* $line]} {
+    note $line
+  }
+}
 note ""
+puts $results [join [list source $source $title $top_spef $partition_spef] \t]
 
 # Slack of every path group
 if {"timing" in $checks} {
   foreach {kind label} {max setup min hold} {
     set worst [worst_slack -$kind]
     set total [total_negative_slack -$kind]
-    set text "$mode $corner, worst [ns $worst] ns, total [ns $total] ns"
+    set paths [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 1]
+    set endpoint [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] endpoint]] : "no path"}]
+    set text "$mode $corner, worst [ns $worst] ns at $endpoint, total [ns $total] ns"
     if {$worst < 0} {
-      miss $label $text
+      miss $label $label $worst low $text
     } else {
-      pass $label $text
+      pass $label $label $worst low $text
     }
   }
 
@@ -96,13 +121,14 @@ if {"timing" in $checks} {
     set through_out [get_pins -quiet $sender/${out_side}_*_out*]
     set through_in [get_pins -quiet $receiver/${in_side}_*_in*]
     if {[llength $through_out] == 0 || [llength $through_in] == 0} {
-      miss merge-path "no link pins between $sender and $receiver"
+      miss merge-path "link $sender to $receiver" "" low "no link pins between $sender and $receiver"
       continue
     }
     foreach {kind label} {max setup min hold} {
+      set item "$label $sender/$out_side to $receiver/$in_side"
       set paths [find_timing_paths -through $through_out -through $through_in -path_delay $kind -group_path_count 1]
       if {[llength $paths] == 0} {
-        miss merge-path "no $label path from $sender/$out_side to $receiver/$in_side"
+        miss merge-path $item "" low "no $label path from $sender/$out_side to $receiver/$in_side"
         continue
       }
       set path [lindex $paths 0]
@@ -111,11 +137,11 @@ if {"timing" in $checks} {
       set slack [get_property $path slack]
       set text [format "%s %-24s %s %s ns, %s -> %s" $label "$sender/$out_side to $receiver/$in_side" $corner [ns $slack] $start $end]
       if {![string match $sender/* $start] || ![string match $receiver/* $end]} {
-        miss merge-path "$text: not a register in one partition to a register in the other"
+        miss merge-path $item $slack low "$text: not a register in one partition to a register in the other"
       } elseif {$slack < 0} {
-        miss merge-path $text
+        miss merge-path $item $slack low $text
       } else {
-        pass merge-path $text
+        pass merge-path $item $slack low $text
       }
     }
   }
@@ -210,11 +236,11 @@ proc judge_skew {label group {judged 1}} {
   set text [format "%s, %s (%d): skew %.3f ns, latest late arrival less earliest early arrival (%.3f ns on late arrivals alone)" \
     $::corner $label [llength $group] $skew $late_skew]
   if {!$judged} {
-    note "info skew: $text"
+    record info skew $label $skew high $text
   } elseif {$skew > $::skew_limit} {
-    miss skew "$text, above $::skew_limit ns"
+    miss skew $label $skew high "$text, above $::skew_limit ns"
   } else {
-    pass skew "$text, within $::skew_limit ns"
+    pass skew $label $skew high "$text, within $::skew_limit ns"
   }
 }
 
@@ -254,16 +280,16 @@ if {"clock" in $checks} {
   note "Clock sinks of core_clk: [llength $core] ($kinds), $others on other clocks"
   note "memory-nr marks memory clock pins without a read arc (the BIST clocks), divider a register that makes a clock."
   if {[llength $core] == 0} {
-    miss insertion "no sink of core_clk"
+    miss insertion core_clk "" high "no sink of core_clk"
   } else {
     set by_late [lsort -real -index 1 $core]
     set latest [lindex $by_late end]
     set insertion [lindex $latest 1]
     set text [format "%s, %.3f ns at %s" $corner $insertion [lindex $latest 0]]
     if {$insertion > $insertion_limit} {
-      miss insertion "$text, above $insertion_limit ns"
+      miss insertion core_clk $insertion high "$text, above $insertion_limit ns"
     } else {
-      pass insertion "$text, within $insertion_limit ns"
+      pass insertion core_clk $insertion high "$text, within $insertion_limit ns"
     }
     judge_skew "all sinks" $core 0
     set without [lmap entry $core {expr {[lindex $entry 3] eq "divider" ? [continue] : $entry}}]
@@ -314,16 +340,16 @@ if {"slew" in $checks} {
   note "Clock tree pins: [dict size $tree_pins], [llength $rows] with a limit, $unlimited without"
   note $limit_source
   if {[llength $rows] == 0} {
-    miss clock-slew "no clock tree pin with a transition limit"
+    miss clock-slew "clock trees" "" low "no clock tree pin with a transition limit"
   } else {
     lassign [lindex $rows 0] name slew limit slack
     set worst_slew [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]]
     set text [format "%s, %d of %d pins over their limit, least margin %.3f ns (slew %.3f of %.3f ns at %s), largest slew %.3f ns" \
       $corner $failing [llength $rows] $slack $slew $limit $name $worst_slew]
     if {$failing > 0} {
-      miss clock-slew $text
+      miss clock-slew "clock trees" $slack low $text
     } else {
-      pass clock-slew $text
+      pass clock-slew "clock trees" $slack low $text
     }
     note "       slew    limit   pin"
     foreach row [lrange $rows 0 9] {
@@ -334,5 +360,7 @@ if {"slew" in $checks} {
 }
 
 note ""
-note "flat timing $mode $corner: $misses misses"
+note "flat timing $mode $corner, $source extraction: $misses misses"
+puts $results [join [list end $misses] \t]
+close $results
 close $report

@@ -15,9 +15,12 @@ IR_POWER_SCALE := 1.25
 PARTITION_INSTANCES := u_partition0 u_partition1 u_partition2 u_partition3
 FLAT_MODES := func shift mbist
 FLAT_CORNERS := slow fast
+FLAT_SOURCES := flow signoff
+signoff_corner_slow := slow_1p08V_125C
+signoff_corner_fast := fast_1p32V_m40C
 CHECK_CASES := tests/cases
 
-OWN_CHECKS := flat-timing clock-insertion clock-slew utilization topmetal2-spacing ir-instances ir-maps
+OWN_CHECKS := flat-timing clock-insertion clock-slew utilization topmetal2-spacing ir-instances ir-maps current-density
 OWN_TESTS := $(addprefix test-,$(OWN_CHECKS))
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_TESTS) check-inputs-force
@@ -33,22 +36,41 @@ $(CHECKS)/netlist/%.v: check-inputs-force
 			$(RUN_LAYOUT) -log $(@D)/$*.log flow/write_netlist.tcl; \
 	fi
 
-# One flat timing session for each mode and corner; the functional ones also measure the clock trees
-FLAT_NETLISTS := $(CHECKS)/netlist/evr_partition.v $(CHECKS)/netlist/evr_top.v
-flat_reports = $(foreach mode,$(1),$(foreach corner,$(2),$(CHECKS)/flat/$(mode)_$(corner).rpt))
+# Flat timing session on one extraction:
+# $(call flat_session,source,mode,corner,checks,netlists,sdc,top spef,partition spef,report)
+flat_session = for spef in $(7) $(8); do test -f $$spef || { echo "$(9): no parasitics $$spef"; exit 1; }; done; \
+	echo "flat timing $(2) $(3) on the $(1) extraction"; \
+	CORNER=$(3) SIGNOFF_MODE=$(2) SOURCE=$(1) CHECKS="$(4)" NETLISTS="$(5)" SDC=$(6) TOP_SPEF=$(7) PARTITION_SPEF=$(8) \
+		REPORT=$(9) RESULTS=$(9:.rpt=.tsv) THREADS=$(THREADS) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+		$(RUN_LAYOUT) -log $(9:.rpt=.log) scripts/flat_timing.tcl > /dev/null
 
-$(CHECKS)/flat/%.rpt: $(FLAT_NETLISTS) check-inputs-force
+# Each mode and corner is timed on the flow's extraction and on sign-off's, which adds the via
+# resistance. The report of a mode and corner holds the worse reading of each result, and the
+# functional sessions also measure the clock trees.
+FLAT_NETLISTS := $(CHECKS)/netlist/evr_partition.v $(CHECKS)/netlist/evr_top.v
+flat_reports = $(foreach mode,$(1),$(foreach corner,$(2),$(CHECKS)/flat/$(3)$(mode)_$(corner).rpt))
+flat_mode = $(word 1,$(subst _, ,$*))
+flat_corner = $(word 2,$(subst _, ,$*))
+flat_checks = $(if $(filter func,$(flat_mode)),timing clock slew,timing)
+
+top_spef_flow = $(BUILD)/evr_top$(TOP_SUFFIX)/6_final.$(flat_corner).spef
+partition_spef_flow = $(BUILD)/evr_partition/6_final.$(flat_corner).spef
+top_spef_signoff = $(BUILD)/signoff/evr_top$(TOP_SUFFIX)/parasitics/$(signoff_corner_$(flat_corner)).spef
+partition_spef_signoff = $(BUILD)/signoff/evr_partition/parasitics/$(signoff_corner_$(flat_corner)).spef
+flat_source_session = $(call flat_session,$(1),$(flat_mode),$(flat_corner),$(flat_checks),$(FLAT_NETLISTS),constraints/evr_top.sdc,$(top_spef_$(1)),$(partition_spef_$(1)),$@)
+
+$(CHECKS)/flat/flow/%.rpt: $(FLAT_NETLISTS) check-inputs-force
 	mkdir -p $(@D)
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	spef_top=$(BUILD)/evr_top$(TOP_SUFFIX)/6_final.$$corner.spef; \
-	spef_partition=$(BUILD)/evr_partition/6_final.$$corner.spef; \
-	test -f $$spef_top && test -f $$spef_partition || { echo "no parasitics $$spef_top or $$spef_partition"; exit 1; }; \
-	checks=timing; \
-	if [ $$mode = func ]; then checks="timing clock slew"; fi; \
-	CORNER=$$corner SIGNOFF_MODE=$$mode CHECKS="$$checks" REPORT=$@ NETLISTS="$(FLAT_NETLISTS)" \
-		TOP_SPEF=$$spef_top PARTITION_SPEF=$$spef_partition SDC=constraints/evr_top.sdc THREADS=$(THREADS) \
-		INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
-		$(RUN_LAYOUT) -log $(CHECKS)/flat/$*.log scripts/flat_timing.tcl > /dev/null
+	$(call flat_source_session,flow)
+
+$(CHECKS)/flat/signoff/%.rpt: $(FLAT_NETLISTS) check-inputs-force
+	mkdir -p $(@D)
+	$(call flat_source_session,signoff)
+
+.SECONDARY: $(foreach source,$(FLAT_SOURCES),$(call flat_reports,$(FLAT_MODES),$(FLAT_CORNERS),$(source)/))
+
+$(CHECKS)/flat/%.rpt: $(foreach source,$(FLAT_SOURCES),$(CHECKS)/flat/$(source)/%.rpt)
+	$(CHECK_PYTHON) scripts/check_results.py --combine $(^:.rpt=.tsv) --output $@
 
 flat-timing: $(call flat_reports,$(FLAT_MODES),$(FLAT_CORNERS))
 	$(CHECK_PYTHON) scripts/check_results.py --label flat-timing --checks setup,hold,merge-path $^
@@ -102,14 +124,18 @@ ir-maps:
 # Failing cases: each check must reject its faulty input and name what it found
 CASE_OUT := $(CHECKS)/cases
 FLAT_CASE := $(CHECK_CASES)/flat_timing
-flat_case = CORNER=slow SIGNOFF_MODE=func CHECKS="$(1)" REPORT=$(CASE_OUT)/flat_$(2).rpt \
-	NETLISTS="$(FLAT_CASE)/partition.v $(FLAT_CASE)/top.v" SDC=$(FLAT_CASE)/case.sdc THREADS=$(THREADS) \
-	INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
-	$(RUN_LAYOUT) -log $(CASE_OUT)/flat_$(2).log scripts/flat_timing.tcl > /dev/null
+FLAT_CASE_NETLISTS := $(FLAT_CASE)/partition.v $(FLAT_CASE)/top.v
+# Case session on one extraction: $(call flat_case_session,source,checks,report name[,top SPEF in place of the source's])
+flat_case_session = $(call flat_session,$(1),func,slow,$(2),$(FLAT_CASE_NETLISTS),$(FLAT_CASE)/case.sdc,$(FLAT_CASE)/$(or $(4),$(1))_top.spef,$(FLAT_CASE)/$(1)_partition.spef,$(CASE_OUT)/flat/$(1)/$(3).rpt)
+flat_case = mkdir -p $(addprefix $(CASE_OUT)/flat/,$(FLAT_SOURCES)); \
+	$(foreach source,$(FLAT_SOURCES),$(call flat_case_session,$(source),$(1),$(2));) \
+	$(CHECK_PYTHON) scripts/check_results.py --combine $(foreach source,$(FLAT_SOURCES),$(CASE_OUT)/flat/$(source)/$(2).tsv) \
+		--output $(CASE_OUT)/flat_$(2).rpt
 expect_lines = for line in $(1); do grep -q "$$line" $(2) || { echo "$(3) missed: $$line"; exit 1; }; done
 
 # Lines that each faulty case must bring out
-FLAT_TIMING_FINDINGS := "MISS setup: func slow, worst -" "MISS merge-path: setup u_partition1/hi to u_partition2/lo"
+FLAT_TIMING_FINDINGS := "MISS setup: func slow, worst -" "MISS merge-path: setup u_partition1/hi to u_partition2/lo .*, worse on signoff (flow " \
+	"MISS merge-path: setup u_partition2/lo to u_partition1/hi .*, worse on flow (signoff +"
 CLOCK_INSERTION_FINDINGS := "MISS insertion: slow, [0-9.]* ns at late_reg/CLK" "MISS skew: slow, without the clock-making registers"
 CLOCK_SLEW_FINDINGS := "MISS clock-slew: slow, 2 of"
 UTILIZATION_FINDINGS := "MISS utilization: 0.000" "MISS channel: u_partition0 to u_partition1, 60.00 um" \
@@ -122,7 +148,19 @@ test-flat-timing:
 	if $(CHECK_PYTHON) scripts/check_results.py --label test-flat-timing --checks setup,hold,merge-path $(CASE_OUT)/flat_timing.rpt; then \
 		echo "test-flat-timing: the check passed a negative slack"; exit 1; fi
 	$(call expect_lines,$(FLAT_TIMING_FINDINGS),$(CASE_OUT)/flat_timing.rpt,test-flat-timing)
-	@echo "test-flat-timing: negative setup slack and the failing merge path found"
+	if ( $(call flat_case_session,signoff,timing,absent,absent) ) > $(CASE_OUT)/flat_absent.log; then \
+		echo "test-flat-timing: the session ran without the top's parasitics"; exit 1; fi
+	$(call expect_lines,"no parasitics $(FLAT_CASE)/absent_top.spef",$(CASE_OUT)/flat_absent.log,test-flat-timing)
+	if $(CHECK_PYTHON) scripts/check_results.py --combine $(CASE_OUT)/flat/flow/timing.tsv $(FLAT_CASE)/cut_short.tsv \
+		--output $(CASE_OUT)/flat_cut_short.rpt > $(CASE_OUT)/flat_cut_short.log; then \
+		echo "test-flat-timing: combined a results table without its end line"; exit 1; fi
+	$(call expect_lines,"cut_short.tsv: no end line",$(CASE_OUT)/flat_cut_short.log,test-flat-timing)
+	$(CHECK_PYTHON) scripts/check_results.py --combine $(CASE_OUT)/flat/flow/timing.tsv $(FLAT_CASE)/missing_row.tsv \
+		--output $(CASE_OUT)/flat_missing_row.rpt
+	if $(CHECK_PYTHON) scripts/check_results.py --label test-flat-timing --checks setup,hold,merge-path $(CASE_OUT)/flat_missing_row.rpt; then \
+		echo "test-flat-timing: the check passed a result read on one extraction only"; exit 1; fi
+	$(call expect_lines,"MISS hold: hold has no reading from signoff",$(CASE_OUT)/flat_missing_row.rpt,test-flat-timing)
+	@echo "test-flat-timing: negative setup slack, the worse reading of each merge path, a missing SPEF and two faulty tables found"
 
 test-clock-insertion:
 	mkdir -p $(CASE_OUT)
