@@ -211,3 +211,88 @@ entries, the link, the time order's buffers, the histogram's forwarding
 stages and the 32-bit counters that the register map specifies) and their
 read multiplexers. Runs 28 and 30 were not signed off, and runs 29 and 31 only as far as
 the text gives. Run 32 is the layout of release 1.1.
+
+Setup repair at the top
+-----------------------
+
+The top repairs setup four times. Placement repairs with no margin, the clock
+tree stage (``flow/cts.tcl``) and the global route with a margin of 0.15 ns,
+and the route repair (``flow/route_repair.tcl``) with 0.1 ns, only when the
+routed slack falls below that. Release 1.0 (run 26) and release 1.1 (run 32)
+were compared on the stage DEFs of their builds.
+
+Most of the extra area came after the global route. Release 1.1 reached the
+global route 0.1 ns further from its target and placed 1,057 rebuilt logic
+cells there, nearly all in the time-of-flight divider of ``u_mapper``. Release 1.0
+needed no route repair. In release 1.1 the routed wires missed setup by
+0.240 ns at three ends, the worst at ``u_partition0/scan_in[1]``, and the
+repair to the 0.1 ns margin put 700 buffers on 466 nets. Of these, 222 buffers
+sit on nets that partition outputs drive and 343 on nets of the top's
+synthesized logic. They feed the merge nodes of ``u_time_order`` most of all.
+
+.. code-block:: text
+
+   release 1.0  5_1_global_route.log  [flow] evr_top: routed: setup -0.135 ns, hold 0.015 ns
+   release 1.1  5_1_global_route.log  [flow] evr_top: routed: setup -0.233 ns, hold 0.012 ns
+   release 1.0  5_2_route_repair.log  [flow] evr_top: routed: setup 0.214 ns, hold 0.046 ns, 0 pins over a slew or capacitance limit
+                                      [flow] evr_top: no repair needed
+   release 1.1  5_2_route_repair.log  [flow] evr_top: routed: setup -0.240 ns, hold 0.066 ns, 0 pins over a slew or capacitance limit
+
+The first table is the change at each stage in the classes of
+``area_accounting.rst`` (um2, release 1.0 / release 1.1). A cell resized
+after it was placed books that change under resizing.
+
+============  ===============  ===============  =============  ===============
+Stage         Setup buffers    Rebuilt logic    Hold buffers   Resizing, net
+============  ===============  ===============  =============  ===============
+Placement     14,738 / 11,162  5,409 / 4,701    109 / 203      -2,196 / -3,005
+Clock tree    875 / 4,511      1,941 / -16      5,837 / 6,365  -2,123 / -1,985
+Global route  1,479 / 3,275    343 / 10,382     278 / 3,271    +1,481 / +1,772
+Route repair  0 / 7,582        0 / 0            0 / 15         0 / +570
+Final         17,092 / 26,530  7,693 / 15,067   6,223 / 9,854  -2,838 / -2,647
+============  ===============  ===============  =============  ===============
+
+Setup buffers and rebuilt logic together grew from 24,785 to 41,597 um2. At
+the global route of release 1.1 the synthesized logic also lost 6,728 um2,
+against 920 um2 in release 1.0, mostly the cones that the rebuilt logic
+replaced. The only ``split`` cell is the one scan input of release 1.1 taken
+off a clock source's net, which counts as a hold buffer.
+
+The second table gives each unit's share of the setup buffers and rebuilt
+logic left in the routed top (um2). Each cell was followed forward through
+the top's unnamed logic to the first named instances it reaches (registers,
+memories, partition pins and ports), and its area was shared among their
+units by count. This count takes each cell at its final size, so the totals
+differ a little from the first table. The stage columns give the change from
+release 1.0 to release 1.1 in the cells that each stage placed.
+
+======================  ======  ======  =======  =========  ======  =======  ======
+Unit                    1.0     1.1     Change   Placement  Clock   Global   Route
+                                                            tree    route    repair
+======================  ======  ======  =======  =========  ======  =======  ======
+u_mapper/u_tof_divider  2,743   14,465  +11,722  +114       -432    +12,030  +11
+u_time_order            7,135   11,440  +4,312   +721       -943    -396     +4,929
+u_histogram             6,522   7,770   +1,245   +572       -1,012  +72      +1,595
+Partition inputs        886     1,574   +688     -82        +200    +57      +512
+Top ports               452     692     +240     -24        -240    +33      +472
+Other units             403     482     +79      +67        -20     +11      +22
+u_mapper, other         707     401     -297     -197       -126    +16      0
+u_regs                  5,500   4,520   -980     -1,001     -63     +57      +28
+All                     24,366  41,370  +17,005  +183       -2,642  +11,881  +7,582
+======================  ======  ======  =======  =========  ======  =======  ======
+
+In ``u_time_order`` the route repair's share is spread over the four merge
+nodes (``g_pair[0..3].u_node``, 815 to 1,399 um2 each) and the root
+(481 um2). In ``u_histogram`` bank 4 (453 um2) and ``u_mbist`` (309 um2)
+take the largest parts.
+
+The class table was made by ``scripts/area_accounting.py`` with the LEF files
+that ``make area-accounting`` passes, on each build's stage DEFs. The unit
+table was made by a short script outside the repository that reads the
+components and nets of the same DEFs and the cell sizes from the kit's LEF.
+The unit table does not trace the cells that repair removed, nor paths inside
+the partitions, which end at the partition pins. It does not explain why the
+routed slack of release 1.1 fell from the global route's estimate to
+-0.240 ns, nor why the divider started the global route 0.1 ns worse. The
+layout settings of the two releases were not compared, and the partition's
+own repair was not looked at.
