@@ -86,6 +86,7 @@
       "+test=histogram",
       "+test=axireset",
       "+test=bist",
+      "+test=bist_march",
       "+test=resets"
     ],
     "defines": [

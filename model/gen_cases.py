@@ -1399,7 +1399,8 @@ def build_edges():
         phase_backlog(case, end + 4000, 3)
         time = phase_bound_entries(case, end + 8000, 5)
         time = phase_late_bind(case, time + 1000, 6)
-        phase_parked_release(case, time + 1000, 7)
+        time = phase_parked_release(case, time + 1000, 7)
+        phase_block_binds(case, time + 1000, 9)
         if not case.hard_flags():
             return case
     return checked(case)
@@ -1574,18 +1575,7 @@ def phase_late_bind(case, begin, barrier):
         idles[1] += high[1]
     for cassette in range(CASSETTES):
         if cassette in words:
-            hits = []
-            waits = []
-            last = begin
-            for hit, idle in zip([marker(begin)] + words[cassette] + [marker(end)], [0] + idles[cassette] + [0]):
-                # keep a marker at least every 1000 ticks, as the front-end must
-                while hit.time - last > 1000:
-                    last += 1000
-                    hits.append(marker(last))
-                    waits.append(0)
-                hits.append(hit)
-                waits.append(idle)
-                last = hit.time
+            hits, waits = with_markers(words[cassette], idles[cassette], begin, end)
         else:
             hits = assemble([], begin, end)
             waits = None
@@ -1596,6 +1586,58 @@ def phase_late_bind(case, begin, barrier):
     case.wait_done(range(CASSETTES), total, timeout=20000)
     case.check_counters()
     return end
+
+
+def with_markers(words, idles, begin, end):
+    """Words with their idle cycles between markers at begin and end."""
+    hits = []
+    waits = []
+    last = begin
+    for hit, idle in zip([marker(begin)] + words + [marker(end)], [0] + idles + [0]):
+        # keep a marker at least every 1000 ticks, as the front-end must
+        while hit.time - last > 1000:
+            last += 1000
+            hits.append(marker(last))
+            waits.append(0)
+        hits.append(hit)
+        waits.append(idle)
+        last = hit.time
+    return hits, waits
+
+
+BLOCK_PERIOD = 512
+
+
+def phase_block_binds(case, begin, barrier):
+    """Late binds with both starts in one block of the link test, at every boundary and in every store entry."""
+    time = begin
+    for index, boundaries in enumerate(([0, 2, 4, 6], [1, 3, 5])):
+        # Each pair starts 100 ticks into a half block, so both clusters lie in one block of 1024 ticks.
+        first = (time + BLOCK_PERIOD - 1) // BLOCK_PERIOD * BLOCK_PERIOD + 100
+        # STORE rounds with the later cluster on the low side, then STORE on the high side, so that
+        # each side's later clusters take every store entry in turn.
+        rounds = [(0, first + BLOCK_PERIOD * k) for k in range(STORE)]
+        rounds += [(1, first + BLOCK_PERIOD * (STORE + k)) for k in range(STORE)]
+        end = rounds[-1][1] + 300
+        words = {cassette: [] for cassette in range(CASSETTES)}
+        idles = {cassette: [] for cassette in range(CASSETTES)}
+        for later_side, base in rounds:
+            low, high = late_bind_round(later_side, base)
+            for boundary in boundaries:
+                words[boundary] += low[0]
+                idles[boundary] += low[1]
+                words[boundary + 1] += high[0]
+                idles[boundary + 1] += high[1]
+        for cassette in range(CASSETTES):
+            hits, waits = with_markers(words[cassette], idles[cassette], time, end)
+            case.barrier([cassette], barrier + index)
+            case.send_words(cassette, hits, waits)
+        case.go(barrier + index)
+        total = case.collect()
+        case.wait_done(range(CASSETTES), total, timeout=20000)
+        time = end + 100
+    case.check_counters()
+    return time
 
 
 PARKED_ROUNDS = 2

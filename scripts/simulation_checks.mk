@@ -110,9 +110,13 @@ test-reset-check: $(SIMULATION_CHECKS)/reset_evr_top/registers.svh $(DELAYED_CEL
 	grep -F 'RESET FAIL: register dut.u_axi_slave/s_axi_rvalid' $(FAULTS)/reset/reset_check.log
 	@echo "test-reset-check: the check finds the register without reset and its unknown output"
 
-# Bit 5 of every single-port memory read stuck at zero
+# Bit 5 of every single-port memory read stuck at zero, then one read data bit held in a
+# single memory of each kind, a partition's hit buffer and a histogram bank
 test-bist-final: simulation-netlists $(DELAYED_CELLS)
 	mkdir -p $(FAULTS)/bist
 	python3 $(BIST_CASE)/stuck_bit.py $(one_port_memory) $(FAULTS)/bist/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 	$(call refute_check,$(FAULTS)/bist/bist_final.log,BIST FAIL: MBIST_STATUS 110 at the end,$(call bist_arguments,$(FAULTS)/bist/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(netlists_evr_top)))
-	@echo "test-bist-final: the check finds a stuck memory bit"
+	for kind in one_port two_port; do \
+		$(call refute_check,$(FAULTS)/bist/stuck_$$kind.log,BIST FAIL: MBIST_STATUS 110 at the end,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top)) +stuck=$$kind); \
+	done
+	@echo "test-bist-final: the check finds a stuck bit in every single-port memory, in one of them and in one two-port memory"

@@ -131,6 +131,24 @@ module bist_final_tb;
     tap_step(1'b0, 1'b0, bit_out);
   endtask
 
+  // Hold one read data bit of one memory, chosen by +stuck=one_port or +stuck=two_port.
+  // Port B of a histogram memory reads only in the test, so its fault shows in the second half.
+  task automatic inject_fault();
+    string kind;
+    if (!$value$plusargs("stuck=%s", kind)) begin
+      return;
+    end
+    if (kind == "one_port") begin
+      force dut.u_partition1.\u_hit_buffer0/u_sram/u_macro .A_DOUT[5] = 1'b0;
+      $display("bist: read data bit 5 of partition 1 hit buffer 0 held at 0");
+    end else if (kind == "two_port") begin
+      force dut.\u_histogram/g_bank[6].u_bank/u_sram/u_macro .B_DOUT[20] = 1'b1;
+      $display("bist: port B read data bit 20 of histogram bank 6 held at 1");
+    end else begin
+      fail($sformatf("+stuck=%s names no memory kind, where one_port or two_port is expected", kind));
+    end
+  endtask
+
   task automatic read_status(output logic [2:0] status);
     logic [31:0] value;
     tap_shift_dr(32'd0, 3, value);
@@ -177,6 +195,7 @@ module bist_final_tb;
     end
 
     // Start the test from the TAP
+    inject_fault();
     tap_shift_ir(IR_MBIST_START);
     tap_shift_dr(32'd1, 1, value);
     start_cycle = core_cycles;

@@ -1,6 +1,7 @@
 // Salalah-EVR top-level testbench
 `timescale 1ns/1ps
 `include "evr_params.vh"
+`include "evr_tb_memories.svh"
 
 module evr_tb;
 
@@ -308,6 +309,7 @@ module evr_tb;
   `include "evr_tb_streams.svh"
   `include "evr_tb_calls.svh"
   `include "evr_tb_workload.svh"
+  `include "evr_tb_march.svh"
 
   // Take a pair that leaves apart as its expected event, and expect the other half later.
   task automatic observe_split(input logic [63:0] word);
@@ -469,7 +471,7 @@ module evr_tb;
     trace_events = $test$plusargs("trace");
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($urandom(seed));
-    tck_running = test_name == "smoke" || test_name == "bist" || test_name == "resets";
+    tck_running = test_name == "smoke" || test_name == "bist" || test_name == "bist_march" || test_name == "resets";
     initialise_bench();
     progress($sformatf("start, core period %0.3f ns, seed %0d", core_period_ns, seed));
 
@@ -478,6 +480,8 @@ module evr_tb;
 
     if (test_name == "workload") begin
       run_workload();
+    end else if (test_name == "bist_march") begin
+      run_bist_march();
     end else begin
       load_case();
       run_script();

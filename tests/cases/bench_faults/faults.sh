@@ -59,5 +59,15 @@ run_fault enable_at_once enable rtl/evr_regs.v \
     "enable_in_effect <= enable_next;" \
     "event order: start" || failures=$((failures + 1))
 
+# Every engine ends its march after the first element, whose writes alone pass the compare.
+run_fault march_ends_early bist_march rtl/evr_mbist_engine.v \
+    "end else if (element == LAST_ELEMENT) begin" "end else if (element == 3'd0) begin" \
+    "whole marches, where one March C- of 5120 is due" || failures=$((failures + 1))
+
+# A mismatch is never recorded, so a stuck memory bit passes the test.
+run_fault failure_ignored bist_march rtl/evr_mbist_engine.v \
+    "fail <= 1'b1;" "fail <= 1'b0;" \
+    "MBIST_STATUS 010 at the end, where 110 is expected" || failures=$((failures + 1))
+
 echo "$failures faults passed unnoticed"
 [ "$failures" -eq 0 ]
