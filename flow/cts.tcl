@@ -150,6 +150,11 @@ foreach pin $scan_pins {
 }
 step_message "[llength $scan_pins] scan inputs split off the nets of clock sources"
 
+# Spread the clock buffers over the rail segments, ahead of the repairs, which then time the moved tree
+source $flow_dir/supply_reinforce.tcl
+spread_clock_buffers $clock_spread_reach
+estimate_parasitics -placement
+
 # Repair setup, then hold with a margin at both corners
 step_message "repair_timing setup"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -161,6 +166,11 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Widen the rail stacks that carry the most current while no signal wire is drawn
+set currents [stack_currents $supply_activity slow]
+lassign [widen_loaded_stacks $currents $stack_current_ratios $stack_widen_steps] single double
+step_message "rail stacks widened: $single by one column step, $double by two"
 save_stage 4_cts
 
 # Count clock nets over the fanout limit

@@ -75,6 +75,16 @@ set memory_clock_lead 0.1
 # the earliest memories set the skew through both levels at 0.710 ns.
 set memory_read_lead 0.25
 set memory_clock_delay_cell sg13g2_buf_4
+
+# Supply of the clock tree and the memories' read registers
+# A clock buffer may move this far (um) to a rail segment of its own
+set clock_spread_reach 20.0
+# Rail stacks that carry over the first multiple of their net's median current get a column step of
+# extra cuts on either side (um), and those over the second both steps. The current comes from the
+# placed cells at the switching activity given, as in a power virus.
+set supply_activity 0.5
+set stack_current_ratios {1.5 2.0}
+set stack_widen_steps {1.0 2.0}
 set memory_clock_step 0.12
 set memory_clock_max_buffers 12
 
