@@ -324,14 +324,14 @@ proc stack_boxes {net x y} {
   return $boxes
 }
 
-# Give every rail via stack of both supplies inside the windows (x1 y1 x2 y2 in um) a column of cuts
-# on either side below TopVia1, each joined by a Metal5 bar to the TopVia1 landing. Each column is
-# a group of its own, so that a stack beside a kept wire still gets the other. Returns the columns
-# added and those left out.
-proc widen_stacks {windows} {
+# Give every rail via stack of both supplies inside the windows (x1 y1 x2 y2 in um) columns of cuts
+# at the given offsets (um) on either side below TopVia1, each joined by a Metal5 bar to the TopVia1
+# landing. A column goes only where the net has no cut yet, since the flow widens the most loaded
+# stacks before routing. Each column is a group of its own, so that a stack beside a kept wire still
+# gets the others. Returns the columns added and those left out.
+proc widen_stacks {windows {offsets {1.0}}} {
   set block [ord::get_db_block]
   set metal5 [[ord::get_db_tech] findLayer Metal5]
-  set column_step [to_dbu 1.0]
   set half_width [to_dbu 0.35]
   set half_height [to_dbu 0.1]
   set added 0
@@ -339,11 +339,22 @@ proc widen_stacks {windows} {
   foreach net [list [$block findNet $::power_net] [$block findNet $::ground_net]] {
     set swire [odb::dbSWire_create $net ROUTED]
     set bottoms {}
+    set landings {}
     foreach box [supply_boxes $net] {
-      if {[$box isVia] && [[[box_via $box] getBottomLayer] getName] eq "Metal1"} {
-        lappend bottoms [$box getViaXY]
+      if {![$box isVia]} {
+        continue
+      }
+      switch [[[box_via $box] getBottomLayer] getName] {
+        Metal1 {lappend bottoms [$box getViaXY]}
+        Metal5 {dict set landings [join [$box getViaXY] " "] 1}
       }
     }
+    # Cut sites of the net, and the stacks that reach TopMetal1, which no added column does
+    set cut_sites {}
+    foreach bottom $bottoms {
+      dict set cut_sites [join $bottom " "] 1
+    }
+    set bottoms [lmap bottom $bottoms {expr {[dict exists $landings [join $bottom " "]] ? $bottom : [continue]}}]
     foreach bottom $bottoms {
       lassign $bottom x y
       set hot 0
@@ -369,7 +380,14 @@ proc widen_stacks {windows} {
         }
         lappend boxes $box
       }
-      foreach dx [list [expr {-$column_step}] $column_step] {
+      set columns {}
+      foreach offset $offsets {
+        lappend columns [expr {-[to_dbu $offset]}] [to_dbu $offset]
+      }
+      foreach dx $columns {
+        if {[dict exists $cut_sites "[expr {$x + $dx}] $y"]} {
+          continue
+        }
         begin_group
         foreach box $boxes {
           copy_box $swire $box $dx 0

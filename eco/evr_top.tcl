@@ -365,7 +365,7 @@ set hot_rows {
   1445.0 1290.0 1508.0 1515.0
   2190.0 1290.0 2253.0 1515.0
 }
-lassign [widen_stacks $hot_rows] columns left_out
+lassign [widen_stacks $hot_rows {1.0 2.0}] columns left_out
 step_message "$columns columns of cuts added beside the rail stacks in the hot rows, $left_out left out beside kept wires"
 
 step_message "$joined channel straps joined to the south ring, $closed ring lines closed, $extended TopMetal2 straps carried on to them"

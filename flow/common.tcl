@@ -269,3 +269,40 @@ proc matches_any {name patterns} {
   }
   return 0
 }
+
+# Band under the partitions that the supply ECO's fingers and plates take, in database units, with
+# the ECO's guard: from the inner ring line's south line to the first strap of the outer net over the
+# partitions
+proc eco_band_box {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set guard [to_dbu 3.0]
+  set lines {}
+  foreach name [list $::power_net $::ground_net] {
+    set net [$block findNet $name]
+    set lowest ""
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] < [$die dx] / 2} {
+          continue
+        }
+        if {$lowest eq "" || [$box yMin] < [$lowest yMin]} {
+          set lowest $box
+        }
+        lappend straps [$box yMin]
+      }
+    }
+    lappend lines [list [$lowest yMin] [$lowest yMax] [lsort -integer $straps]]
+  }
+  lassign [lsort -integer -index 0 $lines] outer inner
+  set band_bottom [expr {[lindex $inner 1] + [to_dbu 5.0]}]
+  set strap_bottom ""
+  foreach y [lindex $outer 2] {
+    if {$y > $band_bottom} {
+      set strap_bottom $y
+      break
+    }
+  }
+  return [list [$die xMin] [expr {$band_bottom - $guard}] [$die xMax] [expr {$strap_bottom + [to_dbu 1.0] + $guard}]]
+}

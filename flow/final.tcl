@@ -7,6 +7,16 @@ set corners {slow fast}
 set ::clock_tree_built 1
 load_stage_corners 5_2_detail_route $corners
 
+# Take off the routing reservation of the supply ECO's band
+set reservations 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] in {Metal5 TopMetal1}} {
+    odb::dbObstruction_destroy $obstruction
+    incr reservations
+  }
+}
+step_message "$reservations routing reservations taken off"
+
 # Fill the rows and tie every cell to the supplies
 step_message "filler_placement"
 filler_placement $filler_cells

@@ -50,6 +50,18 @@ if {$uses_partition} {
   step_message "$index diodes beside partition inputs without antenna figures or on nets across the die"
 }
 
+# Keep signal wires off Metal5 and TopMetal1 in the band under the partitions where the supply ECO
+# puts its TopMetal2 fingers and plates. Their guard keeps new supply shapes 3 um from kept wires on
+# the two layers below, and wires there left out 38 of the 49 fingers. The final stage takes the
+# reservation off again.
+if {$uses_partition} {
+  set reserve [eco_band_box]
+  foreach layer {Metal5 TopMetal1} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] {*}$reserve
+  }
+  step_message "signal wires kept off Metal5 and TopMetal1 from ([to_um [lindex $reserve 0]], [to_um [lindex $reserve 1]]) to ([to_um [lindex $reserve 2]], [to_um [lindex $reserve 3]]) um"
+}
+
 # Route with capacity held back for the detailed route
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
