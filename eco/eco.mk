@@ -56,3 +56,8 @@ $(BUILD)/%_eco/final.gds: $(BUILD)/%_eco/6_final.odb
 		-rd seal_file= -rd out_file=$(realpath $(@D))/final.gds -rd tech_file=$(@D)/final.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/final_gds.log
 	cp $(@D)/6_final.def $(@D)/final.def
+
+# Goals of the ECO's sign-off from the start's whole run: every slack figure, the clock skew and the peak
+.PHONY: eco-goals
+eco-goals:
+	python3 scripts/eco_goals.py --start $(BUILD)/signoff/evr_top/report.json --config signoff/evr_top_eco.toml

@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""ECO goals from the start's sign-off"""
+
+import argparse
+import json
+import math
+import re
+import sys
+
+
+def figure_value(figures, name):
+    entry = figures.get(name)
+    if isinstance(entry, dict):
+        entry = entry.get("value")
+    if not isinstance(entry, (int, float)):
+        sys.exit(f"eco-goals: the start's report has no figure {name}")
+    return float(entry)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="report.json of the start's whole sign-off run")
+    parser.add_argument("--config", required=True, help="ECO configuration whose goals are renewed")
+    args = parser.parse_args()
+
+    with open(args.start) as stream:
+        report = json.load(stream)
+    if report.get("verdict") != "PASS":
+        sys.exit(f"eco-goals: the start's run says {report.get('verdict')}, not PASS")
+    figures = report.get("figures", {})
+    with open(args.config) as stream:
+        text = stream.read()
+
+    # Each slack goal keeps the start's figure as its floor
+    renewed = 0
+
+    def slack_goal(match):
+        nonlocal renewed
+        renewed += 1
+        # Rounded down, so that a figure equal to the start's passes
+        value = math.floor(figure_value(figures, match.group(2)) * 1e6) / 1e6
+        return f'{match.group(1)}min = {value:.6f}'
+
+    text = re.sub(r'(figure = "((?:setup|hold)_slack_\w+_ns)"\n)min = [-0-9.]+', slack_goal, text)
+    if renewed == 0:
+        sys.exit("eco-goals: no slack goal found in the configuration")
+
+    # The clock skew of the level's own tree no worse than at the start
+    skew = math.ceil(figure_value(figures, "clock_skew_ns") * 1e4) / 1e4
+    text, count = re.subn(r'(figure = "clock_skew_ns"\n)max = [-0-9.]+', rf'\g<1>max = {skew:.4f}', text)
+    if count != 1:
+        sys.exit("eco-goals: no clock skew goal found in the configuration")
+
+    # The worse rail's peak lower than the start's
+    drop = figure_value(figures, "ir_drop_mv")
+    text, count = re.subn(r'value = "[0-9.]+ - ir_drop_mv"', f'value = "{drop:.3f} - ir_drop_mv"', text)
+    text, notes = re.subn(r"below the start's [0-9.]+ mV", f"below the start's {drop:.3f} mV", text)
+    if count != 1 or notes != 1:
+        sys.exit("eco-goals: no lowered-drop goal found in the configuration")
+
+    with open(args.config, "w") as stream:
+        stream.write(text)
+    print(f"eco-goals: {renewed} slack goals, clock skew {skew:.4f} ns and the start's peak of {drop:.3f} mV "
+          f"from {args.start}")
+
+
+if __name__ == "__main__":
+    main()
