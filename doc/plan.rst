@@ -434,6 +434,28 @@ vias and by spreading clock buffers. The four instances share one grid, so a
 fix goes into the partition, and it must lose no timing. Keep IR maps from
 before and after the fixes.
 
+A cell draws its current along its Metal1 rail to the two nearest via stacks
+of its net, and a stack of two cut columns from Metal1 to TopMetal1 measures
+42 ohm (20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1). In the partition,
+whose supply pins are the TopMetal1 straps, these cuts make almost the whole
+drop, and at the top the worst spots are rail pieces in the memory column
+gaps with one stack per net (``runs/ir/hotspots``). Both levels therefore
+reinforce their rails in the clock tree stage, before any signal wire is
+drawn, so that the router routes around the new shapes:
+
+- Each clock buffer moves up to 20 um to a rail segment, the stretch of a
+  rail between two stacks of its net, that holds no other clock buffer.
+- The router's own static analysis of the placed cells, with every net
+  switching at 0.5 per cycle, gives each stack's current. A stack over 1.5
+  times its net's median gets a column of cuts 1 um to either side, and one
+  over 2 times a second column at 2 um, each joined by a Metal5 bar. Three
+  columns cut a stack to 14 ohm and five to 8.4 ohm.
+
+At the top, the routing layers under the supply ECO's TopMetal2 fingers and
+plates (Metal5 and TopMetal1, from the inner ring line to the first strap over
+the partitions) are kept free of signal wires until the final stage, so that
+the ECO can add every finger and plate.
+
 Test plan
 ---------
 

@@ -77,8 +77,11 @@ set sync_first_stage_patterns {*sync*/sync_stage1*}
 set scan_enable_max_fanout 8
 
 # Placement
-# A buffer every millimetre, and 10% under the slew and capacitance limits for the routed wires
-set max_wire_length 1000
+# A buffer every 600 um, and 10% under the slew and capacitance limits for the routed wires. With a
+# buffer every millimetre, the scan outputs of the westmost partition crossed the die to the east
+# edge on Metal5 stretches of up to 1.4 mm behind a single inverter, and held the least setup slack
+# through both levels.
+set max_wire_length 600
 set electrical_margin 10
 set place_density 0.70
 set initial_place_density 0.70
@@ -102,6 +105,10 @@ set antenna_margin 30
 # Partition inputs on nets that span more than this (um, half perimeter of the pins' cells) get a diode
 set antenna_net_span 1000.0
 
-# Repair after routing
-set route_setup_margin 0.1
-set route_hold_margin 0.02
+# Repair after routing. The flow's extraction leaves out the cut resistance, and sign-off's reading of
+# the long port paths across the die, with a via stack at every repeater, came up to 0.134 ns worse, so
+# the routed wires keep 0.25 ns.
+set route_setup_margin 0.25
+# The flat check counts the port budgets from the mean clock arrival of both levels' registers, and
+# there the hold of a scan input read 0.037 ns less than in the top alone, so hold keeps 0.1 ns here.
+set route_hold_margin 0.1
