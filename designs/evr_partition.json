@@ -69,7 +69,6 @@
       "+test=histogram",
       "+test=axireset",
       "+test=bist",
-      "+test=bist_march",
       "+test=resets"
     ],
     "defines": [

@@ -78,11 +78,13 @@ reset-check: $(foreach level,$(LEVELS),$(SIMULATION_CHECKS)/reset_$(level)/regis
 	@echo "reset-check: evr_top"
 	$(call run_check,$(SIMULATION_CHECKS)/reset_check_evr_top.log,RESET PASS,$(call reset_arguments,evr_top,$(netlists_evr_top)))
 
-# Memory BIST from the TAP, at the top
-bist_arguments = $(call gate_models,$(1)) $(2) tb/bist_final_tb.sv --top bist_final_tb --seed 1
+# Memory BIST from the TAP, at the top, with the memory watchers bound to the macros
+# by the bind files: $(call bist_arguments,single-port core model,netlists,bind files)
+BIST_BINDS := tb/evr_tb_bind.sv
+bist_arguments = $(call gate_models,$(1)) $(2) +incdir+tb tb/bist_final_tb.sv $(3) --top bist_final_tb --seed 1
 
 bist-final: simulation-netlists $(DELAYED_CELLS)
-	$(call run_check,$(SIMULATION_CHECKS)/bist_final.log,BIST PASS,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top)))
+	$(call run_check,$(SIMULATION_CHECKS)/bist_final.log,BIST PASS,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top),$(BIST_BINDS)))
 
 # Faulty inputs, each derived from the real netlists or models at run time
 FAULTS := $(SIMULATION_CHECKS)/faults
@@ -111,12 +113,16 @@ test-reset-check: $(SIMULATION_CHECKS)/reset_evr_top/registers.svh $(DELAYED_CEL
 	@echo "test-reset-check: the check finds the register without reset and its unknown output"
 
 # Bit 5 of every single-port memory read stuck at zero, then one read data bit held in a
-# single memory of each kind, a partition's hit buffer and a histogram bank
+# single memory of each kind, a partition's hit buffer and a histogram bank. Then the two-port
+# memories left without watchers, and the single-port memories kept out of the march.
 test-bist-final: simulation-netlists $(DELAYED_CELLS)
 	mkdir -p $(FAULTS)/bist
 	python3 $(BIST_CASE)/stuck_bit.py $(one_port_memory) $(FAULTS)/bist/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-	$(call refute_check,$(FAULTS)/bist/bist_final.log,BIST FAIL: MBIST_STATUS 110 at the end,$(call bist_arguments,$(FAULTS)/bist/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(netlists_evr_top)))
+	$(call refute_check,$(FAULTS)/bist/bist_final.log,BIST FAIL: MBIST_STATUS 110 at the end,$(call bist_arguments,$(FAULTS)/bist/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(netlists_evr_top),$(BIST_BINDS)))
 	for kind in one_port two_port; do \
-		$(call refute_check,$(FAULTS)/bist/stuck_$$kind.log,BIST FAIL: MBIST_STATUS 110 at the end,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top)) +stuck=$$kind); \
+		$(call refute_check,$(FAULTS)/bist/stuck_$$kind.log,BIST FAIL: MBIST_STATUS 110 at the end,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top),$(BIST_BINDS)) +stuck=$$kind); \
 	done
 	@echo "test-bist-final: the check finds a stuck bit in every single-port memory, in one of them and in one two-port memory"
+	$(call refute_check,$(FAULTS)/bist/one_kind.log,BIST FAIL: the watchers found 8 single-port and 0 two-port memories with 8 ports,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top),$(BIST_CASE)/one_kind_bind.sv))
+	$(call refute_check,$(FAULTS)/bist/quiet_one_port.log,saw 0 accesses and 0 whole marches,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top),$(BIST_BINDS) $(BIST_CASE)/quiet_one_port.sv))
+	@echo "test-bist-final: the check finds memories without a watcher and memories that miss the march"

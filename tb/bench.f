@@ -36,3 +36,4 @@ rtl/evr_tap.v
 rtl/evr_time_order.v
 rtl/evr_top.v
 tb/evr_tb.sv
+tb/evr_tb_bind.sv

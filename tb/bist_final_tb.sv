@@ -1,5 +1,6 @@
 // Memory BIST from the test access port on the final netlist
 `timescale 1ns/1ps
+`include "evr_tb_memories.svh"
 
 module bist_final_tb;
 
@@ -12,6 +13,9 @@ module bist_final_tb;
   localparam int MINIMUM_RUN_CYCLES = 10240;
   localparam int TIMEOUT_CYCLES = 40000;
   localparam int POLL_CYCLES = 200;
+  localparam int MEMORIES_ONE_PORT = 8;
+  localparam int MEMORIES_TWO_PORT = 8;
+  localparam int MEMORY_PORTS = MEMORIES_ONE_PORT + 2 * MEMORIES_TWO_PORT;
 
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_MBIST_START = 4'h8;
@@ -133,20 +137,74 @@ module bist_final_tb;
 
   // Hold one read data bit of one memory, chosen by +stuck=one_port or +stuck=two_port.
   // Port B of a histogram memory reads only in the test, so its fault shows in the second half.
-  task automatic inject_fault();
+  task automatic inject_fault(output bit injected);
     string kind;
+    string memory;
+    injected = 1'b0;
     if (!$value$plusargs("stuck=%s", kind)) begin
       return;
     end
     if (kind == "one_port") begin
-      force dut.u_partition1.\u_hit_buffer0/u_sram/u_macro .A_DOUT[5] = 1'b0;
-      $display("bist: read data bit 5 of partition 1 hit buffer 0 held at 0");
+      memory = "partition 1 hit buffer 0";
     end else if (kind == "two_port") begin
-      force dut.\u_histogram/g_bank[6].u_bank/u_sram/u_macro .B_DOUT[20] = 1'b1;
-      $display("bist: port B read data bit 20 of histogram bank 6 held at 1");
+      memory = "histogram bank 6";
     end else begin
       fail($sformatf("+stuck=%s names no memory kind, where one_port or two_port is expected", kind));
+      return;
     end
+    if (!watched(memory) && !watched({memory, " port A"})) begin
+      fail($sformatf("no watcher is bound to %s, so its fault cannot be held", memory));
+      return;
+    end
+    evr_tb_memories::inject(memory);
+    injected = 1'b1;
+    $display("bist: a read data bit of %s held by its watcher", memory);
+  endtask
+
+  function automatic bit watched(input string port);
+    foreach (evr_tb_memories::ports[i]) begin
+      if (evr_tb_memories::ports[i] == port) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Require the watchers at every memory port
+  task automatic check_watchers();
+    $display("bist: watchers at %0d single-port and %0d two-port memories, %0d ports",
+             evr_tb_memories::one_port_memories, evr_tb_memories::two_port_memories,
+             evr_tb_memories::ports.size());
+    if (evr_tb_memories::one_port_memories != MEMORIES_ONE_PORT ||
+        evr_tb_memories::two_port_memories != MEMORIES_TWO_PORT ||
+        evr_tb_memories::ports.size() != MEMORY_PORTS) begin
+      fail($sformatf({"the watchers found %0d single-port and %0d two-port memories with %0d ports, ",
+                      "where %0d, %0d and %0d exist"}, evr_tb_memories::one_port_memories,
+                     evr_tb_memories::two_port_memories, evr_tb_memories::ports.size(), MEMORIES_ONE_PORT,
+                     MEMORIES_TWO_PORT, MEMORY_PORTS));
+    end
+  endtask
+
+  // Every access must be in order, and without a fault every port must see one whole march
+  task automatic check_marches(input bit injected);
+    int whole;
+    whole = 0;
+    foreach (evr_tb_memories::ports[i]) begin
+      string port;
+      port = evr_tb_memories::ports[i];
+      if (evr_tb_memories::first_error[port] != "") begin
+        fail({"march: ", evr_tb_memories::first_error[port]});
+      end else if (evr_tb_memories::marches[port] == 1 &&
+                   evr_tb_memories::accesses[port] == evr_tb_memories::MARCH_ACCESSES) begin
+        whole++;
+      end else if (!injected) begin
+        fail($sformatf("march: %s saw %0d accesses and %0d whole marches, where one March C- of %0d is due", port,
+                       evr_tb_memories::accesses[port], evr_tb_memories::marches[port],
+                       evr_tb_memories::MARCH_ACCESSES));
+      end
+    end
+    $display("bist: %0d of %0d memory ports saw one whole March C- in order", whole,
+             evr_tb_memories::ports.size());
   endtask
 
   task automatic read_status(output logic [2:0] status);
@@ -163,6 +221,7 @@ module bist_final_tb;
     longint done_cycle;
     longint last_running_cycle;
     int running_polls;
+    bit injected;
 
     $timeformat(-9, 1, " ns", 0);
 
@@ -174,6 +233,7 @@ module bist_final_tb;
     jtag_trst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(negedge core_clk);
     $display("bist: resets released, histogram clear done at %t", $realtime);
+    check_watchers();
 
     // Leave Test-Logic-Reset once the release has passed its synchronizer
     tap_step(1'b1, 1'b0, ignored);
@@ -195,7 +255,9 @@ module bist_final_tb;
     end
 
     // Start the test from the TAP
-    inject_fault();
+    inject_fault(injected);
+    evr_tb_memories::start_pass();
+    evr_tb_memories::watching = 1'b1;
     tap_shift_ir(IR_MBIST_START);
     tap_shift_dr(32'd1, 1, value);
     start_cycle = core_cycles;
@@ -250,10 +312,13 @@ module bist_final_tb;
         fail($sformatf("hit ports %b after the test, where every disabled port is ready again", hit_ready));
       end
     end
+    evr_tb_memories::watching = 1'b0;
+    evr_tb_memories::inject("");
+    check_marches(injected);
 
     if (errors == 0) begin
-      $display("BIST PASS: March C- started from the TAP passed on every memory in %0d cycles",
-               done_cycle - start_cycle);
+      $display("BIST PASS: March C- started from the TAP passed on every memory in %0d cycles, %0d ports whole",
+               done_cycle - start_cycle, MEMORY_PORTS);
     end else begin
       $error("BIST FAIL: %0d errors", errors);
     end

@@ -372,8 +372,3 @@ module evr_tb_watch_two_port (
   end
 
 endmodule
-
-// Bind the watchers to the macros, because a flattened copy of the design, as the mutant check
-// simulates, keeps the macros as instances but not the wrappers around them.
-bind RM_IHPSG13_1P_512x64_c2_bm_bist evr_tb_watch_one_port u_watch (.*);
-bind RM_IHPSG13_2P_512x32_c2_bm_bist evr_tb_watch_two_port u_watch (.*);
