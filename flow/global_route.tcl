@@ -62,6 +62,32 @@ if {$uses_partition} {
   step_message "signal wires kept off Metal5 and TopMetal1 from ([to_um [lindex $reserve 0]], [to_um [lindex $reserve 1]]) to ([to_um [lindex $reserve 2]], [to_um [lindex $reserve 3]]) um"
 }
 
+# Give each input port of the partition a diode beside its pin, so that its abstract carries diffusion
+# on every input. At the top a Metal3 wire of 376 um into a partition input, whose diode the router
+# joined only through Metal5, broke the ratio at sign-off (412 against 200) where the router's own
+# check passed it.
+if {!$uses_partition} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set index 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$port getName] eq $scan_clock_port} {
+      continue
+    }
+    set box [$port getBBox]
+    set diode [odb::dbInst_create $block $diode_master input_antenna_$index]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr index
+  }
+  connect_supplies
+  detailed_placement
+  check_placement -verbose
+  step_message "$index diodes beside the input ports"
+}
+
 # Route with capacity held back for the detailed route
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
