@@ -462,7 +462,11 @@ def match_wire(candidates, x0, y0, x1, y1):
 
 
 def nearest_row(lower_nodes, x, y, radius):
-    """Via row whose two nodes lie nearest a via or cut, within the merge radius on each layer."""
+    """Via row with a node nearest a via or cut, and both nodes within the merge radius.
+
+    The analysis puts one node of a via row at the via and may move the other to a node of the
+    layer nearby, so the nearer node decides, and the sum of both distances breaks a tie.
+    """
     best = None
     for column in range(x // radius - 1, x // radius + 2):
         for row in range(y // radius - 1, y // radius + 2):
@@ -472,8 +476,8 @@ def nearest_row(lower_nodes, x, y, radius):
                     continue
                 for upper in uppers:
                     high = math.hypot(upper[0] - x, upper[1] - y)
-                    if high <= radius and (best is None or low + high < best[0]):
-                        best = (low + high, (lower, upper))
+                    if high <= radius and (best is None or (min(low, high), low + high) < best[0]):
+                        best = ((min(low, high), low + high), (lower, upper))
     return best[1] if best else None
 
 
