@@ -96,85 +96,85 @@ reason = "the ECO adds straps, vias and cuts to the supply grid and reroutes the
 figure = "ir_drop_pct"
 max = 1.0
 
-# The worse rail's peak below the start's 6.146 mV. Sign-off gives the peak of each rail only as an item
+# The worse rail's peak below the start's 4.971 mV. Sign-off gives the peak of each rail only as an item
 # (drop/VDD, drop/VSS), so the peaks of both rails are compared in the run record.
 [[goal]]
 figure = "ir_drop_lowered_mv"
-value = "6.146 - ir_drop_mv"
+value = "4.971 - ir_drop_mv"
 min = 0.001
 
 # Setup and hold slack in every mode and corner no lower than at the start
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.209483
+min = 0.296904
 
 [[goal]]
 figure = "hold_slack_func_slow_1p08V_125C_ns"
-min = 0.244744
+min = 0.326270
 
 [[goal]]
 figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 1.703146
+min = 1.593926
 
 [[goal]]
 figure = "hold_slack_func_typ_1p20V_25C_ns"
-min = 0.152738
+min = 0.188509
 
 [[goal]]
 figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 2.362705
+min = 2.307215
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.079172
+min = 0.108759
 
 [[goal]]
 figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 4.249099
+min = 4.127624
 
 [[goal]]
 figure = "hold_slack_shift_slow_1p08V_125C_ns"
-min = 0.244740
+min = 0.326270
 
 [[goal]]
 figure = "setup_slack_shift_typ_1p20V_25C_ns"
-min = 4.439578
+min = 4.368445
 
 [[goal]]
 figure = "hold_slack_shift_typ_1p20V_25C_ns"
-min = 0.152711
+min = 0.188509
 
 [[goal]]
 figure = "setup_slack_shift_fast_1p32V_m40C_ns"
-min = 4.555288
+min = 4.519306
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.079171
+min = 0.108759
 
 [[goal]]
 figure = "setup_slack_mbist_slow_1p08V_125C_ns"
-min = 0.209483
+min = 0.296904
 
 [[goal]]
 figure = "hold_slack_mbist_slow_1p08V_125C_ns"
-min = 0.244744
+min = 0.326270
 
 [[goal]]
 figure = "setup_slack_mbist_typ_1p20V_25C_ns"
-min = 1.703146
+min = 1.593926
 
 [[goal]]
 figure = "hold_slack_mbist_typ_1p20V_25C_ns"
-min = 0.152738
+min = 0.188509
 
 [[goal]]
 figure = "setup_slack_mbist_fast_1p32V_m40C_ns"
-min = 2.362705
+min = 2.307215
 
 [[goal]]
 figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
-min = 0.079172
+min = 0.108759
 
 # Clock insertion delay and skew of the level's own tree, no worse than at the start. This skew counts
 # the AXI divider register, the source of axi_clk, which the plan leaves out. The limits of 5.1 ns and
@@ -185,4 +185,4 @@ max = 5.1
 
 [[goal]]
 figure = "clock_skew_ns"
-max = 1.2778
+max = 0.8076
