@@ -352,6 +352,69 @@ noted.
      - 11 / 1,792
      - 0
      - 3,751 x 1,864 um
+   * - 33
+     - partition
+     - clock buffers spread; rail stacks under every clock buffer and beside
+       the memories widened, 2,251 of them (IR, attempt 1)
+     - global route
+     - +0.117
+     - 0
+     - +0.100 (fast)
+     - 157
+     - --
+     - 900 x 1,111 um
+   * - 34
+     - both
+     - the 632 partition and 2,520 top stacks of most current widened
+       instead; the ECO's band reserved (IR, attempt 2)
+     - sign-off (slack)
+     - +0.238 / +0.074
+     - 0
+     - +0.082 / +0.072
+     - 33 / --
+     - 0
+     - 3,751 x 1,864 um
+   * - 35
+     - top
+     - routed wires keep 0.25 ns of setup (IR, attempt 2)
+     - sign-off (slack)
+     - +0.216
+     - 0
+     - +0.072
+     - --
+     - 0
+     - 3,751 x 1,864 um
+   * - 36
+     - top
+     - a buffer every 600 um (IR, attempt 3)
+     - sign-off (slack)
+     - +0.399
+     - 0
+     - +0.105
+     - 1,496
+     - 0
+     - 3,751 x 1,864 um
+   * - 37
+     - top
+     - routed wires keep 0.1 ns of hold (IR, attempt 3)
+     - sign-off (slack)
+     - +0.399
+     - 0
+     - +0.109
+     - 1,496
+     - 0
+     - 3,751 x 1,864 um
+   * - 38
+     - both
+     - a diode beside each of the partition's input ports, after sign-off's
+       antenna check failed run 37's top (release 1.2)
+     - sign-off (slack)
+     - +0.272 / +0.297
+     - 0
+     - +0.058 / +0.109
+     - 36 / 1,314
+     - 0
+     - 3,751 x 1,864 um
 
 Hold is negative at every placement because the clocks are still ideal and
 hold is repaired after the clock tree. Runs 8 to 15, 18, 20 and 21 give hold at the fast
@@ -382,3 +445,6 @@ Records
   utilization at RTL freeze, by unit and by class.
 - ``partition_timing_gap.rst``: where the flow's and sign-off's timings of
   the routed partition part.
+- ``ir_eco.rst``, section Release 1.2: runs 33 to 38, the power virus's hot
+  spots, the clock buffer spreading, the widened stacks, the reserved ECO
+  band and their timing.
