@@ -105,10 +105,11 @@ changed. A run marked open has not landed yet.
        within 0.1 ns. With derates and 0.3 ns of skew it comes to 7.53 ns.
        The top's share is now wire only, straight across a channel since the
        link ports moved to the partitions' side edges.
-     - ``make flat-timing`` on run 32 (release 1.1): the worst of the six
-       merge directions has +1.410 ns of setup at the slow corner and
-       +0.417 ns of hold at the fast one, and the partition clock pins lie
-       within 0.031 ns
+     - ``make flat-timing`` on run 38 (release 1.2): the worst of the six
+       merge directions has +1.405 ns of setup at the slow corner and
+       +0.358 ns of hold at the fast one, on the worse of the flow's and
+       sign-off's extraction, and the partition clock pins lie within
+       0.036 ns
    * - D9
      - An update read 1000 in cycle 3, a clear wrote 0 through port A in
        cycle 4, and the update wrote 1001 through port B in cycle 5, so the

@@ -9,8 +9,8 @@ block. It takes one 1.2 V supply and three clocks. The ports and registers are
 specified in the Interface document, and the structure behind them in the
 Plan.
 
-The figures taken from the layout come from the release 1.1 run of ``make
-signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit ``da9187a``
+The figures taken from the layout come from the release 1.2 run of ``make
+signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit ``f8ef98b``
 with 4 threads, whose top after the power ECO (``evr_top_eco``) is what
 ``make handoff`` collects. Section Sources of the figures names the source of
 each.
@@ -157,11 +157,13 @@ VSS   South  395.360, 1,175.360, 1,895.360, 2,675.360, 3,395.360
 ====  =====  ===================================================================
 
 The power at the virus workload (the testbench run ``workload``, at the
-typical corner) is 53.3 mW for the top's own cells and memories and 27.6 mW
-for each partition, 163.6 mW in all. At 1.25 times that power each rail
-carries 170 mA, or 17.0 mA a tap if the ten taps share it evenly. The share
+typical corner) is 53.5 mW for the top's own cells and memories and 27.6 mW
+for each partition, 163.9 mW in all. At 1.25 times that power each rail
+carries 171 mA, or 17.1 mA a tap if the ten taps share it evenly. The share
 follows your grid and the load near each tap, so some taps carry more. A 30 um
-TopMetal2 tap is good for 480 mA at the kit's 16 mA/um.
+TopMetal2 tap is good for 480 mA at the kit's 16 mA/um. Inside the block, no
+supply segment or cut carries more than 0.377 of the kit's limit at 1.25
+times the virus power (``make current-density``).
 
 TopMetal2 carries supply only. The block uses it for the ring, for horizontal
 straps 24 um wide at a 75 um pitch across the whole die, and for the taps, and
@@ -210,10 +212,10 @@ Clocks
      - Asynchronous to the others
 
 The insertion delay from the ``core_clk`` pin to the registers and memories of
-both levels is 2.08 to 2.73 ns at the slow corner and 0.83 to 1.08 ns at the
+both levels is 2.07 to 2.75 ns at the slow corner and 0.91 to 1.17 ns at the
 fast corner, against the specification's limit of 5.1 ns, and the skew
-through both levels is 0.650 ns and 0.246 ns against 0.7 ns. The AXI divider
-register, which makes ``axi_clk``, takes its clock at 1.24 ns (slow) and is
+through both levels is 0.682 ns and 0.260 ns against 0.7 ns. The AXI divider
+register, which makes ``axi_clk``, takes its clock at 1.65 ns (slow) and is
 left out of these figures. The port budgets below count from the block's mean
 clock arrival at its registers. Balance your tree so that
 the front-end and link blocks, which drive the hit ports and take the event
@@ -366,9 +368,9 @@ These views rest on estimates.
        as the kit ships them.
    * - Power and IR maps
      - The workload's activity comes from simulation without cell delays, so
-       glitch power is left out. The top's analysis sees no current in the
-       partitions, whose views carry no power, and each partition is
-       analysed on its own.
+       glitch power is left out. The top's analysis draws each partition's
+       power, from its own sign-off run, through the partition's supply pins,
+       and each partition is analysed on its own.
    * - GDS
      - No metal fill is drawn, so density is left to the chip's fill.
 
@@ -388,7 +390,7 @@ Sources of the figures
      - ``make clock-insertion`` on the ECO'd top and the partition, as
        ``make signoff`` runs it (earliest and latest sinks in its report)
    * - IR at the taps
-     - Sign-off's IR check of ``evr_top_eco`` (5.57 mV ``VDD``, 5.66 mV
+     - Sign-off's IR check of ``evr_top_eco`` (4.03 mV ``VDD``, 4.37 mV
        ``VSS`` at the workload's power), ``runs/ir_eco.rst``
    * - Scan chain lengths
      - ``scan_chains.rpt`` of both levels, and ``make scan-shift`` on the

@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_OPTIONS=--record`` rebuilt both levels and the top's
+supply ECO from a clean checkout of commit ``f8ef98b`` on 4 threads in 39
+minutes, and passed the whole sign-off of the three configurations and every
+project check. ``make release`` then ran ``signoff run --release`` on the
+three configurations of that build. Every release bar passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS evr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS evr_top_eco: 32 passed; not applicable: rebuilt, faults
+
+An earlier clean run of commit ``bd42600`` rebuilt identical final DEFs and
+passed the partition and the top, and failed only the ECO's goals, which
+still held release 1.1's start figures. ``make eco-goals`` renewed them from
+that run's sign-off of the top, and commit ``f8ef98b`` carries them.
+
+================================  ==============  ==============  ==============
+Figure                            evr_partition   evr_top         evr_top_eco
+================================  ==============  ==============  ==============
+Die (um2)                         1,000,188       6,989,617       6,989,617
+Setup, worst (ns)                 +0.272          +0.297          +0.297
+Hold, worst (ns)                  +0.058          +0.109          +0.109
+Power at the workload (mW)        27.6            163.9           163.9
+IR, worse rail (mV)               0.503           4.97            4.37
+================================  ==============  ==============  ==============
+
 Release 1.1
 -----------
 
