@@ -111,10 +111,15 @@ $(BUILD)/evr_top/4_cts.odb: $(foreach corner,slow fast,$(BUILD)/evr_partition/ev
 $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/4_cts.odb flow/global_route.tcl $(LATE_COMMON)
 	$(call run_stage,$*,,5_1_global_route,global_route)
 
-# Where the extracted wires still miss timing, the second script repairs them and routes the changed nets
+# At the top, the second script sizes the leaf buffers of the partition clock pins on the extracted
+# wires. Where the extracted wires still miss timing, the last script repairs them and routes the
+# changed nets.
 $(BUILD)/%/5_2_detail_route.odb: $(BUILD)/%/5_1_global_route.odb flow/detail_route.tcl flow/route_repair.tcl $(LATE_COMMON)
 	$(call run_stage,$*,,5_2_detail_route,detail_route)
+	$(if $(filter evr_top,$*),$(call run_stage,$*,,5_2_clock_balance,clock_balance))
 	$(call run_stage,$*,,5_2_route_repair,route_repair)
+
+$(BUILD)/evr_top/5_2_detail_route.odb: flow/clock_balance.tcl
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_detail_route.odb flow/final.tcl $(LATE_COMMON)
 	$(call run_stage,$*,,6_final,final)

@@ -293,7 +293,13 @@ Clock plan
 centre. The trunk runs south through that gap to the south band, and a
 balanced tree there splits it to the four partition clock pins at the centres
 of the partitions' north edges (x = 465, 1,405, 2,345 and 3,285 um). The four
-pins are balanced within 0.1 ns. Each partition builds its tree from that pin,
+pins are balanced within 0.1 ns. The tree builder balances them on placement
+estimates, and the routed wires move them apart (0.134 ns in the first build of
+release 1.3, with the spare cells placed). Each pin hangs alone on a leaf buffer
+of the tree, so after detailed routing the flow sizes those four leaf buffers
+on the extracted wires of both corners (``flow/clock_balance.tcl``) until the
+late arrivals lie within 0.05 ns, and the router wires them again ahead of the
+timing repair after routing. Each partition builds its tree from that pin,
 and its timing views give the latency to the top. The registers and SRAMs of
 the top are balanced to the pin latency plus that partition latency. Insertion
 is held to 5.1 ns so that it matches the front-end and link blocks.

@@ -98,6 +98,11 @@ set check_top_layer TopMetal1
 set hold_margin 0.1
 set setup_margin 0.15
 
+# The partition clock pins are sized on the routed wires (flow/clock_balance.tcl) once their late
+# arrivals spread by more than this at either corner, well under the limit of 0.1 ns, since sign-off's
+# extraction and the flat timing of both levels read them apart from the flow's
+set partition_clock_spread_target 0.05
+
 # Global route
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # Antenna ratios kept 30% under the limit, for the wires that the detailed route adds or moves
