@@ -16,17 +16,22 @@ set block [ord::get_db_block]
 step_message "read [env_or START_DIR build/evr_top_eco]/6_final.odb"
 
 # Nets on the start's setup paths within the margin of its worst slack, at each corner, which stay
-# where they are unless the ECO changes them
+# where they are unless the ECO changes them, each with its least slack over the corner's worst. The
+# keys are the database's net names, which escape the hierarchy's separators and brackets.
 set critical_nets [dict create]
 foreach corner $corners {
   set first [find_timing_paths -path_delay max -scene $corner -group_path_count 1]
   set worst [get_property [lindex $first 0] slack]
   foreach path [find_timing_paths -path_delay max -scene $corner -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max [expr {$worst + $patch_critical_margin}]] {
+    set over [expr {[get_property $path slack] - $worst}]
     foreach point [get_property $path points] {
       set net [get_nets -quiet -of_objects [get_property $point pin]]
       if {$net ne ""} {
-        dict set critical_nets [get_full_name $net] 1
+        set name [[sta::sta_to_db_net $net] getName]
+        if {![dict exists $critical_nets $name] || [dict get $critical_nets $name] > $over} {
+          dict set critical_nets $name $over
+        }
       }
     }
   }
@@ -538,12 +543,24 @@ proc buffer_loads {net loads kind place new_name} {
 }
 
 # Tap each base net whose new loads lie far from its pins, or that would exceed the fanout limit,
-# through a spare buffer beside its driver, so that the base's own paths keep their load
+# through a spare buffer beside its driver, so that the base's own paths keep their load. Critical
+# nets come first, the least slack first, so that they take the spares nearest their drivers.
 set tapped 0
+set critical_keys {}
+set other_keys {}
 foreach key [lsort [dict keys $net_cells]] {
   if {![string match base:* $key]} {
     continue
   }
+  set name [string range $key 5 end]
+  if {[dict exists $critical_nets $name]} {
+    lappend critical_keys [list $key [dict get $critical_nets $name]]
+  } else {
+    lappend other_keys $key
+  }
+}
+set tap_order [concat [lmap entry [lsort -real -index 1 $critical_keys] {lindex $entry 0}] $other_keys]
+foreach key $tap_order {
   set net [$block findNet [string range $key 5 end]]
   set patch_loads {}
   set base_pins {}
@@ -715,7 +732,9 @@ dict for {name net} $touched {
 }
 
 # Hold every other signal net, so that the router does not move base wires to make way, by making it special
-# as fixed metal, except the nets of cells close to a changed pin, which may make way for it
+# as fixed metal, except the nets of cells close to a changed pin, which may make way for it. Clock
+# nets stay held however close: rerouted around the patch, 72 of them (trunks among them) moved the
+# level's clock arrivals by up to 0.057 ns and broke the skew limit through both levels.
 set changed_places [lmap inst [lsort -unique $changed_cells] {centre $inst}]
 set reach [to_dbu $patch_free_reach]
 set grid [expr {4 * $reach}]
@@ -751,7 +770,7 @@ foreach net [$block getNets] {
     continue
   }
   set near 0
-  if {![dict exists $critical_nets [$net getName]]} {
+  if {![dict exists $critical_nets [$net getName]] && [$net getSigType] ne "CLOCK"} {
     foreach iterm [$net getITerms] {
       if {[near_change [$iterm getInst]]} {
         set near 1
@@ -798,15 +817,32 @@ proc over_changed_pin {x1 y1 x2 y2} {
 }
 set shape [odb::new_dbShape]
 set shapes [odb::new_dbWireShapeItr]
+# A clock net counts only with its Metal1 and Metal2 wires and the vias between them, which reach
+# down to the pins; its trunks on higher metal stay.
+proc shape_level {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      return 1
+    }
+    return [[$via getBottomLayer] getRoutingLevel]
+  }
+  return [[$shape getTechLayer] getRoutingLevel]
+}
 set still_held {}
 set over_pins 0
+set over_clock_nets 0
 foreach net $held_nets {
   set wire [$net getWire]
   set box [$wire getBBox]
   set over 0
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   if {[over_changed_pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
     $shapes begin $wire
     while {[$shapes next $shape]} {
+      if {$clock && [shape_level $shape] > 2} {
+        continue
+      }
       if {[over_changed_pin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
         set over 1
         break
@@ -816,12 +852,15 @@ foreach net $held_nets {
   if {$over} {
     $net clearSpecial
     incr over_pins
+    if {$clock} {
+      incr over_clock_nets
+    }
   } else {
     lappend still_held $net
   }
 }
 set held_nets $still_held
-step_message "$over_pins held nets pass over a changed pin and may move"
+step_message "$over_pins held nets pass over a changed pin and may move, $over_clock_nets of them clock nets"
 step_message "[llength $held_nets] other nets held as they are"
 global_route -end_incremental
 # Cure antenna violations with metal bridges alone, since a diode would be a new cell
