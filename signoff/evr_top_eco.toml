@@ -106,7 +106,7 @@ min = 0.001
 # Setup and hold slack in every mode and corner no lower than at the start
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.264098
+min = 0.274840
 
 [[goal]]
 figure = "hold_slack_func_slow_1p08V_125C_ns"
@@ -114,7 +114,7 @@ min = 0.339458
 
 [[goal]]
 figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 1.534487
+min = 1.540926
 
 [[goal]]
 figure = "hold_slack_func_typ_1p20V_25C_ns"
@@ -122,7 +122,7 @@ min = 0.196392
 
 [[goal]]
 figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 2.258928
+min = 2.263202
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
@@ -146,7 +146,7 @@ min = 0.196392
 
 [[goal]]
 figure = "setup_slack_shift_fast_1p32V_m40C_ns"
-min = 4.498963
+min = 4.498935
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
@@ -154,7 +154,7 @@ min = 0.113141
 
 [[goal]]
 figure = "setup_slack_mbist_slow_1p08V_125C_ns"
-min = 0.264098
+min = 0.274840
 
 [[goal]]
 figure = "hold_slack_mbist_slow_1p08V_125C_ns"
@@ -162,7 +162,7 @@ min = 0.339458
 
 [[goal]]
 figure = "setup_slack_mbist_typ_1p20V_25C_ns"
-min = 1.534487
+min = 1.540926
 
 [[goal]]
 figure = "hold_slack_mbist_typ_1p20V_25C_ns"
@@ -170,7 +170,7 @@ min = 0.196392
 
 [[goal]]
 figure = "setup_slack_mbist_fast_1p32V_m40C_ns"
-min = 2.258928
+min = 2.263202
 
 [[goal]]
 figure = "hold_slack_mbist_fast_1p32V_m40C_ns"

@@ -96,11 +96,11 @@ reason = "revision 2 is made in metal alone: every cell of the base, fill includ
 figure = "ir_drop_pct"
 max = 1.0
 
-# The worse rail's peak no higher than the start's 3.951 mV by more than 0.02 mV, since the spares that
+# The worse rail's peak no higher than the start's 3.952 mV by more than 0.02 mV, since the spares that
 # revision 2 uses now switch
 [[goal]]
 figure = "ir_drop_raised_mv"
-value = "ir_drop_mv - 3.971"
+value = "ir_drop_mv - 3.972"
 max = 0.0
 
 # Setup and hold slack in every mode and corner at most 0.15 ns below the start's, and not negative. The
@@ -108,7 +108,7 @@ max = 0.0
 # (runs/metal_eco.rst).
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.114098
+min = 0.124840
 
 [[goal]]
 figure = "hold_slack_func_slow_1p08V_125C_ns"
@@ -116,7 +116,7 @@ min = 0.189458
 
 [[goal]]
 figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 1.384487
+min = 1.390926
 
 [[goal]]
 figure = "hold_slack_func_typ_1p20V_25C_ns"
@@ -124,7 +124,7 @@ min = 0.046392
 
 [[goal]]
 figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 2.108928
+min = 2.113202
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
@@ -148,7 +148,7 @@ min = 0.046392
 
 [[goal]]
 figure = "setup_slack_shift_fast_1p32V_m40C_ns"
-min = 4.348963
+min = 4.348935
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
@@ -156,7 +156,7 @@ min = 0.000000
 
 [[goal]]
 figure = "setup_slack_mbist_slow_1p08V_125C_ns"
-min = 0.114098
+min = 0.124840
 
 [[goal]]
 figure = "hold_slack_mbist_slow_1p08V_125C_ns"
@@ -164,7 +164,7 @@ min = 0.189458
 
 [[goal]]
 figure = "setup_slack_mbist_typ_1p20V_25C_ns"
-min = 1.384487
+min = 1.390926
 
 [[goal]]
 figure = "hold_slack_mbist_typ_1p20V_25C_ns"
@@ -172,7 +172,7 @@ min = 0.046392
 
 [[goal]]
 figure = "setup_slack_mbist_fast_1p32V_m40C_ns"
-min = 2.108928
+min = 2.113202
 
 [[goal]]
 figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
