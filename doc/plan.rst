@@ -529,6 +529,11 @@ registers that scan neither controls nor observes, so the logic that they
 feed is tested only by functional patterns, and the fix's own logic is covered
 by the bench and the BIST check on the final netlist.
 
+A metal fix reroutes the nets that it changes and lets the router move the
+nets of cells near its changed pins; every other wire stays as it is. Clock
+nets stay too, unless their Metal1 or Metal2 wiring passes over a changed
+pin, so that the tree keeps the balance that sign-off judged on the base.
+
 Spares are counted after routing by ``make spares``, which also requires every
 register to lie within 300 um (Manhattan) at the top, and 400 um in the
 partition, of a free spare of each kind and of a free flip-flop of its own

@@ -62,12 +62,15 @@ $(BUILD)/%_eco/final.gds: $(BUILD)/%_eco/6_final.odb
 eco-goals:
 	python3 scripts/eco_goals.py --start $(BUILD)/signoff/evr_top/report.json --config signoff/evr_top_eco.toml
 
-# Goals of revision 2 from the supply ECO's whole run, its start. Rerouting around the changed pins
-# and the coupling of the new wires cost up to 0.114 ns of setup in the flow's report (runs/metal_eco.rst),
-# so each slack may fall by this much, never below zero.
+# Goals of revision 2 from the supply ECO's whole run, its start. Rerouting around the changed pins,
+# the load of tap buffers on base nets and the coupling of the new wires cost up to 0.114 ns of setup
+# in the flow's report (runs/metal_eco.rst, runs 40 to 52) and 0.039 ns at sign-off once critical nets
+# took the nearest taps (run 59), so each slack may fall by at most 0.15 ns, never below zero.
 REV2_SLACK_ALLOWANCE := 0.15
-# The 20 spare flip-flops that revision 2 uses join the timed sinks at their own leaves (0.042 ns more
-# skew at sign-off), and its 202 spares draw current (0.007 mV more drop), so these may rise by this much.
+# The new wires couple to the clock nets, 9 leaf nets are rerouted, and the 20 used spare flip-flops
+# join the timed sinks: the level's skew rose by 0.042 ns at sign-off while the ECO rerouted clock
+# trunks, and by 0.007 ns with them held. Its 202 spares draw current (0.002 to 0.007 mV more drop).
+# These may rise by at most this much.
 REV2_SKEW_ALLOWANCE := 0.05
 REV2_DROP_ALLOWANCE := 0.02
 .PHONY: rev2-goals

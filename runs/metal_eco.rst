@@ -207,7 +207,70 @@ taken back:
      - where no such leaf had room under the fanout limit, spares fell back to
        the clock's root
 
-Both misses of build C stand in release 1.3 (section Open of the README).
+Both misses of build C stood in the first declaration of release 1.3
+(commit ``099719d``).
+
+Clock balance after routing (build D)
+-------------------------------------
+
+The stage reports of build C show where the pins part: their late arrivals
+spread by 0.082 ns after the tree, 0.073 ns at global route and 0.134 ns once
+routed, when ``u_partition3``'s pin came 0.111 ns earlier against about
+0.070 ns for the others. The fix therefore works on the routed wires. Each
+partition clock pin hangs alone on a leaf buffer of the tree (``buf_8``), and
+resizing that buffer keeps both of its nets and their extraction, so the
+timer reads each size directly: on build C's routed top, ``u_partition3``'s
+pin came to 1.069, 1.115 and 1.251 ns with ``buf_4``, ``buf_2`` and
+``buf_1`` (0.997 ns with ``buf_8``), while a buffer inserted before the pin
+came to 1.205 ns or later. Build D is build C with a stage after detailed
+routing (``flow/clock_balance.tcl``) that picks the size of each of the four
+leaves that lowers the worse corner's spread and routes the changed buffers
+again; the repair after routing follows it. Runs 57 to 59 are revision 2 on
+build D's supply ECO. Figures are from the flow's extraction (``6_final.rpt``
+and the flat check's flow reading).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Partition pins, slow / fast (ns)
+     - Skew through both levels (ns)
+     - Setup, slow (ns)
+     - Result
+   * - 56
+     - Build D: leaf of ``u_partition3`` from ``buf_8`` to ``buf_2``, of
+       ``u_partition2`` to ``buf_16``
+     - 0.033 / 0.042
+     - 0.633 (supply ECO)
+     - +0.269
+     - both targets met on the base; hold +0.113 ns
+   * - 57
+     - Revision 2: clock nets stay held near changed cells, unless they pass
+       over a changed pin
+     - 0.037 / 0.042
+     - 0.637
+     - +0.134
+     - 58 clock nets passed over a changed pin on some layer and 26 were
+       rerouted (72 in run 52); the worst path runs through a tap buffer
+       142 um from the AXI slave's address register
+   * - 58
+     - The critical nets found by their database names (the timer's names
+       of hierarchical nets had never matched, so no such net counted as
+       critical), and taps given out to critical nets first, least slack
+       first
+     - 0.045 / 0.042
+     - 0.653
+     - +0.181
+     - the level's latest register 0.043 ns later than the start
+   * - 59
+     - A clock net passes over a changed pin only with its Metal1 and Metal2
+       wires and the vias between them
+     - 0.033 / 0.042
+     - 0.636
+     - +0.182
+     - 17 clock nets freed, 9 rerouted, all leaves; the latest register
+       0.018 ns later than the start, from the new wires' coupling
 
 Sign-off of the release
 -----------------------
