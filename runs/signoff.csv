@@ -27,11 +27,11 @@ evr_top,exceptions,10
 evr_top,hold_slack_ns,0.113141
 evr_top,max_delays_ns,27.843
 evr_top,period_ns,7.843
-evr_top,power_mw,165.051
-evr_top,setup_slack_ns,0.264098
+evr_top,power_mw,165.055
+evr_top,setup_slack_ns,0.27484
 evr_top,synth_cells,26546
 evr_top,timed_endpoints,55981
-evr_top,wire_length_um,3.34418e+06
+evr_top,wire_length_um,3.3442e+06
 evr_top_eco,bench_all_slots_open_percent,100
 evr_top_eco,bench_cassette_hits_per_kcycle,500
 evr_top_eco,bench_cycles,16374
@@ -42,14 +42,14 @@ evr_top_eco,die_area_um2,6.98962e+06
 evr_top_eco,excepted_endpoints,9988
 evr_top_eco,exceptions,10
 evr_top_eco,hold_slack_ns,0.113141
-evr_top_eco,ir_drop_lowered_mv,0.889
+evr_top_eco,ir_drop_lowered_mv,0.888
 evr_top_eco,max_delays_ns,27.843
 evr_top_eco,period_ns,7.843
-evr_top_eco,power_mw,165.052
-evr_top_eco,setup_slack_ns,0.264098
+evr_top_eco,power_mw,165.055
+evr_top_eco,setup_slack_ns,0.27484
 evr_top_eco,synth_cells,26546
 evr_top_eco,timed_endpoints,55981
-evr_top_eco,wire_length_um,3.34418e+06
+evr_top_eco,wire_length_um,3.3442e+06
 evr_top_rev2,bench_all_slots_open_percent,100
 evr_top_rev2,bench_cassette_hits_per_kcycle,500
 evr_top_rev2,bench_cycles,16374
@@ -59,12 +59,12 @@ evr_top_rev2,core_area_um2,6.76363e+06
 evr_top_rev2,die_area_um2,6.98962e+06
 evr_top_rev2,excepted_endpoints,10058
 evr_top_rev2,exceptions,12
-evr_top_rev2,hold_slack_ns,0.113154
-evr_top_rev2,ir_drop_raised_mv,-0.013
+evr_top_rev2,hold_slack_ns,0.113158
+evr_top_rev2,ir_drop_raised_mv,-0.018
 evr_top_rev2,max_delays_ns,27.843
 evr_top_rev2,period_ns,7.843
-evr_top_rev2,power_mw,165.098
-evr_top_rev2,setup_slack_ns,0.144378
+evr_top_rev2,power_mw,165.094
+evr_top_rev2,setup_slack_ns,0.235914
 evr_top_rev2,synth_cells,26952
 evr_top_rev2,timed_endpoints,56101
-evr_top_rev2,wire_length_um,3.41181e+06
+evr_top_rev2,wire_length_um,3.40945e+06
