@@ -10,8 +10,8 @@ specified in the Interface document, and the structure behind them in the
 Plan.
 
 The figures taken from the layout come from the release 1.3 run of ``make
-signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit ``02ad09c``
-with 4 threads, whose top after the power ECO (``evr_top_eco``) and
+signoff SIGNOFF_OPTIONS=--record`` of commit ``9aef287`` on layouts that a
+clean checkout of commit ``d71f9c7`` built with 4 threads (``runs/release.rst``), whose top after the power ECO (``evr_top_eco``) and
 revision 2 (``evr_top_rev2``) are what ``make handoff`` collects. Section Sources of the figures names the source of
 each.
 
@@ -213,10 +213,10 @@ Clocks
      - Asynchronous to the others
 
 The insertion delay from the ``core_clk`` pin to the registers and memories of
-both levels is 2.14 to 2.91 ns at the slow corner and 0.88 to 1.30 ns at the
+both levels is 2.21 to 2.91 ns at the slow corner and 0.89 to 1.30 ns at the
 fast corner, against the specification's limit of 5.1 ns. The skew through
-both levels is 0.705 ns at the slow corner, over the limit of 0.7 ns by 5 ps
-(0.747 ns on revision 2), and 0.333 ns at the fast corner. The AXI divider
+both levels is 0.652 ns at the slow corner against the limit of 0.7 ns
+(0.659 ns on revision 2), and 0.325 ns at the fast corner. The AXI divider
 register, which makes ``axi_clk``, takes its clock at 1.24 ns (slow) and is
 left out of these figures. The port budgets below count from the block's mean
 clock arrival at its registers. Balance your tree so that
@@ -416,7 +416,7 @@ Sources of the figures
        ``make signoff`` runs it (earliest and latest sinks in its report)
    * - IR at the taps
      - Sign-off's IR check of ``evr_top_eco`` (3.95 mV ``VDD``, 3.90 mV
-       ``VSS`` at the workload's power; 3.96 and 3.90 mV on revision 2),
+       ``VSS`` at the workload's power; 3.95 and 3.90 mV on revision 2),
        ``runs/ir_eco.rst``
    * - Scan chain lengths
      - ``scan_chains.rpt`` of both levels, and ``make scan-shift`` on the

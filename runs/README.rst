@@ -448,5 +448,6 @@ Records
 - ``ir_eco.rst``, section Release 1.2: runs 33 to 38, the power virus's hot
   spots, the clock buffer spreading, the widened stacks, the reserved ECO
   band and their timing.
-- ``metal_eco.rst``: runs 39 to 55, the spare cells of release 1.3, revision 2
-  of the top in metal alone and the clock balance of the release's build.
+- ``metal_eco.rst``: runs 39 to 59, the spare cells of release 1.3, revision 2
+  of the top in metal alone, the clock balance of the first release build and
+  its fix after routing (build D), and the sign-off of both release runs.

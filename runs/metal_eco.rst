@@ -272,12 +272,67 @@ and the flat check's flow reading).
      - 17 clock nets freed, 9 rerouted, all leaves; the latest register
        0.018 ns later than the start, from the new wires' coupling
 
-Sign-off of the release
------------------------
+Sign-off of the release (build D)
+---------------------------------
+
+A clean clone of commit ``d71f9c7`` built both levels, the supply ECO and
+revision 2 (build D, run 59 for revision 2); their four final DEFs equal, byte
+for byte, those of the build that gave the ECO goals. Commit ``9aef287``,
+which renews only those goals, was then checked out in the clone, and
+``make signoff SIGNOFF_OPTIONS=--record`` gave SIGNOFF PASS on all four
+configurations and passed every project check, in 70 minutes. Sign-off's
+``frozen`` check of revision 2 against the supply ECO's DEF:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+         base_layers 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+   figures: cells_added=0 cells_removed=4 cells_resized=0 cells_moved=0 nets_rerouted=1545
+
+The four cells counted as removed are again the four revision bits' former
+tie drivers. ``equiv`` proved all 5,540 registers (next state, clock and
+reset), 116 outputs and 4,480 macro inputs equal to the patched RTL as
+synthesized.
+
+==============================  ==========  ==========  ============  ============
+Figure                          partition   top         supply ECO    revision 2
+==============================  ==========  ==========  ============  ============
+Setup, worst (ns)               +0.193      +0.275      +0.275        +0.236
+Hold, worst (ns)                +0.080      +0.113      +0.113        +0.113
+Power at the workload (mW)      27.9        165.1       165.1         165.1
+IR, worse rail (mV)             0.510       4.84        3.952         3.954
+Clock skew of the level (ns)    0.148       1.539       1.539         1.545
+Spares after routing            355         1,560       1,560         1,560
+==============================  ==========  ==========  ============  ============
+
+The project's checks of the same target, each on the worse of the flow's and
+sign-off's extraction:
+
+====================================  ============  ============  ============
+Figure                                top           supply ECO    revision 2
+====================================  ============  ============  ============
+Skew through both levels, slow (ns)   0.652         0.652         0.659
+Insertion through both levels (ns)    2.906         2.906         2.926
+Flat setup / hold (ns)                +0.247 /      +0.247 /      +0.173 /
+                                      +0.054        +0.054        +0.054
+Merge path setup / hold (ns)          +1.400 /      +1.400 /      +1.399 /
+                                      +0.312        +0.312        +0.314
+IR through both levels (mV)           5.86          4.46          4.46
+Current density, worst at 125 C       0.921         0.708         0.708
+====================================  ============  ============  ============
+
+The partitions' clock pins spread by 0.033 ns (slow) and 0.042 ns (fast) on
+the base and on revision 2 (the top's ``6_final.rpt``). The final-netlist
+BIST check of revision 2 showed each group's flag alone for a held bit in one
+memory of each group (00001110, 00010110, 00100110, 01000110 and 10000110),
+and ``MBIST_STATUS`` 00000010 after the passing test.
+
+Sign-off of the first release run (build C)
+-------------------------------------------
 
 ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit
 ``02ad09c`` (build C, run 52 for revision 2) gave SIGNOFF PASS on all four
-configurations. Sign-off's ``frozen`` check of revision 2 against the supply
+configurations, and release 1.3 was first declared on it at ``099719d``. Sign-off's ``frozen`` check of revision 2 against the supply
 ECO's DEF:
 
 .. code-block:: text
