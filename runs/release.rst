@@ -4,6 +4,33 @@ Releases
 Release 1.3
 -----------
 
+Second run (build D), the run that the README cites
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``d71f9c7`` built both levels, the supply ECO and
+revision 2 with ``make final views merge-path check-floorplan equivalence eco
+rev2`` on 4 threads in 10 minutes. The ECO goals had been renewed from the
+sign-off of an earlier build of the same commit, whose four final DEFs the
+clean build matched byte for byte; commit ``9aef287`` carries them and
+changes nothing else, and was checked out in the clone before the sign-off.
+``make signoff SIGNOFF_OPTIONS=--record`` then found the layouts up to date,
+ran the whole sign-off of the four configurations and every project check in
+70 minutes, and passed. ``make release`` then ran ``signoff run --release``
+on the four configurations of that build in 50 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS evr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS evr_top_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS evr_top_rev2: 32 passed; not applicable: rebuilt, faults
+
+The figures of the four configurations and of the project's checks are in
+``runs/metal_eco.rst``, section Sign-off of the release (build D).
+
+First run (build C)
+~~~~~~~~~~~~~~~~~~~
+
 ``make signoff SIGNOFF_OPTIONS=--record`` rebuilt both levels, the top's
 supply ECO and revision 2 from a clean checkout of commit ``02ad09c`` on 4
 threads in 65 minutes, and passed the whole sign-off of the four
@@ -26,8 +53,8 @@ same flow scripts, by ``make eco-goals`` and ``make rev2-goals``. The
 release's own runs read the same start figures (the top's slow setup slack
 +0.264098 ns, the supply ECO's peak drop 3.951 mV), as the flow repeats
 exactly at 4 threads. The figures of the four
-configurations are in ``runs/metal_eco.rst``, section Sign-off of the
-release.
+configurations are in ``runs/metal_eco.rst``, section Sign-off of the first
+release run (build C).
 
 Release 1.2
 -----------
