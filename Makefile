@@ -166,6 +166,18 @@ merge-path: $(BUILD)/evr_top/merge_path.rpt
 $(BUILD)/evr_top/merge_path.rpt: $(BUILD)/evr_top/3_place.odb flow/report_merge_path.tcl
 	$(call run_stage,evr_top,,merge_path,report_merge_path)
 
+# Failing setup paths of a stage at the slow corner, grouped by the units that they start and end in
+# (build/LEVEL/STAGE_path_groups.rpt): make path-groups PATH_STAGE=3_place
+PATH_STAGE ?= 3_place
+.PHONY: path-groups
+path-groups:
+	for level in $(LEVELS); do \
+		test -f $(BUILD)/$$level/$(PATH_STAGE).odb || { echo "no $(BUILD)/$$level/$(PATH_STAGE).odb"; exit 1; }; \
+		$(call layout_env,$$level) STAGE=$(PATH_STAGE) $(RUN_LAYOUT) -log $(BUILD)/$$level/$(PATH_STAGE)_path_groups.log \
+			scripts/path_groups.tcl > /dev/null; \
+		cat $(BUILD)/$$level/$(PATH_STAGE)_path_groups.rpt; \
+	done
+
 # Partition views from its final database, with the tree's latency, one session for each corner
 VIEW_STAGE := 6_final
 $(BUILD)/evr_partition/evr_partition_%.lib: $(BUILD)/evr_partition/$(VIEW_STAGE).odb flow/write_views.tcl constraints/evr_partition.sdc

@@ -16,7 +16,7 @@ set shift [expr {$timing_mode eq "shift"}]
 if {$shift} {
     set core_period 40.0
 } else {
-    set core_period 7.843
+    set core_period 7.143
 }
 set setup_uncertainty 0.235
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -13,7 +13,7 @@ if {$timing_mode ni {func shift mbist}} {
 set shift [expr {$timing_mode eq "shift"}]
 
 # Core clock
-set functional_period 7.843
+set functional_period 7.143
 if {$shift} {
     set core_period 40.0
 } else {
