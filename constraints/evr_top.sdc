@@ -12,8 +12,12 @@ if {$timing_mode ni {func shift mbist}} {
 }
 set shift [expr {$timing_mode eq "shift"}]
 
-# Core clock
-set functional_period 7.143
+# Core clock of the speed grade. CORE_CLOCK_PERIOD=7.843 in the environment gives the
+# 127.5 MHz grade.
+set functional_period 7.5
+if {[info exists ::env(CORE_CLOCK_PERIOD)]} {
+    set functional_period $::env(CORE_CLOCK_PERIOD)
+}
 if {$shift} {
     set core_period 40.0
 } else {

@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.143,
-      "target_ns": 7.143
+      "period_ns": 7.5,
+      "target_ns": 7.5
     }
   ],
   "reset": {

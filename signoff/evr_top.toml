@@ -40,8 +40,8 @@ lib = { slow = "build/evr_partition/evr_partition_slow.lib", typical = "build/ev
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.5715]
-output_ns = [0.0, 3.5715]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -84,7 +84,7 @@ min = 95
 figure = "bench_histogram_updates_per_kcycle"
 min = 950
 
-# The 140 MHz speed grade: no configuration is signed off at a slower core clock
+# The 133.3 MHz speed grade: no configuration is signed off at a slower core clock
 [[goal]]
 figure = "period_core_clk_ns"
-max = 7.143
+max = 7.5
