@@ -132,15 +132,18 @@ $(REV2)/final.gds: $(REV2)/6_final.odb $(BUILD)/evr_partition/final.gds
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/final_gds.log
 	cp $(@D)/6_final.def $(@D)/final.def
 
-# Memory BIST from the TAP on revision 2's final netlist, with the patched bench
+# Revision 2's final netlist for the simulation checks, written afresh from its database
 REV2_NETLIST := $(SIMULATION_CHECKS)/evr_top_rev2/$(SIMULATION_STAGE).v
 
-.PHONY: bist-final-rev2
-bist-final-rev2: simulation-netlists $(DELAYED_CELLS) $(REV2_SOURCES)/design.json
-	test -f $(REV2)/$(SIMULATION_STAGE).odb || { echo "bist-final-rev2: $(REV2)/$(SIMULATION_STAGE).odb is missing, run make rev2"; exit 1; }
+.PHONY: rev2-netlist bist-final-rev2
+rev2-netlist:
+	test -f $(REV2)/$(SIMULATION_STAGE).odb || { echo "rev2-netlist: $(REV2)/$(SIMULATION_STAGE).odb is missing, run make rev2"; exit 1; }
 	mkdir -p $(dir $(REV2_NETLIST))
 	$(call layout_env,evr_top) LEVEL_DIR=$(REV2) STAGE=$(SIMULATION_STAGE) NETLIST_FILE=$(REV2_NETLIST) \
 		$(RUN_LAYOUT) -log $(dir $(REV2_NETLIST))/write_netlist.log flow/write_netlist.tcl
+
+# Memory BIST from the TAP on revision 2's final netlist, with the patched bench
+bist-final-rev2: simulation-netlists rev2-netlist $(DELAYED_CELLS) $(REV2_SOURCES)/design.json
 	$(call run_check,$(SIMULATION_CHECKS)/bist_final_rev2.log,BIST PASS,$(call gate_models,$(one_port_memory)) \
 		$(call final_netlist,evr_partition) $(REV2_NETLIST) +incdir+$(REV2_SOURCES)/tb $(REV2_SOURCES)/tb/bist_final_tb.sv \
 		$(REV2_SOURCES)/tb/evr_tb_bind.sv --top bist_final_tb --seed 1)

@@ -422,12 +422,17 @@ proc new_net {name} {
   return $net
 }
 
-# Free a spare's inputs from its tie cell, then wire its pins
+# Free a spare's inputs from its tie cells, then wire its pins. A scan spare keeps its clock, scan
+# input and scan enable.
 proc wire_spare {inst pins place} {
   lappend ::changed_cells $inst [[ord::get_db_block] findInst [$inst getName]_tie]
+  set high [[ord::get_db_block] findInst [$inst getName]_tie_high]
+  if {$high ne "NULL"} {
+    lappend ::changed_cells $high
+  }
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCD SCE}} {
       touch [$iterm getNet] 1
       [$iterm getNet] setDoNotTouch 0
       $iterm disconnect
@@ -447,15 +452,38 @@ proc wire_spare {inst pins place} {
     } else {
       set net [new_net $reference]
     }
-    if {[$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
       touch [$iterm getNet] 1
       $iterm disconnect
     }
-    $iterm connect $net
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $net
+    }
     lappend ::changed_pins $iterm
     touch $net
   }
   $inst setDoNotTouch 1
+}
+
+# Give each chain link of a used scan spare the name of the new net on its output, so that the new
+# loads join the link and the spare still feeds the next scan input. A synchronizer's first stage
+# must drive its second stage alone, so it never takes a spare on a chain.
+foreach cell $patch_cells {
+  lassign $cell name kind pins
+  set spare [dict get $assigned $name]
+  foreach {pin reference} $pins {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [llength $reference] > 1} {
+      continue
+    }
+    if {[matches_any $name $sync_first_stage_patterns]} {
+      error "$name is a synchronizer's first stage, and [$spare getName] is on a scan chain"
+    }
+    if {[$block findNet $reference] ne "NULL"} {
+      error "the base already has a net $reference"
+    }
+    [$iterm getNet] rename $reference
+  }
 }
 
 # Follow the changes in the global router from here on
@@ -568,7 +596,7 @@ foreach key $tap_order {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[string match spare_* [[$iterm getInst] getName]]} {
+    } elseif {[string match spare_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] ni {SCD SCE}} {
       lappend patch_loads $iterm
     } else {
       lappend base_pins $iterm
@@ -634,9 +662,11 @@ foreach key [lsort [dict keys $net_cells]] {
       set driver $iterm
     }
   }
+  # Take only the pins that the ECO put on the net, so that a chain link keeps its wire to the next
+  # scan input
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && $iterm in $changed_pins} {
       lappend loads $iterm
     }
   }

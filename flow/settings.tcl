@@ -51,9 +51,14 @@ set scan_twins {
 set buffer_cell sg13g2_buf_4
 
 # Spare cells: each takes a tie-low cell of its own on every input but the clock, and the
-# flip-flops are the reset kind with both outputs
+# flip-flops are the reset kind with both outputs. On the scan clock they are its scan twin, with a
+# tie-high cell of their own on the reset.
 set spare_tie_cell sg13g2_tielo
+set spare_tie_high_cell sg13g2_tiehi
 set spare_flop_cell sg13g2_dfrbp_1
+# A spare scan flop's enable joins a tree net with room within this reach (um) of its driver, else a
+# buffer of its own beside it
+set scan_enable_spare_reach 60.0
 
 # Supplies
 set power_net VDD

@@ -6,6 +6,7 @@ import re
 import sys
 
 REGISTER = re.compile(r"^sg13g2_s?df")
+BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_")
 
 
 FINDINGS = []
@@ -86,6 +87,22 @@ def read_def(path):
     return components, nets
 
 
+def chain_link(net, driver, nets, pins_of, components, depth=0):
+    """Whether a net feeds scan inputs alone, through the hold buffers of a chain link"""
+    loads = [(inst, pin) for inst, pin in nets.get(net, []) if inst != driver]
+    if not loads or depth > 8:
+        return False
+    for inst, pin in loads:
+        if pin == "SCD":
+            continue
+        output = pins_of.get(inst, {}).get("X", pins_of.get(inst, {}).get("Y"))
+        if pin != "A" or not BUFFER.match(components.get(inst, ("",))[0]) or output is None:
+            return False
+        if not chain_link(output, inst, nets, pins_of, components, depth + 1):
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -122,16 +139,21 @@ def main():
         if cell is not None and master != cell:
             misses += fail(f"{args.level}: {name} is {master}, where {cell} is planned")
         tie_net = f"{name}_low"
+        high_net = f"{name}_high"
         free = True
         for pin, net in pins_of.get(name, {}).items():
-            if pin in ("CLK", "VDD", "VSS"):
+            if pin in ("CLK", "VDD", "VSS", "SCD", "SCE"):
+                continue
+            if pin == "Q" and chain_link(net, name, nets, pins_of, components):
                 continue
             if pin in ("Y", "X", "Q", "Q_N"):
                 free = False
-            elif net != tie_net:
+            elif net not in (tie_net, high_net):
                 free = False
         if free and (f"{name}_tie", "L_LO") not in nets.get(tie_net, []):
             misses += fail(f"{args.level}: {name} has no tie cell of its own")
+        if free and high_net in pins_of.get(name, {}).values() and (f"{name}_tie_high", "L_HI") not in nets[high_net]:
+            misses += fail(f"{args.level}: {name} has no tie-high cell of its own")
         found[kind].append((name, x, y, free))
 
     # Registers by clock port, from the name patterns

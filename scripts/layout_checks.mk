@@ -217,6 +217,7 @@ spares_case = $(CHECK_PYTHON) scripts/check_spares.py --level case --def $(SPARE
 	--settings $(SPARES_CASE)/settings.tcl --report $(CASE_OUT)/spares_$(1).rpt > /dev/null
 SPARES_FINDINGS := "MISS spares: case: spare_mux2_1_0 is sg13g2_nand2_1, where sg13g2_mux2_1 is planned" \
 	"MISS spares: case: spare_flop_core_clk_0 has no tie cell of its own" \
+	"MISS spares: case: spare_flop_jtag_tck_0 has no tie-high cell of its own" \
 	"MISS spares: case: 1 spares of kind inv_1, where 2 are planned" \
 	"MISS spares: case: register reg_b is 260.0 um from the nearest free spare of kind inv_1, over the reach of 200.0 um"
 
@@ -225,7 +226,7 @@ test-spares:
 	$(call spares_case,good)
 	if $(call spares_case,bad); then echo "test-spares: the check passed the faulty layout"; exit 1; fi
 	$(call expect_lines,$(SPARES_FINDINGS),$(CASE_OUT)/spares_bad.rpt,test-spares)
-	@echo "test-spares: passes the good layout and finds the wrong kind, the missing tie, the missing spare and the far register"
+	@echo "test-spares: passes the good layout and finds the wrong kind, the missing ties, the missing spare and the far register"
 
 IR_CASE := $(CHECK_CASES)/ir_instances
 ir_case = $(CHECK_PYTHON) scripts/ir_instances.py --top $(IR_CASE)/$(1)_top --partition $(IR_CASE)/partition \

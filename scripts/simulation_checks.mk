@@ -18,6 +18,7 @@ gate_models = +define+FUNCTIONAL $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp
 final_netlist = $(SIMULATION_CHECKS)/$(1)/$(SIMULATION_STAGE).v
 netlists_evr_partition := $(call final_netlist,evr_partition)
 netlists_evr_top := $(call final_netlist,evr_partition) $(call final_netlist,evr_top)
+netlists_evr_top_rev2 = $(call final_netlist,evr_partition) $(REV2_NETLIST)
 level_define_evr_partition :=
 level_define_evr_top := +define+TOP_LEVEL
 
@@ -55,11 +56,14 @@ scan_reports_evr_top = +chains=$(BUILD)/evr_top/scan_chains.rpt +partition_chain
 scan_arguments = $(level_define_$(1)) $(call gate_models,$(one_port_memory)) $(2) tb/scan_shift_tb.sv \
 	--top scan_shift_tb --seed 1 $(scan_reports_$(1))
 
-scan-shift: simulation-netlists $(DELAYED_CELLS)
+# Revision 2 shifts with the base's chain reports, because the ECO keeps every chain as it is
+scan-shift: simulation-netlists rev2-netlist $(DELAYED_CELLS)
 	@echo "scan-shift: evr_partition"
 	$(call run_check,$(SIMULATION_CHECKS)/scan_shift_evr_partition.log,SCAN PASS,$(call scan_arguments,evr_partition,$(netlists_evr_partition)))
 	@echo "scan-shift: evr_top"
 	$(call run_check,$(SIMULATION_CHECKS)/scan_shift_evr_top.log,SCAN PASS,$(call scan_arguments,evr_top,$(netlists_evr_top)))
+	@echo "scan-shift: evr_top_rev2"
+	$(call run_check,$(SIMULATION_CHECKS)/scan_shift_evr_top_rev2.log,SCAN PASS,$(call scan_arguments,evr_top,$(netlists_evr_top_rev2)))
 
 # Reset from an unknown state
 register_scopes_evr_partition := --netlist $(call final_netlist,evr_partition) --scope 0:dut

@@ -2,7 +2,7 @@ VERSION 5.8 ;
 DESIGN case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 400000 400000 ) ;
-COMPONENTS 10 ;
+COMPONENTS 15 ;
     - reg_a sg13g2_dfrbpq_1 + PLACED ( 10000 10000 ) N ;
     - reg_b sg13g2_sdfrbpq_1 + PLACED ( 150000 150000 ) N ;
     - spare_inv_1_0 sg13g2_inv_1 + PLACED ( 20000 20000 ) N ;
@@ -11,14 +11,24 @@ COMPONENTS 10 ;
     - spare_inv_1_1_tie sg13g2_tielo + PLACED ( 143000 140000 ) N ;
     - spare_mux2_1_0 sg13g2_mux2_1 + PLACED ( 80000 80000 ) N ;
     - spare_mux2_1_0_tie sg13g2_tielo + PLACED ( 83000 80000 ) N ;
-    - spare_flop_core_clk_0 sg13g2_dfrbp_1 + PLACED ( 90000 90000 ) N ;
-    - spare_flop_core_clk_0_tie sg13g2_tielo + PLACED ( 93000 90000 ) N ;
+    - spare_flop_core_clk_0 sg13g2_sdfrbp_1 + PLACED ( 90000 90000 ) N ;
+    - spare_flop_core_clk_0_tie sg13g2_tielo + PLACED ( 108240 90000 ) N ;
+    - spare_flop_core_clk_0_tie_high sg13g2_tiehi + PLACED ( 110160 90000 ) N ;
+    - hold_0 sg13g2_dlygate4sd3_1 + PLACED ( 120000 150000 ) N ;
+    - spare_flop_jtag_tck_0 sg13g2_dfrbp_1 + PLACED ( 90000 120000 ) N ;
+    - spare_flop_jtag_tck_0_tie sg13g2_tielo + PLACED ( 103920 120000 ) N ;
 END COMPONENTS
-NETS 5 ;
+NETS 11 ;
     - spare_inv_1_0_low ( spare_inv_1_0_tie L_LO ) ( spare_inv_1_0 A ) + USE SIGNAL ;
     - spare_inv_1_1_low ( spare_inv_1_1_tie L_LO ) ( spare_inv_1_1 A ) + USE SIGNAL ;
     - spare_mux2_1_0_low ( spare_mux2_1_0_tie L_LO ) ( spare_mux2_1_0 A0 ) ( spare_mux2_1_0 A1 ) ( spare_mux2_1_0 S ) + USE SIGNAL ;
-    - spare_flop_core_clk_0_low ( spare_flop_core_clk_0_tie L_LO ) ( spare_flop_core_clk_0 D ) ( spare_flop_core_clk_0 RESET_B ) + USE SIGNAL ;
+    - spare_flop_core_clk_0_low ( spare_flop_core_clk_0_tie L_LO ) ( spare_flop_core_clk_0 D ) + USE SIGNAL ;
+    - spare_flop_core_clk_0_high ( spare_flop_core_clk_0_tie_high L_HI ) ( spare_flop_core_clk_0 RESET_B ) + USE SIGNAL ;
+    - spare_flop_core_clk_0_scan_q ( spare_flop_core_clk_0 Q ) ( hold_0 A ) + USE SIGNAL ;
+    - hold_0_out ( hold_0 X ) ( reg_b SCD ) + USE SIGNAL ;
+    - scan_in ( PIN scan_in ) ( spare_flop_core_clk_0 SCD ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( reg_b SCE ) ( spare_flop_core_clk_0 SCE ) + USE SIGNAL ;
+    - spare_flop_jtag_tck_0_low ( spare_flop_jtag_tck_0_tie L_LO ) ( spare_flop_jtag_tck_0 D ) ( spare_flop_jtag_tck_0 RESET_B ) + USE SIGNAL ;
     - clk ( PIN clk ) ( reg_a CLK ) ( reg_b CLK ) ( spare_flop_core_clk_0 CLK ) + USE CLOCK ;
 END NETS
 END DESIGN

@@ -7,7 +7,10 @@ from pathlib import Path
 
 
 def instance_span(text, name):
+    # Hierarchical names are escaped, and the spare cells' plain
     start = text.find(f" \\{name} ")
+    if start < 0:
+        start = text.find(f" {name} (")
     if start < 0:
         sys.exit(f"skip_register: {name} is not in the netlist")
     return start, text.index(";", start)
