@@ -107,6 +107,29 @@ if {[info exists band_port_patterns]} {
   }
 }
 
+# Hold the scan-enable tree as stitched through the repairs of this stage. At 7.5 ns the setup
+# repair moved loads of its leaf nets together, up to 15 on one net against the fanout limit of 8.
+set scan_enable_nets {}
+set frontier [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend scan_enable_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+set_dont_touch $scan_enable_nets
+step_message "[llength $scan_enable_nets] nets of the scan-enable tree held through the repairs"
+
 # Repeat long wires and keep a margin under the slew and capacitance limits, which the routed
 # wires use up. A scan input wire across the die missed setup by 0.25 ns with two buffers on it.
 set repair_options {}
@@ -125,6 +148,7 @@ detailed_placement
 estimate_parasitics -placement
 step_message "repair_timing"
 repair_timing -setup -repair_tns 100
+unset_dont_touch $scan_enable_nets
 detailed_placement
 optimize_mirroring
 check_placement -verbose
