@@ -200,8 +200,9 @@ handoff_source_evr_partition = $(HANDOFF_PARTITION)
 handoff_source_evr_top = $(HANDOFF_TOP)
 handoff_source_evr_top_rev2 = $(HANDOFF_REV2)
 handoff_level_evr_top_rev2 = evr_top
+GRADE_MODES := func mbist
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib .$(corner).spef) \
-	$(foreach mode,$(MODES),.$(mode).sdc))
+	$(foreach mode,$(MODES),.$(mode).sdc) $(foreach mode,$(GRADE_MODES),.$(mode).127m5.sdc))
 
 # Layout script on the source folder of a level or revision, with its log shown if it fails:
 # $(call handoff_run,name,settings,log,script)
@@ -218,6 +219,9 @@ handoff_level = echo "handoff: $(1) netlist, wires and constraints"; \
 	done; \
 	for mode in $(MODES); do \
 		$(call handoff_run,$(1),SIGNOFF_MODE=$$mode VIEW_STAGE=6_final SDC_FILE=$(HANDOFF)/$(1)/$(1).$$mode.sdc,sdc_$$mode,write_constraints); \
+	done; \
+	for mode in $(GRADE_MODES); do \
+		$(call handoff_run,$(1),CORE_CLOCK_PERIOD=$(GRADE_PERIOD) SIGNOFF_MODE=$$mode VIEW_STAGE=6_final SDC_FILE=$(HANDOFF)/$(1)/$(1).$$mode.127m5.sdc,sdc_$${mode}_127m5,write_constraints); \
 	done
 
 # PNG maps of one folder, which must hold some: $(call copy_ir_maps,folder,name)
@@ -422,6 +426,24 @@ release:
 	for config in $(SIGNOFF_CONFIGS); do \
 		$(SIGNOFF) run signoff/$$config.toml --out $(BUILD)/signoff/$$config.release --release || status=1; \
 	done; \
+	exit $$status
+
+# The 127.5 MHz grade on the same layouts: sign-off's timing group of every configuration with the
+# core clock at 7.843 ns, from a design file of that period, each run in its own folder
+GRADE_PERIOD := 7.843
+GRADE_FOLDER := $(BUILD)/grade_127m5
+grade_design_evr_partition := designs/evr_partition.json
+grade_design_evr_top := design.json
+grade_design_evr_top_eco := design.json
+grade_design_evr_top_rev2 := $(BUILD)/evr_top_rev2/src/design.json
+.PHONY: grade-timing
+grade-timing:
+	mkdir -p $(GRADE_FOLDER)
+	status=0; \
+	$(foreach config,$(SIGNOFF_CONFIGS),\
+	python3 scripts/grade_design.py $(grade_design_$(config)) $(GRADE_PERIOD) $(GRADE_FOLDER)/$(config).json || status=1; \
+	CORE_CLOCK_PERIOD=$(GRADE_PERIOD) $(SIGNOFF) run signoff/$(config).toml --only timing \
+		-D design_file=$(GRADE_FOLDER)/$(config).json --out $(GRADE_FOLDER)/$(config) || status=1;) \
 	exit $$status
 
 # The README's picture: the top as handed off, drawn small

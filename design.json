@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 7.6,
+      "target_ns": 7.6
     },
     {
       "port": "jtag_tck",

@@ -14,7 +14,7 @@ set shift [expr {$timing_mode eq "shift"}]
 
 # Core clock of the speed grade. CORE_CLOCK_PERIOD=7.843 in the environment gives the
 # 127.5 MHz grade.
-set functional_period 7.5
+set functional_period 7.6
 if {[info exists ::env(CORE_CLOCK_PERIOD)]} {
     set functional_period $::env(CORE_CLOCK_PERIOD)
 }

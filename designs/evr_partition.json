@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 7.6,
+      "target_ns": 7.6
     }
   ],
   "reset": {

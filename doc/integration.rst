@@ -333,7 +333,9 @@ only in the antenna areas that the LEF gives for a few pins whose nets
 revision 2 routes anew (``make handoff`` counts the lines), so check antennas
 with the view of the revision that you build. Both carry spare cells
 (``spare_*``) in the base layers for later metal fixes, with their inputs
-tied low and their outputs open; leave them in place.
+tied low and their outputs open. The spare flip-flops of ``core_clk`` are the
+exception. They are scan flops on the chains, with their reset tied high.
+Leave every spare in place.
 
 Views
 -----

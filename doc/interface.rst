@@ -8,10 +8,12 @@ counted in a 4096-bin histogram that you read over AXI4-Lite. This document
 gives what you see at the ports and registers, fully enough to write a
 reference model from. The plan (``plan.rst``) gives the structure behind it.
 
-All times are in core clock ticks (7.843 ns). A tick count is 32 bits and
-wraps. Every comparison of two times uses the sign of their 32-bit difference,
-so "a is after b" means ``$signed(a - b) > 0``. This is correct while the
-compared times lie within 2^31 ticks of each other.
+The block comes in two speed grades from one layout, with the core clock at
+131.6 MHz (7.6 ns) or at 127.5 MHz (7.843 ns). All times are in core clock
+ticks. A tick count is 32 bits and wraps. Every comparison of two times uses
+the sign of their 32-bit difference, so "a is after b" means
+``$signed(a - b) > 0``. This is correct while the compared times lie within
+2^31 ticks of each other.
 
 Ports
 -----
@@ -28,7 +30,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 127.5 MHz (25 MHz in scan shift)
+     - Core clock, 131.6 MHz or 127.5 MHz by grade (25 MHz in scan shift)
    * - ``rst_n``
      - in
      - 1
@@ -48,7 +50,7 @@ Ports
      - out
      - 1
      -
-     - Core clock divided by two (63.75 MHz), for the AXI master
+     - Core clock divided by two (65.8 MHz, or 63.75 MHz at the 127.5 MHz grade), for the AXI master
    * - ``axi_rst_n``
      - in
      - 1

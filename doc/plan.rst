@@ -1,15 +1,15 @@
 Plan
 ====
 
-Salalah-EVR is built in IHP SG13G2 at 127.5 MHz as two levels. A hardened
-partition serves two cassettes and is placed four times in a row along the
-south edge of the die. The top level fills the strip above the partitions. It
-joins the partitions at the cassette boundaries, maps each cluster to its
-bins, orders the eight streams onto the event port, counts the events in the
-histogram, and holds the configuration and test logic. What you see at the
-ports and registers is specified in the Interface document. The partition's
-ports and the record, offer and reply formats are specified in Partition ports
-and internal formats.
+Salalah-EVR is built in IHP SG13G2 as two levels, in two speed grades from one
+layout: 131.6 MHz and 127.5 MHz. A hardened partition serves two cassettes and
+is placed four times in a row along the south edge of the die. The top level
+fills the strip above the partitions. It joins the partitions at the cassette
+boundaries, maps each cluster to its bins, orders the eight streams onto the
+event port, counts the events in the histogram, and holds the configuration
+and test logic. What you see at the ports and registers is specified in the
+Interface document. The partition's ports and the record, offer and reply
+formats are specified in Partition ports and internal formats.
 
 Levels and names
 ----------------
@@ -50,15 +50,22 @@ through ``evr_clock_gate``, ``evr_sync``, ``evr_reset_sync``,
 Clocks and modes
 ----------------
 
-============  ==================================================  =========  ===================
-Clock         Source                                              Period     Modes
-============  ==================================================  =========  ===================
-``core_clk``  Port ``core_clk``                                   7.843 ns   All, 40 ns in
-                                                                             ``shift``
-``axi_clk``   ``core_clk`` divided by two in ``u_axi_clock_div``  15.686 ns  ``func``, ``mbist``
+============  ==================================================  =========  =========  ===================
+Clock         Source                                              131.6 MHz  127.5 MHz  Modes
+============  ==================================================  =========  =========  ===================
+``core_clk``  Port ``core_clk``                                   7.6 ns     7.843 ns   All, 40 ns in
+                                                                                        ``shift``
+``axi_clk``   ``core_clk`` divided by two in ``u_axi_clock_div``  15.2 ns    15.686 ns  ``func``, ``mbist``
               and forwarded through ``u_axi_clock_mux``
-``jtag_tck``  Port ``jtag_tck``, asynchronous to the others       50 ns      All
-============  ==================================================  =========  ===================
+``jtag_tck``  Port ``jtag_tck``, asynchronous to the others       50 ns      50 ns      All
+============  ==================================================  =========  =========  ===================
+
+The layouts are built and signed off at 7.6 ns. The constraints take
+``CORE_CLOCK_PERIOD`` from the environment, and the 127.5 MHz grade is timed on
+the same layouts with it at 7.843 ns (``make grade-timing``). The 140 MHz grade
+that was asked for is missed (``runs/speed_grade.rst``): at 7.143 ns the
+memories' read access and the skew target through both levels cannot be met
+together.
 
 =========  ===========================  ===================================
 Mode       Use                          Settings
@@ -345,12 +352,17 @@ Clock to read data                                     6.48        6.62
 With the 5% derate                                     6.80        6.95
 Capture register setup (estimate)                      0.30        0.30
 Clock derate on the unshared tree (estimate)           0.05        0.05
-Total against 7.608 (period less setup uncertainty)    7.15        7.30
-Margin                                                 0.46        0.31
+Total                                                  7.15        7.30
+Margin at 131.6 MHz (7.365 ns less setup uncertainty)  0.22        0.07
+Margin at 140 MHz (6.908 ns less setup uncertainty)    -0.24       -0.39
 =====================================================  ==========  ==========
 
 The SRAM clock pins can be clocked early within the skew limit, because their
-address and write paths have slack.
+address and write paths have slack. At 131.6 MHz the histogram memories lead
+their read registers by 0.25 ns, and those two sets of pins are the earliest
+and the latest sinks through both levels. The lead that 140 MHz needs would
+take the skew past 0.7 ns, since the 5% clock derate on about 2.2 ns of shared
+tree counts into it (``runs/speed_grade.rst``).
 
 The one-cycle merge across partitions runs from a link register in one
 partition, through the top's wiring, into the neighbour's store in the next
@@ -365,8 +377,12 @@ Partition pin to the neighbour's store register, setup included     2.4
 Data derate, 5% of 6.6                                              0.33
 Clock derate, 5% late and early on about 3 ns of unshared tree      0.30
 Skew between neighbouring partitions' link registers                0.30
-Total against 7.608                                                 7.53
+Total against 7.365 (7.6 less setup uncertainty)                    7.53
 ==================================================================  =====
+
+The total is over the period at 131.6 MHz by the estimate, but flat timing
+after routing gives the merge path +1.3 ns at 7.6 ns, because the top wiring
+takes far less than its 3.0 ns.
 
 The skew term is the 0.1 ns pin balance plus 0.2 ns of spread between the
 west and east ends of the partition tree. The top's share now holds only wire
@@ -379,9 +395,10 @@ port budgets.
 Partition ports            Input (ns)  Output (ns)  Basis
 =========================  ==========  ===========  ==========================
 ``hit0_*``, ``hit1_*``     3.1         3.1          The top's hit budget
-``lo_*``, ``hi_*``         5.208       6.408        Arrive 2.4 ns and leave
-                                                    1.2 ns inside 7.608 ns
-Other ports                3.92        3.92         Half the period each way
+``lo_*``, ``hi_*``         2.0         6.165        Arrive 2.0 ns after the
+                                                    clock, leave 1.2 ns
+                                                    inside 7.365 ns
+Other ports                3.8         3.8          Half the period each way
 =========================  ==========  ===========  ==========================
 
 Power plan
@@ -493,12 +510,15 @@ Kind              Kit    Top         Revision 2  Partition
 ``a21oi_1``       1      100         0           20
 ``o21ai_1``       1      100         0           20
 ``mux2_1``        2      200         22          40
-``dfrbp_1``       none   30 + 30     10 + 10     15
+``sdfrbp_1``      none   30          10          15
+``dfrbp_1``       none   30          10          0
 ================  =====  ==========  ==========  ==========
 
 The top has 100 sites and the partition 20, and the partition's kit has five
-``buf_4``, so that the partition too can take a fix of this size. Flip-flops are counted per clock port (``core_clk`` and
-``jtag_tck`` at the top).
+``buf_4``, so that the partition too can take a fix of this size. Flip-flops
+are counted per clock port. The scan flops (``sdfrbp_1``) are those of
+``core_clk``, and the plain ones (``dfrbp_1``) those of ``jtag_tck`` at the
+top.
 
 The rule is twice what revision 2 needs, plus an allowance for a fix of the
 same size in any unit, for every kind, and a spare site within reach of every
@@ -513,21 +533,43 @@ for ``jtag_tck`` at the top (10 of each used by revision 2), 15 for
 The flow places the spares in a stage of its own after placement
 (``flow/spares.tcl``). The sites are a farthest-point sequence over the
 registers: the first is the register nearest their centroid, and each next
-one is the register farthest from those chosen. Each spare has a tie-low
-cell of its own on every input but the clock, and its outputs are open.
-Spares are named ``spare_KIND_N`` (``spare_flop_PORT_N`` for flip-flops),
-their tie cells ``spare_KIND_N_tie`` and the tie nets ``spare_KIND_N_low``,
-so that scripts find them by name. Gates and tie cells are kept from
-optimization from their stage on, and flip-flops from the clock tree on,
-because the tree builder would stop at a kept sink.
+one is the register farthest from those chosen. Each spare gate has a
+tie-low cell of its own on every input, and its output is open. Spares are
+named ``spare_KIND_N`` (``spare_flop_PORT_N`` for flip-flops), their tie
+cells ``spare_KIND_N_tie`` and the tie nets ``spare_KIND_N_low``, and a
+flip-flop's tie-high cell and net ``spare_KIND_N_tie_high`` and
+``spare_KIND_N_high``, so that scripts find them by name. Gates and tie cells
+are kept from optimization from their stage on, and flip-flops from the
+clock tree on, because the tree builder would stop at a kept sink.
 
 A spare flip-flop hangs on its clock port's net before the tree is built, so
 the tree clocks it and counts its load, and a fix only wires its data, reset
-and outputs. Its reset pin is tied low in the base, so it holds 0. Spare
-flip-flops are not scan cells and are on no chain. A fix that uses them adds
-registers that scan neither controls nor observes, so the logic that they
-feed is tested only by functional patterns, and the fix's own logic is covered
-by the bench and the BIST check on the final netlist.
+and outputs. The spare flip-flops of ``core_clk``, the scan clock, are scan
+flops on the chains of their clock. The spare stage splices each one into the
+chain ahead of the nearest chain register of the same clock, so that no chain
+ends on a spare. Its scan enable goes to the nearest net of the ``scan_en``
+tree that has room under the fanout limit of 8 within 60 um, or else to a
+buffer of its own that also takes one load of the nearest leaf. Its data
+input is tied low and its reset is held off by a tie-high cell, so in the
+base it loads 0 and shifts like any chain register. The stage then writes
+``scan_chains.rpt`` anew with the spares in their chains, since the scan
+shift check measures every chain against it.
+
+A fix wires only the data, reset and outputs of a spare scan flop and keeps
+its scan input, scan enable and chain link, so its output still feeds the
+next scan input beside its new loads. Scan then controls and observes the
+fix's new registers like the base's. The fix's logic in front of them is
+observed at capture, and the logic that they feed is controlled by the values
+shifted into them. The chains and their lengths stay the base's.
+
+The 30 spare flip-flops of ``jtag_tck`` stay plain, with every input but the
+clock tied low, so they are held in reset and read 0. No chain runs on
+``jtag_tck``, because the TAP is left out of scan and the scan test does not
+clock it, and a spare on that clock cannot join a ``core_clk`` chain. A fix
+that uses them adds registers that scan neither controls nor observes, and
+their logic is covered by the bench and the BIST check on the final netlist.
+Revision 2 uses them as the stages of its group flag synchronizers, which the
+base leaves out of scan too.
 
 A metal fix reroutes the nets that it changes and lets the router move the
 nets of cells near its changed pins; every other wire stays as it is. Clock
@@ -537,14 +579,17 @@ pin, so that the tree keeps the balance that sign-off judged on the base.
 Spares are counted after routing by ``make spares``, which also requires every
 register to lie within 300 um (Manhattan) at the top, and 400 um in the
 partition, of a free spare of each kind and of a free flip-flop of its own
-clock port.
+clock port. A spare scan flop whose output feeds only the next scan input
+counts as free.
 
 Test plan
 ---------
 
 All registers are scanned except the TAP and the first stage of each
 synchronizer. Scan flops replace the plain ones after the floorplan, and the
-chains are stitched by location after a first global placement.
+chains are stitched by location after a first global placement. The spare
+flip-flops of ``core_clk`` join the chains after placement (section Spare
+cells and revisions).
 
 ============================  ===========================================  ======
 Chains                        Ports                                        Length

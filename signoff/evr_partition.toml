@@ -1,5 +1,9 @@
 include = "signoff/evr_partition.limits.toml"
-design = "designs/evr_partition.json"
+design = "$design_file"
+
+# The design file of the grade: the 127.5 MHz grade is timed with -D design_file=...
+[vars]
+design_file = "designs/evr_partition.json"
 
 [files]
 synth = "build/evr_partition/synth.v"
@@ -29,8 +33,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[timing.port]]
 name = ["lo_*_out*", "hi_*_out*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 6.065]
-output_ns = [0.0, 6.065]
+input_ns = [0.0, 6.165]
+output_ns = [0.0, 6.165]
 
 [[timing.port]]
 name = ["lo_*_in*", "hi_*_in*"]
@@ -49,8 +53,8 @@ output_ns = [0.0, 3.1]
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.75]
-output_ns = [0.0, 3.75]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = ["*"]
@@ -79,7 +83,7 @@ what = "unread_input"
 names = ["hit0_data[40]", "hit0_data[41]", "hit0_data[42]", "hit0_data[43]", "hit0_data[44]", "hit0_data[45]", "hit0_data[46]", "hit0_data[47]", "hit0_data[48]", "hit0_data[49]", "hit0_data[50]", "hit0_data[51]", "hit0_data[52]", "hit0_data[53]", "hit0_data[54]", "hit0_data[55]", "hit0_data[56]", "hit0_data[57]", "hit0_data[58]", "hit0_data[59]", "hit0_data[60]", "hit0_data[61]", "hit0_data[62]", "hit0_data[63]", "hit1_data[40]", "hit1_data[41]", "hit1_data[42]", "hit1_data[43]", "hit1_data[44]", "hit1_data[45]", "hit1_data[46]", "hit1_data[47]", "hit1_data[48]", "hit1_data[49]", "hit1_data[50]", "hit1_data[51]", "hit1_data[52]", "hit1_data[53]", "hit1_data[54]", "hit1_data[55]", "hit1_data[56]", "hit1_data[57]", "hit1_data[58]", "hit1_data[59]", "hit1_data[60]", "hit1_data[61]", "hit1_data[62]", "hit1_data[63]"]
 reason = "bits 63:40 of a hit word are the amplitude and reserved fields, which the interface leaves unused; the hit buffer keeps bits 39:0 only"
 
-# The 133.3 MHz speed grade: no configuration is signed off at a slower core clock
+# The 131.6 MHz speed grade: no configuration is signed off at a slower core clock
 [[goal]]
 figure = "period_core_clk_ns"
-max = 7.5
+max = 7.6

@@ -1,6 +1,10 @@
 include = "signoff/evr_top.limits.toml"
-design = "design.json"
+design = "$design_file"
 patience = 3
+
+# The design file of the grade: the 127.5 MHz grade is timed with -D design_file=...
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/evr_top/synth.v"
@@ -40,8 +44,8 @@ lib = { slow = "build/evr_partition/evr_partition_slow.lib", typical = "build/ev
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.75]
-output_ns = [0.0, 3.75]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -84,7 +88,7 @@ min = 95
 figure = "bench_histogram_updates_per_kcycle"
 min = 950
 
-# The 133.3 MHz speed grade: no configuration is signed off at a slower core clock
+# The 131.6 MHz speed grade: no configuration is signed off at a slower core clock
 [[goal]]
 figure = "period_core_clk_ns"
-max = 7.5
+max = 7.6

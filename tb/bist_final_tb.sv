@@ -4,7 +4,7 @@
 
 module bist_final_tb;
 
-  localparam realtime CORE_PERIOD = 7.5;
+  localparam realtime CORE_PERIOD = 7.6;
   localparam realtime TCK_HALF_PERIOD = 50.0;
   localparam int RESET_CYCLES = 16;
   // The histogram clear after reset takes 512 cycles
@@ -47,7 +47,7 @@ module bist_final_tb;
   wire jtag_tdo;
   wire [19:0] scan_out;
 
-  // 133.3 MHz core clock, 10 MHz test clock
+  // 131.6 MHz core clock, 10 MHz test clock
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #(TCK_HALF_PERIOD) jtag_tck = ~jtag_tck;
 

@@ -25,7 +25,7 @@ for test in $TESTS; do
             start_options="+verilator+rand+reset+2 +verilator+seed+$start"
         fi
         log=$folder/$test.$start.log
-        "$folder/obj/bench" +test="$test" +period_ns=7.5 $start_options > "$log" 2>&1
+        "$folder/obj/bench" +test="$test" +period_ns=7.6 $start_options > "$log" 2>&1
         if grep -q '^BENCH PASS' "$log"; then
             echo "$test from $start: pass"
         else

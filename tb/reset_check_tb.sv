@@ -3,7 +3,7 @@
 
 module reset_check_tb;
 
-  localparam realtime CORE_HALF_PERIOD = 3.75;
+  localparam realtime CORE_HALF_PERIOD = 3.8;
   localparam realtime TCK_HALF_PERIOD = 50.0;
   localparam int RESET_CYCLES = 16;
   // Run past the histogram clear that follows the core reset
@@ -19,7 +19,7 @@ module reset_check_tb;
   int unknown_registers = 0;
   int checked_registers = 0;
 
-  // 133.3 MHz core clock, 10 MHz test clock
+  // 131.6 MHz core clock, 10 MHz test clock
   always #(CORE_HALF_PERIOD) core_clk = ~core_clk;
   always #(TCK_HALF_PERIOD) jtag_tck = ~jtag_tck;
 

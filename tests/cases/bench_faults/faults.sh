@@ -28,7 +28,7 @@ run_fault() {
         return 1
     fi
     echo "$name: running $run"
-    (cd "$copy" && obj/bench +test="$run" +period_ns=7.5 +error_limit=1000 > "$run.log" 2>&1)
+    (cd "$copy" && obj/bench +test="$run" +period_ns=7.6 +error_limit=1000 > "$run.log" 2>&1)
     grep '^FIGURE' "$copy/$run.log"
     if grep -q '^BENCH PASS' "$copy/$run.log"; then
         echo "$name: $run passed the faulty copy"
