@@ -111,31 +111,90 @@ proc base_net {reference} {
   error "unknown reference $reference"
 }
 
-# Reset net nearest to a place among the registers whose names start with a prefix
+# Reset net nearest to a place among the registers whose names start with a prefix. The nets of the
+# reset tree above those registers' own, through buffers, carry the same reset and count too, since
+# the leaf nets may have no room left under the fanout limit.
 proc nearest_reset {prefix place} {
   lassign $place x y
-  set best ""
-  set best_distance ""
+  set candidates [dict create]
   dict for {name inst} $::registers {
     if {![string match $prefix* $name]} {
       continue
     }
     set iterm [$inst findITerm RESET_B]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] > $::patch_max_fanout} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lassign [centre $inst] rx ry
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    set net [$iterm getNet]
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      dict set candidates [$net getName] [list $net $driver]
+      if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set best ""
+  set best_distance ""
+  dict for {name candidate} $candidates {
+    lassign $candidate net driver
+    if {[llength [$net getITerms]] > $::patch_max_fanout} {
+      continue
+    }
+    lassign [centre $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best [$iterm getNet]
+      set best $net
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
+  if {$best ne ""} {
+    return $best
+  }
+
+  # With every such net at the limit, a spare buffer on the nearest one takes over its load nearest
+  # the place, so that its output has room and the base net keeps its fanout
+  set nearest ""
+  dict for {name candidate} $candidates {
+    lassign $candidate net driver
+    lassign [centre $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
     error "no reset net among registers $prefix*"
   }
-  return $best
+  set moved ""
+  foreach iterm [$nearest getITerms] {
+    if {![$iterm isInputSignal] || [string match spare_* [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [centre [$iterm getInst]] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$moved eq "" || $distance < $moved_distance} {
+      set moved $iterm
+      set moved_distance $distance
+    }
+  }
+  set name eco_reset_tap_[llength $::reset_taps]
+  set buffer [buffer_loads $nearest [list $moved] $::patch_buffer_kind $place $name]
+  lappend ::reset_taps [list $name $::patch_buffer_kind [$buffer getName] [centre $buffer]]
+  step_message "[$nearest getName]: full, so [$buffer getName] takes [[$moved getInst] getName]/RESET_B onto $name for the new reset loads"
+  return [[ord::get_db_block] findNet $name]
 }
+set reset_taps {}
 
 # Cells of the patch as {name kind pins}, gates first
 set patch_cells {}
@@ -486,51 +545,6 @@ foreach cell $patch_cells {
   }
 }
 
-# Follow the changes in the global router from here on
-foreach {layer adjustment} $global_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# Wire the assigned spares
-set mapping {}
-foreach cell $patch_cells {
-  lassign $cell name kind pins
-  set spare [dict get $assigned $name]
-  wire_spare $spare $pins [centre $spare]
-  lappend mapping [list $name $kind [$spare getName] [centre $spare]]
-}
-step_message "[llength $mapping] cells of revision 2 on spares"
-
-# Move the base registers' data inputs to the new logic
-foreach {register pin net_name} $patch_rewires {
-  set iterm [[register $register] findITerm $pin]
-  lappend changed_cells [register $register]
-  touch [$iterm getNet] 1
-  $iterm disconnect
-  set net [new_net $net_name]
-  $iterm connect $net
-  lappend changed_pins $iterm
-  touch $net
-}
-step_message "[expr {[llength $patch_rewires] / 3}] register inputs moved to the new logic"
-
-# Move the loads of base nets to new nets
-set moved 0
-foreach {net_name loads} $load_moves {
-  set net [new_net $net_name]
-  foreach iterm $loads {
-    lappend changed_cells [$iterm getInst]
-    touch [$iterm getNet] 1
-    $iterm disconnect
-    $iterm connect $net
-    lappend changed_pins $iterm
-    incr moved
-  }
-  touch $net
-}
-step_message "$moved loads of base nets moved to new nets"
-
 # Free spare of a kind nearest to a place, taken off the free list
 proc nearest_free_spare {kind place} {
   lassign $place x y
@@ -569,6 +583,52 @@ proc buffer_loads {net loads kind place new_name} {
   touch $buffered_net
   return $buffer
 }
+
+# Follow the changes in the global router from here on
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Wire the assigned spares
+set mapping {}
+foreach cell $patch_cells {
+  lassign $cell name kind pins
+  set spare [dict get $assigned $name]
+  wire_spare $spare $pins [centre $spare]
+  lappend mapping [list $name $kind [$spare getName] [centre $spare]]
+}
+set mapping [concat $mapping $reset_taps]
+step_message "[llength $mapping] cells of revision 2 on spares, [llength $reset_taps] of them buffers that give the reset room"
+
+# Move the base registers' data inputs to the new logic
+foreach {register pin net_name} $patch_rewires {
+  set iterm [[register $register] findITerm $pin]
+  lappend changed_cells [register $register]
+  touch [$iterm getNet] 1
+  $iterm disconnect
+  set net [new_net $net_name]
+  $iterm connect $net
+  lappend changed_pins $iterm
+  touch $net
+}
+step_message "[expr {[llength $patch_rewires] / 3}] register inputs moved to the new logic"
+
+# Move the loads of base nets to new nets
+set moved 0
+foreach {net_name loads} $load_moves {
+  set net [new_net $net_name]
+  foreach iterm $loads {
+    lappend changed_cells [$iterm getInst]
+    touch [$iterm getNet] 1
+    $iterm disconnect
+    $iterm connect $net
+    lappend changed_pins $iterm
+    incr moved
+  }
+  touch $net
+}
+step_message "$moved loads of base nets moved to new nets"
 
 # Tap each base net whose new loads lie far from its pins, or that would exceed the fanout limit,
 # through a spare buffer beside its driver, so that the base's own paths keep their load. Critical
