@@ -226,6 +226,7 @@ module bist_final_tb;
     longint done_cycle;
     longint last_running_cycle;
     int running_polls;
+    logic [7:0] running_ready;
     bit injected;
 
     $timeformat(-9, 1, " ns", 0);
@@ -273,17 +274,22 @@ module bist_final_tb;
     running_polls = 0;
     done_cycle = -1;
     last_running_cycle = -1;
+    running_ready = 8'h00;
     while (core_cycles - start_cycle < TIMEOUT_CYCLES) begin
       read_status(status);
       if ($isunknown(status)) begin
         fail($sformatf("MBIST_STATUS %b is unknown at %t", status, $realtime));
         break;
       end
+      // The status reaches the TAP through synchronizers and a scan, about 100 core cycles after the
+      // core, so the last poll that reads it running may see the ports ready again. Judge the ports
+      // of a running poll once the next poll still reads the test running.
       if (status[0]) begin
         running_polls++;
-        if (hit_ready !== 8'h00) begin
-          fail($sformatf("hit ports %b while the test runs, where every port is stopped", hit_ready));
+        if (running_polls > 1 && running_ready !== 8'h00) begin
+          fail($sformatf("hit ports %b while the test runs, where every port is stopped", running_ready));
         end
+        running_ready = hit_ready;
       end
       if (status[1]) begin
         done_cycle = core_cycles;
