@@ -200,11 +200,12 @@ Clocks
      - Notes
    * - ``core_clk``
      - Input, north edge
-     - 127.5 MHz (7.843 ns), 25 MHz (40 ns) in scan shift
+     - 131.6 MHz (7.6 ns) or 127.5 MHz (7.843 ns) by grade, 25 MHz (40 ns)
+       in scan shift
      - Clocks the partitions, the memories and every core register
    * - ``axi_clk``
      - Output, east edge
-     - 63.75 MHz (15.686 ns)
+     - Half the core clock: 65.8 MHz (15.2 ns) or 63.75 MHz (15.686 ns)
      - ``core_clk`` divided by two inside the block and forwarded. In scan
        mode it is ``core_clk`` itself. Clock your AXI master from this pin.
    * - ``jtag_tck``
@@ -366,11 +367,25 @@ top's GDS and Liberty already contain the partitions.
      - Extracted wires of the top, with maximum RC at slow and minimum RC at
        fast
    * - ``evr_top.func.sdc``, ``evr_top.shift.sdc``, ``evr_top.mbist.sdc``
-     - Constraints of each mode, resolved against the routed tree
+     - Constraints of each mode at the 131.6 MHz grade, resolved against the
+       routed tree
+   * - ``evr_top.func.127m5.sdc``, ``evr_top.mbist.127m5.sdc``
+     - Constraints of the functional and BIST modes at the 127.5 MHz grade.
+       Scan shift runs at 25 MHz in both grades, so ``evr_top.shift.sdc``
+       serves both
    * - ``ir/before/*.png``, ``ir/after/*.png``
      - Static IR maps before and after the supply fixes
    * - ``evr_partition/``
      - The same views of the partition, without IR maps
+
+Both grades come from the same layouts, so the GDS, LEF, netlist and SPEF
+files serve both, for the base and for revision 2. The Liberty views serve both
+too: they hold arcs and constraints against the clock pins, not the period.
+The partition's fast view, written once with the constraints at 7.6 ns and
+once at 7.843 ns, came out the same to the byte. Pick the SDC files of your
+grade. Parts binned at 127.5 MHz are timed with the ``*.127m5.sdc`` files and
+``make grade-timing`` (``runs/speed_grade.rst``), and the 131.6 MHz parts with
+the others, which sign-off uses.
 
 These views rest on estimates.
 

@@ -451,3 +451,10 @@ Records
 - ``metal_eco.rst``: runs 39 to 59, the spare cells of release 1.3, revision 2
   of the top in metal alone, the clock balance of the first release build and
   its fix after routing (build D), and the sign-off of both release runs.
+- ``speed_grade.rst``: the trial at 7.143 ns with its failing paths by cause,
+  the three attempts at 140 MHz (A1 to A3), the grade search (G1, G2), the
+  closure runs at 7.5 ns (R1 to R5) and the grade at 7.6 ns (R6), with the
+  freeze of the grade. These runs carry letters, since they are not in the
+  table above.
+- ``extra_rules.rst``: the kit's extra DRC rules on the final GDS of the
+  partition and of the top after the supply ECO.

@@ -245,3 +245,55 @@ Run R6 took R1's flow to 7.6 ns: the partition kept +0.128 ns, the top +0.063 ns
 grade is therefore 7.6 ns, 131.6 MHz, with the AXI4-Lite clock at 15.2 ns (65.8 MHz). The 7.5 ns
 grade met every check of G2 but the scan-enable fanout, and is listed as missed by a margin that
 the clock trees do not hold.
+
+RTL freeze of the grade
+-----------------------
+
+The grade changes no RTL: each failing group at 7.143 ns was either met by the repairs or was the
+memories' read access, which no restructuring inside the specification's latencies removes.
+``make counts`` at 7.6 ns (commit ``a5c419b``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um2)
+   * - Partition, cassettes (two)
+     - 19,766
+     - 3,110
+     - 317,081
+   * - Partition, hit buffers with their memories (two)
+     - 998
+     - 428
+     - 326,429
+   * - Partition, total
+     - 21,092
+     - 3,615
+     - 649,668
+   * - Top, histogram with its memories
+     - 5,975
+     - 1,841
+     - 1,335,587
+   * - Top, mapper
+     - 7,198
+     - 701
+     - 95,384
+   * - Top, time order
+     - 6,070
+     - 1,402
+     - 110,049
+   * - Top, registers
+     - 5,311
+     - 1,274
+     - 101,395
+   * - Top, total without the partitions
+     - 25,772
+     - 5,520
+     - 1,664,892
+
+Both levels stay within the cell ceilings of the limits. The synthesized cells and memories take
+4 x 649,668 + 459,691 + 1,205,201 um2 = 4.264 mm2, 63.0% of the core of 6.764 mm2, against the
+specification's 62% (63.1% in release 1.3). The miss stays listed in ``signoff/pending`` with the
+new figure.

@@ -1,0 +1,51 @@
+The kit's extra DRC rules
+=========================
+
+A release of sign-off leaves the kit's extra DRC rules out for a design of over 10,000 cells, and
+the top's configurations turn them off in their ``[decks]`` table, since they run for over half an
+hour on the top's die. The partition's own configuration never turned them off, so every whole
+sign-off of the partition has run them. To see them on the top as it is handed off,
+``signoff/extra_rules/`` holds two configurations that run sign-off's ``drc`` check alone with
+``extra_rules = true``: one on the partition's final GDS and one on the final GDS of the top after
+the supply ECO. Each run has its own ``--out`` folder.
+
+The top's run reads the partitions as black boxes, which sign-off accepts on the partition's own
+passing run (``build/signoff/evr_partition/report.json``), and the kit's memories as black boxes.
+
+Release 1.3 layouts
+-------------------
+
+The first runs read the release 1.3 build's GDS (the layouts of commit ``d71f9c7``), with the
+configurations of commit ``0746712``, started side by side on this machine:
+
+.. code-block:: text
+
+   signoff run signoff/extra_rules/evr_partition.toml --only drc --out .../drc-part
+   PASS  drc          3 of 3 items passed, 659 s
+   SIGNOFF PARTIAL evr_partition_extra_rules (not signed off): 1 passed; not run: ...
+
+   signoff run signoff/extra_rules/evr_top_eco.toml --only drc --out .../drc-top
+   PASS  drc          3 of 3 items passed, 2111 s
+   SIGNOFF PARTIAL evr_top_eco_extra_rules (not signed off): 1 passed; not run: ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Rules run
+     - Markers
+     - Time
+     - Peak memory
+   * - ``evr_partition``
+     - 862 (the main and the extra rules)
+     - 0
+     - 11 min
+     - 1.8 GB
+   * - ``evr_top_eco``
+     - 862, against 590 without the extra rules
+     - 0
+     - 35 min
+     - 3.1 GB
+
+No marker was found, so nothing needed a fix or a listing. Density was not checked in either run,
+as in every sign-off run of this project (the layouts carry no metal fill).
