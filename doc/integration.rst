@@ -9,11 +9,11 @@ block. It takes one 1.2 V supply and three clocks. The ports and registers are
 specified in the Interface document, and the structure behind them in the
 Plan.
 
-The figures taken from the layout come from the release 1.3 run of ``make
-signoff SIGNOFF_OPTIONS=--record`` of commit ``9aef287`` on layouts that a
-clean checkout of commit ``d71f9c7`` built with 4 threads (``runs/release.rst``), whose top after the power ECO (``evr_top_eco``) and
-revision 2 (``evr_top_rev2``) are what ``make handoff`` collects. Section Sources of the figures names the source of
-each.
+The figures taken from the layout come from the release 1.4 run of ``make
+signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit ``db24b3e``
+with 4 threads (``runs/release.rst``), whose top after the power ECO
+(``evr_top_eco``) and revision 2 (``evr_top_rev2``) are what ``make handoff``
+collects. Section Sources of the figures names the source of each.
 
 Outline
 -------
@@ -157,12 +157,13 @@ VSS   South  395.360, 1,175.360, 1,895.360, 2,675.360, 3,395.360
 ====  =====  ===================================================================
 
 The power at the virus workload (the testbench run ``workload``, at the
-typical corner) is 53.4 mW for the top's own cells and memories and 27.9 mW
-for each partition, 165.1 mW in all, on both revisions. At 1.25 times that power each rail
-carries 172 mA, or 17.2 mA a tap if the ten taps share it evenly. The share
+typical corner and 131.6 MHz) is 54.6 mW for the top's own cells and memories
+and 28.6 mW for each partition, 169.0 mW in all, on both revisions. At 1.25
+times that power each rail carries 176 mA, or 17.6 mA a tap if the ten taps
+share it evenly. The share
 follows your grid and the load near each tap, so some taps carry more. A 30 um
 TopMetal2 tap is good for 480 mA at the kit's 16 mA/um, and for 240 mA at 125 C. Inside the block, no
-supply segment or cut carries more than 0.708 of the kit's limit at 1.25
+supply segment or cut carries more than 0.832 of the kit's limit at 1.25
 times the virus power, with the limits derated from the kit's 105 C to the
 block's 125 C corner (``make current-density``).
 
@@ -214,11 +215,11 @@ Clocks
      - Asynchronous to the others
 
 The insertion delay from the ``core_clk`` pin to the registers and memories of
-both levels is 2.21 to 2.91 ns at the slow corner and 0.89 to 1.30 ns at the
+both levels is 1.95 to 2.41 ns at the slow corner and 0.86 to 1.09 ns at the
 fast corner, against the specification's limit of 5.1 ns. The skew through
-both levels is 0.652 ns at the slow corner against the limit of 0.7 ns
-(0.659 ns on revision 2), and 0.325 ns at the fast corner. The AXI divider
-register, which makes ``axi_clk``, takes its clock at 1.24 ns (slow) and is
+both levels is 0.672 ns at the slow corner against the limit of 0.7 ns
+(0.684 ns on revision 2), and 0.334 ns at the fast corner. The AXI divider
+register, which makes ``axi_clk``, takes its clock at 0.92 ns (slow) and is
 left out of these figures. The port budgets below count from the block's mean
 clock arrival at its registers. Balance your tree so that
 the front-end and link blocks, which drive the hit ports and take the event
@@ -271,22 +272,23 @@ Scan
 
 The block has twenty scan chains, four in each partition and four in the top.
 Every register is scanned except the TAP and the first stage of each
-synchronizer.
+synchronizer. The chains hold the spare flip-flops of ``core_clk`` (15 in
+each partition, 30 in the top), and keep them when a revision uses them.
 
 ===========================  ===========================================  ===========
 Chains                       Ports                                        Registers
 ===========================  ===========================================  ===========
-Four in ``u_partition(p)``   ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``  903 to
-                                                                          904
-Four in the top              ``scan_in[19:16]``, ``scan_out[19:16]``      1,365 to
-                                                                          1,366
+Four in ``u_partition(p)``   ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``  906 to
+                                                                          909
+Four in the top              ``scan_in[19:16]``, ``scan_out[19:16]``      1,372 to
+                                                                          1,374
 ===========================  ===========================================  ===========
 
 For the scan test, hold ``scan_mode`` high throughout and ``scan_en`` high
 while you shift, and shift on ``core_clk`` at 25 MHz. Scan mode bypasses the
 reset synchronizers and clocks the AXI domain from ``core_clk``, and the clock
-gates are open while ``scan_en`` is high. The longest chain loads in 1,366
-cycles (54.6 us). In normal operation, tie ``scan_en`` and ``scan_mode`` low.
+gates are open while ``scan_en`` is high. The longest chain loads in 1,374
+cycles (55.0 us). In normal operation, tie ``scan_en`` and ``scan_mode`` low.
 
 Memory BIST
 -----------
@@ -313,8 +315,8 @@ memories, and after it the hit buffers are emptied, the histogram is cleared
 and the ports open again. The test takes at least 10,240 cycles. Draining the
 buffers and pipelines comes on top, at least two cycles for each buffered
 word. In the testbench's ``bist`` run, the done status came 10,881 to 11,696
-cycles (85 to 92 us) after the start, and on the final netlist 10,938 cycles
-after it, to within one poll.
+cycles (83 to 89 us at 131.6 MHz) after the start, and on the final netlist
+11,132 cycles after it, to within one poll.
 
 Revisions
 ---------
@@ -381,8 +383,9 @@ top's GDS and Liberty already contain the partitions.
 Both grades come from the same layouts, so the GDS, LEF, netlist and SPEF
 files serve both, for the base and for revision 2. The Liberty views serve both
 too: they hold arcs and constraints against the clock pins, not the period.
-The partition's fast view, written once with the constraints at 7.6 ns and
-once at 7.843 ns, came out the same to the byte. Pick the SDC files of your
+The partition's slow and fast views of the release build, written again
+with the constraints at 7.843 ns, came out the same to the byte as those at
+7.6 ns. Pick the SDC files of your
 grade. Parts binned at 127.5 MHz are timed with the ``*.127m5.sdc`` files and
 ``make grade-timing`` (``runs/speed_grade.rst``), and the 131.6 MHz parts with
 the others, which sign-off uses.
@@ -432,8 +435,8 @@ Sources of the figures
      - ``make clock-insertion`` on the ECO'd top and the partition, as
        ``make signoff`` runs it (earliest and latest sinks in its report)
    * - IR at the taps
-     - Sign-off's IR check of ``evr_top_eco`` (3.95 mV ``VDD``, 3.90 mV
-       ``VSS`` at the workload's power; 3.95 and 3.90 mV on revision 2),
+     - Sign-off's IR check of ``evr_top_eco`` (3.96 mV ``VDD``, 4.57 mV
+       ``VSS`` at the workload's power; 3.97 and 4.58 mV on revision 2),
        ``runs/ir_eco.rst``
    * - Scan chain lengths
      - ``scan_chains.rpt`` of both levels, and ``make scan-shift`` on the

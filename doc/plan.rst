@@ -359,8 +359,8 @@ Margin at 140 MHz (6.908 ns less setup uncertainty)    -0.24       -0.39
 
 The SRAM clock pins can be clocked early within the skew limit, because their
 address and write paths have slack. At 131.6 MHz the histogram memories lead
-their read registers by 0.25 ns, and those two sets of pins are the earliest
-and the latest sinks through both levels. The lead that 140 MHz needs would
+their read registers by 0.25 ns or more, and are the earliest sinks through
+both levels. The lead that 140 MHz needs would
 take the skew past 0.7 ns, since the 5% clock derate on about 2.2 ns of shared
 tree counts into it (``runs/speed_grade.rst``).
 

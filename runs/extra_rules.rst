@@ -49,3 +49,42 @@ configurations of commit ``0746712``, started side by side on this machine:
 
 No marker was found, so nothing needed a fix or a listing. Density was not checked in either run,
 as in every sign-off run of this project (the layouts carry no metal fill).
+
+Release 1.4 layouts
+-------------------
+
+The runs were made again on the final GDS of the release 1.4 build (a clean
+checkout of commit ``db24b3e``, ``runs/release.rst``), beside that build's
+sign-off and release runs, so their times are longer than alone:
+
+.. code-block:: text
+
+   signoff run signoff/extra_rules/evr_partition.toml --only drc --out .../xdrc-part
+   PASS  drc          3 of 3 items passed, 853 s
+
+   signoff run signoff/extra_rules/evr_top_eco.toml --only drc --out .../xdrc-top
+   PASS  drc          3 of 3 items passed, 3321 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Rules run
+     - Markers
+     - Time
+     - Peak memory
+   * - ``evr_partition``
+     - 862
+     - 0
+     - 14 min
+     - 1.8 GB
+   * - ``evr_top_eco``
+     - 862
+     - 0
+     - 55 min
+     - 3.1 GB
+
+Neither run found a marker, so no fix and no listing was needed. The top's run
+reads the partition as a black box on the partition's own passing sign-off of
+the same build, which ran the extra rules too. Revision 2's GDS differs from
+the supply ECO's only in wires and vias and was not run with the extra rules.

@@ -368,3 +368,40 @@ with flat setup +0.151 ns and hold +0.054 ns, and a worst current-density
 ratio of 0.708 at 125 C. The final-netlist BIST check of revision 2 showed
 each group's flag alone for a held bit in one memory of each group
 (00001110, 00010110, 00100110, 01000110 and 10000110).
+
+Revision 2 on the 131.6 MHz base
+--------------------------------
+
+Release 1.4 lays a new base at 7.6 ns, so revision 2 was made again by
+``eco/evr_top_rev2.tcl`` on the new supply ECO's database, with no change to
+its patch (``runs/speed_grade.rst``). Two things differ from release 1.3.
+
+The spare flip-flops of ``core_clk`` are scan flops on the chains. The script
+now wires only their data, reset and outputs: the net from a used spare's
+output to the next scan input keeps its wire and takes the new signal's name,
+so the new loads join it and the chain stays as stitched. A synchronizer's
+first stage may not take a spare on a chain, and revision 2's synchronizer
+stages use the spares of ``jtag_tck``, which no chain runs on.
+
+On the new base every leaf of the TAP's reset tree carried eight loads, so the
+first run stopped with no reset net for the synchronizer stages. The search
+now also takes the nets above those leaves, and where all are full, a spare
+buffer on the nearest leaf takes over its load nearest the new cells. One such
+buffer was used.
+
+=================================  ==============  ==============
+Figure                             Release 1.3     Release 1.4
+=================================  ==============  ==============
+Spares used                        202             197
+Nets rerouted                      1,545           1,519
+Cells added, resized, moved        0               0
+Frozen layers, pins, outline       0 changes       0 changes
+Registers proved equal             5,540 of 5,540  5,540 of 5,540
+Setup at sign-off (ns)             +0.236          +0.162
+Setup of the start (ns)            +0.275          +0.167
+Flat setup (ns)                    +0.173          +0.055
+Skew through both levels (ns)      0.659           0.684
+=================================  ==============  ==============
+
+Revision 2's scan-shift check passed with the base's chain reports, since
+the ECO keeps every chain, and its final-netlist BIST check passed.

@@ -1,6 +1,49 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+A clean clone of commit ``db24b3e`` ran ``make signoff
+SIGNOFF_OPTIONS=--record`` on 4 threads. It built both levels, the supply
+ECO and revision 2 at 7.6 ns, and their final DEFs equal byte for byte those of
+the build whose sign-off gave the ECO goals. It then ran the whole sign-off
+of the four configurations and every project check in 101 minutes, and
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS evr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS evr_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS evr_top_rev2: 31 passed; not applicable: rebuilt, faults, record
+
+Once the partition's sign-off had passed, ``make release`` ran
+``signoff run --release`` on the four configurations of the same build, beside
+the rest of ``make signoff``, in 69 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS evr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS evr_top_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS evr_top_rev2: 32 passed; not applicable: rebuilt, faults
+
+``make grade-timing`` timed the same layouts at 7.843 ns (127.5 MHz), and
+``make handoff`` collected 50 files of both levels and both revisions, with
+the constraints of both grades (``runs/speed_grade.rst``, ``doc/integration.rst``).
+Two runs of sign-off's ``drc`` with the kit's extra rules read the final GDS of
+the partition and of the top after the supply ECO of this build and found no
+marker (``runs/extra_rules.rst``).
+
+The IR maps in ``runs/ir/before`` and ``runs/ir/after`` are those of this
+build's ``make ir-maps`` before and after the supply ECO, and ``doc/layout.png``
+is its ``make readme-picture``. Both ran beside each other and beside the two
+extra-rule DRC runs and the
+grade timing on 15 cores, so their times are longer than alone. The figures
+of the four configurations and of the project's checks are in
+``runs/speed_grade.rst``, section Sign-off at 131.6 MHz, and the README.
+
 Release 1.3
 -----------
 

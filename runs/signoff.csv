@@ -54,17 +54,17 @@ evr_top_rev2,bench_all_slots_open_percent,100
 evr_top_rev2,bench_cassette_hits_per_kcycle,500
 evr_top_rev2,bench_cycles,16374
 evr_top_rev2,bench_histogram_updates_per_kcycle,982
-evr_top_rev2,cell_area_um2,683439
+evr_top_rev2,cell_area_um2,663989
 evr_top_rev2,core_area_um2,6.76363e+06
 evr_top_rev2,die_area_um2,6.98962e+06
 evr_top_rev2,excepted_endpoints,10058
 evr_top_rev2,exceptions,12
-evr_top_rev2,hold_slack_ns,0.113158
+evr_top_rev2,hold_slack_ns,0.112457
 evr_top_rev2,ir_drop_raised_mv,-0.018
-evr_top_rev2,max_delays_ns,27.843
-evr_top_rev2,period_ns,7.843
-evr_top_rev2,power_mw,165.094
-evr_top_rev2,setup_slack_ns,0.235914
-evr_top_rev2,synth_cells,26952
-evr_top_rev2,timed_endpoints,56101
-evr_top_rev2,wire_length_um,3.40945e+06
+evr_top_rev2,max_delays_ns,27.6
+evr_top_rev2,period_ns,7.6
+evr_top_rev2,power_mw,169.019
+evr_top_rev2,setup_slack_ns,0.161584
+evr_top_rev2,synth_cells,26883
+evr_top_rev2,timed_endpoints,56191
+evr_top_rev2,wire_length_um,3.45014e+06

@@ -297,3 +297,65 @@ Both levels stay within the cell ceilings of the limits. The synthesized cells a
 4 x 649,668 + 459,691 + 1,205,201 um2 = 4.264 mm2, 63.0% of the core of 6.764 mm2, against the
 specification's 62% (63.1% in release 1.3). The miss stays listed in ``signoff/pending`` with the
 new figure.
+
+Sign-off at 131.6 MHz
+---------------------
+
+The release run (``runs/release.rst``) built the layouts of this grade from a
+clean checkout, with final DEFs equal byte for byte to those of run R6 with
+the spare scan flops, and signed off all four configurations. Beside release
+1.3 at 127.5 MHz:
+
+=====================================  ===================  ===================
+Figure                                 Release 1.3,         Release 1.4,
+                                       127.5 MHz            131.6 MHz
+=====================================  ===================  ===================
+Setup, partition / top (ns)            +0.193 / +0.275      +0.175 / +0.167
+Setup, supply ECO / revision 2 (ns)    +0.275 / +0.236      +0.167 / +0.162
+Hold, partition / top (ns)             +0.080 / +0.113      +0.049 / +0.112
+Flat setup / hold (ns)                 +0.247 / +0.054      +0.092 / +0.048
+Flat setup on revision 2 (ns)          +0.173               +0.055
+Merge path setup / hold (ns)           +1.400 / +0.312      +1.417 / +0.301
+Insertion through both levels (ns)     2.906                2.413
+Skew through both levels (ns)          0.652 (0.659 rev. 2) 0.672 (0.684 rev. 2)
+Partition clock pins (ns)              0.033                0.067
+IR through both levels, after the      4.46                 5.20
+supply ECO (mV)
+Current density, after the supply ECO  0.708                0.832
+Power, partition / top (mW)            27.9 / 165.1         28.6 / 169.0
+Spares after routing                   355 / 1,560          355 / 1,560
+=====================================  ===================  ===================
+
+Every figure meets its target. The lower slacks come from the period, which
+is 0.243 ns shorter: the flat setup is set by the output ``scan_out[0]``, whose
+budget in the functional mode is half the period. The partition's hold is set
+at a data input of a hit buffer memory at the fast corner. The skew rose
+because the histogram memories lead their read registers further at this
+period, and the drop and the current density rose with the power, which is
+2.4% higher at the faster clock. The trees built anew for this base came out with
+0.49 ns less insertion delay, and the partition clock pins spread by 0.067 ns,
+where the balance stage after routing took it down from 0.074 ns by one leaf
+size (``u_partition2``'s leaf from ``buf_8`` to ``buf_16``) and found no other size that lowered it.
+
+The 127.5 MHz grade on the same layouts
+---------------------------------------
+
+``make grade-timing`` ran sign-off's timing group (corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions) on the release layouts with
+``CORE_CLOCK_PERIOD=7.843`` and a design file of that period, each configuration
+in its own folder. All eight checks passed for each. Worst slack in ns, setup
+then hold:
+
+==============  ================  ================  ================
+Configuration   slow              typical           fast
+==============  ================  ================  ================
+evr_partition   +0.175 / +0.261   +0.584 / +0.146   +0.809 / +0.049
+evr_top         +0.410 / +0.317   +1.691 / +0.192   +2.330 / +0.112
+evr_top_eco     +0.410 / +0.317   +1.691 / +0.192   +2.330 / +0.112
+evr_top_rev2    +0.405 / +0.321   +1.676 / +0.194   +2.345 / +0.112
+==============  ================  ================  ================
+
+These are the functional mode's; the BIST mode gave the same figures, and the
+scan shift mode at 25 MHz kept at least +4.19 ns of setup and the hold above.
+The partition's setup is the same at both periods, because its worst path ends
+at a port with a budget in absolute time.
