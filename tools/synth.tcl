@@ -144,6 +144,26 @@ foreach unit [lsort [dict keys $members]] {
         }
     }
 }
+# Registers behind a clock gate: the clock pin's driver is a gate's output
+set gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set gated [dict create]
+foreach name [dict keys $registers] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin] == 0} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $clock_pin]
+    if {[llength $net] == 0} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set driver_cell [get_cells -quiet -of_objects $driver]
+        if {[llength $driver_cell] && [get_property $driver_cell ref_name] in $gate_cells} {
+            dict set gated $name 1
+        }
+    }
+}
+
 set counts [dict create]
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
@@ -152,30 +172,33 @@ foreach cell [get_cells *] {
         set unit [dict get $unit_of $name]
     }
     if {![dict exists $counts $unit]} {
-        dict set counts $unit {0 0 0.0}
+        dict set counts $unit {0 0 0 0.0}
     }
-    lassign [dict get $counts $unit] cells flops area
+    lassign [dict get $counts $unit] cells flops gated_flops area
     incr cells
     if {[dict exists $registers $name]} {
         incr flops
+        if {[dict exists $gated $name]} {
+            incr gated_flops
+        }
     }
     set cell_area [get_property $cell area]
     if {$cell_area ne ""} {
         set area [expr {$area + $cell_area}]
     }
-    dict set counts $unit [list $cells $flops $area]
+    dict set counts $unit [list $cells $flops $gated_flops $area]
 }
 set table [open $out/synth_counts.txt w]
-puts $table [format "%-28s %8s %10s %12s" unit cells registers area_um2]
-set total {0 0 0.0}
+puts $table [format "%-28s %8s %10s %8s %9s %12s" unit cells registers gated ungated area_um2]
+set total {0 0 0 0.0}
 foreach unit [lsort [dict keys $counts]] {
-    lassign [dict get $counts $unit] cells flops area
-    puts $table [format "%-28s %8d %10d %12.1f" $unit $cells $flops $area]
-    lassign $total all_cells all_flops all_area
-    set total [list [expr {$all_cells + $cells}] [expr {$all_flops + $flops}] [expr {$all_area + $area}]]
+    lassign [dict get $counts $unit] cells flops gated_flops area
+    puts $table [format "%-28s %8d %10d %8d %9d %12.1f" $unit $cells $flops $gated_flops [expr {$flops - $gated_flops}] $area]
+    lassign $total all_cells all_flops all_gated all_area
+    set total [list [expr {$all_cells + $cells}] [expr {$all_flops + $flops}] [expr {$all_gated + $gated_flops}] [expr {$all_area + $area}]]
 }
-lassign $total cells flops area
-puts $table [format "%-28s %8d %10d %12.1f" total $cells $flops $area]
+lassign $total cells flops gated_flops area
+puts $table [format "%-28s %8d %10d %8d %9d %12.1f" total $cells $flops $gated_flops [expr {$flops - $gated_flops}] $area]
 puts $table [format "worst setup slack %.3f ns (ideal clocks, estimated wires)" [worst_slack -max]]
 close $table
 
