@@ -227,6 +227,7 @@ module bist_final_tb;
     longint last_running_cycle;
     int running_polls;
     logic [7:0] running_ready;
+    longint running_ready_cycle;
     bit injected;
 
     $timeformat(-9, 1, " ns", 0);
@@ -287,9 +288,11 @@ module bist_final_tb;
       if (status[0]) begin
         running_polls++;
         if (running_polls > 1 && running_ready !== 8'h00) begin
-          fail($sformatf("hit ports %b while the test runs, where every port is stopped", running_ready));
+          fail($sformatf("hit ports %b, %0d cycles after the start while the test runs, where every port is stopped",
+                         running_ready, running_ready_cycle));
         end
         running_ready = hit_ready;
+        running_ready_cycle = core_cycles - start_cycle;
       end
       if (status[1]) begin
         done_cycle = core_cycles;
