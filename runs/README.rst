@@ -458,3 +458,5 @@ Records
   table above.
 - ``extra_rules.rst``: the kit's extra DRC rules on the final GDS of the
   partition and of the top after the supply ECO.
+- ``history.rst``: the releases with their commits and figures, and the
+  reasoning behind release 1.4's figures that the README held before.

@@ -149,7 +149,7 @@ again in the next cycle. The histogram must take one update per cycle (982 in 1,
 workload, against a bar of 950), and consecutive updates can fall into one bank, since the bins
 are spread over the eight banks by their low three bits and back-to-back updates to one bin are
 part of the specification. A bank that stalls every second update would change the function. 140 MHz is therefore not met. The best figure at 7.143 ns is the
-trial's, -0.390 ns in the partition and -0.326 ns at the top after the tree, limited by the memory
+trial's, -0.371 ns in the partition and -0.326 ns at the top after the tree, limited by the memory
 reads against the skew target.
 
 Grade search
