@@ -41,3 +41,6 @@ check-tools:
 
 # Gate-level simulation of a layout netlist, with the cells' timing paths and checks off
 GATE_SIM_OPTIONS = -nospecify
+
+# Switching activity of a simulation as SAIF: $(call SIM_ACTIVITY,file,scope)
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2)
