@@ -326,7 +326,8 @@ clocked only in cycles where it changes. The cassettes' wide load-enabled
 registers (the engine word, offer, record, last time, T0 and horizon) and the
 hit buffers' output registers load behind gates too, in place of hold
 multiplexers, since every flop of the kit has a reset pin and none an enable.
-That makes 64 gates a partition. Count the gate's delay in the 2.6 ns
+That makes 64 gates a partition in release 1.4, and the gating below takes
+it to 90, with 154 more at the top. Count the gate's delay in the 2.6 ns
 when you build the partition tree. The divider register takes its clock
 from the trunk ahead of the balancing buffers, so the AXI-domain registers
 also land within 5.1 ns. Skew through both levels is therefore counted over
@@ -337,6 +338,689 @@ registers are timed like any other. The AXI port budget counts from the forwarde
 ``axi_clk`` port, so the AXI registers and that port are balanced to each
 other. Spreading clock buffers to clear IR hot spots must keep the 5.1 ns
 limit.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of eight bits or more that holds its value, or whose
+value is used only behind a valid bit, loads behind a clock gate at both
+levels, unless the table of ungated groups below gives a reason. The gate is
+``sg13g2_slgcp_1``, used only through ``evr_clock_gate``, with ``scan_en`` on
+its test enable. A gate takes the place of the group's hold multiplexers,
+because every flop of the kit has a reset pin and none an enable. The register
+power of both levels is almost all clock power. The register file's 186
+registers outside its counters hardly ever change and still draw about 1.0 mW
+(5.3 uW a register at 131.6 MHz), about what a register draws in every other
+unit. A register that is clocked only when it loads therefore saves nearly all
+of its power, at the virus workload and at idle alike.
+
+Each group takes one of three kinds of gate.
+
+=========  ==================================================================
+Kind       Use
+=========  ==================================================================
+Hold       The enable is the group's own load condition, and the hold
+           multiplexers go. The registers hold the same values as without
+           the gate.
+Coarse     The exact load condition is too late for a gate, so an earlier
+           signal that covers it opens the gate, and the hold multiplexers
+           stay. The registers hold the same values as without the gate.
+Valid      The group's value is used only while a valid bit is set. The
+           gate opens in every cycle whose loaded value can be used, and the
+           multiplexers go. No output changes, but the registers may hold
+           other values while their valid bit is low.
+=========  ==================================================================
+
+Where a Valid group can take a new value only when its inputs move (the
+cassette's time and horizon, the memory capture registers), its values are
+the same as without the gate. The tables below name these groups.
+
+Enable timing
+^^^^^^^^^^^^^
+
+The tree reaches a gate before its registers, so an enable has less time than
+a data path to the same registers. In the release 1.4 partition the tree
+reaches its gates up to 0.76 ns before their last register. The control gate
+of a store entry, for example, is clocked at 0.737 ns and its registers at
+1.397 ns (slow corner), and the gate's setup on ``GATE`` is 0.24 to 0.30 ns
+in the kit's slow Liberty. The tightest enable in release 1.4 is that control
+gate's, from the offer compare, with 0.76 ns of slack.
+
+You take each new enable from one of three sources, named in the tables.
+
+- Register: a register output, or registers through one gate of logic.
+- Logic: registers of the same unit through a few levels of logic.
+- Port: a partition or chip input with its budget, with no more than a few
+  gates after it. The budgets are 2.0 ns on the edge links, 3.1 ns on the
+  hit ports, 3.5 ns on ``event_ready``, 3.8 ns on the partition's other
+  inputs and 7.8 ns of the 15.2 ns AXI period. The release 1.4 hit buffer
+  gates already take ``bist_run`` at 3.8 ns and keep 2.4 ns of slack.
+
+An enable has about 0.7 ns less than a data path to the same registers (the
+gate's lead less its smaller setup), and the first build after the change
+needs room. An exact load condition whose data path reached its registers with
+less than about 1.5 ns of slack in release 1.4 (final layouts, slow corner) is
+therefore not used as an enable. The group then takes a Coarse gate on earlier
+signals, or stays ungated. In release 1.4 this applies to the time order's
+output buffers (0.87 ns, through the merge compare), the histogram's transport
+address (0.89 ns, across the die from the event output), the event output's
+port register (1.36 ns, through ``event_ready``), the configuration registers
+(1.21 ns, through the address decode) and ``response_data`` (0.49 ns).
+
+Partition
+^^^^^^^^^
+
+The cassette, hit buffer and engine rows hold for each instance
+(``u_cassette0`` and ``u_cassette1``, ``u_hit_buffer0`` and
+``u_hit_buffer1``). These gates come in addition to release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Source
+     - Kind
+   * - ``u_cassetteN/u_operand_gate``
+     - ``target_recent_age``, ``target_candidate_age``, ``source_own``,
+       ``source_recent_age``, ``source_candidate_age``
+     - 81
+     - ``plan_valid | apply_valid``
+     - Register
+     - Valid
+   * - ``u_cassetteN/u_source_gate``
+     - ``source_foreign``, ``source_shift``
+     - 45
+     - ``apply_valid | lo_offer_in_valid | hi_offer_in_valid``
+     - Port (edge links)
+     - Valid
+   * - ``u_cassetteN/u_open_gate``
+     - ``open_out``
+     - 32
+     - ``|((entry_lo_edge | entry_hi_edge) & (entry_open | entry_closed))``
+     - Logic
+     - Valid
+   * - ``u_cassetteN/u_time_gate``
+     - ``time_out``
+     - 32
+     - ``time_moved`` (new register)
+     - Register
+     - Valid, same values
+   * - ``u_cassetteN/u_plan_gate``
+     - ``apply_target``, ``apply_expire``, ``apply_allocate``, ``apply_hit``,
+       ``apply_pulse``
+     - 15
+     - ``plan_valid``
+     - Register
+     - Valid
+   * - ``u_cassetteN/u_walk_gate``
+     - ``apply_source``, ``apply_rest``, ``source_any``, ``rest_empty``
+     - 14
+     - ``plan_valid | merge_cycle``
+     - Logic
+     - Valid
+   * - ``u_hit_bufferN/u_input_gate``
+     - ``in_data``
+     - 40
+     - ``hit_valid``
+     - Port (hits)
+     - Valid
+   * - ``u_hit_bufferN/u_pointer_gate``
+     - ``write_ptr``, ``read_ptr``, ``full``
+     - 19
+     - ``in_valid | read_slot | flush``
+     - Port (``bist_run``)
+     - Hold
+   * - ``u_hit_bufferN/u_sram/g_capture[0:3].u_capture_gate``
+     - ``read_data_reg``, 16 bits a gate
+     - 64
+     - ``capture | bist_enable`` (``capture`` is ``read_landing``)
+     - Register
+     - Valid, same values
+   * - ``u_mbist/u_sequence_gate``
+     - ``state``, ``element``, ``step``, ``drain_count``, ``bist_addr``,
+       ``bist_enable``, ``bist_mem_enable``, ``bist_write``, ``bist_read``,
+       ``write_value``, ``done``
+     - 23
+     - ``run | run_seen`` (``run_seen`` is a new register of ``run``)
+     - Port (``bist_run``)
+     - Hold
+   * - ``u_join_gate``
+     - ``join_time_q``
+     - 32
+     - ``join_valid``
+     - Port
+     - Valid
+
+Notes on these groups:
+
+- ``u_operand_gate``. The ages and the merge source are read only in cycles
+  with ``apply_valid`` set, and each is loaded in the cycle before, when
+  ``plan_valid`` or ``apply_valid`` is set. An offer merge uses no ages.
+- ``u_source_gate``. The exact condition, ``offer_taken``, is the end of the
+  merge path across partitions. The offer valids arrive as ports (cassette 0
+  on ``lo``, cassette 1 on ``hi``) or from the other cassette, each straight
+  from a link register.
+- ``u_time_gate``. ``time_now`` depends only on ``last_time``,
+  ``join_active``, ``plan_valid``, ``apply_valid`` and ``engine_time``, and
+  the horizon also depends on ``store_empty``. The new register ``time_moved``
+  takes ``word_take | plan_valid | apply_valid | fresh | free_now``, the
+  conditions under which one of them can change at the next edge. While it
+  is low, ``time_out`` already holds ``time_now``.
+- ``u_horizon_gate`` of release 1.4 is open whenever the store is empty,
+  because ``head_read`` is then always set. Its enable becomes
+  ``store_empty ? time_moved : head_read``, which closes it at idle and keeps
+  its values.
+- ``u_plan_gate`` and ``u_walk_gate`` drop the ``!late`` term. A late word
+  leaves ``apply_valid`` low, and every use of these registers is qualified
+  by ``apply_valid``. ``merge_cycle`` is ``apply_valid & !pending_valid &
+  source_any & apply_fetched``, four registers.
+- ``u_pointer_gate``. With neither ``in_valid`` nor ``read_slot`` set the
+  pointers add zero and ``full`` keeps its value, so the three registers share
+  one gate without multiplexers. ``flush`` (``clear | bist_run``) must open it
+  so that a flush clears them.
+- ``u_capture_gate``. The memory output changes only after a read, so the
+  capture register loads in the cycle after a read (``read_landing``) and in
+  every BIST cycle. The wrapper takes the new inputs ``capture`` and
+  ``scan_en``.
+- ``u_join_gate``. A cassette reads ``join_time`` only in the cycle after
+  ``join_valid``. When the cassettes are enabled after reset and no hit has
+  come since, no horizon is valid and ``join_valid`` stays low.
+
+Release 1.4's 64 gates stay as they are: per cassette the word, offer,
+record, last time, T0 and horizon gates and four gates in each of six store
+entries, and per hit buffer the head and second output gates. Only the
+horizon gate changes its enable.
+
+Top
+^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Source
+     - Kind
+   * - ``u_histogram/g_bank[b].u_bank/u_clear_gate``
+     - ``clear_addr``
+     - 9
+     - ``clear_start | clearing``
+     - Register
+     - Coarse
+   * - ``g_bank[b].u_bank/u_access_gate``
+     - ``access_addr``
+     - 9
+     - ``transport_valid``
+     - Register
+     - Valid
+   * - ``g_bank[b].u_bank/u_capture_address_gate``
+     - ``capture_addr``
+     - 9
+     - ``access_valid``
+     - Register
+     - Valid
+   * - ``g_bank[b].u_bank/u_write_gate``
+     - ``write_addr``, ``write_data``
+     - 41
+     - ``capture_valid``
+     - Register
+     - Valid
+   * - ``g_bank[b].u_bank/u_written_gate``
+     - ``written_data``
+     - 32
+     - ``write_valid``
+     - Register
+     - Valid
+   * - ``g_bank[b].u_bank/u_older_gate``
+     - ``older_data``
+     - 32
+     - ``written_valid`` (new register of ``write_valid``)
+     - Register
+     - Valid
+   * - ``g_bank[b].u_bank/u_sram/g_port_a[0:1].u_capture_gate``
+     - ``a_read_data_reg``, 16 bits a gate
+     - 32
+     - ``a_capture | bist_enable`` (``a_capture`` is a new bank register of
+       ``port_a_enable``)
+     - Register
+     - Valid, same values
+   * - ``g_bank[b].u_bank/u_sram/g_port_b[0:1].u_capture_gate``
+     - ``b_read_data_reg``, 16 bits a gate
+     - 32
+     - ``bist_enable & bist_port_b``
+     - Register
+     - Valid
+   * - ``u_histogram/u_read_data_gate``
+     - ``read_data``
+     - 32
+     - ``read_capture``
+     - Register
+     - Hold
+   * - ``u_histogram/u_read_request_gate``
+     - ``read_bank``, ``read_addr``
+     - 12
+     - ``read_valid & !read_busy``
+     - Logic
+     - Valid
+   * - ``u_histogram/u_mbist/u_sequence_gate``
+     - As in the partition, with ``bist_port_b``
+     - 24
+     - ``run | run_seen``
+     - Register
+     - Hold
+   * - ``u_node/u_output_buffer/u_head_gate`` in each of the seven merge nodes
+     - ``head_data``
+     - 79
+     - ``tail_valid | push_offered`` (``left_valid | right_valid``)
+     - Port at the four leaf nodes, else Register
+     - Coarse
+   * - ``u_node/u_output_buffer/u_tail_gate`` in each of the seven merge nodes
+     - ``tail_data``
+     - 79
+     - ``push_offered & !tail_valid``
+     - As above
+     - Coarse
+   * - ``u_mapper/u_side1_gate`` to ``u_side5_gate``
+     - ``side_1`` to ``side_5``
+     - 5 x 52
+     - ``accept``, then ``!stall & stage_valid[k-2]``
+     - Register
+     - Hold
+   * - ``u_mapper/u_angle_divider/u_stage1_gate`` to ``u_stage3_gate``
+     - Stages 1 to 3
+     - 31, 16, 26
+     - ``!stall & in_valid``, ``!stall & valid[0]``, ``!stall & valid[1]``
+     - Register
+     - Hold
+   * - ``u_mapper/u_tof_divider/u_stage1_gate`` to ``u_stage5_gate``
+     - Stages 1 to 5
+     - 83, 48, 68, 9, 8
+     - ``!stall & in_valid``, then ``!stall & valid[k-2]``
+     - Register
+     - Hold
+   * - ``u_mapper/u_output_buffer/u_head_gate``, ``u_tail_gate``
+     - ``head_data``, ``tail_data``
+     - 64, 64
+     - As in the time order, ``push_offered`` is ``angle_valid``
+     - Register
+     - Coarse
+   * - ``u_event_out/u_event_gate``
+     - ``event_data``
+     - 64
+     - ``in_valid | spare_valid``
+     - Register
+     - Coarse
+   * - ``u_event_out/u_spare_gate``
+     - ``spare_event``
+     - 64
+     - ``in_valid & !spare_valid``
+     - Register
+     - Valid
+   * - ``u_regs/u_request_gate``
+     - ``cfg_enable``, ``cfg_window``, ``cfg_longest``, ``cfg_angle_div``,
+       ``cfg_angle_mu``, ``cfg_tof_div``, ``cfg_tof_mu``, ``read_bin``
+     - 106
+     - ``request_toggle ^ request_seen``
+     - Logic
+     - Coarse
+   * - ``u_regs/u_response_gate``
+     - ``response_data``
+     - 32
+     - ``(request_toggle ^ request_seen) | read_data_waiting``
+     - Logic
+     - Coarse
+   * - ``u_regs/cassette_counter[i].u_count_gate``, 32 gates
+     - ``total``
+     - 32 each
+     - ``count_pulse[i]``
+     - Register
+     - Hold
+   * - ``u_regs/u_event_total_gate``
+     - ``event_total``
+     - 32
+     - ``event_accepted``
+     - Port (``event_ready``)
+     - Hold
+   * - ``u_regs/u_unbinned_total_gate``
+     - ``unbinned_total``
+     - 32
+     - ``event_accepted & event_unbinned``
+     - Port (``event_ready``)
+     - Hold
+   * - ``u_axi_slave/u_held_address_gate``
+     - ``held_address``
+     - 14
+     - ``ar_fire & aw_fire``
+     - Port (AXI)
+     - Hold
+   * - ``u_axi_slave/u_address_gate``
+     - ``request_address``
+     - 14
+     - ``!rst_n | aw_fire | ar_fire | issue_held_read``
+     - Port (AXI)
+     - Hold
+   * - ``u_axi_slave/u_data_gate``
+     - ``request_data``
+     - 25
+     - ``!rst_n | w_fire``
+     - Port (AXI)
+     - Hold
+   * - ``u_axi_slave/u_read_data_gate``
+     - ``s_axi_rdata``
+     - 32
+     - ``answered & !request_write``
+     - Logic
+     - Hold
+
+Notes on these groups:
+
+- Histogram banks. Each bank takes one update in eight at the virus
+  workload, so its stage registers are idle in seven cycles of eight. A stage
+  address or data register is used only while its stage is valid, and the
+  forwarding compares are qualified by the valid bit of the stage that they
+  read. ``older_data`` needs the new ``written_valid``, so that it loads only
+  from a ``written_data`` that holds a write.
+- ``u_clear_gate``. The clear address holds in a cycle with an update to the
+  bank, and ``update_valid`` comes from ``event_ready``, so that hold stays a
+  multiplexer and the gate opens on ``clear_start | clearing``.
+- ``a_capture`` is ``port_a_enable`` of the previous cycle, the cycle in which
+  the read lands. Port B never reads outside BIST, so its capture registers
+  are closed in ``func``.
+- ``u_read_request_gate``. With no read in flight (``!read_busy``) a load
+  that the clear then refuses is never used, so the multiplexer goes.
+- Time order. ``push`` and ``pop`` come from the merge compares, so the
+  buffers take a Coarse gate on the child valids, which are registers. At the
+  leaf nodes these are the cassettes' ``record_valid`` registers through the
+  partition ports. ``evr_event_buffer`` takes a new input ``push_offered``
+  for this, in the merge nodes and in the mapper.
+- Mapper. The dividers are pipelines, not iterative units. Each stage loads
+  on ``!stall & valid`` of the stage before, with ``stall`` from the output
+  buffer's ``tail_valid``, so every stage gate is a Hold gate. Both dividers
+  and the side registers of one stage share an enable.
+- Event output. ``event_data`` must hold while a presented event waits for
+  ``event_ready``, so its hold stays a multiplexer behind a gate on
+  ``in_valid | spare_valid``. ``spare_event`` is read only while
+  ``spare_valid`` is set, so it loads on every push and loses its
+  multiplexer.
+- Register file. The write decode of ``request_address`` reaches the
+  configuration registers with 1.21 ns of slack and ``response_data`` with
+  0.49 ns in release 1.4. One Coarse gate on the request strobe therefore
+  covers the configuration and ``read_bin``, and the write selects stay. The
+  strobe is set from a new request until the register file takes it, so both
+  gates are closed at idle.
+- Counters. The RTL has 32 cassette counters (accepted words, slot drops,
+  store drops and late drops of each cassette) and the two event counters.
+  Each gate opens on its increment, ``count_pulse`` being a register. The
+  event counters' enable passes ``event_ready``, and their data path through
+  it kept 2.39 ns of slack in release 1.4.
+- AXI slave. The AXI inputs arrive 7.8 ns into a 15.2 ns period, which
+  leaves over 5 ns for the gate. The request registers have a synchronous
+  reset, so ``!rst_n`` opens their gates.
+
+Ungated groups
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Reason
+   * - Cassette ``engine_pick``, ``pending_target``, ``settled_seen``,
+       ``written_seen``, ``reply_data``, ``head``, ``tail``, ``store_count``
+       and flags
+     - 74 a cassette
+     - Under 8 bits each
+   * - Hit buffer flags and counts
+     - 11 a buffer
+     - Under 8 bits
+   * - Partition ``window_q``, ``longest_q``, ``enable_q`` and flags
+     - 17
+     - Under 8 bits each
+   * - BIST engines' compare registers
+     - 5 an engine
+     - Under 8 bits
+   * - Bank ``transport_addr``
+     - 9 a bank
+     - The enable comes about 3 mm from the event output, and the data path
+       had 0.89 ns of slack at bank 7 in release 1.4
+   * - Bank flags, ``clear_wait``, histogram read flags and ``read_wait``
+     - 15 a bank, 8
+     - Under 8 bits
+   * - Merge node ``out_horizon`` and its flags
+     - 34 a node
+     - Loads in every cycle, at the virus workload and at idle alike. It is a
+       running minimum with no valid bit, and a gate would need a change flag
+       from every cassette's horizon
+   * - Time order ``offered``, ``taken``
+     - 16
+     - Sample the port handshakes in every cycle
+   * - Time order ``sent``, ``sent_cassette``, ``held``, buffer valid bits
+     - 42
+     - Under 8 bits each
+   * - Mapper valid chains, angle divider stages 4 and 5, buffer valid bits
+     - 25
+     - Under 8 bits each
+   * - Register file ``count_pulse``
+     - 32
+     - Samples the count pulses in every cycle
+   * - Register file ``enable_in_effect``
+     - 8
+     - Follows the drained flags in every cycle
+   * - Register file, AXI slave and BIST controller flags
+     - 33
+     - Under 8 bits each
+   * - TAP, ``data_shift`` included
+     - 52
+     - Runs on ``jtag_tck`` (see Special cases)
+   * - ``phase``, reset synchronizers, AXI clock divider
+     - 10
+     - ``phase`` toggles in every cycle, the reset synchronizers need the
+       clock to release a reset, and the divider makes ``axi_clk``
+
+No gate stands in front of an SRAM clock pin, functional or BIST.
+
+Test enable
+^^^^^^^^^^^
+
+Every gate takes ``scan_en`` on ``test_enable``. In ``shift`` the gates are
+open, so every chain shifts on every edge. In the capture cycle ``scan_en`` is
+low and each gate follows its enable, which the shifted values set. The
+enable logic is thereby tested through the registers behind the gate. The
+latches are not on a chain. The new enable registers (``time_moved``,
+``run_seen``, ``written_valid``, ``a_capture``) are ordinary scan flops. The
+gates add 26 loads a partition and 154 at the top to the ``scan_en`` tree,
+which keeps its fanout limit.
+
+Place in the tree
+^^^^^^^^^^^^^^^^^
+
+A gate is a branch point of the clock tree. It is placed beside its
+registers, and the registers behind it form its leaf cluster. A leaf drives
+eight pins at most, so a gate of more registers drives the leaf buffers of
+its cluster and stands two levels above its registers. A group of more than
+64 registers may take one more level below its gate, which lengthens the
+gate's lead, and each such group has an enable of the Register or Logic
+source with room for it. Synthesis
+keeps every gate as instantiated, as it keeps release 1.4's. The capture
+gates are split by 16 bits, because a memory's output pins span 760 um
+(512x64) and 680 um (512x32). Each one stands in line with its 16 pins.
+
+Skew through both levels has the least room of the clock figures. It was
+0.672 ns of 0.7 ns in release 1.4 (slow corner), between the histogram
+memories, which lead their read registers, and the partition registers
+(2.400 ns). Insertion has room (2.413 ns of 5.1 ns). The gating keeps both
+with these rules.
+
+- No gate stands in front of an SRAM clock pin, so the earliest sinks do not
+  move.
+- The gate's delay is counted in the balance of its registers. In the
+  partition this is the 2.6 ns above, and the gated clusters are balanced to
+  the partition's latency. The partition's latest register must stay at or
+  below its release 1.4 arrival (1.494 ns from its pin, slow), because it
+  sets the late end of the skew through both levels.
+- At the top, the registers are balanced to the partition pin latency plus
+  the partition's latency. They clock at about 2.0 ns against 0.75 to 0.91 ns
+  at the partition pins, so the top tree already adds delay for the balance.
+  A gate takes the place of part of that delay, and no top register may come
+  later than the partition registers.
+- A capture gate sits on its registers' own leaf, below the point where the
+  memory's clock pin branches off, so the read path's unshared tree grows by
+  no more than the gate. The capture registers must not come earlier than in
+  release 1.4, because the read paths are the tightest of both levels (0.1 to
+  0.2 ns of slack, slow corner). In the partition the worst of them now
+  clocks 0.12 ns ahead of its memory, so a later capture clock only helps.
+- The AXI-domain gates stand on leaves after ``u_axi_clock_mux``. The divider,
+  the mux and the forwarded ``axi_clk`` port stay ungated, and the AXI
+  registers stay balanced to that port.
+- Spare flip-flops hang only on ungated leaves, because a spare behind a gate
+  would load only when that gate opens. With most registers behind gates,
+  make sure that each spare site has an ungated leaf within reach, or it
+  falls back to the clock's root.
+
+Special cases
+^^^^^^^^^^^^^
+
+**AXI clock switch.** ``u_axi_clock_mux`` selects the divided clock in
+``func`` and ``mbist`` and ``core_clk`` in scan mode, and switches only with
+``scan_mode``, so no gate sees its clock change under it. The four AXI gates
+are timed on ``axi_clk``. The enable of ``u_read_data_gate`` takes
+``response_toggle`` from the core domain, a timed crossing like the data that
+it qualifies. The register file's side of the crossing (``response_data``,
+the configuration, ``read_bin``) is gated on ``core_clk``. The request
+registers change only when the slave issues a request, as before, so the core
+still samples stable values.
+
+**Reset of one domain alone.** Every gated register of both domains resets
+asynchronously, so it resets with its gate closed, except the SRAM capture
+registers, which have no reset and are not read before their first capture.
+The new enable registers reset low, so the gates start closed. Four groups
+need the clock during a reset or a clear. The reset synchronizers stay
+ungated. The AXI request registers reset synchronously, so ``!rst_n`` opens
+their gates, and the divider runs through either reset alone. The BIST
+engines clear their sequencers while ``run`` is low, so ``run_seen`` holds
+their gate open for that cycle. The hit buffer pointers clear on ``flush``,
+which opens their gate. A JTAG reset touches no gate.
+
+**BIST at speed.** While ``bist_run`` is set these gates must open. The
+engines' sequence gates open on ``run``, the capture gates on
+``bist_enable``, port B's capture gates on ``bist_enable & bist_port_b``,
+and the hit buffers' pointer gates on ``flush``. After the test the
+histogram clear opens ``u_clear_gate`` on ``clear_start``, and the stage
+gates follow their valid bits. Every other gate may stay closed, because the
+BIST controller has drained the pipelines first. The ``mbist`` timing mode
+times the capture paths with their gates open.
+
+**Scan shift.** ``scan_en`` opens every gate whatever its enable, so the
+chains shift through registers whose enables are low.
+
+**The TAP.** ``jtag_tck`` gets no gate. The TAP is outside scan, its clock
+runs at 20 MHz and stops when you do not use it, and its 52 registers draw
+about 0.05 mW when it runs. ``data_shift[31:3]`` holds outside IDCODE
+captures and shifts but stays ungated.
+
+**Configuration registers.** They change only on a write, so one gate on the
+request strobe closes them in every other cycle. A gate per register on its
+write decode would also drop the write selects, but that decode is too late.
+
+**Counters.** Each counter loads only on its increment, which opens its gate.
+A cassette counter takes its increment from ``count_pulse``, one cycle after
+the partition's pulse, as before.
+
+**Time order.** The output buffers hold behind their head and tail gates
+whenever no child offers a record. ``out_horizon`` stays ungated.
+
+**Histogram banks.** The read-modify-write pipeline (transport, access,
+capture, write and the two forwarding copies) loads each stage only behind
+its valid bit. An update and a clear pass the same stage gates.
+
+**Mapper and dividers.** Each stage of the two dividers and of the side
+registers loads only when the stage before it is valid and the output
+buffer has room.
+
+**Event output.** ``spare_event`` loads on a push, and ``event_data`` is
+clocked only while an event waits to be presented.
+
+Memory accesses
+^^^^^^^^^^^^^^^
+
+The hit buffer's memory is enabled by ``(in_valid | read_slot) & ~bist_run``.
+``in_valid`` is set once for each hit that is stored, and ``read_slot`` once
+for each stored word, when the output has room. Each hit therefore takes exactly
+one write and one read, as the function needs, and the memory is not enabled
+in any other cycle. The extra activity lies beside the memory. ``in_data``
+follows the hit port in every cycle, so the memory's data pins toggle
+without hits, and the capture register loads in every cycle.
+``u_input_gate`` and the capture gates remove both.
+
+A histogram bank's port A is enabled by ``update_read | read_issue`` and its
+port B by ``write_valid``. An update reads once, unless the write in the same
+cycle is to its address and the value is forwarded instead, and writes
+once. A clear step only writes. The memories are therefore enabled only when
+the function needs them. The extra activity is again in the capture
+registers, which load in every cycle on both ports, although port B never
+reads outside BIST. The port A and port B capture gates remove it.
+
+Counts and power
+^^^^^^^^^^^^^^^^
+
+The counts are estimates from the RTL, with synthesis's register counts of
+release 1.4.
+
+=======================  =========  ==========  =======  ========  ==========
+Unit                     Registers  Gated, 1.4  Gated    Ungated   Gates
+=======================  =========  ==========  =======  ========  ==========
+Each cassette            1,555      1,262       1,481    74        30 to 36
+Each hit buffer          214        80          203      11        2 to 8
+``u_mbist``              28         0           23       5         0 to 1
+Partition level          49         0           32       17        0 to 1
+Partition                3,615      2,684       3,423    192       64 to 90
+``u_histogram``          1,841      0           1,636    205       0 to 83
+``u_time_order``         1,402      0           1,106    296       0 to 14
+``u_regs``               1,274      0           1,226    48        0 to 36
+``u_mapper``             701        0           677      25        0 to 15
+``u_event_out``          130        0           128      2         0 to 2
+``u_axi_slave``          95         0           85       10        0 to 4
+``u_tap``                52         0           0        52        0
+``u_bist_ctrl``          15         0           0        15        0
+Top level                10         0           0        10        0
+Top                      5,520      0           4,858    663       0 to 154
+=======================  =========  ==========  =======  ========  ==========
+
+The mapper's RTL holds 702 registers, one more than synthesis keeps. The plan
+adds three enable registers a partition (``time_moved`` in each cassette,
+``run_seen``) and 17 at the top (``written_valid`` and ``a_capture`` in each
+bank, ``run_seen``).
+
+The power figures below are estimates at 131.6 MHz and the typical corner.
+They count 5.3 uW for each clocked register and about 3.5 uW for each gate,
+whose latch sees every edge (15 fJ a cycle on ``CLK`` in the kit's typical
+Liberty, against 22 fJ for ``sg13g2_sdfrbp_1``). The idle figure of release
+1.4 counts the registers that its gates leave clocked at idle.
+
+================  ======  =======  =======  =======
+Registers (mW)    Virus,  Idle,    Idle,    Virus,
+                  1.4     1.4      planned  planned
+================  ======  =======  =======  =======
+Top               30.3    29       4        17
+Partition, each   8.3     5.5      1.4      7.8
+Die               63.5    51       10       48
+================  ======  =======  =======  =======
+
+At the virus workload most of the saving is in the histogram banks (about
+7 mW) and the counters (about 5 mW), while the pipelines that carry one event
+a cycle stay open. The idle figures assume empty cluster stores, as after
+reset and configuration. A cluster left open by earlier hits stays open until
+the next hit, and then the horizon and open gates of its cassette and the
+join gate stay open, up to about 0.85 mW more a partition. The clock tree's
+leaf buffers below a closed gate stop as well, which the figures leave out.
+Measure both levels' power, at the virus workload and at idle, after the
+clock tree of the first gated build.
 
 Timing budgets
 --------------
