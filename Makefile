@@ -456,5 +456,6 @@ readme-picture: $(HANDOFF_TOP)/6_final.odb
 include scripts/simulation_checks.mk
 include scripts/layout_checks.mk
 include scripts/supply_checks.mk
+include scripts/power_checks.mk
 include scripts/stage_power.mk
 include eco/eco.mk
