@@ -4,7 +4,10 @@ Design review
 Each row is a fault found in the plan, with the case that shows it, the fix
 that the design now carries, and the testbench run or flow run that covers it.
 D1 to D13 were found in the first plan, and D14 to D22 when its architecture
-changed. A run marked open has not landed yet.
+changed. D27 to D33 were found in the clock-gating plan of release 1.5 (section
+Clock gating of the plan) before its RTL was written, and D34 by the locked
+testbench on its first RTL. A run marked open has not
+landed yet.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +341,86 @@ changed. A run marked open has not landed yet.
        form and nothing else.
      - ``enable`` phase 7 (seven shapes at the four boundaries of cassettes 3
        and 6, disabled together; 13 pairs left as one event and 15 as two)
+   * - D27
+     - The histogram read register ``g_bank[2]`` ``a_read_data_reg[11]`` was
+       clocked at 2.14 ns (late, slow corner) from a ``buf_4`` leaf, and the
+       earliest sinks are the histogram memories at 1.741 ns. A capture gate
+       of 16 registers added as one more level (``sg13g2_slgcp_1``, 0.29 to
+       0.36 ns) puts the read registers at 2.44 to 2.52 ns, a skew of 0.70 to
+       0.78 ns against 0.7 ns.
+     - Serious
+     - The capture gates stay, split by 16 bits, and the tree builder balances
+       the branch behind each gate against the rest of the tree, so the gate
+       takes the place of a buffer above its registers. Each capture gate's
+       group is one generate loop in its wrapper, so that it can be taken
+       out if the skew cannot be held.
+     - ``make clock-insertion`` on the gated layouts (runs/power_recovery.rst)
+   * - D28
+     - The plan named the partition registers (2.400 ns) as the late end of
+       the skew. In release 1.4 the latest sinks were the register file's
+       counters (2.412 to 2.413 ns), and the plan gates exactly those, so a
+       gate that adds 0.1 to 0.4 ns above them breaks the 0.028 ns of room.
+     - Moderate
+     - The plan names the counters as the late end and bounds every sink at
+       the earliest plus 0.7 ns. The counter gates stay, and the tree takes
+       their delay out of the balance above them.
+     - ``make clock-insertion`` on the gated layouts
+   * - D29
+     - ``join_valid`` stays set once any cassette has seen a word, so a gate
+       on it clocks ``join_time_q`` in every idle cycle (32 registers a
+       partition). A disabled cassette flushes in every cycle, so a pointer
+       gate opened by ``flush`` is open while the cassette is off.
+     - Minor
+     - The join gate opens on ``join_valid`` with a newly set enable bit or
+       the end of a stop, one cycle ahead of each fresh start, and the pointer
+       gate on the first cycle of a flush alone (``flush_seen``).
+     - Locked bench (all runs). Partition level: an own comparison of the hit
+       buffer against release 1.4's on random stimulus (4 x 200,000 cycles)
+       found no difference and flagged a version without the flush term. The
+       locked bench does not resume from a stop with ``join_valid`` set, and
+       the join term rests on the enable's derivation
+   * - D30
+     - The register counts of the top did not add up: the mapper row gave
+       677 + 25 = 702 against 701, because the ToF divider's last valid bit
+       drives only an unconnected output and synthesis drops it.
+     - Minor
+     - The counts in the plan are synthesis's (``make counts``).
+     - ``make counts``
+   * - D31
+     - The plan counted 26 ``scan_en`` loads a partition and 154 at the top,
+       leaving out the new enable registers, which are scan flops too.
+     - Minor
+     - 31 a partition and 170 at the top, within the scan-enable tree's fanout
+       rule.
+     - ``make scan-shift`` on the final netlists
+   * - D32
+     - The time order's leaf nodes gate groups of 79 registers on the
+       cassettes' ``record_valid`` through the partition ports, which the
+       plan's own rule for groups over 64 registers forbids.
+     - Minor
+     - The leaf nodes are named as the exception, with the room that the
+       enable keeps (about 2.3 ns after the 3.8 ns budget, the uncertainty, a
+       1.0 ns lead and the gate's setup).
+     - Sign-off timing of ``evr_top`` (clock gating checks)
+   * - D33
+     - If ``read_slot`` is set as ``clear`` rises, the memory still reads
+       while ``read_landing`` is flushed, so the gated capture register keeps
+       the old word where release 1.4 took the new one. The plan called its
+       values the same as without the gate.
+     - Minor
+     - The plan and the wrapper say that the register loads in the cycle after
+       a read that is not flushed and in every BIST cycle, and that its value
+       is used only while the capture is marked full.
+     - Locked bench (``enable``, ``resets``), ``make bist-final``
+   * - D34
+     - The AXI read data gate opened on ``answered & !request_write``, and
+       ``answered`` follows ``response_toggle`` of the core domain, which
+       changes on an edge that ``axi_clk`` shares with ``core_clk``. The gate's
+       latch then kept the old enable while ``s_axi_rvalid`` took the new one,
+       and about half of the reads with a variable latency returned the
+       previous word (a bin read after a core reset returned the ID word).
+       Found by the locked bench on the first gated RTL.
+     - Serious
+     - The gate opens on ``waiting & !request_write``, from AXI-domain
+       registers alone, and the register keeps its hold on ``answered``.
+     - ``histogram`` and ``resets`` runs

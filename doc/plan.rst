@@ -470,7 +470,8 @@ The cassette, hit buffer and engine rows hold for each instance
    * - ``u_hit_bufferN/u_pointer_gate``
      - ``write_ptr``, ``read_ptr``, ``full``
      - 19
-     - ``in_valid | read_slot | flush``
+     - ``in_valid | read_slot | (flush & !flush_seen)`` (``flush_seen`` is a
+       new register of ``flush``)
      - Port (``bist_run``)
      - Hold
    * - ``u_hit_bufferN/u_sram/g_capture[0:3].u_capture_gate``
@@ -490,7 +491,7 @@ The cassette, hit buffer and engine rows hold for each instance
    * - ``u_join_gate``
      - ``join_time_q``
      - 32
-     - ``join_valid``
+     - ``join_valid & (|(cfg_enable & !enable_q) | (stop_q & !stop))``
      - Port
      - Valid
 
@@ -519,15 +520,20 @@ Notes on these groups:
   source_any & apply_fetched``, four registers.
 - ``u_pointer_gate``. With neither ``in_valid`` nor ``read_slot`` set the
   pointers add zero and ``full`` keeps its value, so the three registers share
-  one gate without multiplexers. ``flush`` (``clear | bist_run``) must open it
-  so that a flush clears them.
+  one gate without multiplexers. A flush (``clear | bist_run``, or a
+  disabled cassette) must open it so that it clears them, and it opens the
+  gate in its first cycle alone, because the pointers then stay at zero. A
+  disabled cassette's gate is therefore closed.
 - ``u_capture_gate``. The memory output changes only after a read, so the
-  capture register loads in the cycle after a read (``read_landing``) and in
-  every BIST cycle. The wrapper takes the new inputs ``capture`` and
-  ``scan_en``.
-- ``u_join_gate``. A cassette reads ``join_time`` only in the cycle after
-  ``join_valid``. When the cassettes are enabled after reset and no hit has
-  come since, no horizon is valid and ``join_valid`` stays low.
+  capture register loads in the cycle after a read that is not flushed
+  (``read_landing``) and in every BIST cycle. Its value is used only while the
+  capture is marked full. A read that a flush meets leaves the old word in the
+  register, which is never used. The wrapper takes the new inputs ``capture``
+  and ``scan_en``.
+- ``u_join_gate``. A cassette reads ``join_time`` only at a fresh start,
+  when it is enabled or a stop ends. ``join_valid`` stays set once any
+  cassette has seen a word, so the gate opens only one cycle ahead of a fresh
+  start, on a newly set enable bit or the end of a stop.
 
 Release 1.4's 64 gates stay as they are: per cassette the word, offer,
 record, last time, T0 and horizon gates and four gates in each of six store
@@ -713,7 +719,7 @@ Top
    * - ``u_axi_slave/u_read_data_gate``
      - ``s_axi_rdata``
      - 32
-     - ``answered & !request_write``
+     - ``waiting & !request_write``
      - Logic
      - Hold
 
@@ -834,8 +840,8 @@ low and each gate follows its enable, which the shifted values set. The
 enable logic is thereby tested through the registers behind the gate. The
 latches are not on a chain. The new enable registers (``time_moved``,
 ``run_seen``, ``written_valid``, ``a_capture``) are ordinary scan flops. The
-gates add 26 loads a partition and 154 at the top to the ``scan_en`` tree,
-which keeps its fanout limit.
+gates and the new enable registers add 31 loads a partition and 170 at the
+top to the ``scan_en`` tree, which keeps its fanout limit.
 
 Place in the tree
 ^^^^^^^^^^^^^^^^^
@@ -846,16 +852,20 @@ eight pins at most, so a gate of more registers drives the leaf buffers of
 its cluster and stands two levels above its registers. A group of more than
 64 registers may take one more level below its gate, which lengthens the
 gate's lead, and each such group has an enable of the Register or Logic
-source with room for it. Synthesis
+source with room for it, with one exception. The time order's leaf nodes take
+their buffer gates' enables from the cassettes' ``record_valid`` through the
+partition ports, which leave about 2.3 ns after the 3.8 ns budget, the
+uncertainty, a lead of 1.0 ns and the gate's setup. Synthesis
 keeps every gate as instantiated, as it keeps release 1.4's. The capture
 gates are split by 16 bits, because a memory's output pins span 760 um
 (512x64) and 680 um (512x32). Each one stands in line with its 16 pins.
 
 Skew through both levels has the least room of the clock figures. It was
 0.672 ns of 0.7 ns in release 1.4 (slow corner), between the histogram
-memories, which lead their read registers, and the partition registers
-(2.400 ns). Insertion has room (2.413 ns of 5.1 ns). The gating keeps both
-with these rules.
+memories (1.741 ns), which lead their read registers, and the register
+file's counters (2.413 ns), the latest sinks. The partition's latest register
+was at 2.357 ns. Insertion has room (2.413 ns of 5.1 ns). The gating keeps
+both with these rules, and every sink stays within 0.7 ns of the earliest.
 
 - No gate stands in front of an SRAM clock pin, so the earliest sinks do not
   move.
@@ -867,8 +877,9 @@ with these rules.
 - At the top, the registers are balanced to the partition pin latency plus
   the partition's latency. They clock at about 2.0 ns against 0.75 to 0.91 ns
   at the partition pins, so the top tree already adds delay for the balance.
-  A gate takes the place of part of that delay, and no top register may come
-  later than the partition registers.
+  A gate takes the place of part of that delay. The counters, which set the
+  late end, are gated, so the tree must take the gate's delay out of the
+  balance above them.
 - A capture gate sits on its registers' own leaf, below the point where the
   memory's clock pin branches off, so the read path's unshared tree grows by
   no more than the gate. The capture registers must not come earlier than in
@@ -889,9 +900,12 @@ Special cases
 **AXI clock switch.** ``u_axi_clock_mux`` selects the divided clock in
 ``func`` and ``mbist`` and ``core_clk`` in scan mode, and switches only with
 ``scan_mode``, so no gate sees its clock change under it. The four AXI gates
-are timed on ``axi_clk``. The enable of ``u_read_data_gate`` takes
-``response_toggle`` from the core domain, a timed crossing like the data that
-it qualifies. The register file's side of the crossing (``response_data``,
+are timed on ``axi_clk``. The enable of ``u_read_data_gate`` is
+``waiting & !request_write``, from AXI-domain registers alone, and the
+register keeps its hold on ``answered``. An enable from ``response_toggle``
+of the core domain would reach the latch on an edge that ``axi_clk`` shares
+with ``core_clk``, and the gate would then miss reads whose answer comes in
+that cycle. The register file's side of the crossing (``response_data``,
 the configuration, ``read_bin``) is gated on ``core_clk``. The request
 registers change only when the slave issues a request, as before, so the core
 still samples stable values.

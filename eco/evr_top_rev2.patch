@@ -1,7 +1,7 @@
 diff -ruN a/rtl/evr_axi_slave.v b/rtl/evr_axi_slave.v
 --- a/rtl/evr_axi_slave.v
 +++ b/rtl/evr_axi_slave.v
-@@ -27,7 +27,8 @@
+@@ -28,7 +28,8 @@
      output reg  [15:2] request_address,
      output reg  [24:0] request_data,
      input  wire        response_toggle,
@@ -11,15 +11,15 @@ diff -ruN a/rtl/evr_axi_slave.v b/rtl/evr_axi_slave.v
  );
  
      reg        core_open;
-@@ -159,7 +160,7 @@
+@@ -221,7 +222,7 @@
+         if (!rst_n) begin
+             s_axi_rdata <= 32'd0;
+         end else if (answered & ~request_write) begin
+-            s_axi_rdata <= response_data;
++            s_axi_rdata <= {response_data[31:8], response_data[7:3] | response_groups, response_data[2:0]};
+         end
+     end
  
-             if (answered & ~request_write) begin
-                 s_axi_rvalid <= 1'b1;
--                s_axi_rdata <= response_data;
-+                s_axi_rdata <= {response_data[31:8], response_data[7:3] | response_groups, response_data[2:0]};
-             end else if (r_fire) begin
-                 s_axi_rvalid <= 1'b0;
-             end
 diff -ruN a/rtl/evr_bist_ctrl.v b/rtl/evr_bist_ctrl.v
 --- a/rtl/evr_bist_ctrl.v
 +++ b/rtl/evr_bist_ctrl.v
@@ -60,7 +60,7 @@ diff -ruN a/rtl/evr_bist_ctrl.v b/rtl/evr_bist_ctrl.v
 diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
 --- a/rtl/evr_regs.v
 +++ b/rtl/evr_regs.v
-@@ -10,6 +10,7 @@
+@@ -11,6 +11,7 @@
      input  wire [24:0]  request_data,
      output reg          response_toggle,
      output reg  [31:0]  response_data,
@@ -68,7 +68,7 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
  
      output reg  [7:0]   enable_in_effect,
      output reg  [5:0]   cfg_window,
-@@ -28,6 +29,7 @@
+@@ -29,6 +30,7 @@
      input  wire         bist_running,
      input  wire         bist_done,
      input  wire         bist_failed,
@@ -76,7 +76,7 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
      input  wire         histogram_locked,
      input  wire         bist_clear_request,
      output wire         histogram_clear_running,
-@@ -43,7 +45,7 @@
+@@ -44,7 +46,7 @@
  );
  
      localparam [23:0] IDENTITY = 24'h45_5652;
@@ -85,7 +85,7 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
  
      reg  [7:0]  cfg_enable;
      reg         core_active;
-@@ -135,6 +137,20 @@
+@@ -157,6 +159,20 @@
          end
      end
  
@@ -104,7 +104,7 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
 +    end
 +
      // configuration writes
-     always @(posedge clk or negedge rst_n) begin
+     always @(posedge request_clk or negedge rst_n) begin
          if (!rst_n) begin
 diff -ruN a/rtl/evr_tap.v b/rtl/evr_tap.v
 --- a/rtl/evr_tap.v
@@ -190,7 +190,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
      wire         histogram_clear_running;
      wire         histogram_quiet;
  
-@@ -634,7 +636,8 @@
+@@ -639,7 +641,8 @@
          .request_address(request_address),
          .request_data(request_data),
          .response_toggle(response_toggle),
@@ -200,7 +200,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
      );
  
      assign s_axi_bresp = 2'b00;
-@@ -650,6 +653,7 @@
+@@ -656,6 +659,7 @@
          .request_data(request_data),
          .response_toggle(response_toggle),
          .response_data(response_data),
@@ -208,7 +208,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
          .enable_in_effect(enable_in_effect),
          .cfg_window(cfg_window),
          .cfg_longest(cfg_longest),
-@@ -665,6 +669,7 @@
+@@ -671,6 +675,7 @@
          .bist_running(bist_stop),
          .bist_done(bist_status_done),
          .bist_failed(bist_status_failed),
@@ -216,7 +216,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
          .histogram_locked(histogram_locked),
          .bist_clear_request(bist_clear_request),
          .histogram_clear_running(histogram_clear_running),
-@@ -688,6 +693,7 @@
+@@ -694,6 +699,7 @@
          .bist_running(bist_stop),
          .bist_done(bist_status_done),
          .bist_failed(bist_status_failed),
@@ -224,7 +224,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
          .bist_start(bist_start)
      );
  
-@@ -706,7 +712,8 @@
+@@ -712,7 +718,8 @@
          .clear_request(bist_clear_request),
          .clear_running(histogram_clear_running),
          .status_done(bist_status_done),

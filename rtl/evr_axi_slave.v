@@ -3,6 +3,7 @@ module evr_axi_slave (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        core_rst_n,
+    input  wire        scan_en,
 
     input  wire [15:2] s_axi_awaddr,
     input  wire        s_axi_awvalid,
@@ -77,7 +78,6 @@ module evr_axi_slave (
             address_held <= 1'b0;
             data_held <= 1'b0;
             read_held <= 1'b0;
-            held_address <= 14'd0;
             waiting <= 1'b0;
         end else begin
             if (aw_fire) begin
@@ -94,7 +94,6 @@ module evr_axi_slave (
 
             if (ar_fire & aw_fire) begin
                 read_held <= 1'b1;
-                held_address <= s_axi_araddr;
             end else if (issue_held_read) begin
                 read_held <= 1'b0;
             end
@@ -107,30 +106,51 @@ module evr_axi_slave (
         end
     end
 
+    wire held_address_clk;
+
+    evr_clock_gate u_held_address_gate (
+        .clk(clk),
+        .enable(ar_fire & aw_fire),
+        .test_enable(scan_en),
+        .gated_clk(held_address_clk)
+    );
+
+    always @(posedge held_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_address <= 14'd0;
+        end else begin
+            held_address <= s_axi_araddr;
+        end
+    end
+
     // Reset the request synchronously so that the core only sees it change
     // at a clock edge. The core follows the toggle while the request is not
-    // live, which drops a request abandoned by this reset.
+    // live, which drops a request abandoned by this reset. The reset opens
+    // the gates of the address and data, which have no clock otherwise.
+    wire address_clk;
+    wire data_clk;
+
+    evr_clock_gate u_address_gate (
+        .clk(clk),
+        .enable(!rst_n | aw_fire | ar_fire | issue_held_read),
+        .test_enable(scan_en),
+        .gated_clk(address_clk)
+    );
+
+    evr_clock_gate u_data_gate (
+        .clk(clk),
+        .enable(!rst_n | w_fire),
+        .test_enable(scan_en),
+        .gated_clk(data_clk)
+    );
+
     always @(posedge clk) begin
         if (!rst_n) begin
             request_live <= 1'b0;
             request_toggle <= 1'b0;
             request_write <= 1'b0;
-            request_address <= 14'd0;
-            request_data <= 25'd0;
         end else begin
             request_live <= 1'b1;
-
-            if (aw_fire) begin
-                request_address <= s_axi_awaddr;
-            end else if (ar_fire) begin
-                request_address <= s_axi_araddr;
-            end else if (issue_held_read) begin
-                request_address <= held_address;
-            end
-
-            if (w_fire) begin
-                request_data <= s_axi_wdata;
-            end
 
             if (issue_write) begin
                 request_write <= 1'b1;
@@ -144,12 +164,31 @@ module evr_axi_slave (
         end
     end
 
+    always @(posedge address_clk) begin
+        if (!rst_n) begin
+            request_address <= 14'd0;
+        end else if (aw_fire) begin
+            request_address <= s_axi_awaddr;
+        end else if (ar_fire) begin
+            request_address <= s_axi_araddr;
+        end else begin
+            request_address <= held_address;
+        end
+    end
+
+    always @(posedge data_clk) begin
+        if (!rst_n) begin
+            request_data <= 25'd0;
+        end else begin
+            request_data <= s_axi_wdata;
+        end
+    end
+
     // responses
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s_axi_bvalid <= 1'b0;
             s_axi_rvalid <= 1'b0;
-            s_axi_rdata <= 32'd0;
         end else begin
             if (answered & request_write) begin
                 s_axi_bvalid <= 1'b1;
@@ -159,10 +198,30 @@ module evr_axi_slave (
 
             if (answered & ~request_write) begin
                 s_axi_rvalid <= 1'b1;
-                s_axi_rdata <= response_data;
             end else if (r_fire) begin
                 s_axi_rvalid <= 1'b0;
             end
+        end
+    end
+
+    // The answer crosses from the core domain on an edge that both clocks
+    // share, where simulation gives the registers its new value and the
+    // gate's latch the old one. The gate therefore opens for the whole wait
+    // on local registers alone, and the read data keep their hold.
+    wire read_data_clk;
+
+    evr_clock_gate u_read_data_gate (
+        .clk(clk),
+        .enable(waiting & ~request_write),
+        .test_enable(scan_en),
+        .gated_clk(read_data_clk)
+    );
+
+    always @(posedge read_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s_axi_rdata <= 32'd0;
+        end else if (answered & ~request_write) begin
+            s_axi_rdata <= response_data;
         end
     end
 

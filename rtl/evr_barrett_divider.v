@@ -6,6 +6,7 @@ module evr_barrett_divider #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
     input  wire             stall,
     input  wire             in_valid,
     input  wire [WIDTH-1:0] in_x,
@@ -23,6 +24,11 @@ module evr_barrett_divider #(
     localparam DIVISOR_LOW     = WIDTH / 2;
     localparam BACK_HIGH_WIDTH = WIDTH - DIVISOR_LOW;
     localparam FRACTION_BITS   = K - MU_LOW;
+
+    // Stages of fewer bits than this keep a hold multiplexer and no gate
+    localparam GATE_BITS    = 8;
+    localparam STAGE4_WIDTH = BIN_WIDTH + 2;
+    localparam STAGE5_WIDTH = BIN_WIDTH + 1;
 
     reg [4:0] valid;
 
@@ -46,6 +52,9 @@ module evr_barrett_divider #(
     assign stage_valid = valid;
     assign out_valid   = valid[4];
 
+    // load enables of the stages
+    wire [4:0] stage_load = {5{!stall}} & {valid[3:0], in_valid};
+
     // advance the valid chain
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -61,12 +70,21 @@ module evr_barrett_divider #(
     wire [WIDTH+MU_LOW-1:0]  next_product_low  = in_x * mu[MU_LOW-1:0];
     wire [WIDTH+MU_HIGH-1:0] next_product_high = in_x * mu[MU_WIDTH-1:MU_LOW];
 
-    always @(posedge clk or negedge rst_n) begin
+    wire stage1_clk;
+
+    evr_clock_gate u_stage1_gate (
+        .clk(clk),
+        .enable(stage_load[0]),
+        .test_enable(scan_en),
+        .gated_clk(stage1_clk)
+    );
+
+    always @(posedge stage1_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_low  <= {WIDTH{1'b0}};
             product_high <= {(FRACTION_BITS+WIDTH){1'b0}};
             x_1          <= {WIDTH{1'b0}};
-        end else if (!stall & in_valid) begin
+        end else begin
             product_low  <= next_product_low[WIDTH+MU_LOW-1:MU_LOW];
             product_high <= next_product_high[FRACTION_BITS+WIDTH-1:0];
             x_1          <= in_x;
@@ -77,11 +95,20 @@ module evr_barrett_divider #(
     wire [FRACTION_BITS+WIDTH-1:0] product_sum   = {{FRACTION_BITS{1'b0}}, product_low} + product_high;
     wire [WIDTH-1:0]               next_estimate = product_sum[FRACTION_BITS+WIDTH-1:FRACTION_BITS];
 
-    always @(posedge clk or negedge rst_n) begin
+    wire stage2_clk;
+
+    evr_clock_gate u_stage2_gate (
+        .clk(clk),
+        .enable(stage_load[1]),
+        .test_enable(scan_en),
+        .gated_clk(stage2_clk)
+    );
+
+    always @(posedge stage2_clk or negedge rst_n) begin
         if (!rst_n) begin
             estimate_2 <= {WIDTH{1'b0}};
             x_2        <= {WIDTH{1'b0}};
-        end else if (!stall & valid[0]) begin
+        end else begin
             estimate_2 <= next_estimate;
             x_2        <= x_1;
         end
@@ -95,14 +122,23 @@ module evr_barrett_divider #(
 
     // The mapper uses only the bin bits of the quotient and whether it is
     // above them, so the estimate is carried on in that form.
-    always @(posedge clk or negedge rst_n) begin
+    wire stage3_clk;
+
+    evr_clock_gate u_stage3_gate (
+        .clk(clk),
+        .enable(stage_load[2]),
+        .test_enable(scan_en),
+        .gated_clk(stage3_clk)
+    );
+
+    always @(posedge stage3_clk or negedge rst_n) begin
         if (!rst_n) begin
             back_low        <= {WIDTH{1'b0}};
             back_high       <= {BACK_HIGH_WIDTH{1'b0}};
             estimate_3      <= {BIN_WIDTH{1'b0}};
             estimate_over_3 <= 1'b0;
             x_3             <= {WIDTH{1'b0}};
-        end else if (!stall & valid[1]) begin
+        end else begin
             back_low        <= next_back_low;
             back_high       <= next_back_high;
             estimate_3      <= estimate_2[BIN_WIDTH-1:0];
@@ -115,30 +151,80 @@ module evr_barrett_divider #(
     wire [WIDTH-1:0] back_high_wide = {back_high, {DIVISOR_LOW{1'b0}}};
     wire [WIDTH-1:0] next_remainder = x_3 - back_low - back_high_wide;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            remainder_high_4 <= 1'b0;
-            estimate_4       <= {BIN_WIDTH{1'b0}};
-            estimate_over_4  <= 1'b0;
-        end else if (!stall & valid[2]) begin
-            remainder_high_4 <= next_remainder >= divisor;
-            estimate_4       <= estimate_3;
-            estimate_over_4  <= estimate_over_3;
+    wire next_remainder_high = next_remainder >= divisor;
+
+    generate
+        if (STAGE4_WIDTH >= GATE_BITS) begin : g_stage4_gated
+            wire stage4_clk;
+
+            evr_clock_gate u_stage4_gate (
+                .clk(clk),
+                .enable(stage_load[3]),
+                .test_enable(scan_en),
+                .gated_clk(stage4_clk)
+            );
+
+            always @(posedge stage4_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    remainder_high_4 <= 1'b0;
+                    estimate_4       <= {BIN_WIDTH{1'b0}};
+                    estimate_over_4  <= 1'b0;
+                end else begin
+                    remainder_high_4 <= next_remainder_high;
+                    estimate_4       <= estimate_3;
+                    estimate_over_4  <= estimate_over_3;
+                end
+            end
+        end else begin : g_stage4_held
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    remainder_high_4 <= 1'b0;
+                    estimate_4       <= {BIN_WIDTH{1'b0}};
+                    estimate_over_4  <= 1'b0;
+                end else if (stage_load[3]) begin
+                    remainder_high_4 <= next_remainder_high;
+                    estimate_4       <= estimate_3;
+                    estimate_over_4  <= estimate_over_3;
+                end
+            end
         end
-    end
+    endgenerate
 
     // Correct the estimate once. A carry out of the bin bits also puts the
     // quotient above them.
     wire [BIN_WIDTH:0] corrected = {1'b0, estimate_4} + {{BIN_WIDTH{1'b0}}, remainder_high_4};
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            out_bin  <= {BIN_WIDTH{1'b0}};
-            out_over <= 1'b0;
-        end else if (!stall & valid[3]) begin
-            out_bin  <= corrected[BIN_WIDTH-1:0];
-            out_over <= estimate_over_4 | corrected[BIN_WIDTH];
+    generate
+        if (STAGE5_WIDTH >= GATE_BITS) begin : g_stage5_gated
+            wire stage5_clk;
+
+            evr_clock_gate u_stage5_gate (
+                .clk(clk),
+                .enable(stage_load[4]),
+                .test_enable(scan_en),
+                .gated_clk(stage5_clk)
+            );
+
+            always @(posedge stage5_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    out_bin  <= {BIN_WIDTH{1'b0}};
+                    out_over <= 1'b0;
+                end else begin
+                    out_bin  <= corrected[BIN_WIDTH-1:0];
+                    out_over <= estimate_over_4 | corrected[BIN_WIDTH];
+                end
+            end
+        end else begin : g_stage5_held
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    out_bin  <= {BIN_WIDTH{1'b0}};
+                    out_over <= 1'b0;
+                end else if (stage_load[4]) begin
+                    out_bin  <= corrected[BIN_WIDTH-1:0];
+                    out_over <= estimate_over_4 | corrected[BIN_WIDTH];
+                end
+            end
         end
-    end
+    endgenerate
 
 endmodule

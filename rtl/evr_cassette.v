@@ -352,15 +352,6 @@ module evr_cassette (
             apply_valid    <= 1'b0;
             apply_first    <= 1'b0;
             apply_fetched  <= 1'b0;
-            apply_target   <= {STORE{1'b0}};
-            apply_source   <= {STORE{1'b0}};
-            apply_rest     <= {STORE{1'b0}};
-            apply_expire   <= {STORE{1'b0}};
-            apply_allocate <= 1'b0;
-            apply_hit      <= 1'b0;
-            apply_pulse    <= 1'b0;
-            source_any     <= 1'b0;
-            rest_empty     <= 1'b1;
             engine_pick    <= {STORE{1'b0}};
             drop_slot      <= 1'b0;
             drop_store     <= 1'b0;
@@ -372,32 +363,73 @@ module evr_cassette (
             drop_store <= plan_valid & !late & plan_drop_store;
             drop_late  <= plan_valid & late;
 
-            // load the plan, then step through the merge sources
+            // hold the plan valid until its update
             if (plan_valid & !late) begin
-                apply_valid    <= 1'b1;
-                apply_first    <= 1'b1;
-                apply_target   <= plan_allocate ? tail_onehot : plan_join ? join_target : {STORE{1'b0}};
-                apply_source   <= first_source;
-                apply_rest     <= plan_sources & ~first_source;
-                apply_expire   <= plan_expire;
-                apply_allocate <= plan_allocate;
-                apply_hit      <= plan_join | plan_allocate;
-                apply_pulse    <= engine_pulse;
-                source_any     <= plan_sources != {STORE{1'b0}};
-                rest_empty     <= (plan_sources & ~first_source) == {STORE{1'b0}};
+                apply_valid <= 1'b1;
+                apply_first <= 1'b1;
             end else if (apply_done) begin
                 apply_valid <= 1'b0;
-            end else if (merge_cycle) begin
-                apply_first  <= 1'b0;
-                apply_source <= lowest(apply_rest);
-                apply_rest   <= apply_rest & ~lowest(apply_rest);
-                source_any   <= 1'b1;
-                rest_empty   <= (apply_rest & ~lowest(apply_rest)) == {STORE{1'b0}};
             end else if (apply_go) begin
                 apply_first <= 1'b0;
             end
             engine_pick   <= engine_pick_next;
             apply_fetched <= apply_go & fetch_cycle;
+        end
+    end
+
+    // The plan and the merge walk are read only while apply_valid is set. A late word loads
+    // them too, but leaves apply_valid low.
+    wire plan_clk;
+    wire walk_clk;
+
+    evr_clock_gate u_plan_gate (
+        .clk(clk),
+        .enable(plan_valid),
+        .test_enable(scan_en),
+        .gated_clk(plan_clk)
+    );
+
+    evr_clock_gate u_walk_gate (
+        .clk(clk),
+        .enable(plan_valid | merge_cycle),
+        .test_enable(scan_en),
+        .gated_clk(walk_clk)
+    );
+
+    // hold the plan
+    always @(posedge plan_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            apply_target   <= {STORE{1'b0}};
+            apply_expire   <= {STORE{1'b0}};
+            apply_allocate <= 1'b0;
+            apply_hit      <= 1'b0;
+            apply_pulse    <= 1'b0;
+        end else begin
+            apply_target   <= plan_allocate ? tail_onehot : plan_join ? join_target : {STORE{1'b0}};
+            apply_expire   <= plan_expire;
+            apply_allocate <= plan_allocate;
+            apply_hit      <= plan_join | plan_allocate;
+            apply_pulse    <= engine_pulse;
+        end
+    end
+
+    // step through the merge sources
+    always @(posedge walk_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            apply_source <= {STORE{1'b0}};
+            apply_rest   <= {STORE{1'b0}};
+            source_any   <= 1'b0;
+            rest_empty   <= 1'b1;
+        end else if (plan_valid) begin
+            apply_source <= first_source;
+            apply_rest   <= plan_sources & ~first_source;
+            source_any   <= plan_sources != {STORE{1'b0}};
+            rest_empty   <= (plan_sources & ~first_source) == {STORE{1'b0}};
+        end else begin
+            apply_source <= lowest(apply_rest);
+            apply_rest   <= apply_rest & ~lowest(apply_rest);
+            source_any   <= 1'b1;
+            rest_empty   <= (apply_rest & ~lowest(apply_rest)) == {STORE{1'b0}};
         end
     end
 
@@ -465,7 +497,18 @@ module evr_cassette (
     reg [5:0] target_recent_age;
     reg [5:0] target_candidate_age;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The ages and the engine's merge source are read only while apply_valid is set, and load
+    // in the cycle before.
+    wire operand_clk;
+
+    evr_clock_gate u_operand_gate (
+        .clk(clk),
+        .enable(plan_valid | apply_valid),
+        .test_enable(scan_en),
+        .gated_clk(operand_clk)
+    );
+
+    always @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             target_recent_age    <= 6'd0;
             target_candidate_age <= 6'd0;
@@ -580,19 +623,36 @@ module evr_cassette (
     reg [5:0]  source_candidate_age;
     reg [8:0]  source_shift;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             source_own           <= 57'd0;
-            source_foreign       <= 36'd0;
             source_recent_age    <= 6'd0;
             source_candidate_age <= 6'd0;
-            source_shift         <= 9'd0;
         end else begin
             source_own           <= target_own;
-            source_foreign       <= offer_taken ? offer_foreign : target_foreign;
             source_recent_age    <= target_recent_age;
             source_candidate_age <= target_candidate_age;
-            source_shift         <= offer_taken ? merge_offset : {3'b000, plan_target_offset - target_offset};
+        end
+    end
+
+    // The offer valids open the shared registers, not offer_taken, which ends the merge path
+    // across partitions.
+    wire source_clk;
+
+    evr_clock_gate u_source_gate (
+        .clk(clk),
+        .enable(apply_valid | lo_offer_in_valid | hi_offer_in_valid),
+        .test_enable(scan_en),
+        .gated_clk(source_clk)
+    );
+
+    always @(posedge source_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            source_foreign <= 36'd0;
+            source_shift   <= 9'd0;
+        end else begin
+            source_foreign <= offer_taken ? offer_foreign : target_foreign;
+            source_shift   <= offer_taken ? merge_offset : {3'b000, plan_target_offset - target_offset};
         end
     end
 
@@ -808,7 +868,6 @@ module evr_cassette (
         if (!rst_n) begin
             lo_open_out_valid <= 1'b0;
             hi_open_out_valid <= 1'b0;
-            open_out          <= 32'd0;
             settled_seen      <= {STORE{1'b0}};
             written_seen      <= {STORE{1'b0}};
             head_clear        <= 1'b0;
@@ -816,11 +875,28 @@ module evr_cassette (
         end else begin
             lo_open_out_valid <= lo_pending != {STORE{1'b0}};
             hi_open_out_valid <= hi_pending != {STORE{1'b0}};
-            open_out          <= open_start;
             settled_seen      <= entry_settled;
             written_seen      <= entry_write;
             head_clear        <= side_inf | (side_valid & time_passed & (!side_open_valid | open_passed));
             head_clear_fresh  <= head_read & !free_now;
+        end
+    end
+
+    // The open start is read only behind the open valids, which need an edge entry in use.
+    wire open_clk;
+
+    evr_clock_gate u_open_gate (
+        .clk(clk),
+        .enable(|((entry_lo_edge | entry_hi_edge) & (entry_open | entry_closed))),
+        .test_enable(scan_en),
+        .gated_clk(open_clk)
+    );
+
+    always @(posedge open_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_out <= 32'd0;
+        end else begin
+            open_out <= open_start;
         end
     end
 
@@ -964,7 +1040,6 @@ module evr_cassette (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            time_out       <= 32'd0;
             time_out_valid <= 1'b0;
             lo_inf_out     <= 1'b0;
             hi_inf_out     <= 1'b0;
@@ -972,7 +1047,6 @@ module evr_cassette (
             horizon_inf    <= 1'b0;
             idle           <= 1'b0;
         end else begin
-            time_out       <= time_now;
             time_out_valid <= time_now_valid;
             lo_inf_out     <= !cfg_enable | flushed;
             hi_inf_out     <= !cfg_enable | flushed;
@@ -982,12 +1056,41 @@ module evr_cassette (
         end
     end
 
+    // The time and the empty store's horizon can move only in a cycle after one of these events,
+    // so the time and horizon gates stay closed while the cassette waits.
+    reg time_moved;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            time_moved <= 1'b0;
+        end else begin
+            time_moved <= word_take | plan_valid | apply_valid | fresh | free_now;
+        end
+    end
+
+    wire time_clk;
+
+    evr_clock_gate u_time_gate (
+        .clk(clk),
+        .enable(time_moved),
+        .test_enable(scan_en),
+        .gated_clk(time_clk)
+    );
+
+    always @(posedge time_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            time_out <= 32'd0;
+        end else begin
+            time_out <= time_now;
+        end
+    end
+
     // The horizon follows the time while the store is empty, else the start of the head.
     wire horizon_clk;
 
     evr_clock_gate u_horizon_gate (
         .clk(clk),
-        .enable(store_empty | head_read),
+        .enable(store_empty ? time_moved : head_read),
         .test_enable(scan_en),
         .gated_clk(horizon_clk)
     );

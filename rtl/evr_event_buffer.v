@@ -4,6 +4,8 @@ module evr_event_buffer #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
+    input  wire             push_offered,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     output wire             full,
@@ -21,13 +23,38 @@ module evr_event_buffer #(
 
     wire head_free = !head_valid | pop;
 
+    // Push and pop come too late for the gates, which open on push_offered, a
+    // register-driven superset of push. The data keep their hold conditions.
+    wire head_clk;
+    wire tail_clk;
+
+    evr_clock_gate u_head_gate (
+        .clk(clk),
+        .enable(tail_valid | push_offered),
+        .test_enable(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    evr_clock_gate u_tail_gate (
+        .clk(clk),
+        .enable(push_offered & !tail_valid),
+        .test_enable(scan_en),
+        .gated_clk(tail_clk)
+    );
+
     // refill the head from the tail or the input
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
-            head_data  <= {WIDTH{1'b0}};
         end else if (head_free) begin
             head_valid <= tail_valid | push;
+        end
+    end
+
+    always @(posedge head_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_data <= {WIDTH{1'b0}};
+        end else if (head_free) begin
             if (tail_valid) begin
                 head_data <= tail_data;
             end else if (push) begin
@@ -40,12 +67,18 @@ module evr_event_buffer #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tail_valid <= 1'b0;
-            tail_data  <= {WIDTH{1'b0}};
         end else if (tail_valid) begin
             tail_valid <= !head_free;
         end else if (push & !head_free) begin
             tail_valid <= 1'b1;
-            tail_data  <= push_data;
+        end
+    end
+
+    always @(posedge tail_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_data <= {WIDTH{1'b0}};
+        end else if (!tail_valid & push & !head_free) begin
+            tail_data <= push_data;
         end
     end
 

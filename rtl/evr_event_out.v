@@ -2,6 +2,7 @@
 module evr_event_out (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        in_valid,
     output wire        in_ready,
     input  wire [63:0] in_event,
@@ -35,12 +36,27 @@ module evr_event_out (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_valid <= 1'b0;
-            event_data  <= 64'd0;
         end else if (port_free) begin
             event_valid <= load;
-            if (load) begin
-                event_data <= spare_valid ? spare_event : in_event;
-            end
+        end
+    end
+
+    // The load depends on event_ready, which comes too late for the gate, so
+    // the port register keeps its hold behind a gate on a waiting event.
+    wire event_clk;
+
+    evr_clock_gate u_event_gate (
+        .clk(clk),
+        .enable(in_valid | spare_valid),
+        .test_enable(scan_en),
+        .gated_clk(event_clk)
+    );
+
+    always @(posedge event_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_data <= 64'd0;
+        end else if (load) begin
+            event_data <= spare_valid ? spare_event : in_event;
         end
     end
 
@@ -48,11 +64,27 @@ module evr_event_out (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             spare_valid <= 1'b0;
-            spare_event <= 64'd0;
         end else if (spare_valid) begin
             spare_valid <= !load;
         end else if (push & !load) begin
             spare_valid <= 1'b1;
+        end
+    end
+
+    // The spare is read only while spare_valid is set, so it takes every push.
+    wire spare_clk;
+
+    evr_clock_gate u_spare_gate (
+        .clk(clk),
+        .enable(push),
+        .test_enable(scan_en),
+        .gated_clk(spare_clk)
+    );
+
+    always @(posedge spare_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spare_event <= 64'd0;
+        end else begin
             spare_event <= in_event;
         end
     end

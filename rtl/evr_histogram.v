@@ -2,6 +2,7 @@
 module evr_histogram (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        update_valid,
     input  wire [11:0] update_bin,
     input  wire        clear_start,
@@ -60,6 +61,7 @@ module evr_histogram (
             evr_histogram_bank u_bank (
                 .clk(clk),
                 .rst_n(rst_n),
+                .scan_en(scan_en),
                 .update_valid(update_valid & (update_bin[2:0] == bank)),
                 .update_addr(update_bin[11:3]),
                 .clear_start(clear_start),
@@ -86,18 +88,35 @@ module evr_histogram (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
-            read_bank    <= 3'd0;
-            read_addr    <= 9'd0;
             read_wait    <= 3'd0;
         end else if (read_valid & read_ready) begin
             read_pending <= 1'b1;
-            read_bank    <= read_bin[2:0];
-            read_addr    <= read_bin[11:3];
             read_wait    <= 3'd0;
         end else if (read_issue) begin
             read_pending <= 1'b0;
         end else if (read_allowed & (read_wait != 3'd7)) begin
             read_wait <= read_wait + 3'd1;
+        end
+    end
+
+    // With no read in flight the bin is used only once the read is accepted,
+    // so a bin that a clear or a test then refuses does no harm.
+    wire read_request_clk;
+
+    evr_clock_gate u_read_request_gate (
+        .clk(clk),
+        .enable(read_valid & !read_busy),
+        .test_enable(scan_en),
+        .gated_clk(read_request_clk)
+    );
+
+    always @(posedge read_request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_bank <= 3'd0;
+            read_addr <= 9'd0;
+        end else begin
+            read_bank <= read_bin[2:0];
+            read_addr <= read_bin[11:3];
         end
     end
 
@@ -121,14 +140,27 @@ module evr_histogram (
             read_access     <= 1'b0;
             read_capture    <= 1'b0;
             read_data_valid <= 1'b0;
-            read_data       <= 32'd0;
         end else begin
             read_access     <= read_issue;
             read_capture    <= read_access;
             read_data_valid <= read_capture;
-            if (read_capture) begin
-                read_data <= bank_read_data[32*read_bank +: 32];
-            end
+        end
+    end
+
+    wire read_data_clk;
+
+    evr_clock_gate u_read_data_gate (
+        .clk(clk),
+        .enable(read_capture),
+        .test_enable(scan_en),
+        .gated_clk(read_data_clk)
+    );
+
+    always @(posedge read_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= 32'd0;
+        end else begin
+            read_data <= bank_read_data[32*read_bank +: 32];
         end
     end
 
@@ -140,6 +172,7 @@ module evr_histogram (
     ) u_mbist (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .run(bist_run),
         .done(bist_done),
         .fail(bist_fail),

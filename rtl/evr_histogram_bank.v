@@ -2,6 +2,7 @@
 module evr_histogram_bank (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        update_valid,
     input  wire [8:0]  update_addr,
     input  wire        clear_start,
@@ -50,8 +51,12 @@ module evr_histogram_bank (
     reg        write_valid;
     reg [8:0]  write_addr;
     reg [31:0] write_data;
+    reg        written_valid;
     reg [31:0] written_data;
     reg [31:0] older_data;
+
+    // port A read landing in the capture register
+    reg        a_capture;
 
     wire [31:0] sram_read_data;
 
@@ -75,13 +80,31 @@ module evr_histogram_bank (
     // An update to this bank delays the clear by one cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clearing   <= 1'b0;
+            clearing <= 1'b0;
+        end else if (clear_start) begin
+            clearing <= 1'b1;
+        end else if (clearing & !update_valid) begin
+            clearing <= clear_addr != 9'd511;
+        end
+    end
+
+    // The update that holds the clear comes too late for the gate, so the
+    // address keeps its hold behind a gate that opens for the whole clear.
+    wire clear_clk;
+
+    evr_clock_gate u_clear_gate (
+        .clk(clk),
+        .enable(clear_start | clearing),
+        .test_enable(scan_en),
+        .gated_clk(clear_clk)
+    );
+
+    always @(posedge clear_clk or negedge rst_n) begin
+        if (!rst_n) begin
             clear_addr <= 9'd0;
         end else if (clear_start) begin
-            clearing   <= 1'b1;
             clear_addr <= 9'd0;
         end else if (clearing & !update_valid) begin
-            clearing   <= clear_addr != 9'd511;
             clear_addr <= clear_addr + 9'd1;
         end
     end
@@ -119,13 +142,32 @@ module evr_histogram_bank (
         if (!rst_n) begin
             access_valid        <= 1'b0;
             access_clear        <= 1'b0;
-            access_addr         <= 9'd0;
             access_from_written <= 1'b0;
+            a_capture           <= 1'b0;
         end else begin
             access_valid        <= transport_valid;
             access_clear        <= transport_clear;
-            access_addr         <= transport_addr;
             access_from_written <= write_conflict;
+            a_capture           <= port_a_enable;
+        end
+    end
+
+    // Each stage address and data register is read only while its stage is
+    // valid, so it loads only behind the valid bit of the stage before.
+    wire access_clk;
+
+    evr_clock_gate u_access_gate (
+        .clk(clk),
+        .enable(transport_valid),
+        .test_enable(scan_en),
+        .gated_clk(access_clk)
+    );
+
+    always @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_addr <= 9'd0;
+        end else begin
+            access_addr <= transport_addr;
         end
     end
 
@@ -135,17 +177,32 @@ module evr_histogram_bank (
         if (!rst_n) begin
             capture_valid        <= 1'b0;
             capture_clear        <= 1'b0;
-            capture_addr         <= 9'd0;
             capture_from_write   <= 1'b0;
             capture_from_written <= 1'b0;
             capture_from_older   <= 1'b0;
         end else begin
             capture_valid        <= access_valid;
             capture_clear        <= access_clear;
-            capture_addr         <= access_addr;
             capture_from_write   <= capture_valid & (capture_addr == access_addr);
             capture_from_written <= write_valid & (write_addr == access_addr);
             capture_from_older   <= access_from_written;
+        end
+    end
+
+    wire capture_address_clk;
+
+    evr_clock_gate u_capture_address_gate (
+        .clk(clk),
+        .enable(access_valid),
+        .test_enable(scan_en),
+        .gated_clk(capture_address_clk)
+    );
+
+    always @(posedge capture_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_addr <= 9'd0;
+        end else begin
+            capture_addr <= access_addr;
         end
     end
 
@@ -168,24 +225,64 @@ module evr_histogram_bank (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_valid <= 1'b0;
-            write_addr  <= 9'd0;
-            write_data  <= 32'd0;
+            write_valid   <= 1'b0;
+            written_valid <= 1'b0;
         end else begin
-            write_valid <= capture_valid;
-            write_addr  <= capture_addr;
-            write_data  <= capture_clear ? 32'd0 : next_count;
+            write_valid   <= capture_valid;
+            written_valid <= write_valid;
+        end
+    end
+
+    wire write_clk;
+
+    evr_clock_gate u_write_gate (
+        .clk(clk),
+        .enable(capture_valid),
+        .test_enable(scan_en),
+        .gated_clk(write_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_addr <= 9'd0;
+            write_data <= 32'd0;
+        end else begin
+            write_addr <= capture_addr;
+            write_data <= capture_clear ? 32'd0 : next_count;
         end
     end
 
     // keep the last two writes for forwarding
-    always @(posedge clk or negedge rst_n) begin
+    wire written_clk;
+    wire older_clk;
+
+    evr_clock_gate u_written_gate (
+        .clk(clk),
+        .enable(write_valid),
+        .test_enable(scan_en),
+        .gated_clk(written_clk)
+    );
+
+    evr_clock_gate u_older_gate (
+        .clk(clk),
+        .enable(written_valid),
+        .test_enable(scan_en),
+        .gated_clk(older_clk)
+    );
+
+    always @(posedge written_clk or negedge rst_n) begin
         if (!rst_n) begin
             written_data <= 32'd0;
-            older_data   <= 32'd0;
         end else begin
             written_data <= write_data;
-            older_data   <= written_data;
+        end
+    end
+
+    always @(posedge older_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older_data <= 32'd0;
+        end else begin
+            older_data <= written_data;
         end
     end
 
@@ -194,6 +291,8 @@ module evr_histogram_bank (
         .a_enable(port_a_enable),
         .a_addr(port_a_addr),
         .a_read_data_reg(sram_read_data),
+        .a_capture(a_capture),
+        .scan_en(scan_en),
         .b_enable(write_valid),
         .b_addr(write_addr),
         .b_write_data(write_data),

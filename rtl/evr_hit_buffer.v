@@ -37,6 +37,7 @@ module evr_hit_buffer (
     reg [8:0]  write_ptr;
     reg [8:0]  read_ptr;
     reg        full;
+    reg        flush_seen;
 
     // Read pipeline and output queue
     reg        read_slot;
@@ -56,10 +57,12 @@ module evr_hit_buffer (
 
     evr_sram_sp512x64 u_sram (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(sram_enable),
         .write(sram_write),
         .addr(sram_addr),
         .write_data({24'd0, in_data}),
+        .capture(read_landing),
         .read_data_reg(read_data_reg),
         .bist_enable(bist_enable),
         .bist_mem_enable(bist_mem_enable),
@@ -102,39 +105,78 @@ module evr_hit_buffer (
             hit_ready <= 1'b0;
             word_accepted <= 1'b0;
             in_valid <= 1'b0;
-            in_data <= 40'd0;
         end else begin
             hit_ready <= ready_next;
             word_accepted <= accept;
             in_valid <= in_valid_next;
+        end
+    end
+
+    // Input word, loaded on every offered hit
+    wire input_clk;
+
+    evr_clock_gate u_input_gate (
+        .clk(clk),
+        .enable(hit_valid),
+        .test_enable(scan_en),
+        .gated_clk(input_clk)
+    );
+
+    always @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_data <= 40'd0;
+        end else begin
             in_data <= hit_data[39:0];
         end
     end
 
-    // Pointers and counts
+    // Pointers
+    // A flush opens the gate only in its first cycle. In the cycles after it in_valid and
+    // read_slot are low, so the pointers stay at 0 with the gate closed.
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush_seen <= 1'b0;
+        end else begin
+            flush_seen <= flush;
+        end
+    end
+
+    wire pointer_clk;
+
+    evr_clock_gate u_pointer_gate (
+        .clk(clk),
+        .enable(in_valid | read_slot | (flush & ~flush_seen)),
+        .test_enable(scan_en),
+        .gated_clk(pointer_clk)
+    );
+
+    always @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ptr <= 9'd0;
             read_ptr <= 9'd0;
             full <= 1'b0;
+        end else begin
+            write_ptr <= flush ? 9'd0 : write_ptr + {8'd0, in_valid};
+            read_ptr <= flush ? 9'd0 : read_ptr + {8'd0, read_slot};
+            full <= flush ? 1'b0 : stored_next[9];
+        end
+    end
+
+    // Read pipeline and counts
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             read_slot <= 1'b0;
             read_landing <= 1'b0;
             capture_full <= 1'b0;
             output_words <= 2'd0;
             buffer_empty <= 1'b1;
         end else if (flush) begin
-            write_ptr <= 9'd0;
-            read_ptr <= 9'd0;
-            full <= 1'b0;
             read_slot <= 1'b0;
             read_landing <= 1'b0;
             capture_full <= 1'b0;
             output_words <= 2'd0;
             buffer_empty <= 1'b1;
         end else begin
-            write_ptr <= write_ptr + {8'd0, in_valid};
-            read_ptr <= read_ptr + {8'd0, read_slot};
-            full <= stored_next[9];
             read_slot <= read_slot_next;
             read_landing <= read_slot;
             capture_full <= read_landing | (capture_full & ~move);

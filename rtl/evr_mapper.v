@@ -2,6 +2,7 @@
 module evr_mapper (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [2:0]  in_cassette,
     input  wire        in_valid,
     output wire        in_ready,
@@ -57,6 +58,7 @@ module evr_mapper (
     ) u_angle_divider (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .stall(stall),
         .in_valid(accept),
         .in_x(record_wire),
@@ -79,6 +81,7 @@ module evr_mapper (
     ) u_tof_divider (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .stall(stall),
         .in_valid(accept),
         .in_x(record_tof),
@@ -90,36 +93,91 @@ module evr_mapper (
         .out_over(tof_over)
     );
 
-    // carry the other fields beside the dividers
+    // carry the other fields beside the dividers, each stage loading with theirs
     reg [SIDE_WIDTH-1:0] side_1;
     reg [SIDE_WIDTH-1:0] side_2;
     reg [SIDE_WIDTH-1:0] side_3;
     reg [SIDE_WIDTH-1:0] side_4;
     reg [SIDE_WIDTH-1:0] side_5;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire side1_clk;
+    wire side2_clk;
+    wire side3_clk;
+    wire side4_clk;
+    wire side5_clk;
+
+    evr_clock_gate u_side1_gate (
+        .clk(clk),
+        .enable(accept),
+        .test_enable(scan_en),
+        .gated_clk(side1_clk)
+    );
+
+    evr_clock_gate u_side2_gate (
+        .clk(clk),
+        .enable(!stall & stage_valid[0]),
+        .test_enable(scan_en),
+        .gated_clk(side2_clk)
+    );
+
+    evr_clock_gate u_side3_gate (
+        .clk(clk),
+        .enable(!stall & stage_valid[1]),
+        .test_enable(scan_en),
+        .gated_clk(side3_clk)
+    );
+
+    evr_clock_gate u_side4_gate (
+        .clk(clk),
+        .enable(!stall & stage_valid[2]),
+        .test_enable(scan_en),
+        .gated_clk(side4_clk)
+    );
+
+    evr_clock_gate u_side5_gate (
+        .clk(clk),
+        .enable(!stall & stage_valid[3]),
+        .test_enable(scan_en),
+        .gated_clk(side5_clk)
+    );
+
+    always @(posedge side1_clk or negedge rst_n) begin
         if (!rst_n) begin
             side_1 <= {SIDE_WIDTH{1'b0}};
+        end else begin
+            side_1 <= side_in;
+        end
+    end
+
+    always @(posedge side2_clk or negedge rst_n) begin
+        if (!rst_n) begin
             side_2 <= {SIDE_WIDTH{1'b0}};
+        end else begin
+            side_2 <= side_1;
+        end
+    end
+
+    always @(posedge side3_clk or negedge rst_n) begin
+        if (!rst_n) begin
             side_3 <= {SIDE_WIDTH{1'b0}};
+        end else begin
+            side_3 <= side_2;
+        end
+    end
+
+    always @(posedge side4_clk or negedge rst_n) begin
+        if (!rst_n) begin
             side_4 <= {SIDE_WIDTH{1'b0}};
+        end else begin
+            side_4 <= side_3;
+        end
+    end
+
+    always @(posedge side5_clk or negedge rst_n) begin
+        if (!rst_n) begin
             side_5 <= {SIDE_WIDTH{1'b0}};
-        end else if (!stall) begin
-            if (accept) begin
-                side_1 <= side_in;
-            end
-            if (stage_valid[0]) begin
-                side_2 <= side_1;
-            end
-            if (stage_valid[1]) begin
-                side_3 <= side_2;
-            end
-            if (stage_valid[2]) begin
-                side_4 <= side_3;
-            end
-            if (stage_valid[3]) begin
-                side_5 <= side_4;
-            end
+        end else begin
+            side_5 <= side_4;
         end
     end
 
@@ -139,6 +197,8 @@ module evr_mapper (
     ) u_output_buffer (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
+        .push_offered(angle_valid),
         .push(angle_valid & !stall),
         .push_data(mapped_event),
         .full(buffer_full),

@@ -6,6 +6,7 @@ module evr_mbist_engine #(
 ) (
     input  wire                           clk,
     input  wire                           rst_n,
+    input  wire                           scan_en,
     input  wire                           run,
     output reg                            done,
     output reg                            fail,
@@ -77,7 +78,26 @@ module evr_mbist_engine #(
     wire next_value = (next_rising & next_step) | (next_falling & ~next_step);
 
     // Sequencer
+    // The gate stays open for the cycle after run falls, in which the sequencer clears.
+    reg  run_seen;
+    wire sequence_clk;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_seen <= 1'b0;
+        end else begin
+            run_seen <= run;
+        end
+    end
+
+    evr_clock_gate u_sequence_gate (
+        .clk(clk),
+        .enable(run | run_seen),
+        .test_enable(scan_en),
+        .gated_clk(sequence_clk)
+    );
+
+    always @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             element <= 3'd0;

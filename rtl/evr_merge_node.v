@@ -4,6 +4,7 @@ module evr_merge_node #(
 ) (
     input  wire             clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        left_valid,
     output wire        left_ready,
     input  wire [WIDTH-1:0] left_event,
@@ -56,6 +57,8 @@ module evr_merge_node #(
     ) u_output_buffer (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
+        .push_offered(left_valid | right_valid),
         .push(take_left | take_right),
         .push_data(take_left ? left_event : right_event),
         .full(buffer_full),

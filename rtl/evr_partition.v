@@ -145,7 +145,6 @@ module evr_partition (
             enable_q     <= 2'd0;
             window_q     <= 6'd0;
             longest_q    <= 6'd0;
-            join_time_q  <= 32'd0;
             join_valid_q <= 1'b0;
             stop_q       <= 1'b0;
         end else begin
@@ -153,9 +152,26 @@ module evr_partition (
             enable_q     <= cfg_enable;
             window_q     <= cfg_window;
             longest_q    <= cfg_longest;
-            join_time_q  <= join_time;
             join_valid_q <= join_valid;
             stop_q       <= stop;
+        end
+    end
+
+    // A cassette reads the join time only at a fresh start, which the enable foresees a cycle ahead.
+    wire join_clk;
+
+    evr_clock_gate u_join_gate (
+        .clk(core_clk),
+        .enable(join_valid & (|(cfg_enable & ~enable_q) | (stop_q & ~stop))),
+        .test_enable(scan_en),
+        .gated_clk(join_clk)
+    );
+
+    always @(posedge join_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            join_time_q <= 32'd0;
+        end else begin
+            join_time_q <= join_time;
         end
     end
 
@@ -353,6 +369,7 @@ module evr_partition (
     ) u_mbist (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .run(bist_run),
         .done(bist_done),
         .fail(bist_fail),

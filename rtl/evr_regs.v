@@ -2,6 +2,7 @@
 module evr_regs (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         request_live,
     input  wire         request_toggle,
@@ -59,7 +60,8 @@ module evr_regs (
     wire [7:0]  revision;
 
     wire serving = read_waiting | read_valid | read_data_waiting;
-    wire request_new = core_active & (request_toggle ^ request_seen) & ~serving;
+    wire request_pending = request_toggle ^ request_seen;
+    wire request_new = core_active & request_pending & ~serving;
     wire write_new = request_new & request_write;
     wire register_space = request_address[15:8] == 8'd0;
     wire histogram_space = request_address[15:14] == 2'b01;
@@ -125,7 +127,27 @@ module evr_regs (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // A new request opens these gates until the register file takes it. The
+    // address decode comes too late for a gate on each write select, so the
+    // selects stay.
+    wire request_clk;
+    wire response_clk;
+
+    evr_clock_gate u_request_gate (
+        .clk(clk),
+        .enable(request_pending),
+        .test_enable(scan_en),
+        .gated_clk(request_clk)
+    );
+
+    evr_clock_gate u_response_gate (
+        .clk(clk),
+        .enable(request_pending | read_data_waiting),
+        .test_enable(scan_en),
+        .gated_clk(response_clk)
+    );
+
+    always @(posedge response_clk or negedge rst_n) begin
         if (!rst_n) begin
             response_data <= 32'd0;
         end else if (request_new & ~request_write) begin
@@ -136,7 +158,7 @@ module evr_regs (
     end
 
     // configuration writes
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_enable <= 8'd0;
             cfg_window <= 6'd8;
@@ -199,11 +221,9 @@ module evr_regs (
             read_waiting <= 1'b0;
             read_valid <= 1'b0;
             read_data_waiting <= 1'b0;
-            read_bin <= 12'd0;
         end else begin
             if (request_new & ~request_write & histogram_space) begin
                 read_waiting <= 1'b1;
-                read_bin <= request_address[13:2];
             end else if (read_waiting & ~histogram_locked & ~histogram_clear_running) begin
                 read_waiting <= 1'b0;
                 read_valid <= 1'b1;
@@ -218,16 +238,45 @@ module evr_regs (
         end
     end
 
+    always @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_bin <= 12'd0;
+        end else if (request_new & ~request_write & histogram_space) begin
+            read_bin <= request_address[13:2];
+        end
+    end
+
     // event counters
-    always @(posedge clk or negedge rst_n) begin
+    wire event_total_clk;
+    wire unbinned_total_clk;
+
+    evr_clock_gate u_event_total_gate (
+        .clk(clk),
+        .enable(event_accepted),
+        .test_enable(scan_en),
+        .gated_clk(event_total_clk)
+    );
+
+    evr_clock_gate u_unbinned_total_gate (
+        .clk(clk),
+        .enable(event_accepted & event_unbinned),
+        .test_enable(scan_en),
+        .gated_clk(unbinned_total_clk)
+    );
+
+    always @(posedge event_total_clk or negedge rst_n) begin
         if (!rst_n) begin
             event_total <= 32'd0;
-            unbinned_total <= 32'd0;
-        end else if (event_accepted) begin
+        end else begin
             event_total <= event_total + 32'd1;
-            if (event_unbinned) begin
-                unbinned_total <= unbinned_total + 32'd1;
-            end
+        end
+    end
+
+    always @(posedge unbinned_total_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            unbinned_total <= 32'd0;
+        end else begin
+            unbinned_total <= unbinned_total + 32'd1;
         end
     end
 
@@ -248,11 +297,19 @@ module evr_regs (
     generate
         for (index = 0; index < 32; index = index + 1) begin : cassette_counter
             reg [31:0] total;
+            wire       count_clk;
 
-            always @(posedge clk or negedge rst_n) begin
+            evr_clock_gate u_count_gate (
+                .clk(clk),
+                .enable(count_pulse[index]),
+                .test_enable(scan_en),
+                .gated_clk(count_clk)
+            );
+
+            always @(posedge count_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     total <= 32'd0;
-                end else if (count_pulse[index]) begin
+                end else begin
                     total <= total + 32'd1;
                 end
             end

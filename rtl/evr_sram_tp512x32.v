@@ -7,6 +7,8 @@ module evr_sram_tp512x32 (
     input  wire        b_enable,
     input  wire [8:0]  b_addr,
     input  wire [31:0] b_write_data,
+    input  wire        a_capture,
+    input  wire        scan_en,
     input  wire        bist_enable,
     input  wire        bist_port_b,
     input  wire        bist_mem_enable,
@@ -60,11 +62,42 @@ module evr_sram_tp512x32 (
         .B_BIST_BM({32{1'b1}})
     );
 
-    // Capture both outputs in every cycle, with no logic ahead of the registers
-    always @(posedge clk) begin
-        a_read_data_reg <= macro_read_data_a;
-        b_read_data_reg <= macro_read_data_b;
-    end
+    // Port A's output changes only after a read, so its registers load in the
+    // cycle after one and in every BIST cycle. Port B reads only in BIST. The
+    // gates clock the registers alone, never the macro.
+    genvar slice;
+
+    generate
+        for (slice = 0; slice < 2; slice = slice + 1) begin : g_port_a
+            wire capture_clk;
+
+            evr_clock_gate u_capture_gate (
+                .clk(clk),
+                .enable(a_capture | bist_enable),
+                .test_enable(scan_en),
+                .gated_clk(capture_clk)
+            );
+
+            always @(posedge capture_clk) begin
+                a_read_data_reg[16*slice +: 16] <= macro_read_data_a[16*slice +: 16];
+            end
+        end
+
+        for (slice = 0; slice < 2; slice = slice + 1) begin : g_port_b
+            wire capture_clk;
+
+            evr_clock_gate u_capture_gate (
+                .clk(clk),
+                .enable(bist_enable & bist_port_b),
+                .test_enable(scan_en),
+                .gated_clk(capture_clk)
+            );
+
+            always @(posedge capture_clk) begin
+                b_read_data_reg[16*slice +: 16] <= macro_read_data_b[16*slice +: 16];
+            end
+        end
+    endgenerate
 
     // Select the port under test for the compare
     assign bist_read_data = bist_port_b ? b_read_data_reg : a_read_data_reg;

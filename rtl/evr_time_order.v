@@ -4,6 +4,7 @@ module evr_time_order #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire [7:0]   in_valid,
     output wire [7:0]   in_ready,
     input  wire [8*WIDTH-1:0] in_event,
@@ -54,6 +55,7 @@ module evr_time_order #(
             ) u_node (
                 .clk(clk),
                 .rst_n(rst_n),
+                .scan_en(scan_en),
                 .left_valid(in_valid[2*i]),
                 .left_ready(in_ready[2*i]),
                 .left_event(in_event[2*WIDTH*i +: WIDTH]),
@@ -85,6 +87,7 @@ module evr_time_order #(
             ) u_node (
                 .clk(clk),
                 .rst_n(rst_n),
+                .scan_en(scan_en),
                 .left_valid(pair_valid[2*i]),
                 .left_ready(pair_ready[2*i]),
                 .left_event(pair_event[2*WIDTH*i +: WIDTH]),
@@ -114,6 +117,7 @@ module evr_time_order #(
     ) u_root (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .left_valid(half_valid[0]),
         .left_ready(half_ready[0]),
         .left_event(half_event[WIDTH-1:0]),

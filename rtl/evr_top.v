@@ -540,6 +540,7 @@ module evr_top (
     ) u_time_order (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .in_valid(record_valid),
         .in_ready(record_ready),
         .in_event(tagged_record),
@@ -559,6 +560,7 @@ module evr_top (
     evr_mapper u_mapper (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .in_cassette(ordered_record[78:76]),
         .in_valid(ordered_record_valid),
         .in_ready(ordered_record_ready),
@@ -576,6 +578,7 @@ module evr_top (
     evr_event_out u_event_out (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .in_valid(ordered_valid),
         .in_ready(ordered_ready),
         .in_event(ordered_event),
@@ -592,6 +595,7 @@ module evr_top (
     evr_histogram u_histogram (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .update_valid(event_accepted & ~accepted_event[44]),
         .update_bin({accepted_event[43:39], accepted_event[38:32]}),
         .clear_start(clear_start),
@@ -613,6 +617,7 @@ module evr_top (
         .clk(axi_clk),
         .rst_n(axi_reset_n),
         .core_rst_n(core_reset_n),
+        .scan_en(scan_en),
         .s_axi_awaddr(s_axi_awaddr[15:2]),
         .s_axi_awvalid(s_axi_awvalid),
         .s_axi_awready(s_axi_awready),
@@ -643,6 +648,7 @@ module evr_top (
     evr_regs u_regs (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .request_live(request_live),
         .request_toggle(request_toggle),
         .request_write(request_write),
