@@ -5,8 +5,8 @@ Each row is a fault found in the plan, with the case that shows it, the fix
 that the design now carries, and the testbench run or flow run that covers it.
 D1 to D13 were found in the first plan, and D14 to D22 when its architecture
 changed. D27 to D33 were found in the clock-gating plan of release 1.5 (section
-Clock gating of the plan) before its RTL was written, and D34 by the locked
-testbench on its first RTL. A run marked open has not
+Clock gating of the plan) before its RTL was written, D34 by the locked
+testbench on its first RTL, and D35 by a simulation of its routed netlists. A run marked open has not
 landed yet.
 
 .. list-table::
@@ -424,3 +424,16 @@ landed yet.
      - The gate opens on ``waiting & !request_write``, from AXI-domain
        registers alone, and the register keeps its hold on ``answered``.
      - ``histogram`` and ``resets`` runs
+   * - D35
+     - In a four-state simulation of the routed netlists with the locked
+       bench's reset order, the core reset ends before the AXI slave's clock
+       has run, so the slave's toggle and live flag are unknown until its first
+       edge. The register file's request gate opened on that unknown toggle,
+       its latch held an unknown value, and every configuration register behind
+       it became unknown, which reached the cassettes' enables.
+     - Serious
+     - The slave's live flag resets at once, and the register file's gates and
+       its new requests take the toggle only while the slave is live. A request
+       that the AXI reset meets is then not taken, which the interface allows.
+     - Workload run on the routed netlists (``make stage-power``), ``make
+       reset-check``, ``axireset`` and ``resets`` runs

@@ -671,13 +671,13 @@ Top
      - ``cfg_enable``, ``cfg_window``, ``cfg_longest``, ``cfg_angle_div``,
        ``cfg_angle_mu``, ``cfg_tof_div``, ``cfg_tof_mu``, ``read_bin``
      - 106
-     - ``request_toggle ^ request_seen``
+     - ``(request_toggle ^ request_seen) & request_live``
      - Logic
      - Coarse
    * - ``u_regs/u_response_gate``
      - ``response_data``
      - 32
-     - ``(request_toggle ^ request_seen) | read_data_waiting``
+     - ``((request_toggle ^ request_seen) & request_live) | read_data_waiting``
      - Logic
      - Coarse
    * - ``u_regs/cassette_counter[i].u_count_gate``, 32 gates
@@ -909,6 +909,13 @@ that cycle. The register file's side of the crossing (``response_data``,
 the configuration, ``read_bin``) is gated on ``core_clk``. The request
 registers change only when the slave issues a request, as before, so the core
 still samples stable values.
+
+**The slave's first edge.** After the core reset the AXI slave's registers
+reset only on the first edge of ``axi_clk``, so before it the toggle is
+unknown. Its live flag therefore resets at once, and the register file takes
+the toggle, in its gates and in a new request, only while the slave is live.
+A request that the AXI reset meets is not taken, which the interface allows for
+a transaction in progress.
 
 **Reset of one domain alone.** Every gated register of both domains resets
 asynchronously, so it resets with its gate closed, except the SRAM capture

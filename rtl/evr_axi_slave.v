@@ -144,14 +144,21 @@ module evr_axi_slave (
         .gated_clk(data_clk)
     );
 
-    always @(posedge clk) begin
+    // The live flag resets at once, so that the register file sees the slave in reset
+    // before its clock has run.
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_live <= 1'b0;
+        end else begin
+            request_live <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
             request_toggle <= 1'b0;
             request_write <= 1'b0;
         end else begin
-            request_live <= 1'b1;
-
             if (issue_write) begin
                 request_write <= 1'b1;
             end else if (issue_read) begin

@@ -61,7 +61,8 @@ module evr_regs (
 
     wire serving = read_waiting | read_valid | read_data_waiting;
     wire request_pending = request_toggle ^ request_seen;
-    wire request_new = core_active & request_pending & ~serving;
+    wire request_open = request_pending & request_live;
+    wire request_new = core_active & request_open & ~serving;
     wire write_new = request_new & request_write;
     wire register_space = request_address[15:8] == 8'd0;
     wire histogram_space = request_address[15:14] == 2'b01;
@@ -133,16 +134,19 @@ module evr_regs (
     wire request_clk;
     wire response_clk;
 
+    // The slave's registers reset on its first clock edge, so before it the toggle is
+    // unknown. request_live is low from that edge until the slave leaves reset, and no
+    // request is new while it is low, so both gates stay shut then.
     evr_clock_gate u_request_gate (
         .clk(clk),
-        .enable(request_pending),
+        .enable(request_open),
         .test_enable(scan_en),
         .gated_clk(request_clk)
     );
 
     evr_clock_gate u_response_gate (
         .clk(clk),
-        .enable(request_pending | read_data_waiting),
+        .enable(request_open | read_data_waiting),
         .test_enable(scan_en),
         .gated_clk(response_clk)
     );
