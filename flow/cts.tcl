@@ -66,7 +66,7 @@ proc memory_clock_group {name} {
 }
 # Keep each memory ahead of the registers that capture its read data, whose path from the clock
 # pin takes most of the period. A memory behind those registers missed setup by 0.07 ns at the top.
-proc read_register_arrival {inst} {
+proc read_registers {inst} {
   set registers {}
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -97,8 +97,11 @@ proc read_register_arrival {inst} {
     }
     set nets $next
   }
+  return [lsort -unique $registers]
+}
+proc read_register_arrival {inst} {
   set earliest ""
-  foreach name [lsort -unique $registers] {
+  foreach name [read_registers $inst] {
     with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $name/CLK]]
     if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] && ($earliest eq "" || $late < $earliest)} {
       set earliest $late
@@ -106,6 +109,91 @@ proc read_register_arrival {inst} {
   }
   return $earliest
 }
+# Bring the memory read registers behind clock gates back to the registers' median, ahead of the
+# memories' own delays, which count from those registers. The tree builder clocked them up to 0.3 ns
+# before the median, so the memories, held ahead of their read registers, became the earliest sinks
+# through both levels, and a hit buffer's memory came 0.21 ns after its read registers (sign-off).
+# Buffers in front of a gate's clock pin delay its registers until the earliest of them lies within
+# the lag of the median, and never past the latest register.
+proc register_late {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+proc gate_of_register {name} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  for {set step 0} {$step < 8} {incr step} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq $::clock_gate_cell} {
+      return $driver
+    }
+    if {$master ni $::clock_buffers} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+set lagged_gates 0
+set lag_buffers 0
+if {$capture_clock_lag ne ""} {
+  set register_lates {}
+  foreach item [clock_arrivals slow] {
+    lassign $item kind early late
+    if {$kind eq "register"} {
+      lappend register_lates $late
+    }
+  }
+  set register_lates [lsort -real $register_lates]
+  set latest_register [lindex $register_lates end]
+  set median_register [lindex $register_lates [expr {[llength $register_lates] / 2}]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    set gates [dict create]
+    foreach name [read_registers $inst] {
+      set gate [gate_of_register $name]
+      if {$gate ne ""} {
+        dict lappend gates [$gate getName] [get_pins $name/CLK]
+      }
+    }
+    dict for {gate_name pins} $gates {
+      set gate_pin [get_pins $gate_name/CLK]
+      for {set step 0} {$step < $memory_clock_max_buffers} {incr step} {
+        set lates [lmap pin $pins {register_late $pin}]
+        set first [lindex [lsort -real $lates] 0]
+        set last [lindex [lsort -real $lates] end]
+        if {$first >= $median_register - $capture_clock_lag || $last + $memory_clock_step > $latest_register} {
+          break
+        }
+        insert_buffer -buffer_cell $memory_clock_delay_cell -load_pins $gate_pin \
+          -buffer_name capture_clock_delay_$lag_buffers -net_name capture_clock_delay_$lag_buffers
+        incr lag_buffers
+        estimate_parasitics -placement
+      }
+      if {$step > 0} {
+        incr lagged_gates
+      }
+    }
+  }
+}
+step_message "$lag_buffers buffers delay $lagged_gates clock gates of memory read registers"
+
 set delay_buffers 0
 foreach name $memory_pins {
   set pin_target $target
@@ -125,6 +213,7 @@ foreach name $memory_pins {
   }
 }
 step_message [format "%d buffers delay %d memory clock pins towards %.3f ns" $delay_buffers [llength $memory_pins] $target]
+
 
 # Give each scan input on the net of a clock source (a divider register that drives a generated
 # clock) a buffer of its own. Hold repair leaves such a net alone, and its scan path missed hold by

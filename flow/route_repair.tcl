@@ -29,6 +29,7 @@ if {$electrical > 0} {
   repair_design
 }
 step_message "repair_timing on the routed wires"
+run_hook route_repair
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
 connect_supplies

@@ -97,6 +97,11 @@ set stack_current_ratios {1.5 2.0}
 set stack_widen_steps {1.0 2.0}
 set memory_clock_step 0.12
 set memory_clock_max_buffers 12
+# The kit's integrated clock gate, behind evr_clock_gate
+set clock_gate_cell sg13g2_slgcp_1
+# Memory read registers behind clock gates are delayed to within this much of the registers' median
+# (ns, slow corner), so that the memories' lead counts from where the other registers are
+set capture_clock_lag 0.1
 
 # Routing and fill
 # The kit's one antenna diode

@@ -142,3 +142,12 @@ set spare_flop_registers {
   jtag_tck u_tap/* u_jtag_reset_sync/*
   core_clk *
 }
+
+# Skew through both levels, held by sizing the buffers behind late clock gates after routing. The
+# divider register, whose clock pin makes axi_clk, is left out as the skew check leaves it out. The
+# routing after the sizing moves the sinks again by up to 0.03 ns: a margin of 0.06 ns sized ten
+# more gates and still ended at 0.702 ns flat, against 0.697 ns with this one.
+
+set clock_skew_limit 0.7
+set clock_skew_margin 0.03
+set clock_making_registers {u_axi_clock_div/*}

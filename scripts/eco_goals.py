@@ -31,8 +31,9 @@ def main():
 
     with open(args.start) as stream:
         report = json.load(stream)
-    if report.get("verdict") != "PASS":
-        sys.exit(f"eco-goals: the start's run says {report.get('verdict')}, not PASS")
+    # An open run counts: its figures are whole, and what failed in it is on the pending list
+    if report.get("verdict") not in ("PASS", "OPEN"):
+        sys.exit(f"eco-goals: the start's run says {report.get('verdict')}, not PASS or OPEN")
     figures = report.get("figures", {})
     with open(args.config) as stream:
         text = stream.read()
