@@ -92,3 +92,12 @@ min = 950
 [[goal]]
 figure = "period_core_clk_ns"
 max = 7.6
+
+# Edge release beside a held open cluster, and the candidate time of a merged cluster
+[[extra_bench]]
+top = "evr_gating_tb"
+files = ["tb/gating_tb.sv"]
+inc = ["rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+case=tests/cases/gating"]
