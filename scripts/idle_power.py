@@ -64,10 +64,10 @@ def write_macro(arguments):
     report, _ = read_power(arguments.report)
     power = report["figures"]["power_mw"]
     with open(arguments.output, "w") as handle:
-        handle.write(f"# Idle power of {PARTITION}, from {arguments.report}\n")
+        handle.write(f"# Power of {PARTITION} from its own run, {arguments.report}\n")
         handle.write("[power]\n")
         handle.write(f"macro_mw.{PARTITION} = {power:.6f}\n")
-    print(f"idle power: {PARTITION} counts with {power:.3f} mW at the top ({arguments.output})")
+    print(f"power: {PARTITION} counts with {power:.3f} mW at the top ({arguments.output})")
 
 
 def print_summary(arguments):
@@ -102,7 +102,7 @@ def print_summary(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    macro = commands.add_parser("macro", help="write the partition's idle power as a configuration for the top")
+    macro = commands.add_parser("macro", help="write the partition's power of one run as a configuration for the top")
     macro.add_argument("report")
     macro.add_argument("output")
     summary = commands.add_parser("summary", help="print the idle figures of both levels")
