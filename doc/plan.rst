@@ -990,58 +990,34 @@ reads outside BIST. The port A and port B capture gates remove it.
 Counts and power
 ^^^^^^^^^^^^^^^^
 
-The counts are estimates from the RTL, with synthesis's register counts of
-release 1.4.
+The counts are synthesis's at the freeze of release 1.5 (``make counts``). A
+register counts as gated when a clock gate drives its clock pin.
 
-=======================  =========  ==========  =======  ========  ==========
-Unit                     Registers  Gated, 1.4  Gated    Ungated   Gates
-=======================  =========  ==========  =======  ========  ==========
-Each cassette            1,555      1,262       1,481    74        30 to 36
-Each hit buffer          214        80          203      11        2 to 8
-``u_mbist``              28         0           23       5         0 to 1
-Partition level          49         0           32       17        0 to 1
-Partition                3,615      2,684       3,423    192       64 to 90
-``u_histogram``          1,841      0           1,636    205       0 to 83
-``u_time_order``         1,402      0           1,106    296       0 to 14
-``u_regs``               1,274      0           1,226    48        0 to 36
-``u_mapper``             701        0           677      25        0 to 15
-``u_event_out``          130        0           128      2         0 to 2
-``u_axi_slave``          95         0           85       10        0 to 4
-``u_tap``                52         0           0        52        0
-``u_bist_ctrl``          15         0           0        15        0
-Top level                10         0           0        10        0
-Top                      5,520      0           4,858    663       0 to 154
-=======================  =========  ==========  =======  ========  ==========
+=======================  =========  =======  ========  =====
+Unit                     Registers  Gated    Ungated   Gates
+=======================  =========  =======  ========  =====
+Each cassette            1,556      1,481    75        36
+Each hit buffer          215        203      12        8
+``u_mbist``              29         23       6         1
+Partition level          49         32       17        1
+Partition                3,620      3,423    197       90
+``u_histogram``          1,858      1,636    222       83
+``u_time_order``         1,402      1,106    296       14
+``u_regs``               1,274      1,226    48        36
+``u_mapper``             701        677      24        15
+``u_event_out``          130        128      2         2
+``u_axi_slave``          95         85       10        4
+``u_tap``                52         0        52        0
+``u_bist_ctrl``          15         0        15        0
+Top level                10         0        10        0
+Top                      5,537      4,858    679       154
+=======================  =========  =======  ========  =====
 
-The mapper's RTL holds 702 registers, one more than synthesis keeps. The plan
-adds three enable registers a partition (``time_moved`` in each cassette,
-``run_seen``) and 17 at the top (``written_valid`` and ``a_capture`` in each
-bank, ``run_seen``).
-
-The power figures below are estimates at 131.6 MHz and the typical corner.
-They count 5.3 uW for each clocked register and about 3.5 uW for each gate,
-whose latch sees every edge (15 fJ a cycle on ``CLK`` in the kit's typical
-Liberty, against 22 fJ for ``sg13g2_sdfrbp_1``). The idle figure of release
-1.4 counts the registers that its gates leave clocked at idle.
-
-================  ======  =======  =======  =======
-Registers (mW)    Virus,  Idle,    Idle,    Virus,
-                  1.4     1.4      planned  planned
-================  ======  =======  =======  =======
-Top               30.3    29       4        17
-Partition, each   8.3     5.5      1.4      7.8
-Die               63.5    51       10       48
-================  ======  =======  =======  =======
-
-At the virus workload most of the saving is in the histogram banks (about
-7 mW) and the counters (about 5 mW), while the pipelines that carry one event
-a cycle stay open. The idle figures assume empty cluster stores, as after
-reset and configuration. A cluster left open by earlier hits stays open until
-the next hit, and then the horizon and open gates of its cassette and the
-join gate stay open, up to about 0.85 mW more a partition. The clock tree's
-leaf buffers below a closed gate stop as well, which the figures leave out.
-Measure both levels' power, at the virus workload and at idle, after the
-clock tree of the first gated build.
+Release 1.4 had 2,684 gated registers in the partition and none at the top.
+The new enable registers are ``time_moved`` in each cassette, ``flush_seen``
+in each hit buffer and ``run_seen`` in the partition, and ``written_valid`` and
+``a_capture`` in each bank and ``run_seen`` at the top. The measured power
+before and after, by component and unit, is in ``runs/power_recovery.rst``.
 
 Timing budgets
 --------------

@@ -114,3 +114,126 @@ words at the start of the run. Port B of a bank never reads outside BIST, and
 port A never writes. The memories are therefore not enabled beyond the
 function's need. Their capture registers are, since they load in every cycle on
 both ports, and they are gated with the rest of the registers.
+
+Clock gating
+------------
+
+The gating plan is in the plan's section Clock gating, with its review in
+``doc/design_review.rst`` (D27 to D35). It answers lines 1 and 2 above: every
+register group of eight bits or more that holds under an enable, or whose
+value is used only behind a valid bit, loads behind an ``evr_clock_gate``, at
+both levels. Synthesis keeps 90 gates in the partition (64 in release 1.4) and
+154 at the top (none), with 3,423 of 3,620 and 4,858 of 5,537 registers
+behind them (``make counts``). The memories' own accesses were already at the
+function's need (line 3), so only their capture registers were gated.
+
+The layout runs of this release carry letters, since they are not in the
+table of ``runs/README.rst``. Power is sign-off's where the run was signed
+off, and otherwise ``make stage-power`` (the locked workload run on the stage
+netlists, within 0.3% of sign-off on release 1.4's final layouts).
+
+======  ===========================================  ============  ============  =========  =========
+Run     Change                                       Partition     Top virus     Top WNS    Skew through
+                                                     virus (mW)    (mW)          flow (ns)  both levels (ns)
+======  ===========================================  ============  ============  =========  =========
+1.4     release 1.4, routed                          28.593        168.98        +0.129     0.672
+P1      gated RTL, flow of release 1.4               26.852        not measured  +0.076     0.728
+P2      register file gates closed before the        26.852        not measured  +0.005     --
+        slave's first edge (D35, first part)
+P3      the slave's live flag reset at once (D35)    26.870        143.13        -0.199     --
+X1      P3 with the top's slack kept through its     --            --            +0.035     0.717
+        repairs
+P4      X1, late gate branches sized after           26.852        142.63        +0.033     0.697
+        routing, gated read registers to the
+        median
+P5      P4 with a skew margin of 0.06 ns             --            --            +0.022     0.702
+======  ===========================================  ============  ============  =========  =========
+
+P1 showed the two costs of the gates. The routed wires took the time order's
+root buffer, behind a gate with three buffer levels under it, to 2.671 ns,
+0.728 ns after the earliest memory, and the read registers of a hit buffer,
+now behind their capture gates, clocked 0.21 ns ahead of their memory, which
+took the partition's setup slack from +0.175 to +0.075 ns at sign-off. A
+four-state run of the routed netlists also failed: the register file's gate
+latched the AXI slave's unknown toggle before the slave's first clock edge
+(D35), which P2 and P3 mend in the RTL. In P3 the top missed by 0.20 ns on the
+event ready loop through the top, because the placement repair had given away
+the slack beyond its target, so the top now keeps it (X1, +0.035 ns). P4 sizes
+the buffers behind late gates on the routed wires and the buffer in front of
+such a gate (``flow/clock_balance.tcl``), which brought the skew through both
+levels to 0.697 ns. P5's larger margin sized ten more gates but the routing
+after the sizing moved them back, so P4's settings stand. Runs X3 and X4, with
+a larger memory read lead at the top (0.35 and 0.30 ns), came out equal to X1,
+since the top's memories already lead their read registers without delay
+buffers.
+
+At the clock tree (``make stage-power STAGE=4_cts``) P4 gave 26.79 mW for the
+partition and 141.66 mW for the top, against 28.64 and 168.73 mW for release
+1.4 at the same stage. Routed and signed off, the virus power is 26.852 mW and
+142.632 mW.
+
+Downsizing
+----------
+
+The flow's repairs give the slack beyond their target to area and power
+(``set_opt_config -spend_slack`` in the partition's placement hook), so the
+cells are already downsized on paths with room. A further recovery pass on
+release 1.4's partition at the clock tree (``repair_timing -recover_power
+100``) took 5,764 um2 of cell area off but only 0.057 mW (28.644 to
+28.587 mW, stage estimate), and the worst setup slack fell from +0.236 to
++0.140 ns, so it was not taken. At the top the spending was turned off for
+timing (X1), which costs no measurable power: P4's top at 142.63 mW against
+P3's 143.13 mW with spending.
+
+Results
+-------
+
+Figures of the goal build of commit ``522519a`` (P4), sign-off's ``power``
+check at the typical corner, against release 1.4 measured the same way.
+
+==========================  =========  =========  =========  =========  =========  =========  =========  =========
+Figure (mW)                 Partition  Partition  Partition  Partition  Top        Top        Top        Top
+                            virus 1.4  virus 1.5  idle 1.4   idle 1.5   virus 1.4  virus 1.5  idle 1.4   idle 1.5
+==========================  =========  =========  =========  =========  =========  =========  =========  =========
+Total (``power_mw``)        28.59      26.85      9.37       3.69       168.98     142.63     80.20      23.90
+Internal                    24.51      22.96      7.48       2.50       45.99      28.46      36.25      6.80
+Switching                   4.08       3.89       1.88       1.18       8.61       6.75       6.48       2.33
+Leakage                     0.007      0.007      0.007      0.007      0.011      0.011      0.011      0.011
+Clock                       4.02       4.07       3.19       1.96       10.93      8.83       10.93      4.43
+Sequential                  8.26       6.51       5.71       1.21       30.31      12.81      30.79      3.70
+Combinational               2.58       2.54       0.37       0.42       2.36       2.57       0.10       0.10
+Macro                       13.74      13.74      0.09       0.09       125.39     118.42     38.38      15.67
+==========================  =========  =========  =========  =========  =========  =========  =========  =========
+
+The virus power falls by 15.6% (target 10%, at most 152.1 mW) and the idle
+power by 70.2% (target 40%). The partition's own figure falls from 28.59 to
+26.85 mW. The top's own cells draw 35.2 mW at the virus (54.6 mW) and 9.1 mW
+at idle (42.7 mW).
+
+=============================  =======  =======  =======  =======
+Top unit (mW)                  Virus    Virus    Idle     Idle
+                               1.4      1.5      1.4      1.5
+=============================  =======  =======  =======  =======
+Histogram banks, registers     9.73     2.32     9.96     1.34
+Histogram memories             11.02    11.01    0.91     0.91
+Clock tree                     10.92    8.31     10.92    4.13
+Time order                     7.68     4.99     7.91     1.70
+Register file ``u_regs``       7.12     1.31     7.19     0.35
+Mapper                         4.00     3.60     3.96     0.16
+Event output                   0.75     0.69     0.74     0.02
+=============================  =======  =======  =======  =======
+
+=============================  =======  =======  =======  =======
+Partition unit (mW)            Virus    Virus    Idle     Idle
+                               1.4      1.5      1.4      1.5
+=============================  =======  =======  =======  =======
+Hit buffer memories (2)        13.74    13.74    0.09     0.09
+Hit buffers (2), registers     2.26     1.90     1.52     0.17
+Cassettes (2)                  5.69     4.76     3.80     0.99
+Clock tree                     3.80     3.66     3.04     1.77
+=============================  =======  =======  =======  =======
+
+At the virus the pipelines that carry an event in nearly every cycle stay
+open, so the mapper, the event output and the time order's buffers save
+little. At idle the partition's clock tree up to its gates (1.77 mW) and the
+time order's ungated horizon registers are most of what is left.

@@ -87,3 +87,8 @@ reason = "bits 63:40 of a hit word are the amplitude and reserved fields, which 
 [[goal]]
 figure = "period_core_clk_ns"
 max = 7.6
+
+# Virus power at the figure that release 1.5 reached (26.852 mW), so that no layout is signed off above it
+[[goal]]
+figure = "power_mw"
+max = 26.86
