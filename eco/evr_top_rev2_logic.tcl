@@ -86,12 +86,13 @@ foreach group {0 1 2 3 4} {
 }
 
 # Registers: the group flags of a STATUS read (word 9 of the register space), taken with a new
-# read request and cleared with a histogram read
+# read request and cleared with a histogram read. A request is new only while the core is active and
+# the AXI slave is live.
 lappend patch_gates \
   inv_1 regs_seen_n {A {q u_regs/request_seen} Y regs_seen_n} \
   mux2_1 regs_request_changed {A0 {q u_regs/request_seen} A1 regs_seen_n S {q u_axi_slave/request_toggle} X regs_request_changed} \
   nor3_1 regs_not_serving {A {q u_regs/read_waiting} B {q u_regs/read_valid} C {q u_regs/read_data_waiting} Y regs_not_serving} \
-  inv_1 regs_inactive {A {q u_regs/core_active} Y regs_inactive} \
+  nand2_1 regs_inactive {A {q u_regs/core_active} B {q u_axi_slave/request_live} Y regs_inactive} \
   nor2_1 regs_read {A {q u_axi_slave/request_write} B regs_inactive Y regs_read} \
   nand3_1 regs_load_n {A regs_read B regs_request_changed C regs_not_serving Y regs_load_n} \
   inv_1 regs_load {A regs_load_n Y regs_load} \
