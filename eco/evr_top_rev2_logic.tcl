@@ -11,9 +11,11 @@
 # gates below read their outputs inverted.
 
 # A new net longer than this (um, across its pins' box) gets a strong spare buffer beside its driver,
+# 120 um because at 150 um the group flag of the histogram's engine kept an antenna violation that
+# metal bridges could not cure,
 # and so does a base net whose new loads lie further than the tap reach beyond its pins or would
 # take it over the kit's fanout limit
-set patch_buffer_reach 150.0
+set patch_buffer_reach 120.0
 set patch_tap_reach 50.0
 set patch_max_fanout 8
 set patch_buffer_kind buf_4

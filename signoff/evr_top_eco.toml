@@ -204,3 +204,8 @@ inc = ["rtl"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+case=tests/cases/gating"]
+
+# Virus power at the figure that release 1.5 reached (142.632 mW), so that no layout is signed off above it
+[[goal]]
+figure = "power_mw"
+max = 142.64
