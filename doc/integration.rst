@@ -9,11 +9,13 @@ block. It takes one 1.2 V supply and three clocks. The ports and registers are
 specified in the Interface document, and the structure behind them in the
 Plan.
 
-The figures taken from the layout come from the release 1.4 run of ``make
-signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit ``db24b3e``
-with 4 threads (``runs/release.rst``), whose top after the power ECO
-(``evr_top_eco``) and revision 2 (``evr_top_rev2``) are what ``make handoff``
-collects. Section Sources of the figures names the source of each.
+The figures taken from the layout come from the release 1.5 run of ``make
+signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit ``1765076``
+with 4 threads, with revision 2 made again at ``7ee16bf`` (``runs/release.rst``),
+whose top after the power ECO (``evr_top_eco``) and revision 2
+(``evr_top_rev2``) are what ``make handoff`` collects. Revision 2 of this
+release misses setup (``runs/power_recovery.rst``, section Revision 2), so the
+base is the revision to integrate. Section Sources of the figures names the source of each.
 
 Outline
 -------
@@ -157,15 +159,18 @@ VSS   South  395.360, 1,175.360, 1,895.360, 2,675.360, 3,395.360
 ====  =====  ===================================================================
 
 The power at the virus workload (the testbench run ``workload``, at the
-typical corner and 131.6 MHz) is 54.6 mW for the top's own cells and memories
-and 28.6 mW for each partition, 169.0 mW in all, on both revisions. At 1.25
-times that power each rail carries 176 mA, or 17.6 mA a tap if the ten taps
-share it evenly. The share
-follows your grid and the load near each tap, so some taps carry more. A 30 um
-TopMetal2 tap is good for 480 mA at the kit's 16 mA/um, and for 240 mA at 125 C. Inside the block, no
-supply segment or cut carries more than 0.832 of the kit's limit at 1.25
-times the virus power, with the limits derated from the kit's 105 C to the
-block's 125 C corner (``make current-density``).
+typical corner) is 142.6 mW at 131.6 MHz on the base, 35.2 mW for the top's own
+cells and memories and 26.9 mW for each partition, and 138.2 mW at 127.5 MHz
+(26.0 mW a partition). With the block configured, every cassette enabled and
+no traffic, it draws 23.9 mW at 131.6 MHz (3.7 mW a partition), because most
+registers of both levels then stand behind closed clock gates
+(``runs/power_recovery.rst``). At 1.25 times the virus power each rail carries
+149 mA, or 14.9 mA a tap if the ten taps share it evenly. The share follows
+your grid and the load near each tap, so some taps carry more. A 30 um
+TopMetal2 tap is good for 480 mA at the kit's 16 mA/um, and for 240 mA at
+125 C. Inside the block, no supply segment or cut carries more than 0.835 of
+the kit's limit at 1.25 times the virus power, with the limits derated from the
+kit's 105 C to the block's 125 C corner (``make current-density``).
 
 TopMetal2 carries supply only. The block uses it for the ring, for horizontal
 straps 24 um wide at a 75 um pitch across the whole die, and for the taps, and
@@ -215,12 +220,12 @@ Clocks
      - Asynchronous to the others
 
 The insertion delay from the ``core_clk`` pin to the registers and memories of
-both levels is 1.95 to 2.41 ns at the slow corner and 0.86 to 1.09 ns at the
+both levels is 1.95 to 2.71 ns at the slow corner and 0.78 to 1.21 ns at the
 fast corner, against the specification's limit of 5.1 ns. The skew through
-both levels is 0.672 ns at the slow corner against the limit of 0.7 ns
-(0.684 ns on revision 2), and 0.334 ns at the fast corner. The AXI divider
-register, which makes ``axi_clk``, takes its clock at 0.92 ns (slow) and is
-left out of these figures. The port budgets below count from the block's mean
+both levels is 0.697 ns at the slow corner against the limit of 0.7 ns, and
+0.312 ns at the fast corner. The AXI divider register, which makes
+``axi_clk``, takes its clock at 0.78 ns (slow) and is left out of these
+figures. The port budgets below count from the block's mean
 clock arrival at its registers. Balance your tree so that
 the front-end and link blocks, which drive the hit ports and take the event
 port, clock their registers at that arrival. The Liberty views carry this
@@ -430,14 +435,15 @@ Sources of the figures
    * - Pins, taps and outline
      - Final DEF of the top after the power ECO
    * - Power of the top and of the partition
-     - Sign-off's power check on the final layout of each level
+     - Sign-off's power check on the final layout of each level, at the
+       virus workload (131.6 MHz), ``make grade-power`` (127.5 MHz) and
+       ``make idle-power`` (idle)
    * - Insertion delay and skew through both levels
      - ``make clock-insertion`` on the ECO'd top and the partition, as
        ``make signoff`` runs it (earliest and latest sinks in its report)
    * - IR at the taps
-     - Sign-off's IR check of ``evr_top_eco`` (3.96 mV ``VDD``, 4.57 mV
-       ``VSS`` at the workload's power; 3.97 and 4.58 mV on revision 2),
-       ``runs/ir_eco.rst``
+     - Sign-off's IR check of ``evr_top_eco`` (3.17 mV ``VDD``, 3.96 mV
+       ``VSS`` at the workload's power), ``runs/ir_eco.rst``
    * - Scan chain lengths
      - ``scan_chains.rpt`` of both levels, and ``make scan-shift`` on the
        final netlists

@@ -460,3 +460,7 @@ Records
   partition and of the top after the supply ECO.
 - ``history.rst``: the releases with their commits and figures, and the
   reasoning behind release 1.4's figures that the README held before.
+- ``power_recovery.rst``: where release 1.4's power went, the clock gating of
+  release 1.5 with its builds P1 to P5 and X1 to X4, the downsizing trial, the
+  power by component and unit before and after at the virus and at idle, the
+  timing beside release 1.4's, and revision 2's setup miss.

@@ -237,3 +237,60 @@ At the virus the pipelines that carry an event in nearly every cycle stay
 open, so the mapper, the event output and the time order's buffers save
 little. At idle the partition's clock tree up to its gates (1.77 mW) and the
 time order's ungated horizon registers are most of what is left.
+
+Timing
+------
+
+The figures of the clean run against release 1.4's, at the slow corner.
+
+==============================  ===========  ===========
+Figure (ns)                     Release 1.4  Release 1.5
+==============================  ===========  ===========
+Setup, ``evr_partition``        +0.175       +0.075
+Setup, ``evr_top``              +0.167       +0.049
+Setup through both levels       +0.092       +0.006
+Hold, ``evr_partition`` (fast)  +0.049       +0.080
+Hold, top (fast)                +0.112       +0.111
+Insertion through both levels   2.413        2.706
+Skew through both levels        0.672        0.697
+==============================  ===========  ===========
+
+Every level's worst setup is a memory read. In the partition the read
+registers of a hit buffer now stand behind four capture gates, and the tree
+clocks them 0.21 ns ahead of their memory, where release 1.4 clocked them in
+the leaf clusters the memory's lead was measured against. The memory cannot
+come earlier, since the hit buffers' memories are the earliest sinks through
+both levels and the skew has 3 ps left. The step that delays gated read
+registers towards the median (``flow/cts.tcl``) inserted no buffer in these
+builds, since at the clock tree the registers stood within 0.1 ns of the median
+or one more delay would have taken them past the latest register, and the
+routed wires then took them earlier.
+At the top the worst setup is a histogram bank's capture on port B (a BIST
+read), 0.006 ns through both levels. The capture gates are kept, because they
+save 2.7 mW at the top and 2.9 mW over the partitions at the virus and at idle
+alike (a register clocked in every cycle draws about 5.3 uW).
+
+Revision 2
+----------
+
+Revision 2 was made again by its script on the supply ECO of this release.
+Its first build failed sign-off's equivalence check on the five held group
+flags of ``STATUS``, because the register file's new requests now need the
+AXI slave's live flag (D35) and the spare-cell logic left it out; the fix is a
+NAND in place of the core-active inverter. The new spare assignment then left
+an antenna violation on the buffered group flag of the histogram's engine that
+metal bridges could not cure, and new nets are now buffered from 120 um (150
+before), which cured it.
+
+Revision 2 then misses setup at the slow corner by 0.308 ns, on the time
+order's root merge (``u_time_order/g_half[1]`` head valid to the root's output
+buffer). On the base that path meets by +0.12 ns in the flow's timing and
+passes sign-off, but two single-drive ``a22oi_1`` cells drive 113 and 142 fF
+with slews of 1.3 to 1.9 ns, and with revision 2's wires in place every stage
+of the path is slower (the two cells by 0.13 and 0.18 ns). Revision 2 changes
+only metal, so it cannot size them. Two limits on the slew of the top's data
+nets in the repair after routing were tried on the base: 0.9 ns (1,809 pins
+over it) left the top at -0.005 ns, and 1.2 ns (564 pins) at +0.009 ns, both
+below the +0.033 ns without a limit (flow timing), so the base keeps no limit.
+The next step is to size those drivers in the base before routing, which moves
+the whole top.
