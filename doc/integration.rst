@@ -168,7 +168,7 @@ registers of both levels then stand behind closed clock gates
 149 mA, or 14.9 mA a tap if the ten taps share it evenly. The share follows
 your grid and the load near each tap, so some taps carry more. A 30 um
 TopMetal2 tap is good for 480 mA at the kit's 16 mA/um, and for 240 mA at
-125 C. Inside the block, no supply segment or cut carries more than 0.835 of
+125 C. Inside the block, no supply segment or cut carries more than 0.738 of
 the kit's limit at 1.25 times the virus power, with the limits derated from the
 kit's 105 C to the block's 125 C corner (``make current-density``).
 

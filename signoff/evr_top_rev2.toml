@@ -208,3 +208,9 @@ inc = ["rtl"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+case=tests/cases/gating"]
+
+# Virus power at the figure that release 1.5's revision 2 reached (142.686 mW), so that no layout is
+# signed off above it
+[[goal]]
+figure = "power_mw"
+max = 142.69
