@@ -391,9 +391,11 @@ test-random-start:
 	@echo "test-random-start: the runs from random starts find the event buffer without reset"
 
 # Everything that runs on each landing. The partition is routed and finished first, because the
-# top is synthesized and its tree balanced against the partition's final views.
+# top is synthesized and its tree balanced against the partition's final views. The BIST checks
+# run in a make of their own once both final databases stand, since they only read them.
 ci: function random-start test-random-start test-bench-faults pictures detail-route route-gate test-route-gate check-floorplan test-check-floorplan early merge-path equivalence test-equivalence test-spares rev2-sources \
-		$(BUILD)/evr_partition/6_final.odb $(BUILD)/evr_top/6_final.odb bist-final test-bist-final
+		$(BUILD)/evr_partition/6_final.odb $(BUILD)/evr_top/6_final.odb
+	$(MAKE) --no-print-directory bist-final test-bist-final
 	@echo "ci: function checks, layout through detailed routing, floorplan check, early sign-off and equivalence passed at both levels, revision 2's patch applies, and memory BIST passes on the final netlists and rejects its faulty inputs"
 
 # Whole sign-off of every level, partition first, on layouts rebuilt from this checkout
