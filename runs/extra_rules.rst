@@ -87,4 +87,31 @@ sign-off and release runs, so their times are longer than alone:
 Neither run found a marker, so no fix and no listing was needed. The top's run
 reads the partition as a black box on the partition's own passing sign-off of
 the same build, which ran the extra rules too. Revision 2's GDS differs from
-the supply ECO's only in wires and vias and was not run with the extra rules.
+the supply ECO's only in wires and vias and was not run with the extra rules
+in release 1.4.
+
+Release 1.5 layouts
+-------------------
+
+Release 1.5 adds ``signoff/extra_rules/evr_top_rev2.toml``, the same run on the
+final GDS of revision 2, and the runs were made again on release 1.5's GDS,
+each with its own ``--out`` beside other runs on 15 cores. The partition's run
+read the goal build's GDS, whose DEF equals the clean run's byte for byte, and
+the two top runs read the clean run's (revision 2 as made again at
+``7ee16bf``). A first run on revision 2 of the goal build ended when the
+machine ran out of memory and killed its KLayout process, which sign-off
+reported as an error; it was run again with less beside it.
+
+.. code-block:: text
+
+   signoff run signoff/extra_rules/evr_partition.toml --only drc --out .../xdrc-part
+   PASS  drc          3 of 3 items passed, 780 s
+
+   signoff run signoff/extra_rules/evr_top_rev2.toml --only drc --out .../xdrc-rev2
+   PASS  drc          3 of 3 items passed, 2241 s
+
+   signoff run signoff/extra_rules/evr_top_eco.toml --only drc --out .../xdrc-eco
+   PASS  drc          3 of 3 items passed, 1827 s
+
+Each ran the kit's 862 rules and found no marker.
+

@@ -288,7 +288,10 @@ buffer). On the base that path meets by +0.12 ns in the flow's timing and
 passes sign-off, but two single-drive ``a22oi_1`` cells drive 113 and 142 fF
 with slews of 1.3 to 1.9 ns, and with revision 2's wires in place every stage
 of the path is slower (the two cells by 0.13 and 0.18 ns). Revision 2 changes
-only metal, so it cannot size them. Two limits on the slew of the top's data
+only metal, so it cannot size them. Through both levels revision 2 misses by
+0.547 ns, and its skew through both levels is 0.740 ns against the base's
+0.697 ns, with its latest sink a gated output buffer register of the time
+order at 2.741 ns. Two limits on the slew of the top's data
 nets in the repair after routing were tried on the base: 0.9 ns (1,809 pins
 over it) left the top at -0.005 ns, and 1.2 ns (564 pins) at +0.009 ns, both
 below the +0.033 ns without a limit (flow timing), so the base keeps no limit.

@@ -1,6 +1,66 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+A clean clone of commit ``1765076`` ran ``make signoff
+SIGNOFF_OPTIONS=--record`` on 4 threads, beside other runs on 15 cores. It built
+both levels, the supply ECO and revision 2 at 7.6 ns, and the final DEFs of
+both levels and of the supply ECO equal byte for byte those of the build whose
+sign-off gave the goals. Its sign-off of ``evr_top_eco`` was stopped by
+mistake together with a run of the goal build, and was run again on the same
+build with the same command (``SIGNOFF PASS``, 31 checks). Its first revision
+2 failed equivalence on the held ``STATUS`` group flags, and the clone was
+brought to commit ``7ee16bf`` (the spare-cell fix, a buffer reach for an
+antenna, and revision 2's goals), which changes no file of the base. Revision 2
+was then made again, signed off, and its project checks run.
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS evr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS evr_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF FAIL evr_top_rev2 (not signed off): 29 passed; failed: slack, goals; not applicable: rebuilt, faults, record
+           fail setup/func/slow_1p08V_125C: -0.30768 ns (at least 0), u_time_order/g_half[1].u_node/
+                u_output_buffer/head_valid$_DFFE_PN0P_/Q to u_time_order/u_root/u_output_buffer/tail_data[48]
+
+The project's checks passed on the base and on the supply ECO: flat timing on
+both extractions (setup +0.006 ns, hold +0.055 ns, merge path +1.282 and
++0.415 ns), insertion 2.706 ns and skew 0.697 ns through both levels, clock
+slew, utilization and channels, TopMetal2 spacing, IR through both levels
+(5.44 mV before the supply ECO, 4.68 mV after), current density (0.835 before the supply ECO, 0.738 after), the
+spares and their reach, scan shift, reset and BIST on the final netlists, and
+each check's faulty inputs. Revision 2's scan shift and BIST passed on its
+final netlist, and its IR through both levels, current density (0.738) and
+clock slew passed; its flat timing misses setup on the path above (-0.547 ns)
+and its skew through both levels is 0.740 ns.
+
+Once the partition's sign-off had passed, ``make release`` ran the release
+bars on the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL evr_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL evr_top_eco (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+At a release only the design's own bench counts for mutants, and the locked
+bench catches 24 of the top's 30 (26 with the second bench,
+``tb/README.rst``). Revision 2's release run was made again after its rebuild
+(``SIGNOFF FAIL evr_top_rev2: 29 passed; failed: mutants, slack, goals``, the
+same setup miss and the same mutants as the other top configurations).
+
+``make grade-timing`` timed the same layouts at 7.843 ns: setup +0.176 and
+hold +0.080 ns in the partition, setup +0.218 and hold +0.111 ns at the top and
+after the supply ECO, and revision 2 misses setup by 0.065 ns on the same
+path. ``make grade-power`` gave 26.02 mW a partition and 138.20 mW for the top
+at that period, and ``make idle-power`` 3.69 and 23.90 mW at 7.6 ns. ``make
+handoff`` collected the views of both levels and both revisions, and
+``doc/layout.png`` is this build's ``make readme-picture``. The IR maps in
+``runs/ir/before`` and ``runs/ir/after`` are its ``make ir-maps``.
+
 Release 1.4
 -----------
 
