@@ -311,7 +311,8 @@ Code        Instruction       Data register
 1. Load ``MBIST_START`` and shift a 1 through the data register.
 2. Load ``MBIST_STATUS`` and scan its data register until bit 1 (done) is
    set.
-3. The test passed if the status is 010 and failed if it is 110.
+3. The test passed if bit 2 is 0 in the capture that shows bit 1, and failed
+   if it is 1.
 
 The start closes every hit port and the AXI port. The block then processes
 the words in its hit buffers and sends the remaining events, so the link block

@@ -130,11 +130,15 @@ Hit word
      - Ignored
 
 The words of one cassette arrive in time order (each ``time`` is not before
-the previous one). A time marker carries only its time. A pulse word carries
-the source pulse time T0 in ``time``. While a cassette has no hits, its
-front-end must send a time marker at least every 1024 ticks, so that the
-cassette's time keeps moving. Events of idle cassettes can otherwise hold the
-whole stream.
+the previous one). A time marker or a pulse word carries only its time, and
+its other fields are ignored. A pulse word carries the source pulse time T0 in
+``time``. While a cassette has no hits, its front-end must send a time marker
+at least every 1024 ``core_clk`` cycles, each no more than 1024 ticks after the
+word before, so that the cassette's time keeps moving. Events of idle
+cassettes can otherwise hold the whole stream.
+
+A cassette takes one word a cycle until its 512-word hit buffer is full, and
+one every two cycles sustained.
 
 Event word
 ----------
@@ -193,7 +197,7 @@ second cycle at most. For each word, in this order:
    hit's channel lies between the cluster's lowest wire minus one and its
    highest wire plus one. A strip hit touches in the same way with strips.
 4. If the hit touches one or more open clusters, it joins the oldest of them
-   (earliest start, then the lower store position), and every other touched
+   (earliest start, then the one opened first), and every other touched
    cluster is merged into that one.
 5. Otherwise it joins the oldest open cluster that has no hit of its kind yet.
 6. Otherwise it opens a new cluster with its time as the start, if fewer than
@@ -216,11 +220,12 @@ its most recent wire hit. When a wire hit arrives within ``WINDOW`` ticks of
 that hit and on a neighbouring channel (one apart), the earlier of the two (the
 lower channel when the times are equal) becomes the candidate, unless the
 cluster already has a candidate that is earlier. A cluster without such a pair
-takes its earliest wire hit. When clusters merge, the earlier candidate wins,
-and a paired candidate wins over an unpaired one.
+takes its earliest wire hit, the lower wire on equal times. When clusters
+merge, a paired candidate wins over an unpaired one, then the earlier one, then
+the lower wire.
 
-When a wire hit joins one cluster and merges others into it, the neighbour
-test may use the most recent wire hit of any of those clusters; which one is
+When a hit of either kind joins one cluster and merges others into it, the
+neighbour test may use the most recent wire hit of any of those clusters; which one is
 free, and can change only the event's wire field. A cassette keeps its current
 and previous T0 across a disable and a memory BIST run; only ``rst_n`` clears
 them.
@@ -242,8 +247,10 @@ Two edge clusters on either side of one boundary are linked when each one
 starts no more than ``WINDOW`` ticks after the other one's end. A cluster's end
 is the later of its last own hit and the end of every cluster merged into it.
 Linked clusters become one event. The event keeps the earlier start (the lower
-cassette when the starts are equal), the sum of hits, and the better
-candidate by the rule above. The strip comes from the side that holds the
+cassette when the starts are equal), the time of flight of the cluster whose
+start it keeps (either one when the starts are equal), the sum of hits, and the
+better candidate by the rule above, in which the lower global wire position,
+that of the lower cassette, wins a tie. The strip comes from the side that holds the
 winning candidate, or from the other side if that one has none.
 
 The link works through the boundary's two cassettes as follows.
@@ -265,6 +272,9 @@ The link works through the boundary's two cassettes as follows.
    neighbour's time has passed its end plus ``WINDOW``, no bound cluster is
    still due, and the neighbour has no open cluster on that edge that starts
    before its end plus ``WINDOW``.
+
+A cluster that reaches its edge only after the neighbour's edge cluster has
+been released leaves as an event of its own.
 
 While a cassette is disabled, or flushed after a memory BIST start, its
 neighbours do not wait for its time. They release their closed edge clusters
@@ -359,11 +369,15 @@ BIST) writes zero to bin addresses 0 to 511 of all eight banks, one address a
 cycle, through the update pipeline. An event accepted before the clear reaches
 its bin's address is cleared with it, and one accepted after is counted. For
 events accepted while a clear runs, the outcome for a bin is free between
-those two. Reads of bins during a clear wait until it ends.
+those two. Reads of bins during a clear wait until it ends. A clear ends at
+most 2,060 cycles after it starts, with events at one a cycle. A write of 1 to
+``HIST_CLEAR`` during a clear starts another clear when it ends.
 
 A bin read returns every update whose event was accepted at least 8 cycles
 before the read's address handshake and no update whose event was accepted
-after the read data transfer. Between those, the order is free.
+after the read data transfer. Between those, the order is free. A counter read
+returns every count made at least 8 cycles before its address handshake and
+none made after its read data transfer.
 
 Registers
 ---------
@@ -425,7 +439,8 @@ word.
      - ``HIST_CLEAR``
      - RW
      - 0
-     - write 1 to bit 0 to start a clear; bit 0 reads 1 while it runs
+     - write 1 to bit 0 to start a clear; bit 0 reads 1 while any clear runs,
+       the automatic ones included
    * - 0x0024
      - ``STATUS``
      - RO
@@ -469,7 +484,8 @@ word.
      - cleared
      - count of bin B
 
-Counters are 32 bits and wrap. A configuration write takes effect in the cycle
+Counters are 32 bits and wrap. Bits outside a register's fields are ignored on
+write and read 0. A configuration write takes effect in the cycle
 after its write response at the latest, except an enable bit that you set,
 which takes effect as section Time order describes. ``WINDOW``, ``LONGEST`` and
 the dividers must only change while every cassette is disabled. Changing an
@@ -501,8 +517,9 @@ selects ``IDCODE``.
      - 1 bit; Update-DR with 1 starts memory BIST
    * - 0x9
      - ``MBIST_STATUS``
-     - 3 bits captured: 0 running, 1 done, 2 failed. Revision 2: 8 bits,
-       with 7:3 the group flags of ``STATUS``
+     - 3 bits captured: 0 running, 1 done, 2 failed. Bit 0 may still read 1
+       in the first capture that shows bit 1. Revision 2: 8 bits, with 7:3
+       the group flags of ``STATUS``
    * - 0xF
      - ``BYPASS``
      - 1 bit
