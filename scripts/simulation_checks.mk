@@ -125,9 +125,9 @@ test-reset-check: $(SIMULATION_CHECKS)/reset_evr_top/registers.svh $(DELAYED_CEL
 test-bist-final: simulation-netlists $(DELAYED_CELLS)
 	mkdir -p $(FAULTS)/bist
 	python3 $(BIST_CASE)/stuck_bit.py $(one_port_memory) $(FAULTS)/bist/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-	$(call refute_check,$(FAULTS)/bist/bist_final.log,BIST FAIL: MBIST_STATUS 110 at the end,$(call bist_arguments,$(FAULTS)/bist/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(netlists_evr_top),$(BIST_BINDS)))
+	$(call refute_check,$(FAULTS)/bist/bist_final.log,BIST FAIL: bit 2 (failed) is 1 in the capture that shows done,$(call bist_arguments,$(FAULTS)/bist/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(netlists_evr_top),$(BIST_BINDS)))
 	for kind in one_port two_port; do \
-		$(call refute_check,$(FAULTS)/bist/stuck_$$kind.log,BIST FAIL: MBIST_STATUS 110 at the end,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top),$(BIST_BINDS)) +stuck=$$kind); \
+		$(call refute_check,$(FAULTS)/bist/stuck_$$kind.log,BIST FAIL: bit 2 (failed) is 1 in the capture that shows done,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top),$(BIST_BINDS)) +stuck=$$kind); \
 	done
 	@echo "test-bist-final: the check finds a stuck bit in every single-port memory, in one of them and in one two-port memory"
 	$(call refute_check,$(FAULTS)/bist/one_kind.log,BIST FAIL: the watchers found 8 single-port and 0 two-port memories with 8 ports,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top),$(BIST_CASE)/one_kind_bind.sv))

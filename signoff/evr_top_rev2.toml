@@ -72,12 +72,12 @@ reason = "each reset is asserted asynchronously and released through a two-stage
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_start"]
-reason = "the TAP's BIST start level is held until the run ends, and is taken into the core clock domain by a two-stage synchronizer"
+reason = "the TAP's BIST start is a pulse of one jtag_tck period, which at the specified 20 MHz or slower spans more than six core_clk cycles, so the two-stage synchronizer in the core clock domain always samples it, and an edge detector behind the synchronizer makes one start of it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_ctrl.status_done", "u_bist_ctrl.status_failed", "u_bist_ctrl.status_group_failed", "u_bist_ctrl.stop"]
-reason = "the BIST controller's done, failed, group failed and running levels change once a run and are read in the TCK domain through two-stage synchronizers"
+reason = "the BIST controller's done, failed, group failed and running levels change once a run, each through its own two-stage synchronizer into the TCK domain, so one capture of MBIST_STATUS can show running and done together; the result is the failed bits in the capture that first shows done, which the controller sets at least three core_clk cycles before done"
 
 # Power virus: the workload run must hold every slot open and update the histogram every cycle
 [[goal]]

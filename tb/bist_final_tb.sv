@@ -311,8 +311,10 @@ module bist_final_tb;
     end else begin
       $display("bist: MBIST_STATUS %b, %0d cycles after the start, last seen running after %0d cycles",
                status, done_cycle - start_cycle, last_running_cycle - start_cycle);
-      if (status !== 3'b010) begin
-        fail($sformatf("MBIST_STATUS %b at the end, where 010 (done, passed) is expected", status));
+      // Running, done and failed cross through separate synchronizers, so the capture that
+      // first shows done may still show running. Judge the failed bit of that capture alone.
+      if (status[2] !== 1'b0) begin
+        fail($sformatf("bit 2 (failed) is %b in the capture that shows done, MBIST_STATUS %b", status[2], status));
       end
       if (running_polls == 0) begin
         fail("MBIST_STATUS never showed the test running");
