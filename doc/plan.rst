@@ -1090,7 +1090,12 @@ One 1.2 V supply feeds ``VDD`` and ``VSS``, with the SRAMs' ``VDDARRAY!`` on
 
 The partition routes signals on Metal1 to Metal5. Its grid has Metal1 rails
 along the rows, vertical TopMetal1 straps that are also its supply pins, and
-Metal5 straps across the Metal4 supply pins of its SRAMs. The top routes
+Metal5 straps over its SRAMs. The SRAMs are turned, so their Metal4 supply
+pins run along the rows, and a 2 um Metal5 strap lies on each of the 128 pins
+of the two regular halves of an SRAM, joined to it by cuts along its whole
+length and to every TopMetal1 strap that crosses it. Over the logic the rails
+join the TopMetal1 straps directly: Metal5 straps there would run parallel to
+the rails and only block their via stacks. The top routes
 signals up to TopMetal1. Its grid has Metal1 rails, TopMetal1 straps outside
 the partitions, Metal5 straps across the histogram SRAMs, and horizontal
 TopMetal2 straps over the whole die that join the partitions' TopMetal1 pins.

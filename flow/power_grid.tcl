@@ -35,7 +35,10 @@ if {$design eq "evr_partition"} {
 
   # Join the memories' Metal4 supply pins, which run across the strips
   define_pdn_grid -name sram -macro -cells $hit_sram_master -halo $sram_grid_halo $sram_grid_extent
-  add_straps sram $sram_straps
+  foreach {layer width pitch offset spacing count first} $sram_strap_sets {
+    add_pdn_stripe -grid sram -layer $layer -width $width -pitch $pitch -offset $offset \
+      -spacing $spacing -number_of_straps $count -starts_with $first
+  }
   foreach layers $sram_connects {
     add_pdn_connect -grid sram -layers $layers
   }

@@ -35,10 +35,11 @@ set north_pin_groups {
 }
 
 # Power grid
-# Layer, width, pitch, offset and gap to the other net's strap. The TopMetal1 straps run over
-# the memories too and cross their Metal4 supply pins, which run east to west once the memories
-# are turned, so Metal5 gets no straps: parallel to the rails and to those pins it would cross
-# nothing and only block the rails' via stacks.
+# Layer, width, pitch, offset and gap to the other net's strap. The TopMetal1 straps are the
+# supply pins and run over the memories too. Metal5 straps run along the rows, so the rails,
+# which run the same way, cannot reach them, and the stack from the rails to TopMetal1 stops
+# at them (PDN-0179 with Metal5 straps over the logic). Over the logic the rails therefore join
+# TopMetal1 directly, and Metal5 carries straps over the memories only.
 set supply_pin_layer TopMetal1
 set rail_width 0.44
 set core_straps {
@@ -48,10 +49,19 @@ set core_straps {
 # vertical tracks under it; each rail crossing carries microamperes
 set rail_via_columns 2
 set core_connects {{Metal1 TopMetal1}}
+# The memories are turned, so their Metal4 supply pins run along the rows, in pairs 11.24 um
+# apart: 32 pairs with VDD first below the middle of a memory and 32 with VSS first above it.
+# A Metal5 strap lies on each of these pins and takes it up with cuts along its whole length.
+# The grid over the pins starts 1 um outside the memory, so each offset is the first pin's
+# centre from the memory's edge. The few pins in the middle are joined by the TopMetal1
+# straps alone.
 set sram_grid_halo 2.0
 set sram_grid_extent -grid_over_pg_pins
-set sram_straps {}
-set sram_connects {{Metal4 TopMetal1}}
+set sram_strap_sets {
+  Metal5 2.0 11.24 5.665 3.62 32 POWER
+  Metal5 2.0 11.24 424.755 3.62 32 GROUND
+}
+set sram_connects {{Metal4 Metal5} {Metal5 TopMetal1} {Metal4 TopMetal1}}
 
 # Scan
 set scan_chains {
