@@ -530,7 +530,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain.
+synchronizer in its own domain. The other domains see it only through
+two-stage synchronizers on their own clocks, so every port changes only at an
+edge of its own clock, in reset too.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +545,9 @@ synchronizer in its own domain.
      - 4 ``core_clk`` cycles
      - Every core register: hit buffers, cluster stores, time order, event
        output, configuration and counters, the BIST controller. The histogram
-       is cleared after release.
+       is cleared after release. An AXI transaction in progress gets its
+       response, and a write in progress may or may not take effect. A BIST
+       start still crossing from the TAP is dropped.
      - ``hitC_ready`` and ``event_valid`` are low in reset. A hit can be
        accepted from the fourth ``core_clk`` edge after release, because the
        partition registers its stop and enable inputs. AXI address
@@ -554,7 +558,7 @@ synchronizer in its own domain.
      - The AXI slave. A transaction in progress is abandoned without a
        response, and a write whose response was not given may or may not have
        taken effect. The cassettes and the configuration keep running.
-     - An address handshake can happen from the third ``axi_clk`` edge after
+     - An address handshake can happen from the fifth ``axi_clk`` edge after
        release.
    * - ``jtag_trst_n``
      - 2 ``jtag_tck`` cycles
@@ -562,6 +566,42 @@ synchronizer in its own domain.
      - The TAP stays in Test-Logic-Reset for the first two ``jtag_tck``
        edges after release. It leaves it on the first edge after those with
        ``jtag_tms`` low.
+
+The ports close after an assertion as follows. Edges are counted from the
+assertion, and a transfer at an edge before the port closes is a transfer in
+progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - After ``rst_n``
+     - After ``axi_rst_n``
+   * - ``hitC_ready``
+     - Low at once
+     - Unchanged
+   * - ``event_valid``, ``event_data``
+     - Cleared together at the first ``core_clk`` edge. An event presented
+       before can still be transferred at that edge.
+     - Unchanged
+   * - ``s_axi_awready``, ``s_axi_arready``
+     - Low after the second ``axi_clk`` edge, so an address handshake can
+       still happen at the first two edges
+     - Low at once
+   * - ``s_axi_wready``
+     - Unchanged, so one write data beat can be taken and held
+     - Low at once
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
+     - The response of a transaction in progress comes within two
+       ``axi_clk`` edges of the assertion, or of the last handshake of its
+       address and data if that comes later
+     - Low at once
+   * - ``MBIST_STATUS`` on ``jtag_tdo``
+     - Shows the cleared status within three ``jtag_tck`` edges
+     - Unchanged
+
+After ``axi_rst_n`` is asserted, the register file takes requests from the
+slave until the second ``core_clk`` edge.
 
 ``axi_clk`` keeps running while either ``rst_n`` or ``axi_rst_n`` is high. It
 stops while both are asserted and starts again within four ``core_clk`` edges

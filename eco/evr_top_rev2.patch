@@ -11,7 +11,7 @@ diff -ruN a/rtl/evr_axi_slave.v b/rtl/evr_axi_slave.v
  );
  
      reg        core_open;
-@@ -221,7 +222,7 @@
+@@ -235,7 +236,7 @@
          if (!rst_n) begin
              s_axi_rdata <= 32'd0;
          end else if (answered & ~request_write) begin
@@ -33,7 +33,7 @@ diff -ruN a/rtl/evr_bist_ctrl.v b/rtl/evr_bist_ctrl.v
  );
  
      localparam [2:0] STATE_IDLE = 3'd0;
-@@ -81,6 +82,7 @@
+@@ -92,6 +93,7 @@
              clear_request <= 1'b0;
              status_done <= 1'b0;
              status_failed <= 1'b0;
@@ -41,7 +41,7 @@ diff -ruN a/rtl/evr_bist_ctrl.v b/rtl/evr_bist_ctrl.v
          end else begin
              clear_request <= 1'b0;
              case (state)
-@@ -91,6 +93,7 @@
+@@ -101,6 +103,7 @@
                          histogram_locked <= 1'b1;
                          status_done <= 1'b0;
                          status_failed <= 1'b0;
@@ -49,7 +49,7 @@ diff -ruN a/rtl/evr_bist_ctrl.v b/rtl/evr_bist_ctrl.v
                      end
                  end
                  STATE_DRAIN: begin
-@@ -104,6 +107,7 @@
+@@ -114,6 +117,7 @@
                          state <= STATE_REST;
                          bist_run <= 1'b0;
                          status_failed <= |bist_fail;
@@ -85,7 +85,7 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
  
      reg  [7:0]  cfg_enable;
      reg         core_active;
-@@ -157,6 +159,20 @@
+@@ -178,6 +180,20 @@
          end
      end
  
@@ -93,10 +93,10 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
 +    // joined to it at the AXI slave, so that the read data path stays as it was.
 +    wire status_read = register_space & (request_address[7:2] == 6'd9);
 +
-+    always @(posedge clk or negedge rst_n) begin
-+        if (!rst_n) begin
-+            response_groups <= 5'd0;
-+        end else if (request_new & ~request_write) begin
++    // Like the read data, they are loaded by the slave without a synchronizer
++    // and so keep their value through a core reset.
++    always @(posedge clk) begin
++        if (request_new & ~request_write) begin
 +            response_groups <= status_read ? bist_group_failed : 5'd0;
 +        end else if (read_data_waiting & read_data_valid) begin
 +            response_groups <= 5'd0;
@@ -237,7 +237,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -276,12 +276,22 @@
+@@ -283,12 +283,22 @@
            their hit buffers holds a word that is not a test background.
            Memory BIST started at rest, with no event left anywhere, must run,
            pass and open the ports again.
@@ -262,7 +262,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``bist_march`` (project only)
       - 1. Memory BIST started from the TAP at rest three times: with bit 5 of
            the read data of partition 1's hit buffer 0 held at 0, without a
-@@ -758,7 +768,9 @@
+@@ -753,7 +763,9 @@
     * - ``bist-final``
       - ``tb/bist_final_tb.sv``
       - top
@@ -273,7 +273,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         (done, passed), and each of the 24 memory ports sees exactly one
         whole March C- in order
  
-@@ -845,6 +857,16 @@
+@@ -842,6 +854,16 @@
  the first poll that shows the result. The last run took 10,938 cycles to that
  poll.
  
@@ -429,7 +429,7 @@ diff -ruN a/tb/bist_final_tb.sv b/tb/bist_final_tb.sv
    initial begin
      logic [31:0] value;
      logic [2:0] status;
-@@ -259,6 +261,8 @@
+@@ -261,6 +263,8 @@
        fail($sformatf("hit ports %b before the start, where every disabled port is ready", hit_ready));
      end
  
@@ -438,7 +438,7 @@ diff -ruN a/tb/bist_final_tb.sv b/tb/bist_final_tb.sv
      // Start the test from the TAP
      inject_fault(injected);
      evr_tb_memories::start_pass();
-@@ -316,6 +320,7 @@
+@@ -325,6 +329,7 @@
        if (hit_ready !== 8'hFF) begin
          fail($sformatf("hit ports %b after the test, where every disabled port is ready again", hit_ready));
        end

@@ -44,14 +44,20 @@ module evr_axi_slave (
     wire b_fire = s_axi_bvalid & s_axi_bready;
     wire r_fire = s_axi_rvalid & s_axi_rready;
 
-    // Sample the core side in this domain, so that the ready outputs depend
-    // on local registers only. It follows the core reset, not the AXI reset,
-    // which lets the first address handshake come on the third edge after
-    // the AXI reset releases. After a core reset the first handshake comes
-    // at least two core cycles after the release, once the core has aligned
-    // to the request toggle.
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    // Take the core reset through a synchronizer of this domain, so that the
+    // ready outputs change only at edges of axi_clk. A transaction accepted
+    // in the two edges before they close is answered by the core in reset.
+    wire core_live;
+
+    evr_sync u_core_live_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .data_in(core_rst_n),
+        .data_out(core_live)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             core_open <= 1'b0;
         end else begin
             core_open <= ~axi_stop;
@@ -60,9 +66,10 @@ module evr_axi_slave (
 
     // ready outputs, held low in reset
     wire idle = ~address_held & ~read_held & ~waiting & ~s_axi_bvalid & ~s_axi_rvalid;
+    wire core_ready = core_open & core_live;
 
-    assign s_axi_awready = rst_n & idle & core_open;
-    assign s_axi_arready = rst_n & idle & core_open;
+    assign s_axi_awready = rst_n & idle & core_ready;
+    assign s_axi_arready = rst_n & idle & core_ready;
     assign s_axi_wready = rst_n & ~data_held & ~(waiting & request_write);
 
     // Issue a write once address and data are both here. A read whose
@@ -70,7 +77,7 @@ module evr_axi_slave (
     // write has been answered.
     wire answered = waiting & (request_toggle == response_toggle);
     wire issue_write = address_held & data_held;
-    wire issue_held_read = read_held & ~address_held & ~waiting & ~s_axi_bvalid & core_open;
+    wire issue_held_read = read_held & ~address_held & ~waiting & ~s_axi_bvalid & core_ready;
     wire issue_read = (ar_fire & ~aw_fire) | issue_held_read;
 
     always @(posedge clk or negedge rst_n) begin
@@ -144,8 +151,8 @@ module evr_axi_slave (
         .gated_clk(data_clk)
     );
 
-    // The live flag resets at once, so that the register file sees the slave in reset
-    // before its clock has run.
+    // The live flag resets at once, so that the register file, which takes it
+    // through a synchronizer, sees the slave in reset before its clock has run.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_live <= 1'b0;

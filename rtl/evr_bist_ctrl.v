@@ -71,11 +71,22 @@ module evr_bist_ctrl (
         end
     end
 
+    // The AXI slave samples stop without a synchronizer, so it clears at a
+    // clock edge in reset.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stop <= 1'b0;
+        end else if ((state == STATE_IDLE) & start) begin
+            stop <= 1'b1;
+        end else if ((state == STATE_CLEAR_WAIT) & !clear_running) begin
+            stop <= 1'b0;
+        end
+    end
+
     // sequence
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            stop <= 1'b0;
             histogram_locked <= 1'b0;
             bist_run <= 1'b0;
             clear_request <= 1'b0;
@@ -87,7 +98,6 @@ module evr_bist_ctrl (
                 STATE_IDLE: begin
                     if (start) begin
                         state <= STATE_DRAIN;
-                        stop <= 1'b1;
                         histogram_locked <= 1'b1;
                         status_done <= 1'b0;
                         status_failed <= 1'b0;
@@ -118,7 +128,6 @@ module evr_bist_ctrl (
                 default: begin
                     if (!clear_running) begin
                         state <= STATE_IDLE;
-                        stop <= 1'b0;
                         status_done <= 1'b1;
                     end
                 end

@@ -32,8 +32,9 @@ module evr_event_out (
     wire port_free = !event_valid | transfer;
     wire load      = port_free & !hold & (spare_valid | push);
 
-    // present the oldest waiting event
-    always @(posedge clk or negedge rst_n) begin
+    // Present the oldest waiting event. The link block is not reset with this
+    // domain, so the port clears at a clock edge and its word stays whole.
+    always @(posedge clk) begin
         if (!rst_n) begin
             event_valid <= 1'b0;
         end else if (port_free) begin
@@ -42,17 +43,18 @@ module evr_event_out (
     end
 
     // The load depends on event_ready, which comes too late for the gate, so
-    // the port register keeps its hold behind a gate on a waiting event.
+    // the port register keeps its hold behind a gate on a waiting event. The
+    // reset opens the gate for the clear.
     wire event_clk;
 
     evr_clock_gate u_event_gate (
         .clk(clk),
-        .enable(in_valid | spare_valid),
+        .enable(in_valid | spare_valid | !rst_n),
         .test_enable(scan_en),
         .gated_clk(event_clk)
     );
 
-    always @(posedge event_clk or negedge rst_n) begin
+    always @(posedge event_clk) begin
         if (!rst_n) begin
             event_data <= 64'd0;
         end else if (load) begin

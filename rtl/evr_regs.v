@@ -58,10 +58,11 @@ module evr_regs (
 
     wire [32*32-1:0] cassette_total;
     wire [7:0]  revision;
+    wire        slave_live;
 
     wire serving = read_waiting | read_valid | read_data_waiting;
     wire request_pending = request_toggle ^ request_seen;
-    wire request_open = request_pending & request_live;
+    wire request_open = request_pending & slave_live;
     wire request_new = core_active & request_open & ~serving;
     wire write_new = request_new & request_write;
     wire register_space = request_address[15:8] == 8'd0;
@@ -79,26 +80,42 @@ module evr_regs (
     assign histogram_clear_running = clear_pending | clear_start | clear_busy;
     assign histogram_quiet = ~(read_valid | read_data_waiting | clear_start | clear_busy);
 
+    // AXI reset, taken on this clock
+    evr_sync u_live_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .data_in(request_live),
+        .data_out(slave_live)
+    );
+
     // Follow the slave's toggle after either reset, so that no request is
     // seen twice or taken from a slave in reset.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_active <= 1'b0;
             request_seen <= 1'b0;
-            response_toggle <= 1'b0;
         end else begin
             core_active <= 1'b1;
-            if (!core_active | !request_live) begin
+            if (!core_active | !slave_live) begin
                 request_seen <= request_toggle;
-                response_toggle <= request_toggle;
             end else if (request_new) begin
                 request_seen <= request_toggle;
-                if (request_write | ~histogram_space) begin
-                    response_toggle <= request_toggle;
-                end
-            end else if (read_data_waiting & read_data_valid) begin
-                response_toggle <= request_seen;
             end
+        end
+    end
+
+    // The slave reads the answer without a synchronizer, so it changes only
+    // at clock edges. A core reset answers a waiting request at the next edge
+    // instead of clearing the toggle.
+    always @(posedge clk) begin
+        if (!core_active | !slave_live) begin
+            response_toggle <= request_toggle;
+        end else if (request_new) begin
+            if (request_write | ~histogram_space) begin
+                response_toggle <= request_toggle;
+            end
+        end else if (read_data_waiting & read_data_valid) begin
+            response_toggle <= request_seen;
         end
     end
 
@@ -135,8 +152,8 @@ module evr_regs (
     wire response_clk;
 
     // The slave's registers reset on its first clock edge, so before it the toggle is
-    // unknown. request_live is low from that edge until the slave leaves reset, and no
-    // request is new while it is low, so both gates stay shut then.
+    // unknown. slave_live is low until the slave has left reset, and no request is new
+    // while it is low, so both gates stay shut then.
     evr_clock_gate u_request_gate (
         .clk(clk),
         .enable(request_open),
@@ -151,10 +168,10 @@ module evr_regs (
         .gated_clk(response_clk)
     );
 
-    always @(posedge response_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            response_data <= 32'd0;
-        end else if (request_new & ~request_write) begin
+    // The slave loads the read data without a synchronizer, so a core reset
+    // leaves them as they are.
+    always @(posedge response_clk) begin
+        if (request_new & ~request_write) begin
             response_data <= register_value;
         end else if (read_data_waiting & read_data_valid) begin
             response_data <= read_data;

@@ -22,8 +22,8 @@ netlists_evr_top_rev2 = $(call final_netlist,evr_partition) $(REV2_NETLIST)
 level_define_evr_partition :=
 level_define_evr_top := +define+TOP_LEVEL
 
-# Memory read data registers need no reset. The AXI read data register may load an
-# unknown value in the first cycle after a core reset, and it is only seen with a response.
+# Memory read data registers need no reset. The register file's read data have none, so that
+# a core reset cannot change them under the AXI slave, and they are only seen with a response.
 UNRESET_REGISTERS := u_sram/\w*read_data_reg|u_regs/response_data
 
 .PHONY: simulation-netlists scan-shift reset-check bist-final test-scan-shift test-reset-check test-bist-final

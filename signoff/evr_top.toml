@@ -67,7 +67,7 @@ reason = "every access is a whole 32-bit word, so the byte offset and the strobe
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n", "jtag_trst_n"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in the domain that it resets; the AXI divider's synchronizer takes either reset"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in the domain that it resets, and reaches the other clock domains only through two-stage synchronizers on their own clocks, so their handshakes change only at their own edges; the AXI divider's synchronizer takes either reset"
 
 [[crossing]]
 scheme = "synchroniser"
