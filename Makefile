@@ -390,13 +390,37 @@ test-random-start:
 		echo "test-random-start: the runs passed an event buffer without reset"; exit 1; fi
 	@echo "test-random-start: the runs from random starts find the event buffer without reset"
 
+# Asynchronous resets that reach logic or ports of another clock domain, found in the RTL
+RESET_CROSSINGS := $(BUILD)/reset_crossings
+RESET_CROSSINGS_CASE := tests/cases/reset_crossings
+
+.PHONY: reset-crossings test-reset-crossings
+
+reset-crossings:
+	python3 scripts/reset_crossings.py scripts/reset_crossings.toml --work $(RESET_CROSSINGS)/evr_top
+
+# The faulty design holds one of each finding: a register reset by the other domain, a register
+# that follows the other domain's reset through logic, and an event port cleared at once
+test-reset-crossings:
+	mkdir -p $(RESET_CROSSINGS)
+	if python3 scripts/reset_crossings.py $(RESET_CROSSINGS_CASE)/crossed_resets.toml --work $(RESET_CROSSINGS)/case \
+		> $(RESET_CROSSINGS)/case.log 2>&1; then \
+		echo "test-reset-crossings: the check passed the faulty design"; exit 1; fi
+	for message in 'open_b (clk_b) is reset asynchronously by reset_a of clk_a' \
+		'taken_b (clk_b) follows the asynchronous reset of busy_a (clk_a)' \
+		'port word_valid_a changes with the asynchronous reset of word_valid_a'; do \
+		grep -F "RESET CROSSING: $$message" $(RESET_CROSSINGS)/case.log || { echo "test-reset-crossings: no finding '$$message'"; exit 1; }; \
+	done
+	! grep -F level_sync_b $(RESET_CROSSINGS)/case.log
+	@echo "test-reset-crossings: the check finds the three crossings and passes the synchronizer"
+
 # Everything that runs on each landing. The partition is routed and finished first, because the
 # top is synthesized and its tree balanced against the partition's final views. The BIST checks
 # run in a make of their own once both final databases stand, since they only read them.
-ci: function random-start test-random-start test-bench-faults pictures detail-route route-gate test-route-gate check-floorplan test-check-floorplan early merge-path equivalence test-equivalence test-spares rev2-sources \
+ci: function random-start test-random-start test-bench-faults reset-crossings test-reset-crossings pictures detail-route route-gate test-route-gate check-floorplan test-check-floorplan early merge-path equivalence test-equivalence test-spares rev2-sources \
 		$(BUILD)/evr_partition/6_final.odb $(BUILD)/evr_top/6_final.odb
 	$(MAKE) --no-print-directory bist-final test-bist-final
-	@echo "ci: function checks, layout through detailed routing, floorplan check, early sign-off and equivalence passed at both levels, revision 2's patch applies, and memory BIST passes on the final netlists and rejects its faulty inputs"
+	@echo "ci: function checks, reset crossings, layout through detailed routing, floorplan check, early sign-off and equivalence passed at both levels, revision 2's patch applies, and memory BIST passes on the final netlists and rejects its faulty inputs"
 
 # Whole sign-off of every level, partition first, on layouts rebuilt from this checkout
 .PHONY: signoff

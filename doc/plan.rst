@@ -917,9 +917,24 @@ the toggle, in its gates and in a new request, only while the slave is live.
 A request that the AXI reset meets is not taken, which the interface allows for
 a transaction in progress.
 
+**Resets across the domains.** The core and AXI clocks are timed together, but
+a reset asserted in one domain changes its registers between the other's
+edges. Each domain therefore sees the other's reset only through an
+``evr_sync`` on its own clock and reset by its own reset: the slave takes the
+core reset (``u_core_live_sync``) and the register file the slave's live flag
+(``u_live_sync``). The core registers that the slave reads directly change only
+at edges. ``stop`` clears synchronously, ``response_toggle`` follows the
+request toggle at each edge while the core is in reset, and ``response_data``
+has no reset. The request registers reset synchronously. ``event_valid`` and ``event_data`` also clear
+synchronously, because the link block is not reset with the core.
+``make reset-crossings`` lists every asynchronously reset register that reaches
+logic or a port of another domain, and fails on any.
+
 **Reset of one domain alone.** Every gated register of both domains resets
 asynchronously, so it resets with its gate closed, except the SRAM capture
-registers, which have no reset and are not read before their first capture.
+registers, which have no reset and are not read before their first capture,
+``response_data``, which has none and is read only with a response, and
+``event_data``, whose gate the reset opens for its synchronous clear.
 The new enable registers reset low, so the gates start closed. Four groups
 need the clock during a reset or a clear. The reset synchronizers stay
 ungated. The AXI request registers reset synchronously, so ``!rst_n`` opens
