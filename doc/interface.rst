@@ -548,8 +548,8 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The other domains see it only through
-two-stage synchronizers on their own clocks, so every port changes only at an
-edge of its own clock, in reset too.
+two-stage synchronizers on their own clocks, so a port that another domain's
+reset closes changes only at an edge of its own clock.
 
 .. list-table::
    :header-rows: 1
