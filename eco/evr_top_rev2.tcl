@@ -490,8 +490,10 @@ proc wire_spare {inst pins place} {
     lappend ::changed_cells $high
   }
   $inst setDoNotTouch 0
+  set freed {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCD SCE}} {
+      dict set freed [[$iterm getMTerm] getName] [$iterm getNet]
       touch [$iterm getNet] 1
       [$iterm getNet] setDoNotTouch 0
       $iterm disconnect
@@ -505,6 +507,8 @@ proc wire_spare {inst pins place} {
     if {[llength $reference] > 1} {
       if {[lindex $reference 0] eq "reset"} {
         set net [nearest_reset [lindex $reference 1] $place]
+      } elseif {$reference eq {tie kept}} {
+        set net [dict get $freed $pin]
       } else {
         set net [lindex [base_net $reference] 0]
       }

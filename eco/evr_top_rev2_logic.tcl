@@ -89,12 +89,13 @@ foreach group {0 1 2 3 4} {
 
 # Registers: the group flags of a STATUS read (word 9 of the register space), taken with a new
 # read request and cleared with a histogram read. A request is new only while the core is active and
-# the AXI slave is live.
+# the AXI slave is live, as the core's synchronizer shows it. The flags have no reset, like the read
+# data beside them, so their spares keep RESET_B on their tie cells.
 lappend patch_gates \
   inv_1 regs_seen_n {A {q u_regs/request_seen} Y regs_seen_n} \
   mux2_1 regs_request_changed {A0 {q u_regs/request_seen} A1 regs_seen_n S {q u_axi_slave/request_toggle} X regs_request_changed} \
   nor3_1 regs_not_serving {A {q u_regs/read_waiting} B {q u_regs/read_valid} C {q u_regs/read_data_waiting} Y regs_not_serving} \
-  nand2_1 regs_inactive {A {q u_regs/core_active} B {q u_axi_slave/request_live} Y regs_inactive} \
+  nand2_1 regs_inactive {A {q u_regs/core_active} B {q u_regs/u_live_sync/sync_stage2} Y regs_inactive} \
   nor2_1 regs_read {A {q u_axi_slave/request_write} B regs_inactive Y regs_read} \
   nand3_1 regs_load_n {A regs_read B regs_request_changed C regs_not_serving Y regs_load_n} \
   inv_1 regs_load {A regs_load_n Y regs_load} \
@@ -141,7 +142,7 @@ foreach group {0 1 2 3 4} {
   set sync u_tap/g_group\[$group\].u_failed_sync
   lappend patch_flops \
     core_clk $flag [list D bist_group_next_$group RESET_B {reset u_bist_ctrl/} Q $flag Q_N bist_group_failed_n_$group] \
-    core_clk $held [list D regs_group_next_$group RESET_B {reset u_regs/} Q $held Q_N regs_group_held_n_$group] \
+    core_clk $held [list D regs_group_next_$group RESET_B {tie kept} Q $held Q_N regs_group_held_n_$group] \
     jtag_tck $sync/sync_stage1 [list D $flag RESET_B {reset u_tap/} Q $sync/sync_stage1] \
     jtag_tck $sync/sync_stage2 [list D tap_group_stage1_delayed_$group RESET_B {reset u_tap/} Q $sync/sync_stage2]
 }
