@@ -296,10 +296,14 @@ word that it will process (its last processed time when the hit buffer is
 empty). A disabled cassette is left out.
 
 A cassette that is enabled, or that comes out of reset, has no horizon until
-its first word. If some other cassette is active at that moment, the new
-cassette joins at the current output horizon: its words with earlier times are
-dropped and counted in ``DROP_LATE``, and its horizon is the joining time until
-the first word. If no other cassette is active, it takes its first word's time.
+its first word. It joins at the later of the current output horizon and the
+latest start of a record that the time order holds, such as a record of
+another cassette that waits there for a lagging one. Its words with earlier
+times are dropped and counted in ``DROP_LATE``, and its horizon is the joining
+time until the first word. There is no output horizon when no other cassette
+is active, or while an enabled cassette has not yet sent its first word. The
+joining time is then the latest start of a held record, and if the time order
+holds none, the new cassette takes its first word's time.
 
 When a cassette is disabled, its open clusters close at once, its hit buffer is
 emptied with the words discarded, and it leaves the time order once its store
@@ -327,11 +331,11 @@ the enable is processed. If you clear the bit before it takes effect, the
 cassette stays disabled.
 
 When the enable takes effect, the cassette joins as a newly enabled one. Every
-event that it sent before has then left the time order. If another cassette is
-active, the joining time is therefore no earlier than the start of its last
-event, and its new events follow its earlier ones. If no other cassette is
-active, it takes its first word's time, so its events follow its earlier ones
-only if that word is not earlier than the start of its last event.
+event that it sent before has then left the time order. If there is an output
+horizon or a held record, the joining time is therefore no earlier than the
+start of its last event, and its new events follow its earlier ones. Otherwise
+it takes its first word's time, so its events follow its earlier ones only if
+that word is not earlier than the start of its last event.
 
 Mapping
 -------

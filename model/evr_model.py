@@ -206,6 +206,8 @@ class CassetteModel:
         self.serial = 0
         self.enabled = True
         self.join_time = None
+        # latest start of a record that may have reached the time order before the join
+        self.join_limit = None
         # joining time of an enable that waits for the cassette's records to leave the time order
         self.pending_join = None
         self.enable_pending = False
@@ -226,6 +228,7 @@ class CassetteModel:
         self.words = 0
         self.enabled = False
         self.join_time = None
+        self.join_limit = None
         self.pending_join = None
         self.enable_pending = False
         self.last_time = None
@@ -241,9 +244,10 @@ class CassetteModel:
         self.enable_pending = False
         self.pending_join = None
 
-    def enable(self, join_time=None):
+    def enable(self, join_time=None, join_limit=None):
         self.enabled = True
         self.join_time = join_time
+        self.join_limit = join_limit
 
     def flush(self):
         for cluster in list(self.open):
@@ -332,11 +336,14 @@ class CassetteModel:
         longest = self.config.longest
 
         # join rule
-        if self.join_time is not None:
-            if time_difference(time, self.join_time) < 0:
-                self.drop_late += 1
-                return
-            self.join_time = None
+        if self.join_time is not None and time_difference(time, self.join_time) < 0:
+            self.drop_late += 1
+            return
+        # a record that may or may not have reached the time order decides this word
+        if self.join_limit is not None and time_difference(time, self.join_limit) < 0:
+            self.flags.append(("join_unsure", time))
+        self.join_time = None
+        self.join_limit = None
         self.last_time = time
 
         # expiry by own hits
@@ -725,17 +732,46 @@ class EvrModel:
         self.mark_cut(cassette)
         self.cassettes[cassette].disable()
 
-    def enable(self, cassette, join_time=None):
+    def enable(self, cassette, join_time=None, held=False):
         """Enable a cassette. The enable waits while records of the cassette may still be in the time order.
 
-        join_time is the output horizon at the moment the enable takes effect, which the case must fix.
+        join_time is the output horizon at the moment the enable takes effect, which the case must fix, or
+        None when no horizon is known. With held set, every word given so far came before the enable, and
+        the records that have left their stores and not left as events are held in the time order. The
+        cassette then joins no earlier than the latest start among them.
         """
         model = self.cassettes[cassette]
         if self.holds_records(cassette):
             model.enable_pending = True
             model.pending_join = join_time
             return
-        model.enable(join_time)
+        if not held:
+            model.enable(join_time)
+            return
+        sure, possible = self.released_starts(cassette)
+        join_time = latest_time([join_time] + sure)
+        join_limit = latest_time([join_time] + possible)
+        if join_limit == join_time:
+            join_limit = None
+        model.enable(join_time, join_limit)
+
+    def released_starts(self, joining):
+        """Starts of the other cassettes' records that have surely, or possibly, left their stores
+        and not yet left as events."""
+        sure = []
+        possible = []
+        for model in self.cassettes:
+            if model.index == joining:
+                continue
+            stored = set(id(cluster) for cluster in model.possibly_stored())
+            for cluster in model.closed:
+                if getattr(cluster, "finished", False) or cluster.epoch != model.epoch:
+                    continue
+                if id(cluster) in stored:
+                    possible.append(cluster.start)
+                else:
+                    sure.append(cluster.start)
+        return sure, possible
 
     def holds_records(self, cassette):
         """Closed clusters of the cassette that have not yet left as events."""
@@ -858,6 +894,15 @@ class EvrModel:
                     continue
                 hard.append((event.holder, flag, event.start))
         return hard
+
+
+def latest_time(times):
+    """The latest of the given times by the sign rule, None for none."""
+    latest = None
+    for time in times:
+        if time is not None and (latest is None or time_difference(time, latest) > 0):
+            latest = time
+    return latest
 
 
 def mark_free_groups(events):

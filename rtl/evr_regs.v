@@ -25,6 +25,7 @@ module evr_regs (
     input  wire         event_unbinned,
     input  wire [7:0]   time_order_member,
     input  wire [7:0]   time_order_drained,
+    output wire [7:0]   enable_in_effect_next,
 
     input  wire         bist_running,
     input  wire         bist_done,
@@ -193,11 +194,13 @@ module evr_regs (
     wire       enable_write = write_new & register_space & (request_address[7:2] == 6'd1);
     wire [7:0] enable_next  = enable_write ? request_data[7:0] : cfg_enable;
 
+    assign enable_in_effect_next = enable_next & (enable_in_effect | time_order_drained);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_in_effect <= 8'd0;
         end else begin
-            enable_in_effect <= enable_next & (enable_in_effect | time_order_drained);
+            enable_in_effect <= enable_in_effect_next;
         end
     end
 

@@ -11,11 +11,13 @@ module evr_time_order #(
     input  wire [255:0] in_horizon,
     input  wire [7:0]   in_horizon_valid,
     input  wire [7:0]   in_horizon_inf,
+    input  wire [7:0]   enable_next,
+    input  wire         stop,
     output wire         out_valid,
     input  wire         out_ready,
     output wire [WIDTH-1:0] out_event,
-    output wire [31:0]  out_horizon,
-    output wire         out_horizon_valid,
+    output reg  [31:0]  join_time,
+    output reg          join_valid,
     output wire [7:0]   drained,
     output wire         idle
 );
@@ -36,9 +38,12 @@ module evr_time_order #(
     wire [1:0]   half_horizon_inf;
     wire [1:0]   half_idle;
 
+    wire [31:0] root_horizon;
     wire root_horizon_valid;
     wire root_horizon_inf;
     wire root_idle;
+
+    wire [7:0]   holding;
 
     reg [7:0]    offered;
     reg [7:0]    taken;
@@ -46,6 +51,11 @@ module evr_time_order #(
     reg [2:0]    sent_cassette;
 
     genvar i;
+
+    // A cassette whose enable takes effect at the next edge holds its pair node
+    // from this cycle on, three cycles before its own horizon would, so that no
+    // record of its neighbour passes that the registered joining time misses.
+    wire [7:0] order_inf = in_horizon_inf & ~(enable_next & {8{!stop}});
 
     // merge cassette pairs
     generate
@@ -61,13 +71,13 @@ module evr_time_order #(
                 .left_event(in_event[2*WIDTH*i +: WIDTH]),
                 .left_horizon(in_horizon[64*i +: 32]),
                 .left_horizon_valid(in_horizon_valid[2*i]),
-                .left_horizon_inf(in_horizon_inf[2*i]),
+                .left_horizon_inf(order_inf[2*i]),
                 .right_valid(in_valid[2*i+1]),
                 .right_ready(in_ready[2*i+1]),
                 .right_event(in_event[2*WIDTH*i+WIDTH +: WIDTH]),
                 .right_horizon(in_horizon[64*i+32 +: 32]),
                 .right_horizon_valid(in_horizon_valid[2*i+1]),
-                .right_horizon_inf(in_horizon_inf[2*i+1]),
+                .right_horizon_inf(order_inf[2*i+1]),
                 .out_valid(pair_valid[i]),
                 .out_ready(pair_ready[i]),
                 .out_event(pair_event[WIDTH*i +: WIDTH]),
@@ -133,15 +143,11 @@ module evr_time_order #(
         .out_valid(out_valid),
         .out_ready(out_ready),
         .out_event(out_event),
-        .out_horizon(out_horizon),
+        .out_horizon(root_horizon),
         .out_horizon_valid(root_horizon_valid),
         .out_horizon_inf(root_horizon_inf),
         .idle(root_idle)
     );
-
-    // An infinite horizon means that no cassette takes part and that there is
-    // no joining time.
-    assign out_horizon_valid = root_horizon_valid & !root_horizon_inf;
 
     assign idle = (&pair_idle) & (&half_idle) & root_idle;
 
@@ -183,7 +189,99 @@ module evr_time_order #(
 
             // flag a cassette that has left the order with no record at its port or inside
             assign drained[i] = in_horizon_inf[i] & !offered[i] & !taken[i] & (held == 3'd0);
+
+            assign holding[i] = taken[i] | (held != 3'd0);
         end
     endgenerate
+
+    // note the start of the latest record that each pair node took
+    // A pair node takes its records in start order, and they leave the tree in
+    // that order, so the last one stays inside while any of the pair's do.
+    wire [127:0] pair_latest;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_latest
+            wire       take_left  = in_ready[2*i];
+            wire       take_right = in_ready[2*i+1];
+            wire       latest_clk;
+            reg [31:0] latest;
+
+            evr_clock_gate u_latest_gate (
+                .clk(clk),
+                .enable(in_valid[2*i] | in_valid[2*i+1]),
+                .test_enable(scan_en),
+                .gated_clk(latest_clk)
+            );
+
+            always @(posedge latest_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    latest <= 32'd0;
+                end else if (take_left | take_right) begin
+                    latest <= take_left ? in_event[2*WIDTH*i +: 32] : in_event[2*WIDTH*i+WIDTH +: 32];
+                end
+            end
+
+            assign pair_latest[32*i +: 32] = latest;
+        end
+    endgenerate
+
+    // join at the latest of the output horizon and the records held
+    // An infinite root horizon means that no cassette takes part and gives no
+    // bound. Every two candidates are compared in parallel, so that one
+    // subtraction lies between these registers and the joining time.
+    wire [159:0] candidate       = {pair_latest, root_horizon};
+    wire [4:0]   candidate_valid = {holding[7] | holding[6], holding[5] | holding[4],
+                                    holding[3] | holding[2], holding[1] | holding[0],
+                                    root_horizon_valid & !root_horizon_inf};
+    wire [24:0]  not_earlier;
+    wire [4:0]   chosen;
+    reg  [31:0]  latest_candidate;
+
+    genvar j;
+
+    generate
+        for (i = 0; i < 5; i = i + 1) begin : g_candidate
+            for (j = 0; j < 5; j = j + 1) begin : g_rival
+                if (j > i) begin : g_compare
+                    wire [31:0] difference = candidate[32*i +: 32] - candidate[32*j +: 32];
+                    assign not_earlier[5*i+j] = !difference[31];
+                end else if (j < i) begin : g_mirror
+                    assign not_earlier[5*i+j] = !not_earlier[5*j+i];
+                end else begin : g_self
+                    assign not_earlier[5*i+j] = 1'b1;
+                end
+            end
+        end
+
+        // the lower candidate wins a tie, so exactly one is chosen
+        for (i = 0; i < 5; i = i + 1) begin : g_choose
+            wire [4:0] beaten;
+
+            for (j = 0; j < 5; j = j + 1) begin : g_rival
+                assign beaten[j] = candidate_valid[j] & !not_earlier[5*i+j];
+            end
+
+            assign chosen[i] = candidate_valid[i] & !(|beaten);
+        end
+    endgenerate
+
+    integer n;
+
+    always @* begin
+        latest_candidate = 32'd0;
+        for (n = 0; n < 5; n = n + 1) begin
+            latest_candidate = latest_candidate | (candidate[32*n +: 32] & {32{chosen[n]}});
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            join_time  <= 32'd0;
+            join_valid <= 1'b0;
+        end else begin
+            join_time  <= latest_candidate;
+            join_valid <= |candidate_valid;
+        end
+    end
 
 endmodule

@@ -117,6 +117,7 @@ module evr_top (
     wire [31:0]  join_time;
     wire         join_valid;
     wire [7:0]   time_order_drained;
+    wire [7:0]   enable_in_effect_next;
 
     wire         event_accepted;
     wire [63:0]  accepted_event;
@@ -547,11 +548,13 @@ module evr_top (
         .in_horizon(horizon),
         .in_horizon_valid(horizon_valid),
         .in_horizon_inf(horizon_inf),
+        .enable_next(enable_in_effect_next),
+        .stop(bist_stop),
         .out_valid(ordered_record_valid),
         .out_ready(ordered_record_ready),
         .out_event(ordered_record),
-        .out_horizon(join_time),
-        .out_horizon_valid(join_valid),
+        .join_time(join_time),
+        .join_valid(join_valid),
         .drained(time_order_drained),
         .idle(time_order_idle)
     );
@@ -668,6 +671,7 @@ module evr_top (
         .event_unbinned(accepted_event[44]),
         .time_order_member(~horizon_inf),
         .time_order_drained(time_order_drained),
+        .enable_in_effect_next(enable_in_effect_next),
         .bist_running(bist_stop),
         .bist_done(bist_status_done),
         .bist_failed(bist_status_failed),
