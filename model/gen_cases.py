@@ -1987,6 +1987,76 @@ def build_resets():
     return checked(case)
 
 
+JOIN_TARGET = 3
+
+# Each shape names the cassette that holds the output back and the one whose record waits in the time order
+# when cassette 3 joins. The first two have an output horizon at the join, the last has none, because the
+# lagging cassette has not sent its first word.
+JOIN_SHAPES = [
+    # the record waits in the node of cassettes 2 and 3 for cassette 0
+    (0, 2, True),
+    # the record of cassette 1 waits in the node of cassettes 0 to 3 for cassette 4
+    (4, 1, True),
+    # cassette 0 has no horizon, and cassette 2's record waits for it in the node of cassettes 2 and 3
+    (0, 2, False),
+]
+
+
+def build_join_order():
+    config = Config(window=8, longest=32, angle_div=8, tof_div=40)
+    case = Case("join_order", config)
+    target = JOIN_TARGET
+    others = [cassette for cassette in range(CASSETTES) if cassette != target]
+    enables = 0xFF & ~(1 << target)
+    preamble(case, config, enables=enables)
+    for cassette in others:
+        case.model.enable(cassette)
+    case.skew(1 << 20)
+    barrier = 1
+    for index, (lagging, holder, horizon_known) in enumerate(JOIN_SHAPES):
+        base = 0x0100_0000 + 20000 * index
+        if index:
+            restart_cassettes(case, config, enables)
+
+        # run every enabled cassette on to 4500, except the lagging one, and close the holder's cluster
+        first = {cassette: [marker(base + 1000), marker(base + 4500)] for cassette in others}
+        first[holder] = [marker(base + 1000), wire(base + 3900, 9), marker(base + 4500)]
+        first[lagging] = [marker(base + 1000)] if horizon_known else []
+        for cassette in others:
+            case.barrier([cassette], barrier)
+            case.send_words(cassette, first[cassette])
+            case.barrier([cassette], barrier + 1)
+        case.go(barrier)
+        case.wait_arrive(others, barrier + 1)
+        case.wait_cycles(100)
+
+        # join cassette 3 while the holder's record waits, so that its words before 3900 are late
+        case.enable(0xFF)
+        case.model.enable(target, join_time=base + 1000 if horizon_known else None, held=True)
+        case.wait_cycles(20)
+        case.barrier([target], barrier + 1)
+        case.send_words(target, [marker(base + 1100), wire(base + 2900, 17), marker(base + 3000),
+                                 marker(base + 4000)])
+        case.barrier([target], barrier + 2)
+        case.go(barrier + 1)
+        case.wait_arrive([target], barrier + 2)
+        case.wait_cycles(100)
+
+        # let the lagging cassette catch up by 1000 ticks a marker, and run every cassette on to 5000
+        last = {cassette: [wire(base + 4600 + 10 * cassette, 17), marker(base + 5000)] for cassette in range(CASSETTES)}
+        last[lagging] = [marker(base + time) for time in (2000, 3000, 4000, 5000)]
+        for cassette in range(CASSETTES):
+            if cassette != target:
+                case.barrier([cassette], barrier + 2)
+            case.send_words(cassette, last[cassette])
+        case.go(barrier + 2)
+        total = case.collect()
+        case.wait_done(range(CASSETTES), total)
+        case.check_counters()
+        barrier += 3
+    return checked(case)
+
+
 BUILDERS = {
     "smoke": build_smoke,
     "bursts": build_bursts,
@@ -1999,6 +2069,7 @@ BUILDERS = {
     "axireset": build_axireset,
     "bist": build_bist,
     "resets": build_resets,
+    "join_order": build_join_order,
 }
 
 

@@ -205,6 +205,16 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+case=tests/cases/gating"]
 
+# A cassette that joins while records of others wait in the time order, a run of the top-level
+# testbench beyond the twelve that design.json may list
+[[extra_bench]]
+top = "evr_tb"
+files = ["tb/evr_tb.sv"]
+inc = ["tb", "rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=join_order"]
+
 # Virus power at the figure that release 1.5 reached (142.632 mW), so that no layout is signed off above it
 [[goal]]
 figure = "power_mw"
