@@ -209,6 +209,15 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+case=tests/cases/gating"]
 
+# A cassette that joins while records of others wait in the time order, on revision 2's bench
+[[extra_bench]]
+top = "evr_tb"
+files = ["build/evr_top_rev2/src/tb/evr_tb.sv"]
+inc = ["build/evr_top_rev2/src/tb", "build/evr_top_rev2/src/rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=join_order"]
+
 # Virus power at the figure that release 1.5's revision 2 reached (142.686 mW), so that no layout is
 # signed off above it
 [[goal]]
