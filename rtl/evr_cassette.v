@@ -337,6 +337,11 @@ module evr_cassette (
             engine_pick_next = lowest(apply_rest);
         end else if (apply_go & fetch_cycle) begin
             engine_pick_next = apply_target;
+        end else if (pending_valid & apply_fetched) begin
+            // Point the read back at the source after an offer taken in its fetch cycle, which
+            // overwrote the source registers. The registered flags keep offer_taken, which ends
+            // the merge path across partitions, off this select.
+            engine_pick_next = apply_source;
         end
     end
 
