@@ -1676,6 +1676,123 @@ def phase_parked_release(case, begin, barrier):
     return time
 
 
+# Each shape gives the hits of cassette C and C + 1 from a base time, and which side offers.
+# The other side merges clusters in its engine while the offer arrives.
+OFFER_LAGS = range(-16, 17)
+OFFER_IDLE = 16
+OFFER_PERIOD = 200
+OFFER_END = 150
+
+
+def offer_into_merge():
+    """Z and W link while X takes Y through the hit on wire 22."""
+    low = [wire(10, 30), wire(11, 31), wire(20, 21), wire(21, 24), wire(21, 23, exact=True), wire(22, 22)]
+    high = [wire(12, 0), marker(20), marker(21), marker(22)]
+    return low, high, 1
+
+
+def offer_into_high_merge():
+    """The offer comes from below while the upper cassette merges two clusters."""
+    low = [wire(12, 31), marker(20), marker(21), marker(22)]
+    high = [wire(10, 1), wire(11, 0), wire(19, 10), wire(20, 11), wire(21, 7), wire(21, 8, exact=True),
+            wire(22, 9)]
+    return low, high, 0
+
+
+def offer_beside_second_pair():
+    """A second pair at the boundary, whose low cluster takes a younger one while the first pair merges."""
+    low = [wire(10, 31), wire(18, 31), wire(19, 30), wire(20, 31), wire(21, 28), wire(22, 29), marker(30),
+           marker(31)]
+    high = [wire(12, 0), marker(20), marker(21), wire(23, 0), marker(30), marker(31)]
+    return low, high, 1
+
+
+def offer_into_strip_merge():
+    """Two strip clusters merge after the edge pair."""
+    low = [wire(10, 30), wire(11, 31), strip(20, 24), strip(20, 23, exact=True), strip(21, 21),
+           strip(22, 22)]
+    high = [wire(12, 0), marker(20), marker(21), marker(22)]
+    return low, high, 1
+
+
+def offer_into_wire0_merge():
+    """A wire 0 hit opens a cluster for one word, and the next hit merges it into an older one."""
+    low = [wire(12, 31), marker(20), marker(21), marker(22), wire(23, 31), marker(30)]
+    high = [wire(10, 0), wire(19, 2), wire(20, 3), wire(21, 0), wire(22, 1), marker(30)]
+    return low, high, 0
+
+
+def offer_into_edge_merge():
+    """A cluster reaches wire 31 only by taking a younger edge cluster, and links through it."""
+    low = [wire(10, 30), wire(11, 31), wire(19, 27), wire(20, 28), wire(21, 31), wire(21, 30, exact=True),
+           wire(22, 29), marker(30)]
+    high = [wire(12, 0), marker(20), marker(21), wire(23, 0), marker(30)]
+    return low, high, 1
+
+
+def mirrored(shape):
+    """The same shape with the cassettes swapped and the wires reversed."""
+    def reverse(hits):
+        return [Hit(hit.time, hit.kind, 31 - hit.channel if hit.kind == KIND_WIRE else hit.channel, hit.exact)
+                for hit in hits]
+
+    def build():
+        low, high, offering = shape()
+        return reverse(high), reverse(low), 1 - offering
+
+    return build
+
+
+OFFER_ROUNDS = [
+    {0: offer_into_merge, 2: offer_beside_second_pair, 4: offer_into_strip_merge, 6: offer_into_wire0_merge},
+    {1: offer_into_edge_merge, 3: offer_into_high_merge, 5: mirrored(offer_beside_second_pair)},
+]
+
+
+def build_offers():
+    config = Config(window=4, longest=8, angle_div=8, tof_div=1)
+    case = Case("offers", config, seed=1, drain_lag=64)
+    begin = 0x0500_0000
+    preamble(case, config)
+    # Pace the streams by idle cycles alone, so that only the lag moves one side against the other.
+    case.rate(0)
+    case.skew(1 << 30)
+    case.barrier(range(CASSETTES), 1)
+    case.go(1)
+    time = begin
+    for shapes in OFFER_ROUNDS:
+        for lag in OFFER_LAGS:
+            # The link serves each edge in every second cycle, so both sides also move one cycle on.
+            for delay in (0, 1):
+                offer_segment(case, shapes, lag, delay, time)
+                time += OFFER_PERIOD
+    total = case.expected_count()
+    case.wait_done(range(CASSETTES), total, timeout=100000)
+    case.check_counters()
+    case.check_histogram()
+    return checked(case)
+
+
+def offer_segment(case, shapes, lag, delay, base):
+    """One round of shapes, each offering side moved by lag cycles against its neighbour."""
+    # Release every stream in one cycle, once the events of the segment before have arrived.
+    before = case.expected_count()
+    hits = {cassette: [] for cassette in range(CASSETTES)}
+    idles = {cassette: OFFER_IDLE + delay for cassette in range(CASSETTES)}
+    for boundary, shape in shapes.items():
+        low, high, offering = shape()
+        hits[boundary] += low
+        hits[boundary + 1] += high
+        idles[boundary + offering] = OFFER_IDLE + delay + lag
+    for cassette in range(CASSETTES):
+        words = [marker(base), pulse(base + 2)]
+        words += [Hit(base + hit.time, hit.kind, hit.channel, hit.exact) for hit in hits[cassette]]
+        words.append(marker(base + OFFER_END))
+        case.stream_wait_events(cassette, before)
+        case.send_words(cassette, words, [idles[cassette]] + [0] * (len(words) - 1))
+    case.collect()
+
+
 def build_histogram():
     # map most events into one bin with one angle bin and one wide time-of-flight bin
     config = Config(window=8, longest=32, angle_div=255, tof_div=(1 << 24) - 1)
@@ -1995,6 +2112,7 @@ BUILDERS = {
     "idle": build_idle,
     "enable": build_enable,
     "edges": build_edges,
+    "offers": build_offers,
     "histogram": build_histogram,
     "axireset": build_axireset,
     "bist": build_bist,
