@@ -92,3 +92,13 @@ max = 7.6
 [[goal]]
 figure = "power_mw"
 max = 26.86
+
+# Offers taken while the cluster engine fetches a merge source, a run of the top-level testbench
+# beyond the twelve that the design file may list
+[[extra_bench]]
+top = "evr_tb"
+files = ["tb/evr_tb.sv"]
+inc = ["tb", "rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=offers"]

@@ -112,6 +112,16 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=join_order"]
 
+# Offers taken while the cluster engine fetches a merge source, a run of the top-level testbench
+# beyond the twelve that the design file may list
+[[extra_bench]]
+top = "evr_tb"
+files = ["tb/evr_tb.sv"]
+inc = ["tb", "rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=offers"]
+
 # Virus power at the figure that release 1.5 reached (142.632 mW), so that no layout is signed off above it
 [[goal]]
 figure = "power_mw"

@@ -218,6 +218,16 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=join_order"]
 
+# Offers taken while the cluster engine fetches a merge source, a run of the top-level testbench
+# beyond the twelve that the design file may list
+[[extra_bench]]
+top = "evr_tb"
+files = ["build/evr_top_rev2/src/tb/evr_tb.sv"]
+inc = ["build/evr_top_rev2/src/tb", "build/evr_top_rev2/src/rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=offers"]
+
 # Virus power at the figure that release 1.5's revision 2 reached (142.686 mW), so that no layout is
 # signed off above it
 [[goal]]
