@@ -239,9 +239,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+# A spare flip-flop on the chain is held untouched, so free it for its buffer alone
 set index 0
 foreach pin $scan_pins {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name scan_split_$index -net_name scan_split_$index
+  $inst setDoNotTouch $kept
   incr index
 }
 step_message "[llength $scan_pins] scan inputs split off the nets of clock sources"
