@@ -196,9 +196,8 @@
     if (!saw_running) begin
       fail("MBIST_STATUS never showed the test running");
     end
-    // The capture that first shows done may still show running; its failed bit is the result
-    if (status[2] !== 1'b0) begin
-      fail($sformatf("MBIST_STATUS %b in the capture that shows done, expected bit 2 (failed) clear", status));
+    if (status !== 3'b010) begin
+      fail($sformatf("MBIST_STATUS after the test is %b, expected done and passed", status));
     end
     if (cycle < bist_start_cycle + MARCH_CYCLES) begin
       fail($sformatf("MBIST_STATUS showed done %0d cycles after the start, shorter than one March C- pass",
