@@ -286,18 +286,25 @@ check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
 		$(call layout_env,$$level) $(RUN_LAYOUT) -log $(BUILD)/$$level/check_floorplan.log scripts/check_floorplan.tcl; \
 	done
 
-# The check must pass the miniature partition and find each of the four faults in its copy
+# The check must pass the miniature partition, find each of the four faults in its copy, and find
+# the real partition's memories without their Metal5 straps
 CHECK_CASE := tests/cases/check_floorplan
 check_case = LEVEL=evr_partition LEVEL_DIR=$(BUILD)/check_case SETTINGS=$(CHECK_CASE)/settings.tcl DEF=$(CHECK_CASE)/$(1).def KIT_LEF=1 \
 	$(RUN_LAYOUT) -log $(BUILD)/check_case/$(1).log scripts/check_floorplan.tcl
 
-test-check-floorplan:
+test-check-floorplan: $(BUILD)/evr_partition/3_place.odb
 	mkdir -p $(BUILD)/check_case
 	$(call check_case,good)
 	if $(call check_case,bad); then echo "check_floorplan passed the faulty case"; exit 1; fi
 	for miss in "MISS keep-out" "MISS orientation" "MISS pins-hit1" "MISS chains: unbalanced"; do \
 		grep -q "$$miss" $(BUILD)/check_case/bad.log || { echo "check_floorplan missed: $$miss"; exit 1; }; \
 	done
+	$(call layout_env,evr_partition) DEF=$(BUILD)/evr_partition/3_place.def FAULTY_DEF=$(BUILD)/check_case/no_straps.def \
+		$(RUN_LAYOUT) -log $(BUILD)/check_case/strip_straps.log $(CHECK_CASE)/strip_straps.tcl
+	if $(call layout_env,evr_partition) DEF=$(BUILD)/check_case/no_straps.def \
+		$(RUN_LAYOUT) -log $(BUILD)/check_case/no_straps.log scripts/check_floorplan.tcl; then \
+		echo "check_floorplan passed the partition without its Metal5 straps"; exit 1; fi
+	grep -q "MISS grid" $(BUILD)/check_case/no_straps.log || { echo "check_floorplan missed: MISS grid"; exit 1; }
 	@echo "check_floorplan: passes the good case and finds the four faults of the bad one"
 
 # Sign-off checks

@@ -93,6 +93,8 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Scan flops and repairs bring the cells to about 79% of the free core
 set check_utilization {0.60 0.85}
 set check_top_layer Metal5
+# Supply pin shapes of each memory that carry a Metal5 strap: VSS, VDD and VDDARRAY of the 64 pairs
+set check_sram_strapped_pins 192
 
 # Clock tree
 # Hold into the memories needs about 0.1 ns of margin to pass at sign-off

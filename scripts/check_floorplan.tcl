@@ -417,6 +417,89 @@ foreach net [list $power_net $ground_net] {
   }
 }
 
+# Metal5 straps on the memories' supply pins, joined to the pins and to the TopMetal1 straps
+proc via_joins {sbox lower upper} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  set names {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      lappend names [$layer getName]
+    }
+  }
+  return [expr {$lower in $names && $upper in $names}]
+}
+
+if {[info exists check_sram_strapped_pins]} {
+  set strap_layer [$tech findLayer Metal5]
+  foreach net [list $power_net $ground_net] {
+    set straps($net) {}
+    set joined($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $strap_layer} {
+          lappend straps($net) $box
+        } elseif {[$box isVia] && [via_joins $box Metal5 TopMetal1]} {
+          lappend joined($net) $box
+        }
+      }
+    }
+  }
+  foreach memory $macros {
+    if {[[$memory getMaster] getName] ne $hit_sram_master} {
+      continue
+    }
+    set transform [$memory getTransform]
+    set covered 0
+    set tied 0
+    foreach mterm [[$memory getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [expr {[$mterm getSigType] eq "POWER" ? $power_net : $ground_net}]
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "Metal4"} {
+            continue
+          }
+          set pin [odb::Rect]
+          $pin init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+          $transform apply $pin
+          set length [expr {max([$pin dx], [$pin dy])}]
+          foreach strap $straps($net) {
+            set x1 [expr {max([$pin xMin], [$strap xMin])}]
+            set x2 [expr {min([$pin xMax], [$strap xMax])}]
+            set y1 [expr {max([$pin yMin], [$strap yMin])}]
+            set y2 [expr {min([$pin yMax], [$strap yMax])}]
+            if {$x2 > $x1 && $y2 > $y1 && max($x2 - $x1, $y2 - $y1) >= $length} {
+              incr covered
+              foreach via $joined($net) {
+                if {[$via xMin] < [$strap xMax] && [$via xMax] > [$strap xMin] &&
+                    [$via yMin] < [$strap yMax] && [$via yMax] > [$strap yMin]} {
+                  incr tied
+                  break
+                }
+              }
+              break
+            }
+          }
+        }
+      }
+    }
+    set name [$memory getName]
+    if {$covered < $check_sram_strapped_pins} {
+      miss grid "$covered Metal4 supply pins of $name lie under a Metal5 strap of their net along their length, fewer than $check_sram_strapped_pins"
+    } elseif {$tied < $covered} {
+      miss grid "[expr {$covered - $tied}] Metal5 straps on the supply pins of $name reach no TopMetal1 strap"
+    } else {
+      pass grid "$covered Metal4 supply pins of $name under Metal5 straps of their net, each joined to TopMetal1"
+    }
+  }
+}
+
 # Output net of a buffer or inverter and whether it inverts, or nothing for other cells
 proc repeater_output {inst} {
   set master [[$inst getMaster] getName]

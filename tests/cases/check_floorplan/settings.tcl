@@ -12,3 +12,5 @@ set core_straps {
   TopMetal1 4.0 100.0 15.0 46.0
 }
 set check_utilization {0.01 0.10}
+# The miniature's small memories have their own pins, so their straps go unchecked here
+unset check_sram_strapped_pins
