@@ -68,7 +68,7 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
  
      output reg  [7:0]   enable_in_effect,
      output reg  [5:0]   cfg_window,
-@@ -29,6 +30,7 @@
+@@ -30,6 +31,7 @@
      input  wire         bist_running,
      input  wire         bist_done,
      input  wire         bist_failed,
@@ -76,7 +76,7 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
      input  wire         histogram_locked,
      input  wire         bist_clear_request,
      output wire         histogram_clear_running,
-@@ -44,7 +46,7 @@
+@@ -45,7 +47,7 @@
  );
  
      localparam [23:0] IDENTITY = 24'h45_5652;
@@ -85,7 +85,7 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
  
      reg  [7:0]  cfg_enable;
      reg         core_active;
-@@ -178,6 +180,20 @@
+@@ -179,6 +181,20 @@
          end
      end
  
@@ -174,7 +174,7 @@ diff -ruN a/rtl/evr_tap.v b/rtl/evr_tap.v
 diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
 --- a/rtl/evr_top.v
 +++ b/rtl/evr_top.v
-@@ -142,6 +142,7 @@
+@@ -143,6 +143,7 @@
      wire [24:0]  request_data;
      wire         response_toggle;
      wire [31:0]  response_data;
@@ -182,7 +182,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
  
      wire         bist_start;
      wire         bist_stop;
-@@ -152,6 +153,7 @@
+@@ -153,6 +154,7 @@
      wire         bist_clear_request;
      wire         bist_status_done;
      wire         bist_status_failed;
@@ -190,7 +190,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
      wire         histogram_clear_running;
      wire         histogram_quiet;
  
-@@ -639,7 +641,8 @@
+@@ -642,7 +644,8 @@
          .request_address(request_address),
          .request_data(request_data),
          .response_toggle(response_toggle),
@@ -200,7 +200,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
      );
  
      assign s_axi_bresp = 2'b00;
-@@ -656,6 +659,7 @@
+@@ -659,6 +662,7 @@
          .request_data(request_data),
          .response_toggle(response_toggle),
          .response_data(response_data),
@@ -208,7 +208,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
          .enable_in_effect(enable_in_effect),
          .cfg_window(cfg_window),
          .cfg_longest(cfg_longest),
-@@ -671,6 +675,7 @@
+@@ -675,6 +679,7 @@
          .bist_running(bist_stop),
          .bist_done(bist_status_done),
          .bist_failed(bist_status_failed),
@@ -216,7 +216,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
          .histogram_locked(histogram_locked),
          .bist_clear_request(bist_clear_request),
          .histogram_clear_running(histogram_clear_running),
-@@ -694,6 +699,7 @@
+@@ -698,6 +703,7 @@
          .bist_running(bist_stop),
          .bist_done(bist_status_done),
          .bist_failed(bist_status_failed),
@@ -224,7 +224,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
          .bist_start(bist_start)
      );
  
-@@ -712,7 +718,8 @@
+@@ -716,7 +722,8 @@
          .clear_request(bist_clear_request),
          .clear_running(histogram_clear_running),
          .status_done(bist_status_done),
@@ -237,7 +237,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -283,12 +283,22 @@
+@@ -287,12 +287,22 @@
            their hit buffers holds a word that is not a test background.
            Memory BIST started at rest, with no event left anywhere, must run,
            pass and open the ports again.
@@ -262,26 +262,31 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``bist_march`` (project only)
       - 1. Memory BIST started from the TAP at rest three times: with bit 5 of
            the read data of partition 1's hit buffer 0 held at 0, without a
-@@ -753,7 +763,9 @@
+@@ -808,9 +818,11 @@
     * - ``bist-final``
       - ``tb/bist_final_tb.sv``
       - top
--     - March C- started from the TAP ends with ``MBIST_STATUS`` 010
+-     - March C- started from the TAP ends with bit 2 (failed) clear in the
+-       first ``MBIST_STATUS`` capture that shows bit 1 (done), and each of
+-       the 24 memory ports sees exactly one whole March C- in order
 +     - two tests with a read data bit held in one memory set only the
 +       failed flag of its group, and then March C- started from the TAP
-+       ends with ``MBIST_STATUS`` 010 and every group flag clear
-        (done, passed), and each of the 24 memory ports sees exactly one
-        whole March C- in order
++       ends with bit 2 (failed) and every group flag clear in the first
++       ``MBIST_STATUS`` capture that shows bit 1 (done), and each of the 24
++       memory ports sees exactly one whole March C- in order
  
-@@ -842,6 +854,16 @@
- the first poll that shows the result. The last run took 10,938 cycles to that
- poll.
+ Run them from the project root after ``make final``:
+ 
+@@ -898,6 +910,17 @@
+ running, done and failed reach the TAP through separate synchronizers, so
+ bit 0 may still read 1 in it. The last run took 10,938 cycles to that poll.
  
 +Before that main test, five tests run, each with a read data bit held by the
 +watcher of one memory of one group: hit buffer 0 of partitions 0 and 3, hit
 +buffer 1 of partitions 1 and 2, and histogram bank 3. Each must end with
 +``MBIST_STATUS`` showing the failed flag of its own group alone and bit 2
-+(00001110, 00010110, 00100110, 01000110 and 10000110), and the first poll of
++(00001110, 00010110, 00100110, 01000110 and 10000110, bit 0 aside) in the
++capture that shows done, and the first poll of
 +each running test must show the flags clear. After the main test all 8 bits
 +must read 00000010 (with ``+stuck``, bit 2 and the flag of the held memory's
 +group as well), and a marker shifted through ``MBIST_STATUS`` must come out
@@ -293,7 +298,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/bist_final_groups.svh b/tb/bist_final_groups.svh
 --- a/tb/bist_final_groups.svh
 +++ b/tb/bist_final_groups.svh
-@@ -0,0 +1,114 @@
+@@ -0,0 +1,115 @@
 +// Failed flags of the BIST groups
 +
 +  localparam int MBIST_STATUS_LENGTH = 8;
@@ -359,8 +364,9 @@ diff -ruN a/tb/bist_final_groups.svh b/tb/bist_final_groups.svh
 +    if (!done) begin
 +      fail($sformatf("no result within %0d cycles with a fault in %s, last MBIST_STATUS %b", TIMEOUT_CYCLES, memory,
 +                     status));
-+    end else if (status !== expected) begin
-+      fail($sformatf("MBIST_STATUS %b with a fault in %s, where %b is expected", status, memory, expected));
++    end else if (status[7:1] !== expected[7:1]) begin
++      // bit 0 (running) may still read 1 in the capture that first shows done
++      fail($sformatf("MBIST_STATUS %b with a fault in %s, where %b is expected, bit 0 aside", status, memory, expected));
 +    end
 +    if (!saw_running) begin
 +      fail($sformatf("MBIST_STATUS never showed the test with a fault in %s running", memory));
@@ -438,7 +444,7 @@ diff -ruN a/tb/bist_final_tb.sv b/tb/bist_final_tb.sv
      // Start the test from the TAP
      inject_fault(injected);
      evr_tb_memories::start_pass();
-@@ -325,6 +329,7 @@
+@@ -327,6 +331,7 @@
        if (hit_ready !== 8'hFF) begin
          fail($sformatf("hit ports %b after the test, where every disabled port is ready again", hit_ready));
        end
