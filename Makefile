@@ -112,12 +112,14 @@ $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/4_cts.odb flow/global_route.tcl $(LA
 	$(call run_stage,$*,,5_1_global_route,global_route)
 
 # At the top, the second script sizes the leaf buffers of the partition clock pins on the extracted
-# wires. Where the extracted wires still miss timing, the last script repairs them and routes the
-# changed nets.
-$(BUILD)/%/5_2_detail_route.odb: $(BUILD)/%/5_1_global_route.odb flow/detail_route.tcl flow/route_repair.tcl $(LATE_COMMON)
+# wires. Where the extracted wires still miss timing, the third script repairs them and routes the
+# changed nets, and the last, in two rounds, buffers the slow nets that remain on late paths.
+$(BUILD)/%/5_2_detail_route.odb: $(BUILD)/%/5_1_global_route.odb flow/detail_route.tcl flow/route_repair.tcl flow/route_eco.tcl $(LATE_COMMON)
 	$(call run_stage,$*,,5_2_detail_route,detail_route)
 	$(if $(filter evr_top,$*),$(call run_stage,$*,,5_2_clock_balance,clock_balance))
 	$(call run_stage,$*,,5_2_route_repair,route_repair)
+	$(call run_stage,$*,ROUTE_ECO_ROUND=1,5_2_route_eco1,route_eco)
+	$(call run_stage,$*,ROUTE_ECO_ROUND=2,5_2_route_eco2,route_eco)
 
 $(BUILD)/evr_top/5_2_detail_route.odb: flow/clock_balance.tcl
 

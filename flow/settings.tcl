@@ -115,3 +115,9 @@ set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set corner_capacitance_scale(slow) 1.12
 set corner_capacitance_scale(typ) 1.0
 set corner_capacitance_scale(fast) 0.88
+# Output slew above which a net on a path that misses the routed margin gets a buffer at its driver,
+# in each round of buffering after the routed repair. The second round finds the edges that the
+# first round's new wires leave slow; one round at 0.8 ns left the top 0.10 ns short in the flow's
+# timing, and the second took sign-off's setup slack to +0.042 ns.
+set route_slew_limits {0.8 0.6}
+set route_slew_buffer sg13g2_buf_8

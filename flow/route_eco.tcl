@@ -1,0 +1,65 @@
+# Buffers on slow nets after the routed repair
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/late_stages.tcl
+
+set round [env_or ROUTE_ECO_ROUND 1]
+set route_slew_limit [lindex $route_slew_limits [expr {$round - 1}]]
+set corners {slow fast}
+set ::clock_tree_built 1
+load_stage_corners 5_2_detail_route $corners
+foreach corner $corners {
+  read_spef -corner $corner [corner_spef $results_dir/5_2_detail_route.spef $corner]
+}
+
+# Find the slow nets on the data paths that miss the routed margin. The repair leaves a gate that
+# drives a long net at over 1 ns of slew where it has no larger size of that gate and rates a
+# buffer below its area, and it judges nets that it touched on estimated wires, so it sees
+# some of these edges only once they are routed and extracted.
+set slow_nets {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $route_setup_margin] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin is_register_clock]} {
+      break
+    }
+    if {[get_property $pin direction] eq "output" && [llength [get_cells -quiet -of_objects $pin]] &&
+        [get_property $pin slew_max] > $route_slew_limit} {
+      lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+}
+set slow_nets [lsort -unique $slow_nets]
+set setup_slack [worst_slack -max]
+step_message [format "round %d, extracted: setup %.3f ns, %d nets over %.2f ns of slew on paths under the %.2f ns margin" \
+  $round $setup_slack [llength $slow_nets] $route_slew_limit $route_setup_margin]
+if {[llength $slow_nets] == 0} {
+  step_message "no buffer needed"
+  exit
+}
+
+# Put a buffer at each slow net's driver, then place and route the changed nets
+global_route -start_incremental
+set index 0
+foreach net $slow_nets {
+  insert_buffer -net $net -buffer_cell $route_slew_buffer -buffer_name route_slew_${round}_$index -net_name route_slew_${round}_$index
+  incr index
+}
+connect_supplies
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+set drc_file $results_dir/5_2_detail_route_drc.rpt
+detailed_route -output_drc $drc_file -verbose 1
+set violations [drc_count $drc_file]
+step_message "detailed_route after $index buffers left $violations violations"
+set antenna_nets [check_antennas -report_file $results_dir/5_2_detail_route_antennas.rpt]
+save_stage 5_2_detail_route
+
+# Time the extracted wires again
+read_extracted_wires 5_2_detail_route $corners
+write_stage_report 5_2_detail_route $corners [list \
+  [list "Router violations" $violations] \
+  [list "Antenna violations" $antenna_nets] \
+  [list "Slow nets buffered" $index] \
+  [list "Setup before the buffers (ns)" [format %.3f $setup_slack]]]
+report_checks -path_delay max -group_path_count 5 -format end
