@@ -88,10 +88,11 @@ reason = "bits 63:40 of a hit word are the amplitude and reserved fields, which 
 figure = "period_core_clk_ns"
 max = 7.6
 
-# Virus power at the figure that release 1.5 reached (26.852 mW), so that no layout is signed off above it
+# Virus power at the figure that release 1.6 reached on the repaired RTL's new layout (27.032 mW, against
+# release 1.5's 26.852 mW), so that no layout is signed off above it
 [[goal]]
 figure = "power_mw"
-max = 26.86
+max = 27.04
 
 # Offers taken while the cluster engine fetches a merge source, a run of the top-level testbench
 # beyond the twelve that the design file may list, with the rest of the top's RTL

@@ -225,7 +225,8 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offers"]
 
-# Virus power at the figure that release 1.5 reached (142.632 mW), so that no layout is signed off above it
+# Virus power at the figure that release 1.6 reached on the repaired RTL's new layout (143.808 mW, against
+# release 1.5's 142.632 mW), so that no layout is signed off above it
 [[goal]]
 figure = "power_mw"
-max = 142.64
+max = 143.81

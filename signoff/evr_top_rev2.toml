@@ -228,8 +228,8 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offers"]
 
-# Virus power at the figure that release 1.5's revision 2 reached (142.686 mW), so that no layout is
-# signed off above it
+# Virus power at the figure that release 1.6's revision 2 reached on the repaired RTL's new layout
+# (143.866 mW, against release 1.5's 142.686 mW), so that no layout is signed off above it
 [[goal]]
 figure = "power_mw"
-max = 142.69
+max = 143.87
