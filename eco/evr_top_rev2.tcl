@@ -213,7 +213,7 @@ proc net_key {reference} {
   if {[llength $reference] == 1} {
     return new:$reference
   }
-  if {[lindex $reference 0] eq "reset"} {
+  if {[lindex $reference 0] in {reset tie}} {
     return ""
   }
   return base:[[lindex [base_net $reference] 0] getName]
