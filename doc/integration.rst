@@ -269,8 +269,12 @@ Reset            Minimum length        Clears
 
 ``axi_clk`` stops while ``rst_n`` and ``axi_rst_n`` are both asserted, and
 starts again within four ``core_clk`` edges after either is released. The
-first accesses after each release are given in the Interface document,
-section Resets.
+other domains see each reset only through synchronizers on their own clocks,
+so the AXI and event ports close at edges of their own clocks after the other
+domain's reset is asserted. A transaction in progress at ``rst_n`` alone gets
+its response. The cycles that each port takes to close, and the first
+accesses after each release, are given in the Interface document, section
+Resets.
 
 Scan
 ----
