@@ -100,85 +100,85 @@ reason = "the ECO adds straps, vias and cuts to the supply grid and reroutes the
 figure = "ir_drop_pct"
 max = 1.0
 
-# The worse rail's peak below the start's 4.358 mV. Sign-off gives the peak of each rail only as an item
+# The worse rail's peak below the start's 4.502 mV. Sign-off gives the peak of each rail only as an item
 # (drop/VDD, drop/VSS), so the peaks of both rails are compared in the run record.
 [[goal]]
 figure = "ir_drop_lowered_mv"
-value = "4.358 - ir_drop_mv"
+value = "4.502 - ir_drop_mv"
 min = 0.001
 
 # Setup and hold slack in every mode and corner no lower than at the start
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.048355
+min = 0.040562
 
 [[goal]]
 figure = "hold_slack_func_slow_1p08V_125C_ns"
-min = 0.268401
+min = 0.232182
 
 [[goal]]
 figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 1.403610
+min = 1.456900
 
 [[goal]]
 figure = "hold_slack_func_typ_1p20V_25C_ns"
-min = 0.172685
+min = 0.155670
 
 [[goal]]
 figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 2.128658
+min = 2.184240
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.110231
+min = 0.096031
 
 [[goal]]
 figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 4.309619
+min = 4.312318
 
 [[goal]]
 figure = "hold_slack_shift_slow_1p08V_125C_ns"
-min = 0.268382
+min = 0.232184
 
 [[goal]]
 figure = "setup_slack_shift_typ_1p20V_25C_ns"
-min = 4.475679
+min = 4.474856
 
 [[goal]]
 figure = "hold_slack_shift_typ_1p20V_25C_ns"
-min = 0.172654
+min = 0.155648
 
 [[goal]]
 figure = "setup_slack_shift_fast_1p32V_m40C_ns"
-min = 4.574590
+min = 4.573904
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.110231
+min = 0.096013
 
 [[goal]]
 figure = "setup_slack_mbist_slow_1p08V_125C_ns"
-min = 0.048355
+min = 0.040562
 
 [[goal]]
 figure = "hold_slack_mbist_slow_1p08V_125C_ns"
-min = 0.268401
+min = 0.232182
 
 [[goal]]
 figure = "setup_slack_mbist_typ_1p20V_25C_ns"
-min = 1.403610
+min = 1.456900
 
 [[goal]]
 figure = "hold_slack_mbist_typ_1p20V_25C_ns"
-min = 0.172685
+min = 0.155670
 
 [[goal]]
 figure = "setup_slack_mbist_fast_1p32V_m40C_ns"
-min = 2.128658
+min = 2.184240
 
 [[goal]]
 figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
-min = 0.110231
+min = 0.096031
 
 # Clock insertion delay and skew of the level's own tree, no worse than at the start. This skew counts
 # the AXI divider register, the source of axi_clk, which the plan leaves out. The limits of 5.1 ns and
@@ -189,7 +189,7 @@ max = 5.1
 
 [[goal]]
 figure = "clock_skew_ns"
-max = 1.7712
+max = 1.5672
 
 # The 131.6 MHz speed grade: no configuration is signed off at a slower core clock
 [[goal]]
