@@ -6,8 +6,10 @@ that the design now carries, and the testbench run or flow run that covers it.
 D1 to D13 were found in the first plan, and D14 to D22 when its architecture
 changed. D27 to D33 were found in the clock-gating plan of release 1.5 (section
 Clock gating of the plan) before its RTL was written, D34 by the locked
-testbench on its first RTL, and D35 by a simulation of its routed netlists. A run marked open has not
-landed yet.
+testbench on its first RTL, and D35 by a simulation of its routed netlists.
+D36 and D37 were found by a separate reviewer in release 1.6's changes to the
+reset crossings, the joining time and the partition grid, after their layout.
+A run marked open has not landed yet.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +439,28 @@ landed yet.
        that the AXI reset meets is then not taken, which the interface allows.
      - Workload run on the routed netlists (``make stage-power``), ``make
        reset-check``, ``axireset`` and ``resets`` runs
+   * - D36
+     - A cassette keeps its last time while disabled. If its front-end's
+       times restart lower and the cassette is enabled again with a joining
+       time J below its old time T, its horizon shows T, valid, for the one
+       cycle after the enable takes effect, before it takes J. A neighbour's
+       record R with J < R <= T can pass the pair node in that cycle, and a
+       new word of the cassette at t with J <= t < R then leaves after R. A
+       simulation of the cassette alone showed the horizon at 1100 for one
+       cycle with a joining time of 1040.
+     - Serious where a front-end restarts its times
+     - Open. The interface requires a cassette's word times not to go back
+       across a disable, which keeps the case out. The mend in the RTL is to
+       take the first valid horizon after an enable from the joining time
+       (``horizon_valid`` without the cycle of ``fresh``), for the next layout.
+     - None yet; a case of the top-level bench is to come with the mend
+   * - D37
+     - While ``rst_n`` is asserted, a read whose address handshake came in the
+       same cycle as a write's is held behind the write, and the held read
+       waits for the core to be out of reset. Its response therefore comes
+       only after the core reset ends, not within two ``axi_clk`` edges as
+       the interface said.
+     - Minor
+     - The interface now states that a read held behind a write at that
+       moment is answered once the core reset ends.
+     - Reading of the RTL; no run holds ``rst_n`` through such a pair

@@ -130,9 +130,9 @@ Hit word
      - Ignored
 
 The words of one cassette arrive in time order (each ``time`` is not before
-the previous one). A time marker or a pulse word carries only its time, and
-its other fields are ignored. A pulse word carries the source pulse time T0 in
-``time``. While a cassette has no hits, its front-end must send a time marker
+the previous one), also across a disable of the cassette. A time marker or a
+pulse word carries only its time, and its other fields are ignored. A pulse
+word carries the source pulse time T0 in ``time``. While a cassette has no hits, its front-end must send a time marker
 at least every 1024 ``core_clk`` cycles, each no more than 1024 ticks after the
 word before, so that the cassette's time keeps moving. Events of idle
 cassettes can otherwise hold the whole stream.
@@ -615,7 +615,9 @@ progress.
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
      - The response of a transaction in progress comes within two
        ``axi_clk`` edges of the assertion, or of the last handshake of its
-       address and data if that comes later
+       address and data if that comes later. A read whose address handshake
+       came in the same cycle as a write's is answered once the core reset
+       ends.
      - Low at once
    * - ``MBIST_STATUS`` on ``jtag_tdo``
      - Shows the cleared status within three ``jtag_tck`` edges
