@@ -113,7 +113,8 @@ proc base_net {reference} {
 
 # Reset net nearest to a place among the registers whose names start with a prefix. The nets of the
 # reset tree above those registers' own, through buffers, carry the same reset and count too, since
-# the leaf nets may have no room left under the fanout limit.
+# the leaf nets may have no room left under the fanout limit. A register without a reset, such as one
+# cleared synchronously, holds RESET_B on a tie cell, whose net is no reset.
 proc nearest_reset {prefix place} {
   lassign $place x y
   set candidates [dict create]
@@ -133,7 +134,7 @@ proc nearest_reset {prefix place} {
           set driver [$pin getInst]
         }
       }
-      if {$driver eq ""} {
+      if {$driver eq "" || [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
         break
       }
       dict set candidates [$net getName] [list $net $driver]

@@ -45,22 +45,37 @@ def main():
     text = Path(source).read_text()
     instances, drivers = parse(text)
 
-    # Find the gate that drives the register's data input
+    # Find the gate nearest the register's data input that takes the term, through inverters and
+    # buffers alone, on exactly one input; synthesis may place it a few gates back from the input
     name = f"\\{register}"
     if name not in instances:
         sys.exit(f"cut_term: {register} is not in {source}")
     data = instances[name][1].get("D")
     if data not in drivers:
         sys.exit(f"cut_term: the data input of {register} has no driving gate")
-    gate = drivers[data]
-    cell, pins, start, end = instances[gate]
-
-    # Tie the gate's input from the net to the value it has while the net is low
-    inputs = [(pin, inversions_from(term, net, instances, drivers)) for pin, net in pins.items() if pin not in OUTPUTS]
-    inputs = [(pin, count) for pin, count in inputs if count is not None]
-    if len(inputs) != 1:
-        sys.exit(f"cut_term: {gate} ({cell}) before {register} has {len(inputs)} inputs "
-                 f"from {term}, where exactly one is needed")
+    queue = [(drivers[data], 0)]
+    seen = set()
+    found = None
+    while queue and found is None:
+        gate, depth = queue.pop(0)
+        if gate in seen:
+            continue
+        seen.add(gate)
+        cell, pins, start, end = instances[gate]
+        inputs = [(pin, inversions_from(term, net, instances, drivers)) for pin, net in pins.items() if pin not in OUTPUTS]
+        inputs = [(pin, count) for pin, count in inputs if count is not None]
+        if len(inputs) > 1:
+            sys.exit(f"cut_term: {gate} ({cell}) before {register} has {len(inputs)} inputs from {term}, "
+                     f"where exactly one is needed")
+        if len(inputs) == 1:
+            found = gate
+            break
+        if depth < 3:
+            for pin, net in pins.items():
+                if pin not in OUTPUTS and net in drivers and not instances[drivers[net]][0].startswith(("sg13g2_dfr", "sg13g2_sdfr", "RM_")):
+                    queue.append((drivers[net], depth + 1))
+    if found is None:
+        sys.exit(f"cut_term: no gate within three levels before {register} takes {term} on one input")
     pin, count = inputs[0]
     low = "1'b1" if count % 2 else "1'b0"
     body = text[start:end]
@@ -69,7 +84,7 @@ def main():
         sys.exit(f"cut_term: pin {pin} of {gate} is not connected exactly once")
 
     Path(output).write_text(text[:start] + changed + text[end:])
-    print(f"cut_term: pin {pin} of {gate} ({cell}), which drives {register}, "
+    print(f"cut_term: pin {pin} of {gate} ({cell}), in the logic of {register}, "
           f"tied to {low}, its value while {term} is low")
 
 
