@@ -120,8 +120,9 @@ test-reset-check: $(SIMULATION_CHECKS)/reset_evr_top/registers.svh $(DELAYED_CEL
 # single memory of each kind, a partition's hit buffer and a histogram bank. Then the two-port
 # memories left without watchers, the single-port memories kept out of the march, and port B of
 # every two-port memory kept out of it. A memory kept out returns unknown words to the compare.
-# Last, the hit ready register of each partition's second hit buffer loses its stop term. The run
-# term still closes the port during the march, so it opens only while the histogram is cleared after it.
+# Last, the hit ready logic of each partition's second hit buffer loses its stop term at the first gate
+# that takes it, which synthesis may share with the first hit buffer. The run term still closes the
+# ports during the march, so they open only while the histogram is cleared after it.
 test-bist-final: simulation-netlists $(DELAYED_CELLS)
 	mkdir -p $(FAULTS)/bist
 	python3 $(BIST_CASE)/stuck_bit.py $(one_port_memory) $(FAULTS)/bist/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -135,6 +136,6 @@ test-bist-final: simulation-netlists $(DELAYED_CELLS)
 	grep -F 'saw 0 accesses and 0 whole marches' $(FAULTS)/bist/quiet_one_port.log
 	$(call refute_check,$(FAULTS)/bist/quiet_two_port.log,read data: histogram bank 0 port B: the test read at address 0,$(call bist_arguments,$(one_port_memory),$(netlists_evr_top),$(BIST_BINDS) $(BIST_CASE)/quiet_two_port.sv))
 	python3 $(BIST_CASE)/cut_term.py $(call final_netlist,evr_partition) $(FAULTS)/bist/evr_partition_open_port.v 'u_hit_buffer1/hit_ready$$_DFF_PN0_' stop_q
-	$(call refute_check,$(FAULTS)/bist/open_port.log,BIST FAIL: hit ports 10101010,$(call bist_arguments,$(one_port_memory),$(FAULTS)/bist/evr_partition_open_port.v $(call final_netlist,evr_top),$(BIST_BINDS)))
+	$(call refute_check,$(FAULTS)/bist/open_port.log,BIST FAIL: hit ports,$(call bist_arguments,$(one_port_memory),$(FAULTS)/bist/evr_partition_open_port.v $(call final_netlist,evr_top),$(BIST_BINDS)))
 	grep -F 'cycles after the start while the test runs, where every port is stopped' $(FAULTS)/bist/open_port.log
 	@echo "test-bist-final: the check finds memories without a watcher, memories that miss the march, the unknown words they return and hit ports that open during the test"
