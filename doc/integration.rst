@@ -9,9 +9,10 @@ block. It takes one 1.2 V supply and three clocks. The ports and registers are
 specified in the Interface document, and the structure behind them in the
 Plan.
 
-The figures taken from the layout come from the release 1.5 run of ``make
-signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit ``1765076``
-with 4 threads, with revision 2 made again at ``7ee16bf`` (``runs/release.rst``),
+The figures taken from the layout come from the release 1.6 run of ``make
+signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit ``4b8581b``
+with 4 threads, with the ECO goals and revision 2 of ``7a3053b``
+(``runs/release.rst``),
 whose top after the power ECO (``evr_top_eco``) and revision 2
 (``evr_top_rev2``) are what ``make handoff`` collects. Revision 2 of this
 release misses setup (``runs/power_recovery.rst``, section Revision 2), so the
@@ -159,10 +160,10 @@ VSS   South  395.360, 1,175.360, 1,895.360, 2,675.360, 3,395.360
 ====  =====  ===================================================================
 
 The power at the virus workload (the testbench run ``workload``, at the
-typical corner) is 142.6 mW at 131.6 MHz on the base, 35.2 mW for the top's own
-cells and memories and 26.9 mW for each partition, and 138.2 mW at 127.5 MHz
-(26.0 mW a partition). With the block configured, every cassette enabled and
-no traffic, it draws 23.9 mW at 131.6 MHz (3.7 mW a partition), because most
+typical corner) is 143.8 mW at 131.6 MHz on the base, 35.7 mW for the top's own
+cells and memories and 27.0 mW for each partition, and 139.3 mW at 127.5 MHz
+(26.2 mW a partition). With the block configured, every cassette enabled and
+no traffic, it draws 24.2 mW at 131.6 MHz (3.7 mW a partition), because most
 registers of both levels then stand behind closed clock gates
 (``runs/power_recovery.rst``). At 1.25 times the virus power each rail carries
 149 mA, or 14.9 mA a tap if the ten taps share it evenly. The share follows
@@ -220,11 +221,11 @@ Clocks
      - Asynchronous to the others
 
 The insertion delay from the ``core_clk`` pin to the registers and memories of
-both levels is 1.95 to 2.71 ns at the slow corner and 0.78 to 1.21 ns at the
+both levels is 1.86 to 2.62 ns at the slow corner and 0.81 to 1.16 ns at the
 fast corner, against the specification's limit of 5.1 ns. The skew through
-both levels is 0.697 ns at the slow corner against the limit of 0.7 ns, and
-0.312 ns at the fast corner. The AXI divider register, which makes
-``axi_clk``, takes its clock at 0.78 ns (slow) and is left out of these
+both levels is 0.754 ns at the slow corner, over the limit of 0.7 ns, and
+0.345 ns at the fast corner. The AXI divider register, which makes
+``axi_clk``, takes its clock at 0.85 ns (slow) and is left out of these
 figures. The port budgets below count from the block's mean
 clock arrival at its registers. Balance your tree so that
 the front-end and link blocks, which drive the hit ports and take the event
@@ -447,7 +448,7 @@ Sources of the figures
      - ``make clock-insertion`` on the ECO'd top and the partition, as
        ``make signoff`` runs it (earliest and latest sinks in its report)
    * - IR at the taps
-     - Sign-off's IR check of ``evr_top_eco`` (3.17 mV ``VDD``, 3.96 mV
+     - Sign-off's IR check of ``evr_top_eco`` (3.12 mV ``VDD``, 4.10 mV
        ``VSS`` at the workload's power), ``runs/ir_eco.rst``
    * - Scan chain lengths
      - ``scan_chains.rpt`` of both levels, and ``make scan-shift`` on the

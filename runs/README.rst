@@ -460,6 +460,10 @@ Records
   partition and of the top after the supply ECO.
 - ``history.rst``: the releases with their commits and figures, and the
   reasoning behind release 1.4's figures that the README held before.
+- ``repairs.rst``: the five repairs of release 1.6 with the test that failed
+  before each, the partition grid trials G1 to G3, the builds B1 to B3 with the
+  routed trials A to E that led to the buffering of slow nets after the routed
+  repair, and revision 2's setup miss.
 - ``power_recovery.rst``: where release 1.4's power went, the clock gating of
   release 1.5 with its builds P1 to P5 and X1 to X4, the downsizing trial, the
   power by component and unit before and after at the virus and at idle, the

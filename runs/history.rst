@@ -23,9 +23,13 @@ Release  Declared at     Figures from          Grade      Change
                          ``9aef287``                      alone (``runs/metal_eco.rst``)
 1.4      ``bad19ba``     ``db24b3e``           131.6 MHz  the faster grade, with the 127.5 MHz grade
                                                           timed on the same layouts
-1.5      the README's    ``1765076``, with     131.6 MHz  clock gating at both levels: virus power
-         commit          revision 2 of                    -15.6%, idle power -70.2%
+1.5      ``df4d7a4``     ``1765076``, with     131.6 MHz  clock gating at both levels: virus power
+                         revision 2 of                    -15.6%, idle power -70.2%
                          ``7ee16bf``                      (``runs/power_recovery.rst``)
+1.6      the README's    ``4b8581b``, with     131.6 MHz  five repairs in a new layout: the cassette
+         commit          the ECO goals and                merge, the time order's join, the reset
+                         revision 2 of                    crossings, the BIST check, and Metal5 in
+                         ``7a3053b``                      the partition grid (``runs/repairs.rst``)
 =======  ==============  ====================  =========  =============================================
 
 Release 1.3 was first declared at ``099719d`` with the skew through both levels

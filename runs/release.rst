@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+A clean clone of commit ``4b8581b`` ran ``make signoff
+SIGNOFF_OPTIONS=--record`` on 4 threads, beside other runs on 15 cores. It built
+both levels, the supply ECO and revision 2 at 7.6 ns in about 20 minutes, and
+the final DEFs equal byte for byte those of the build whose sign-off gave the
+goals. The partition and the top passed; the supply ECO and revision 2 failed
+on release 1.5's goals, and revision 2 also on equivalence, the gate-level
+bench and its BIST check, where its spare flip-flop for the histogram's group
+flag had taken a tie net as its reset.
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS evr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF FAIL evr_top_eco (not signed off): 30 passed; failed: goals; not applicable: rebuilt, faults, record
+   SIGNOFF FAIL evr_top_rev2 (not signed off): 26 passed; failed: gatesim, equiv, rtl, goals; open: slack; ...
+           fail registers: 1 of 5722 registers' next states differ from the RTL: u_bist_ctrl.status_group_failed[4]
+
+The clone was then brought to commit ``7a3053b`` and its successors, which
+change the ECO goals (written by ``make eco-goals`` from this run's top and
+``make rev2-goals`` from the goal build's supply ECO), revision 2's choice of a
+reset net, the BIST check's fault case and documents, and no file of the base.
+``make signoff`` was stopped during the supply ECO's current-density check, so
+that revision 2 could be made again without two makes on its folder; the supply
+ECO's sign-off, revision 2 with its sign-off, and the ECO checks were then run
+on the same build with the same commands:
+
+.. code-block:: text
+
+@ECO_REV2@
+
+The project's checks passed on the base and on the supply ECO except flat
+timing and clock insertion: setup through both levels misses by 0.260 ns at
+``scan_out[0]`` and the skew through both levels is 0.754 ns
+(``runs/repairs.rst``, section Sign-off). Hold through both levels (+0.061 ns
+fast), the merge path (+1.348 and +1.090 ns slow), insertion (2.616 ns), clock
+slew, utilization and channels, TopMetal2 spacing, IR through both levels
+(5.42 mV before the supply ECO, 4.57 mV after), current density (0.835 before
+the supply ECO), the spares and their reach, scan shift, reset and BIST on the
+final netlists and each check's faulty inputs passed. ``make test-bist-final``
+first failed on its cut stop term, whose gate synthesis had moved, and passed
+once ``cut_term.py`` looked a few gates back.
+
+``make grade-timing`` timed the same layouts at 7.843 ns: setup +0.272 and hold
++0.089 ns in the partition, setup +0.239 and hold +0.097 ns at the top and
+after the supply ECO, and +0.069 ns for revision 2, whose run fails only
+because its pending row has nothing to cover at that period. ``make
+grade-power`` gave 26.19 mW a partition and 139.34 mW for the top at that
+period, and ``make idle-power`` 3.66 and 24.17 mW at 7.6 ns. These ran on the
+goal build, whose DEFs equal the clean run's. @RELEASE_BARS@
+
 Release 1.5
 -----------
 
