@@ -115,3 +115,17 @@ reported as an error; it was run again with less beside it.
 
 Each ran the kit's 862 rules and found no marker.
 
+
+Release 1.6 layouts
+-------------------
+
+The partition's final GDS of release 1.6, with the Metal5 straps on its memories, was run on the
+goal build, whose DEFs equal the clean run's:
+
+.. code-block:: text
+
+   signoff run signoff/extra_rules/evr_partition.toml --only drc --out build/signoff/xdrc-part
+   PASS  drc          3 of 3 items passed, 932 s
+   SIGNOFF PARTIAL evr_partition_extra_rules (not signed off): 1 passed; not run: ...
+
+The supply ECO and revision 2 of release 1.6 were not run with the extra rules in this release.

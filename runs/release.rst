@@ -32,7 +32,10 @@ on the same build with the same commands:
 
 .. code-block:: text
 
-@ECO_REV2@
+   SIGNOFF PASS evr_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF OPEN evr_top_rev2 (not signed off): 29 passed; open: slack, goals; not applicable: rebuilt, faults, record
+           fail setup/func/slow_1p08V_125C: -0.16934 ns (at least 0), u_regs/read_data_waiting$_DFFE_PN0P_/Q
+                to u_partition0/ev1_ready; 2 of 14134 endpoints miss, by 0.2771 ns in all
 
 The project's checks passed on the base and on the supply ECO except flat
 timing and clock insertion: setup through both levels misses by 0.260 ns at
@@ -52,7 +55,18 @@ after the supply ECO, and +0.069 ns for revision 2, whose run fails only
 because its pending row has nothing to cover at that period. ``make
 grade-power`` gave 26.19 mW a partition and 139.34 mW for the top at that
 period, and ``make idle-power`` 3.66 and 24.17 mW at 7.6 ns. These ran on the
-goal build, whose DEFs equal the clean run's. @RELEASE_BARS@
+goal build, whose DEFs equal the clean run's. ``signoff run --release`` passed the partition's release bars
+(``SIGNOFF PASS evr_partition: 30 passed``) on the goal build. The top
+configurations' release runs were not made in this release; at a release only
+the locked bench counts for mutants, and it catches 24 of the top's 30, below
+the bar of 85%.
+
+Revision 2's BIST check on its final netlist passed (11,132 cycles), and so did
+its IR through both levels and its current density (0.738); its flat timing
+misses setup by 0.326 ns at a cassette register of partition 0 and its skew
+through both levels is 0.764 ns. ``doc/layout.png`` is ``make readme-picture``
+of the goal build, and ``runs/ir/before`` and ``runs/ir/after`` are the clean
+run's ``make ir-maps``.
 
 Release 1.5
 -----------

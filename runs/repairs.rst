@@ -141,7 +141,7 @@ Revision 2
 Revision 2 was made again on the new supply ECO. Its logic script reads the
 register file's synchronized live flag in place of the AXI slave's
 ``request_live``, and the held group flags, which have no reset, keep their
-spares' ``RESET_B`` on the tie cells. It misses setup by 0.174 ns at two
+spares' ``RESET_B`` on the tie cells. It misses setup by 0.169 ns at two
 endpoints, from the register file's ``read_data_waiting`` to partition 0's
 ``ev1_ready`` port. Revision 2 reads that register in its group-flag logic
 through ``spare_buf_4_144``, tapped beside the driver, and the path, which the

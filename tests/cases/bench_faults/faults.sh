@@ -53,11 +53,12 @@ run_fault half_rate_order workload rtl/evr_event_buffer.v \
     "assign full = tail_valid;" "assign full = tail_valid | head_valid;" \
     "histogram updates per 1000 cycles, below" || failures=$((failures + 1))
 
-# A set enable bit takes effect at once, so a cassette joins while its own records still wait in the time order.
+# A set enable bit takes effect at once, so a cassette joins while its own records still wait in the
+# time order. STATUS then shows the enable too early, and the joining time drops more of its words.
 run_fault enable_at_once enable rtl/evr_regs.v \
-    "enable_in_effect <= enable_next & (enable_in_effect | time_order_drained);" \
-    "enable_in_effect <= enable_next;" \
-    "event order: start" || failures=$((failures + 1))
+    "assign enable_in_effect_next = enable_next & (enable_in_effect | time_order_drained);" \
+    "assign enable_in_effect_next = enable_next;" \
+    "register 0024 read" || failures=$((failures + 1))
 
 # Every engine ends its march after the first element, whose writes alone pass the compare.
 run_fault march_ends_early bist_march rtl/evr_mbist_engine.v \
