@@ -114,7 +114,13 @@ The top has these units.
    of cassettes 0 and 7 are tied off.
 2. The time order is a tree of merge nodes (8 to 4 to 2 to 1), each with a
    two-entry output FIFO, so it sustains one record a cycle. It orders the
-   cluster records, each tagged with its cassette, by (start, cassette).
+   cluster records, each tagged with its cassette, by (start, cassette). A
+   cassette that is enabled joins at the later of the root's output horizon
+   and the latest start that a pair node took while one of that pair's records
+   is still in the tree, each pair node's in a register, so that no record
+   waiting in a buffer starts later than the joining time. A cassette whose
+   enable takes effect at the next edge holds its pair node from the cycle
+   before.
 3. One mapper after the time order turns each record into an event word. Each
    division multiplies by the precomputed reciprocal and corrects the quotient
    once, as in "Review of Modular Multiplication Algorithms over Prime Fields

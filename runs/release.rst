@@ -41,7 +41,7 @@ The project's checks passed on the base and on the supply ECO except flat
 timing and clock insertion: setup through both levels misses by 0.260 ns at
 ``scan_out[0]`` and the skew through both levels is 0.754 ns
 (``runs/repairs.rst``, section Sign-off). Hold through both levels (+0.061 ns
-fast), the merge path (+1.348 and +1.090 ns slow), insertion (2.616 ns), clock
+fast), the merge path (setup +1.348 ns, hold +0.376 ns), insertion (2.616 ns), clock
 slew, utilization and channels, TopMetal2 spacing, IR through both levels
 (5.42 mV before the supply ECO, 4.57 mV after), current density (0.835 before
 the supply ECO), the spares and their reach, scan shift, reset and BIST on the
