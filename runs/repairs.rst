@@ -144,7 +144,7 @@ register file's synchronized live flag in place of the AXI slave's
 spares' ``RESET_B`` on the tie cells. It misses setup by 0.169 ns at two
 endpoints, from the register file's ``read_data_waiting`` to partition 0's
 ``ev1_ready`` port. Revision 2 reads that register in its group-flag logic
-through ``spare_buf_4_144``, tapped beside the driver, and the path, which the
+through ``spare_buf_4_144``, a tap about 190 um from the driver, and the path, which the
 supply ECO meets by +0.13 ns in the flow's timing, reads -0.30 ns there.
 Release 1.5's miss on the time order's root merge is not among the misses.
 The row stays in ``signoff/pending``.
