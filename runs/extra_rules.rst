@@ -128,4 +128,12 @@ goal build, whose DEFs equal the clean run's:
    PASS  drc          3 of 3 items passed, 932 s
    SIGNOFF PARTIAL evr_partition_extra_rules (not signed off): 1 passed; not run: ...
 
-The supply ECO and revision 2 of release 1.6 were not run with the extra rules in this release.
+The supply ECO's final GDS was run after it on the same build, beside a CI run and other checks:
+
+.. code-block:: text
+
+   signoff run signoff/extra_rules/evr_top_eco.toml --only drc --out build/signoff/xdrc-eco
+   PASS  drc          3 of 3 items passed, 2980 s
+   SIGNOFF PARTIAL evr_top_eco_extra_rules (not signed off): 1 passed; not run: ...
+
+Revision 2 of release 1.6 was not run with the extra rules.
