@@ -133,7 +133,11 @@ E       D and a second round at 0.6 ns (5 buffers)           -0.150 ns       +0.
 The flow's figure for C to E is a scan output read with both corners loaded,
 which mixes the corners' clock latencies; sign-off, one corner at a time,
 meets it. E became the stage ``flow/route_eco.tcl``, run twice after the
-routed repair, and B3, the release build, reproduces it.
+routed repair, and B3, the release build, reproduces it. The flow's own
+reading of B3 stays negative at the slow corner (-0.150 ns with both corners
+loaded, -0.093 ns with the slow corner alone, on the BIST ``fail`` register),
+so CI's route gate takes it from ``signoff/pending`` (``route_slack_evr_top``);
+sign-off's extraction of the same layout gives +0.042 ns.
 
 Revision 2
 ----------

@@ -52,8 +52,9 @@ def main():
                 failures += 1
             elif good(value):
                 print(f"route gate: {name}: {label} {value}")
-            elif f"{name}:{key}" in pending:
-                print(f"route gate: {name}: {label} {value}, listed in pending as {name}:{key}")
+            elif f"{name}:{key}" in pending or f"route_{key}_{name}" in pending:
+                listed = f"{name}:{key}" if f"{name}:{key}" in pending else f"route_{key}_{name}"
+                print(f"route gate: {name}: {label} {value}, listed in pending as {listed}")
             else:
                 print(f"route gate: {name}: {label} {value} FAILS and is not listed in pending")
                 failures += 1
