@@ -12,6 +12,12 @@
 # and on the extracted wires of release 1.5's first gated build the time order's root buffers came
 # 0.73 ns after the earliest memory, against the 0.7 ns skew limit, where the tree stage had
 # estimated 0.64 ns. Only buffers behind a gate change, so every other sink keeps its arrival.
+#
+# A gate whose registers stay late then takes its clock one or two levels nearer the root, and the
+# earliest memories take delay buffers in front of their clock pins while their read data keeps its
+# margin. In release 1.6 the routed wires made the older_data registers of histogram bank 6 0.23 ns
+# later than the tree stage had estimated (2.558 ns), and histogram memory 3, held ahead of its read
+# registers, was the earliest sink (1.806 ns early): 0.752 ns through both levels.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/late_stages.tcl
@@ -337,10 +343,6 @@ foreach change [lrange $changes $pin_changes end] {
   lassign $change buffer original master reason
   replace_cell $buffer $original
 }
-if {[llength $changes] == 0} {
-  step_message "no change"
-  exit
-}
 global_route -start_incremental
 foreach change $changes {
   lassign $change buffer original master reason
@@ -349,6 +351,250 @@ foreach change $changes {
 }
 if {$balance_pins} {
   step_message "spread planned on the extracted wires: $planned_text"
+}
+
+# Arrivals of every sink through both levels after the sizing, kept by pin name, so that a trial
+# times only the pins that it moves
+set sink_table [dict create]
+foreach sink [level_sinks] {
+  lassign $sink kind early late pin
+  set key [get_full_name $pin]
+  if {$kind eq "inner"} {
+    # A partition pin stands for its earliest and its latest sink
+    if {[dict exists $sink_table $key]} {
+      lassign [dict get $sink_table $key] kind0 early0 late0
+      set early [expr {min($early, $early0)}]
+      set late [expr {max($late, $late0)}]
+    }
+  }
+  dict set sink_table $key [list $kind $early $late]
+}
+proc sink_extremes {table} {
+  set earliest ""
+  set latest ""
+  dict for {key item} $table {
+    lassign $item kind early late
+    set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
+    if {$kind ne "memory"} {
+      set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
+    }
+  }
+  return [list $earliest $latest]
+}
+proc sink_skew {table} {
+  lassign [sink_extremes $table] earliest latest
+  return [expr {$latest - $earliest}]
+}
+# The table with the given pins timed again
+proc retimed {table pins} {
+  foreach pin $pins {
+    set key [get_full_name $pin]
+    if {![dict exists $table $key]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no arrival of core_clk at $key"
+    }
+    dict set table $key [list [lindex [dict get $table $key] 0] $early $late]
+  }
+  return $table
+}
+set start_hold [worst_slack -min]
+set start_tns [total_negative_slack -max]
+proc timing_kept {} {
+  return [expr {[worst_slack -max] >= $::start_setup - 0.001 && [total_negative_slack -max] >= $::start_tns - 0.01 \
+    && [worst_slack -min] >= min($::start_hold, 0.0)}]
+}
+# Earliest (index 1) or latest (index 2) arrival of a branch's timed pins
+proc branch_extreme {table pins index which} {
+  set values {}
+  foreach pin $pins {
+    set key [get_full_name $pin]
+    if {[dict exists $table $key]} {
+      lappend values [lindex [dict get $table $key] $index]
+    }
+  }
+  return [tcl::mathfunc::$which {*}$values]
+}
+set skew_before [sink_skew $sink_table]
+step_message [format "skew through both levels after the sizing: %.3f ns" $skew_before]
+
+# A gate whose registers stay late takes its clock from the input net of the buffer that drives it,
+# one level nearer the root, where that net has room within the fanout limit. The new wire has no
+# extraction yet, so a move is kept only where it lowers the skew through both levels by a clear
+# step; the routing and extraction after this stage give the real figure.
+set retaps {}
+lassign [sink_extremes $sink_table] earliest latest
+set late_bound [expr {$earliest + $clock_skew_limit - $clock_skew_margin}]
+foreach gate_name [dict keys $late_gates] {
+  set gate [dict get $late_gates $gate_name]
+  lassign [gate_branch $gate] buffers pins
+  for {set level 0} {$level < $clock_retap_levels} {incr level} {
+    if {[branch_cost $pins] <= $late_bound} {
+      break
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $clock_buffers || $loads < 2} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    set upper_loads [expr {[llength [$upper getITerms]] + [llength [$upper getBTerms]] - 1}]
+    if {$upper_loads >= $clock_cluster_size} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    set trial [retimed $sink_table [concat $pins [list [get_pins $gate_name/CLK]]]]
+    set old_late [branch_extreme $sink_table $pins 2 max]
+    set new_late [branch_extreme $trial $pins 2 max]
+    set new_early [branch_extreme $trial $pins 1 min]
+    if {$new_late < $old_late - $clock_retap_gain && $new_early >= [lindex [sink_extremes $sink_table] 0] && [timing_kept]} {
+      set sink_table $trial
+      lappend retaps [list $gate_name [$net getName] [$upper getName]]
+      step_message [format "%s: clock from %s to %s, latest register %.3f to %.3f ns, skew %.3f ns planned" \
+        $gate_name [$net getName] [$upper getName] $old_late $new_late [sink_skew $sink_table]]
+    } else {
+      step_message [format "%s: clock from %s to %s not kept (skew %.3f ns, setup %.3f ns, hold %.3f ns)" \
+        $gate_name [$net getName] [$upper getName] [sink_skew $trial] [worst_slack -max] [worst_slack -min]]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      break
+    }
+  }
+}
+
+# Memories that lead the latest sink by more than the skew limit take delay buffers in front of
+# their clock pins, the pins of one memory on one net together, while the setup slack of their read
+# data keeps the margin. A new buffer that is not kept is taken out again.
+proc read_slack {inst} {
+  set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set worst ""
+  foreach path [find_timing_paths -through $outputs -path_delay max -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+  }
+  return $worst
+}
+proc take_out_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+# The clock pins of each memory, grouped by net, as {instance {pin names}}
+set memory_groups {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set groups [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      dict lappend groups [[$iterm getNet] getName] [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  dict for {net_name names} $groups {
+    lappend memory_groups [list $inst $names]
+  }
+}
+# Earliest arrival of a group's timed pins (the BIST clock pins are no timing sinks), or nothing
+proc group_early {table names} {
+  set earlies {}
+  foreach name $names {
+    set key [get_full_name [get_pins $name]]
+    if {[dict exists $table $key]} {
+      lappend earlies [lindex [dict get $table $key] 1]
+    }
+  }
+  if {[llength $earlies] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$earlies]
+}
+# Take the earliest sink's memory each round, until the earliest sink is no memory, the skew is
+# within its margin or a buffer is not kept
+set memory_buffers 0
+set refused {}
+for {set round 0} {$round < 4 * [llength $memory_groups]} {incr round} {
+  lassign [sink_extremes $sink_table] earliest latest
+  if {$latest - $earliest <= $clock_skew_limit - $clock_skew_margin} {
+    break
+  }
+  set chosen ""
+  foreach group $memory_groups {
+    lassign $group inst names
+    set early [group_early $sink_table $names]
+    if {[lsearch -exact $refused $names] < 0 && $early ne "" && $early <= $earliest + 0.001} {
+      set chosen $group
+    }
+  }
+  if {$chosen eq ""} {
+    break
+  }
+  lassign $chosen inst names
+  set pins [get_pins $names]
+  # Try each delay cell and keep the one that lowers the skew most with the read data's margin
+  set best ""
+  set best_skew [expr {[sink_skew $sink_table] - 0.005}]
+  set slacks {}
+  foreach cell $memory_clock_balance_cells {
+    set name memory_clock_balance_$memory_buffers
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name
+    # The new buffer drives the group's pins, under the name given or one with a number appended
+    set buffer ""
+    foreach iterm [[[$block findITerm [lindex $names 0]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell} {
+      error "no new buffer drives [lindex $names 0]"
+    }
+    set trial [retimed $sink_table $pins]
+    set slack [read_slack $inst]
+    lappend slacks [format "%s %.3f" $cell $slack]
+    if {[sink_skew $trial] < $best_skew && $slack ne "" && $slack >= $memory_read_slack_margin && [timing_kept]} {
+      set best [list $cell $trial $slack]
+      set best_skew [sink_skew $trial]
+    }
+    take_out_buffer $buffer
+  }
+  if {$best eq ""} {
+    step_message [format "%s: no buffer kept in front of %s (read slack %s ns)" [$inst getName] [join $names {, }] \
+      [join $slacks {, }]]
+    lappend refused $names
+    continue
+  }
+  lassign $best cell trial slack
+  set name memory_clock_balance_$memory_buffers
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name
+  set sink_table [retimed $sink_table $pins]
+  incr memory_buffers
+  step_message [format "%s: %s %s in front of %s, read slack %.3f ns, skew %.3f ns planned" \
+    [$inst getName] $cell $name [join $names {, }] [read_slack $inst] [sink_skew $sink_table]]
+}
+step_message [format "%d late gates moved nearer the root, %d memory clock buffers: skew %.3f to %.3f ns planned" \
+  [llength $retaps] $memory_buffers $skew_before [sink_skew $sink_table]]
+if {[llength $changes] == 0 && [llength $retaps] == 0 && $memory_buffers == 0} {
+  step_message "no change"
+  exit
 }
 connect_supplies
 detailed_placement
@@ -371,7 +617,9 @@ write_stage_report 5_2_detail_route $corners [list \
   [list "Router violations" $violations] \
   [list "Antenna violations" $antenna_nets] \
   [list "Leaf buffers of partition pins resized" $pin_changes] \
-  [list "Buffers behind late clock gates resized" [expr {[llength $changes] - $pin_changes}]]]
+  [list "Buffers behind late clock gates resized" [expr {[llength $changes] - $pin_changes}]] \
+  [list "Late clock gates moved nearer the root" [llength $retaps]] \
+  [list "Memory clock buffers added" $memory_buffers]]
 if {$violations > 0} {
   error "the sizing left $violations router violations, listed in $drc_file"
 }
