@@ -528,6 +528,64 @@ proc group_early {table names} {
   }
   return [tcl::mathfunc::min {*}$earlies]
 }
+# A memory whose read data misses the margin takes its clock from the input net of the buffer in
+# front of it, one level nearer the root, where that net has room and the memory stays no earlier
+# than the earliest sink
+set memory_retaps 0
+foreach group $memory_groups {
+  lassign $group inst names
+  set slack [read_slack $inst]
+  if {$slack eq "" || $slack >= $memory_read_slack_margin} {
+    continue
+  }
+  set first [$block findITerm [lindex $names 0]]
+  set net [$first getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm getInst] ne $inst} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set upper [[$driver findITerm A] getNet]
+  set upper_loads [expr {[llength [$upper getITerms]] + [llength [$upper getBTerms]] - 1}]
+  # The buffer keeps a load, or it goes with the move
+  if {$upper_loads + [llength $names] - ($loads == 0 ? 1 : 0) > $clock_cluster_size} {
+    continue
+  }
+  foreach name $names {
+    set iterm [$block findITerm $name]
+    $iterm disconnect
+    $iterm connect $upper
+  }
+  set trial [retimed $sink_table [get_pins $names]]
+  set new_slack [read_slack $inst]
+  if {$new_slack > $slack + 0.02 && [group_early $trial $names] >= [lindex [sink_extremes $sink_table] 0] && [timing_kept]} {
+    set sink_table $trial
+    incr memory_retaps
+    step_message [format "%s: clock from %s to %s, read slack %.3f to %.3f ns" [$inst getName] [$net getName] \
+      [$upper getName] $slack $new_slack]
+    if {$loads == 0} {
+      # The buffer in front drives nothing now
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  } else {
+    foreach name $names {
+      set iterm [$block findITerm $name]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    step_message [format "%s: clock from %s to %s not kept (read slack %.3f to %.3f ns)" [$inst getName] \
+      [$net getName] [$upper getName] $slack $new_slack]
+  }
+}
+
 # Take the earliest sink's memory each round, until the earliest sink is no memory, the skew is
 # within its margin or a buffer is not kept
 set memory_buffers 0
@@ -590,9 +648,9 @@ for {set round 0} {$round < 4 * [llength $memory_groups]} {incr round} {
   step_message [format "%s: %s %s in front of %s, read slack %.3f ns, skew %.3f ns planned" \
     [$inst getName] $cell $name [join $names {, }] [read_slack $inst] [sink_skew $sink_table]]
 }
-step_message [format "%d late gates moved nearer the root, %d memory clock buffers: skew %.3f to %.3f ns planned" \
-  [llength $retaps] $memory_buffers $skew_before [sink_skew $sink_table]]
-if {[llength $changes] == 0 && [llength $retaps] == 0 && $memory_buffers == 0} {
+step_message [format "%d late gates and %d memories moved nearer the root, %d memory clock buffers: skew %.3f to %.3f ns planned" \
+  [llength $retaps] $memory_retaps $memory_buffers $skew_before [sink_skew $sink_table]]
+if {[llength $changes] == 0 && [llength $retaps] == 0 && $memory_buffers == 0 && $memory_retaps == 0} {
   step_message "no change"
   exit
 }
@@ -619,6 +677,7 @@ write_stage_report 5_2_detail_route $corners [list \
   [list "Leaf buffers of partition pins resized" $pin_changes] \
   [list "Buffers behind late clock gates resized" [expr {[llength $changes] - $pin_changes}]] \
   [list "Late clock gates moved nearer the root" [llength $retaps]] \
+  [list "Memories moved nearer the root" $memory_retaps] \
   [list "Memory clock buffers added" $memory_buffers]]
 if {$violations > 0} {
   error "the sizing left $violations router violations, listed in $drc_file"

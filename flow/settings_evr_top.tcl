@@ -162,3 +162,9 @@ set memory_read_slack_margin 0.10
 # Cells tried as that delay, the one that lowers the skew most kept
 set memory_clock_balance_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_making_registers {u_axi_clock_div/*}
+
+# The top's second round of slow-net buffers after the routed repair takes nets over 0.45 ns of slew:
+# a scan input's wire to partition 1 crossed the die through a buffer and two inverters at 0.47 to
+# 0.51 ns of slew and missed sign-off's setup by 0.010 ns with the round at 0.6 ns.
+set route_slew_limits {0.8 0.45}
+
