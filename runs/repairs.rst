@@ -199,3 +199,65 @@ IR of the top / supply ECO     4.358 / 3.96 mV  4.502 / 4.101 mV
 Virus power (supply ECO)       142.63 mW        143.81 mW
 Partition power                26.85 mW         27.03 mW
 =============================  ===============  ===============
+
+Trial after release 1.6: scan outputs and skew through both levels
+------------------------------------------------------------------
+
+Commits ``3cc42ce`` and ``4b89682`` tried a new layout of both levels for the
+two misses through both levels; commit ``7af0f34`` returns the flow to release
+1.6's, so the tree builds release 1.6 and its figures above stand. The trial
+ran in a development build of those commits on 4 threads, with sign-off's
+whole runs of the partition and of the top, and the flat timing of the mode
+func at the slow corner on the flow's extraction (``make
+build/checks/flat/flow/func_slow.rpt``). The supply ECO and revision 2 were
+built but not signed off.
+
+Causes found:
+
+- The scan output: partition 0's chain ends on ``in_data[24]`` of hit buffer 0,
+  which also feeds its memory's ``A_DIN[24]``. The clock tree stage's hold
+  repair turned the slew buffer that drove both loads into
+  ``sg13g2_dlygate4sd3_1`` for the memory input's hold (library hold time
+  about 1.0 ns at the slow corner), which put 0.86 ns on the scan output. The
+  partition's scan outputs had half the period as budget, which left that
+  path 1.055 ns of slack inside the partition; the top's wire from the west
+  partition to the east scan ports takes about 1.2 ns.
+- The skew: at the tree stage the top's registers arrived between 2.30 ns
+  (median) and 2.38 ns late on estimated wires; routed and extracted they
+  moved 0.08 ns later on average and up to 0.245 ns (histogram bank 6's
+  ``older_data`` branch, 2.326 to 2.558 ns), while histogram memory 3 stayed
+  at 1.806 ns early. Memory 3's read data had 0.272 ns of setup slack, and a
+  delay buffer in front of its clock pins (0.09 to 0.26 ns) left it 0.17 to
+  -0.01 ns, memory 7's 0.04 to -0.05 ns.
+
+Changes tried:
+
+=====  ========================================================  ================================================
+Step   Change                                                    Result
+=====  ========================================================  ================================================
+T1     partition scan outputs: output delay of half the period   partition sign-off PASS (29), setup +0.161 ns,
+       plus 1.5 ns for the top's wire                            hold +0.079 ns, 26.82 mW; ``scan_out[0]`` leaves
+                                                                 at 2.96 ns inside the partition (3.80 before),
+                                                                 no delay cell on it
+T2     top, after routing: a late gate takes its clock from the  one gate moved (time order pair node 2), skew
+       input net of the buffer in front of it (kept where its    0.694 ns on the flow's extraction (0.450 ns on
+       latest register comes 0.05 ns earlier); the earliest      late arrivals alone); no memory buffer kept;
+       memory takes a delay buffer while its read data keeps     flat setup -0.004 ns at memory 7's read data
+       0.10 ns                                                   (flow); scan outputs no longer miss
+T3     T1 and T2, top's whole sign-off                           FAIL on slack alone (29 passed): -0.010 ns from
+                                                                 ``scan_in[6]`` to ``u_partition1/scan_in[2]``
+                                                                 (a buffer and two inverters at 0.47 to 0.51 ns
+                                                                 of slew), 5 endpoints
+T4     second routed slow-net round at 0.45 ns (0.6 before)      the scan input passes; sign-off slack (``--only
+                                                                 slack``) -0.004 ns at 4 read data registers of
+                                                                 histogram memory 7 (0.000 ns in the flow)
+T5     the tree stage's memory read lead 0.35 ns (0.25)          no change: the stage delayed no memory either way
+T6     a memory short of read slack takes its clock one level    memory 7: read slack -0.004 to +0.053 ns, not
+       nearer the root                                           kept, since it became the earliest sink
+=====  ========================================================  ================================================
+
+T1 mends the scan output's cause. The skew and memory 7's read data pull
+against each other on this tree: a next layout needs the tree stage to see
+the routed drift (a balance on global-route wires, or memory 7's read
+registers moved later with it), which this trial did not reach. A CI dry run
+of ``3cc42ce`` with an empty HOME passed (``make ci``, rc 0).
