@@ -196,8 +196,10 @@
     if (!saw_running) begin
       fail("MBIST_STATUS never showed the test running");
     end
-    if (status !== 3'b010) begin
-      fail($sformatf("MBIST_STATUS after the test is %b, expected done and passed", status));
+    // Running, done and failed cross through separate synchronizers, so the capture that first
+    // shows done may still show running. Judge the failed bit of that capture.
+    if (status[2:1] !== 2'b01) begin
+      fail($sformatf("MBIST_STATUS after the test is %b, expected done and bit 2 (failed) clear", status));
     end
     if (cycle < bist_start_cycle + MARCH_CYCLES) begin
       fail($sformatf("MBIST_STATUS showed done %0d cycles after the start, shorter than one March C- pass",
