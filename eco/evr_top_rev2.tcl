@@ -7,21 +7,27 @@ source [file join [file dirname [file normalize [info script]]] evr_top_rev2_log
 set ::clock_tree_built 1
 set corners {slow fast}
 
-# Read the supply ECO's final database
+# Read the supply ECO's final database and its extracted wires
 set eco_dir $results_dir
-set results_dir [env_or START_DIR build/evr_top_eco]
+set start_dir [env_or START_DIR build/evr_top_eco]
+set results_dir $start_dir
 load_stage_corners 6_final $corners
 set results_dir $eco_dir
+foreach corner $corners {
+  read_spef -corner $corner $start_dir/6_final.$corner.spef
+}
 set block [ord::get_db_block]
-step_message "read [env_or START_DIR build/evr_top_eco]/6_final.odb"
+step_message "read $start_dir/6_final.odb"
 
 # Nets on the start's setup paths within the margin of its worst slack, at each corner, which stay
 # where they are unless the ECO changes them, each with its least slack over the corner's worst. The
-# keys are the database's net names, which escape the hierarchy's separators and brackets.
+# keys are the database's net names, which escape the hierarchy's separators and brackets. The timer
+# gives one path for each group, so the worst is the least of them.
 set critical_nets [dict create]
 foreach corner $corners {
   set first [find_timing_paths -path_delay max -scene $corner -group_path_count 1]
-  set worst [get_property [lindex $first 0] slack]
+  set worst [tcl::mathfunc::min {*}[lmap path $first {get_property $path slack}]]
+  step_message [format "worst setup slack %.3f ns at the %s corner" $worst $corner]
   foreach path [find_timing_paths -path_delay max -scene $corner -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max [expr {$worst + $patch_critical_margin}]] {
     set over [expr {[get_property $path slack] - $worst}]
