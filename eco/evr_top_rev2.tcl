@@ -579,7 +579,16 @@ proc nearest_free_spare {kind place} {
 # Move loads to a new net driven by a spare buffer on the old one
 proc buffer_loads {net loads kind place new_name} {
   set buffer [nearest_free_spare $kind $place]
-  wire_spare $buffer [list A [$net getName] X $new_name] [centre $buffer]
+  drive_loads $buffer $net $net $loads $new_name
+  return $buffer
+}
+
+# Move loads of a net to a new net driven by a spare buffer, whose input takes the same signal from
+# the source net (the net itself or a buffered copy of it). A net that hands all its new loads to a
+# copy's tap and lost none of its own pins is as it was, so it is no longer counted as touched and
+# stays held while the router works.
+proc drive_loads {buffer source net loads new_name} {
+  wire_spare $buffer [list A [$source getName] X $new_name] [centre $buffer]
   set buffered_net [[ord::get_db_block] findNet $new_name]
   foreach iterm $loads {
     set load [$iterm getInst]
@@ -590,9 +599,12 @@ proc buffer_loads {net loads kind place new_name} {
     lappend ::changed_pins $iterm
     $load setDoNotTouch $kept
   }
-  touch $net
+  if {$source eq $net} {
+    touch $net
+  } elseif {![dict exists $::stripped [$net getName]]} {
+    dict unset ::touched [$net getName]
+  }
   touch $buffered_net
-  return $buffer
 }
 
 # Follow the changes in the global router from here on
@@ -641,9 +653,77 @@ foreach {net_name loads} $load_moves {
 }
 step_message "$moved loads of base nets moved to new nets"
 
+# Nets that carry a base net's signal: the net itself and those behind its buffers
+proc signal_copies {net {depth 4}} {
+  set copies [list $net]
+  set frontier [list $net]
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match spare_* [$inst getName]] \
+            || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set copy [[$inst findITerm X] getNet]
+        if {$copy ne "NULL" && [$copy getSigType] eq "SIGNAL"} {
+          lappend copies $copy
+          lappend next $copy
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $copies
+}
+
+proc manhattan_distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Tap point of a base net for its new loads: the source net (the net itself, or a buffered copy with
+# room under the fanout limit) and the free spare buffer that add the least weighted wire. The branch
+# from the source's nearest pin to the spare loads the base's own paths and weighs as a data input;
+# the spare's output to the new loads counts once. The pins are the source's own, without the new
+# loads, or the driver alone where the base net is full and hands its loads nearest the driver over.
+proc tap_point {net kind patch_loads full} {
+  set load_places [lmap iterm $patch_loads {centre [$iterm getInst]}]
+  set best ""
+  foreach source [signal_copies $net] {
+    if {$source ne $net && [llength [$source getITerms]] > $::patch_max_fanout} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$source getITerms] {
+      if {$iterm in $patch_loads || ($full && $source eq $net && ![$iterm isOutputSignal])} {
+        continue
+      }
+      lappend pins [centre [$iterm getInst]]
+    }
+    foreach inst [dict get $::free_spares $kind] {
+      set place [dict get $::spare_places $inst]
+      set branch [tcl::mathfunc::min {*}[lmap pin $pins {manhattan_distance $pin $place}]]
+      set xs [lmap point [concat [list $place] $load_places] {lindex $point 0}]
+      set ys [lmap point [concat [list $place] $load_places] {lindex $point 1}]
+      set output [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set cost [expr {$::patch_data_weight * $branch + $output}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $source $inst $branch]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no spare $kind left"
+  }
+  lassign $best cost source inst branch
+  dict set ::free_spares $kind [lsearch -all -inline -not -exact [dict get $::free_spares $kind] $inst]
+  return [list $source $inst $branch]
+}
+
 # Tap each base net whose new loads lie far from its pins, or that would exceed the fanout limit,
-# through a spare buffer beside its driver, so that the base's own paths keep their load. Critical
-# nets come first, the least slack first, so that they take the spares nearest their drivers.
+# through a spare buffer at its tap point, so that the base's own paths keep their load. Critical
+# nets come first, the least slack first, so that they take the spares nearest their pins.
 set tapped 0
 set critical_keys {}
 set other_keys {}
@@ -687,9 +767,12 @@ foreach key $tap_order {
   if {$farthest <= [to_dbu $patch_tap_reach] && $base_loads + [llength $patch_loads] <= $patch_max_fanout} {
     continue
   }
-  # A base net already at the fanout limit hands its loads nearest the driver to the buffer too
+  # A base net already at the fanout limit hands its loads nearest the driver to the buffer too,
+  # unless a buffered copy takes the tap
+  set full [expr {$base_loads + 1 > $patch_max_fanout}]
+  lassign [tap_point $net $patch_buffer_kind $patch_loads $full] source buffer branch
   set shifted {}
-  if {$base_loads + 1 > $patch_max_fanout} {
+  if {$full && $source eq $net} {
     lassign [centre [$driver getInst]] dx dy
     set by_distance [lsort -integer -index 0 [lmap iterm $base_pins {
       lassign [centre [$iterm getInst]] x y
@@ -700,10 +783,15 @@ foreach key $tap_order {
     }
     touch $net 1
   }
-  set buffer [buffer_loads $net [concat $patch_loads $shifted] $patch_buffer_kind [centre [$driver getInst]] eco_tap_$tapped]
+  drive_loads $buffer $source $net [concat $patch_loads $shifted] eco_tap_$tapped
   lappend mapping [list eco_tap_$tapped $patch_buffer_kind [$buffer getName] [centre $buffer]]
-  step_message [format "%s: %d new loads up to %.0f um beyond its pins, tapped through %s, which also takes %d of its loads" \
-    [$net getName] [llength $patch_loads] [to_um $farthest] [$buffer getName] [llength $shifted]]
+  if {$source eq $net} {
+    set tap_net "the net"
+  } else {
+    set tap_net "its copy [$source getName]"
+  }
+  step_message [format "%s: %d new loads up to %.0f um beyond its pins, tapped on %s through %s, %.0f um from its nearest pin, which also takes %d of its loads" \
+    [$net getName] [llength $patch_loads] [to_um $farthest] $tap_net [$buffer getName] [to_um $branch] [llength $shifted]]
   incr tapped
 }
 step_message "$tapped base nets tapped"
