@@ -1006,8 +1006,10 @@ proc over_changed_pin {x1 y1 x2 y2} {
 }
 set shape [odb::new_dbShape]
 set shapes [odb::new_dbWireShapeItr]
-# A clock net counts only with its Metal1 and Metal2 wires and the vias between them, which reach
-# down to the pins; its trunks on higher metal stay.
+# A clock net or a critical net counts only with its Metal1 and Metal2 wires and the vias between
+# them, which reach down to the pins; its wires on higher metal stay. A critical net freed for a
+# Metal5 run over a changed pin came back with jogs beside new neighbours, and the scan output
+# behind it lost 0.13 ns in the flow's timing.
 proc shape_level {shape} {
   if {[$shape isVia]} {
     set via [$shape getTechVia]
@@ -1021,15 +1023,17 @@ proc shape_level {shape} {
 set still_held {}
 set over_pins 0
 set over_clock_nets 0
+set over_critical_nets 0
 foreach net $held_nets {
   set wire [$net getWire]
   set box [$wire getBBox]
   set over 0
   set clock [expr {[$net getSigType] eq "CLOCK"}]
+  set critical [dict exists $critical_nets [$net getName]]
   if {[over_changed_pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
     $shapes begin $wire
     while {[$shapes next $shape]} {
-      if {$clock && [shape_level $shape] > 2} {
+      if {($clock || $critical) && [shape_level $shape] > 2} {
         continue
       }
       if {[over_changed_pin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
@@ -1043,13 +1047,15 @@ foreach net $held_nets {
     incr over_pins
     if {$clock} {
       incr over_clock_nets
+    } elseif {$critical} {
+      incr over_critical_nets
     }
   } else {
     lappend still_held $net
   }
 }
 set held_nets $still_held
-step_message "$over_pins held nets pass over a changed pin and may move, $over_clock_nets of them clock nets"
+step_message "$over_pins held nets pass over a changed pin and may move, $over_clock_nets of them clock nets and $over_critical_nets critical"
 step_message "[llength $held_nets] other nets held as they are"
 global_route -end_incremental
 # Cure antenna violations with metal bridges alone, since a diode would be a new cell
