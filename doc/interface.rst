@@ -567,8 +567,10 @@ reset closes changes only at an edge of its own clock.
      - Every core register: hit buffers, cluster stores, time order, event
        output, configuration and counters, the BIST controller. The histogram
        is cleared after release. An AXI transaction in progress gets its
-       response, and a write in progress may or may not take effect. A BIST
-       start still crossing from the TAP is dropped.
+       response, and a write in progress may or may not take effect. A read
+       in progress returns a value of its own address, either from before
+       the assertion or from after the reset (a register's reset value, or
+       0 for a bin). A BIST start still crossing from the TAP is dropped.
      - ``hitC_ready`` and ``event_valid`` are low in reset. A hit can be
        accepted from the fourth ``core_clk`` edge after release, because the
        partition registers its stop and enable inputs. AXI address

@@ -919,9 +919,11 @@ still samples stable values.
 **The slave's first edge.** After the core reset the AXI slave's registers
 reset only on the first edge of ``axi_clk``, so before it the toggle is
 unknown. Its live flag therefore resets at once, and the register file takes
-the toggle, in its gates and in a new request, only while the slave is live.
-A request that the AXI reset meets is not taken, which the interface allows for
-a transaction in progress.
+the toggle, in its request gate and in a new request, only while the slave is
+live. A request that the AXI reset meets is not taken, which the interface
+allows for a transaction in progress. The gate of ``response_data`` also
+opens for a read that either reset answers, so before that edge an unknown
+toggle can load unknown read data, which no response carries.
 
 **Resets across the domains.** The core and AXI clocks are timed together, but
 a reset asserted in one domain changes its registers between the other's
@@ -931,7 +933,9 @@ core reset (``u_core_live_sync``) and the register file the slave's live flag
 (``u_live_sync``). The core registers that the slave reads directly change only
 at edges. ``stop`` clears synchronously, ``response_toggle`` follows the
 request toggle at each edge while the core is in reset, and ``response_data``
-has no reset. The request registers reset synchronously. ``event_valid`` and ``event_data`` also clear
+has no reset. A read that the core reset answers loads ``response_data`` with
+the value of its own register, which in reset is the reset value and for a bin
+0. The request registers reset synchronously. ``event_valid`` and ``event_data`` also clear
 synchronously, because the link block is not reset with the core.
 ``make reset-crossings`` lists every asynchronously reset register that reaches
 logic or a port of another domain, and fails on any.

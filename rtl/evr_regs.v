@@ -62,6 +62,8 @@ module evr_regs (
     wire        slave_live;
 
     wire serving = read_waiting | read_valid | read_data_waiting;
+    wire follow_slave = ~core_active | ~slave_live;
+    wire reset_read = follow_slave & (request_toggle ^ response_toggle) & ~request_write;
     wire request_pending = request_toggle ^ request_seen;
     wire request_open = request_pending & slave_live;
     wire request_new = core_active & request_open & ~serving;
@@ -97,7 +99,7 @@ module evr_regs (
             request_seen <= 1'b0;
         end else begin
             core_active <= 1'b1;
-            if (!core_active | !slave_live) begin
+            if (follow_slave) begin
                 request_seen <= request_toggle;
             end else if (request_new) begin
                 request_seen <= request_toggle;
@@ -109,7 +111,7 @@ module evr_regs (
     // at clock edges. A core reset answers a waiting request at the next edge
     // instead of clearing the toggle.
     always @(posedge clk) begin
-        if (!core_active | !slave_live) begin
+        if (follow_slave) begin
             response_toggle <= request_toggle;
         end else if (request_new) begin
             if (request_write | ~histogram_space) begin
@@ -154,7 +156,9 @@ module evr_regs (
 
     // The slave's registers reset on its first clock edge, so before it the toggle is
     // unknown. slave_live is low until the slave has left reset, and no request is new
-    // while it is low, so both gates stay shut then.
+    // while it is low, so the request gate stays shut then. The response gate may open
+    // on the unknown toggle in a core reset, which loads only read data that the slave
+    // does not take.
     evr_clock_gate u_request_gate (
         .clk(clk),
         .enable(request_open),
@@ -164,15 +168,16 @@ module evr_regs (
 
     evr_clock_gate u_response_gate (
         .clk(clk),
-        .enable(request_open | read_data_waiting),
+        .enable(request_open | read_data_waiting | reset_read),
         .test_enable(scan_en),
         .gated_clk(response_clk)
     );
 
-    // The slave loads the read data without a synchronizer, so a core reset
-    // leaves them as they are.
+    // The slave loads the read data without a synchronizer, so they have no
+    // reset. A read answered in reset takes its register's reset value, and a
+    // bin read takes 0, which the clear after release gives every bin.
     always @(posedge response_clk) begin
-        if (request_new & ~request_write) begin
+        if ((request_new & ~request_write) | reset_read) begin
             response_data <= register_value;
         end else if (read_data_waiting & read_data_valid) begin
             response_data <= read_data;
