@@ -122,6 +122,16 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offers"]
 
+# Reads that a core reset answers, each of which must return its own address's data, a run of the
+# top-level testbench beyond the twelve that the design file may list
+[[extra_bench]]
+top = "evr_tb"
+files = ["tb/evr_tb.sv"]
+inc = ["tb", "rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_read"]
+
 # Virus power at the figure that release 1.6 reached on the repaired RTL's new layout (143.808 mW, against
 # release 1.5's 142.632 mW), so that no layout is signed off above it
 [[goal]]

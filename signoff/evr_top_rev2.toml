@@ -228,6 +228,16 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offers"]
 
+# Reads that a core reset answers, each of which must return its own address's data, on revision
+# 2's bench
+[[extra_bench]]
+top = "evr_tb"
+files = ["build/evr_top_rev2/src/tb/evr_tb.sv"]
+inc = ["build/evr_top_rev2/src/tb", "build/evr_top_rev2/src/rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_read"]
+
 # Virus power at the figure that release 1.6's revision 2 reached on the repaired RTL's new layout
 # (143.866 mW, against release 1.5's 142.686 mW), so that no layout is signed off above it
 [[goal]]
