@@ -85,7 +85,7 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
  
      reg  [7:0]  cfg_enable;
      reg         core_active;
-@@ -179,6 +181,20 @@
+@@ -184,6 +186,20 @@
          end
      end
  
@@ -93,10 +93,10 @@ diff -ruN a/rtl/evr_regs.v b/rtl/evr_regs.v
 +    // joined to it at the AXI slave, so that the read data path stays as it was.
 +    wire status_read = register_space & (request_address[7:2] == 6'd9);
 +
-+    // Like the read data, they are loaded by the slave without a synchronizer
-+    // and so keep their value through a core reset.
++    // Like the read data, they are loaded by the slave without a synchronizer,
++    // and a read answered in reset takes the flags' reset value.
 +    always @(posedge clk) begin
-+        if (request_new & ~request_write) begin
++        if ((request_new & ~request_write) | reset_read) begin
 +            response_groups <= status_read ? bist_group_failed : 5'd0;
 +        end else if (read_data_waiting & read_data_valid) begin
 +            response_groups <= 5'd0;
@@ -237,7 +237,7 @@ diff -ruN a/rtl/evr_top.v b/rtl/evr_top.v
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -287,12 +287,22 @@
+@@ -290,12 +290,22 @@
            their hit buffers holds a word that is not a test background.
            Memory BIST started at rest, with no event left anywhere, must run,
            pass and open the ports again.
@@ -262,7 +262,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``bist_march`` (project only)
       - 1. Memory BIST started from the TAP at rest three times: with bit 5 of
            the read data of partition 1's hit buffer 0 held at 0, without a
-@@ -808,9 +818,11 @@
+@@ -836,9 +846,11 @@
     * - ``bist-final``
       - ``tb/bist_final_tb.sv``
       - top
@@ -277,7 +277,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Run them from the project root after ``make final``:
  
-@@ -898,6 +910,17 @@
+@@ -926,6 +938,17 @@
  running, done and failed reach the TAP through separate synchronizers, so
  bit 0 may still read 1 in it. The last run took 10,938 cycles to that poll.
  
