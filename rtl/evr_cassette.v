@@ -1036,6 +1036,12 @@ module evr_cassette (
             time_now       = engine_time;
             time_now_valid = 1'b1;
         end
+
+        // Show no time in the cycle of a fresh start. last_time still holds the time from before the
+        // disable, which can lie more than 2^31 ticks back or after the joining time.
+        if (fresh) begin
+            time_now_valid = 1'b0;
+        end
     end
 
     reg [31:0] time_out;
