@@ -245,6 +245,10 @@ class CassetteModel:
         self.pending_join = None
 
     def enable(self, join_time=None, join_limit=None):
+        # An enable takes effect with an empty store, so no cluster from before it holds an entry,
+        # even where the front-end's times restart lower.
+        for cluster in self.closed:
+            cluster.gone = True
         self.enabled = True
         self.join_time = join_time
         self.join_limit = join_limit
@@ -722,8 +726,8 @@ class EvrModel:
         model = self.cassettes[cassette]
         if self.epoch_base is None:
             self.epoch_base = word & MASK32
-        # A cassette whose enable still waits is disabled, so it counts the word in HITS and discards it.
-        if model.enable_pending:
+        # A disabled cassette, also one whose enable still waits, counts the word in HITS and discards it.
+        if model.enable_pending or not model.enabled:
             model.words += 1
             return
         model.process(word)
