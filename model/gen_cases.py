@@ -2174,6 +2174,124 @@ def build_join_order():
     return checked(case)
 
 
+# Cassettes that rejoin after their front-end's time has moved on by over 2^31 ticks, and ones whose
+# front-end restarts its times lower. Both parities of a pair node take each part.
+REJOIN_JUMPS = (1, 2, 5, 6)
+REJOIN_RESTARTS = (3, 4)
+# cycles by which the sibling's closing marker comes before the address handshake of the enable's write
+REJOIN_LEADS = range(11, -2, -1)
+# From this lead on, this RTL has taken the sibling's record into the time order when the enable takes effect.
+REJOIN_HELD = 8
+REJOIN_STEP = 700
+REJOIN_ROUND = 520
+REJOIN_START = 154
+REJOIN_WRITE = 200
+# An ENABLE write keeps the script for 8 cycles. Every wait is even, so each write starts at the same
+# phase of axi_clk and the script keeps its cycles against the streams.
+REJOIN_WRITE_CYCLES = 8
+
+
+class Timeline:
+    """Cycles of the script and of each stream, counted from one release."""
+
+    def __init__(self, case):
+        self.case = case
+        # A write's address handshake comes in the cycle in which a stream word would be taken, one
+        # cycle after the script's cycle with the same count.
+        self.script = -1
+        self.streams = [-1] * CASSETTES
+
+    def wait_until(self, cycle):
+        assert cycle >= self.script and (cycle - self.script) % 2 == 0
+        if cycle > self.script:
+            self.case.wait_cycles(cycle - self.script)
+        self.script = cycle
+
+    def enable(self, mask):
+        self.case.enable(mask)
+        self.script += REJOIN_WRITE_CYCLES
+
+    def send(self, cassette, cycle, hit):
+        assert cycle > self.streams[cassette]
+        self.case.send(cassette, hit, cycle - self.streams[cassette] - 1)
+        self.streams[cassette] = cycle
+
+
+def build_rejoin():
+    config = Config(window=8, longest=32, angle_div=8, tof_div=4)
+    case = Case("rejoin", config)
+    preamble(case, config)
+    # Pace the streams by idle cycles alone, and run every round on one release, so that each word
+    # and each write comes at a fixed cycle.
+    case.rate(0)
+    case.skew(MASK32 >> 1)
+    case.barrier(range(CASSETTES), 1)
+    case.go(1)
+    timeline = Timeline(case)
+    time = 0x0100_0000
+    for cassette in range(CASSETTES):
+        timeline.send(cassette, 10, marker(time))
+
+    # Take every cassette at one lead in turn.
+    begin = 99
+    for cassettes, jump in ((REJOIN_JUMPS, True), (REJOIN_RESTARTS, False)):
+        for lead in REJOIN_LEADS:
+            for rejoining in cassettes:
+                time = rejoin_round(case, timeline, begin, rejoining, lead, time, jump)
+                begin += REJOIN_ROUND
+    case.op(SCRIPT_WAIT_EVENTS, 0, 0, case.expected_count())
+    case.wait_cycles(100)
+    case.check_counters()
+    case.check_histogram(samples=16)
+    return checked(case)
+
+
+def rejoin_round(case, timeline, begin, rejoining, lead, time, jump):
+    """Disable every cassette, enable all but one, and enable that one as its sibling's record reaches the time order."""
+    sibling = rejoining ^ 1
+    others = [cassette for cassette in range(CASSETTES) if cassette != rejoining]
+    if jump:
+        middle = time + QUARTER_TURN + REJOIN_STEP
+        base = middle + QUARTER_TURN + REJOIN_STEP
+    else:
+        base = time - 3000
+        middle = base
+    start = begin + REJOIN_START
+
+    # move every front-end on while its cassette is disabled
+    timeline.wait_until(begin)
+    case.op(SCRIPT_ORDER_RESTART)
+    case.model.epoch_base = base & MASK32
+    timeline.enable(0)
+    for cassette in range(CASSETTES):
+        case.model.disable(cassette)
+        timeline.send(cassette, begin + 40, marker(middle))
+
+    # Enable all but one. None is active, so each takes its first word's time.
+    timeline.wait_until(begin + 60)
+    timeline.enable(0xFF & ~(1 << rejoining))
+    for cassette in others:
+        case.model.enable(cassette)
+        timeline.send(cassette, start + 1, pulse(base + 15))
+        timeline.send(cassette, start + 2, marker(base + 20))
+    timeline.send(sibling, start + 20, wire(base + 100, 10))
+    timeline.send(sibling, start + REJOIN_WRITE - lead, marker(base + 120))
+
+    # Enable the last one. Its three words before the sibling's record are late where the time order
+    # already holds that record, and otherwise its event must leave first.
+    timeline.wait_until(start + REJOIN_WRITE)
+    timeline.enable(0xFF)
+    case.model.enable(rejoining, join_time=base + (100 if lead >= REJOIN_HELD else 20))
+    timeline.send(rejoining, start + 270, pulse(base + 40))
+    timeline.send(rejoining, start + 280, wire(base + 50, 10))
+    timeline.send(rejoining, start + 290, marker(base + 70))
+    for cassette in range(CASSETTES):
+        timeline.send(cassette, start + 320, marker(base + 300))
+        timeline.send(cassette, start + 321, marker(base + 1000))
+    case.collect()
+    return base + 1000
+
+
 BUILDERS = {
     "smoke": build_smoke,
     "bursts": build_bursts,
@@ -2188,6 +2306,7 @@ BUILDERS = {
     "bist": build_bist,
     "resets": build_resets,
     "join_order": build_join_order,
+    "rejoin": build_rejoin,
 }
 
 

@@ -225,6 +225,16 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offers"]
 
+# A cassette enabled again as its pair sibling's record reaches the time order, after its front-end
+# moved on by over 2^31 ticks or restarted lower, another run beyond the twelve of the design file
+[[extra_bench]]
+top = "evr_tb"
+files = ["tb/evr_tb.sv"]
+inc = ["tb", "rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=rejoin"]
+
 # Virus power at the figure that release 1.6 reached on the repaired RTL's new layout (143.808 mW, against
 # release 1.5's 142.632 mW), so that no layout is signed off above it
 [[goal]]

@@ -228,6 +228,16 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offers"]
 
+# A cassette enabled again as its pair sibling's record reaches the time order, after its front-end
+# moved on by over 2^31 ticks or restarted lower, another run beyond the twelve of the design file
+[[extra_bench]]
+top = "evr_tb"
+files = ["build/evr_top_rev2/src/tb/evr_tb.sv"]
+inc = ["build/evr_top_rev2/src/tb", "build/evr_top_rev2/src/rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=rejoin"]
+
 # Virus power at the figure that release 1.6's revision 2 reached on the repaired RTL's new layout
 # (143.866 mW, against release 1.5's 142.686 mW), so that no layout is signed off above it
 [[goal]]
