@@ -7,9 +7,8 @@ D1 to D13 were found in the first plan, and D14 to D22 when its architecture
 changed. D27 to D33 were found in the clock-gating plan of release 1.5 (section
 Clock gating of the plan) before its RTL was written, D34 by the locked
 testbench on its first RTL, and D35 by a simulation of its routed netlists.
-D36 and D37 were found by a separate reviewer in release 1.6's changes to the
-reset crossings, the joining time and the partition grid, after their layout.
-A run marked open has not landed yet.
+D36 and D37 were found in release 1.6's changes to the reset crossings, the
+joining time and the partition grid, after their layout.
 
 .. list-table::
    :header-rows: 1
@@ -447,13 +446,18 @@ A run marked open has not landed yet.
        record R with J < R <= T can pass the pair node in that cycle, and a
        new word of the cassette at t with J <= t < R then leaves after R. A
        simulation of the cassette alone showed the horizon at 1100 for one
-       cycle with a joining time of 1040.
-     - Serious where a front-end restarts its times
-     - Open. The interface requires a cassette's word times not to go back
-       across a disable, which keeps the case out. The mend in the RTL is to
-       take the first valid horizon after an enable from the joining time
-       (``horizon_valid`` without the cycle of ``fresh``), for the next layout.
-     - None yet; a case of the top-level bench is to come with the mend
+       cycle with a joining time of 1040. The case needs no restart, since a
+       front-end that moves on by more than 2^31 ticks (16.3 s) while its
+       cassette is disabled leaves T so far back that the sign rule puts it
+       after R. In the top-level bench the sibling's event left first when
+       its closing marker was taken 4 to 7 cycles before the address
+       handshake of the enable's write.
+     - Serious
+     - In the cycle of ``fresh`` the cassette shows no time, so neither the
+       horizon nor the time for its neighbours is valid, and its first valid
+       horizon after an enable is the joining time. The interface no longer
+       requires word times not to go back across a disable.
+     - ``rejoin``, with the old time more than 2^31 ticks back and after R
    * - D37
      - While ``rst_n`` is asserted, a read whose address handshake came in the
        same cycle as a write's is held behind the write, and the held read

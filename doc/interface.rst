@@ -130,7 +130,9 @@ Hit word
      - Ignored
 
 The words of one cassette arrive in time order (each ``time`` is not before
-the previous one), also across a disable of the cassette. A time marker or a
+the previous one) while the cassette is enabled. While it is disabled, its
+front-end may restart its times at any value, lower ones too, and the cassette
+joins anew when it is enabled again (section Time order). A time marker or a
 pulse word carries only its time, and its other fields are ignored. A pulse
 word carries the source pulse time T0 in ``time``. While a cassette has no hits, its front-end must send a time marker
 at least every 1024 ``core_clk`` cycles, each no more than 1024 ticks after the
