@@ -262,7 +262,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``bist_march`` (project only)
       - 1. Memory BIST started from the TAP at rest three times: with bit 5 of
            the read data of partition 1's hit buffer 0 held at 0, without a
-@@ -876,9 +886,11 @@
+@@ -904,9 +914,11 @@
     * - ``bist-final``
       - ``tb/bist_final_tb.sv``
       - top
@@ -277,7 +277,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Run them from the project root after ``make final``:
  
-@@ -966,6 +978,17 @@
+@@ -994,6 +1006,17 @@
  running, done and failed reach the TAP through separate synchronizers, so
  bit 0 may still read 1 in it. The last run took 10,938 cycles to that poll.
  

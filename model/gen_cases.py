@@ -66,8 +66,6 @@ CALL_ALL_RESETS = 10
 CALL_RESET_VALUES = 11
 CALL_WAIT_PORTS_STOPPED = 12
 CALL_HIST_CLEAR_NOW = 13
-CALL_READ_IN_RESET = 14
-CALL_RESET_ANSWERS = 15
 
 # scoreboard modes
 SCORE_EXACT = 0
@@ -229,8 +227,8 @@ class Case:
     def score(self, mode, count=0):
         self.op(SCRIPT_SCORE, mode, 0, count)
 
-    def call(self, task, argument=0, options=0):
-        self.op(SCRIPT_CALL, task, options, argument)
+    def call(self, task, argument=0):
+        self.op(SCRIPT_CALL, task, 0, argument)
 
     def configure(self, config, check=True):
         self.config = config
@@ -2176,56 +2174,6 @@ def build_join_order():
     return checked(case)
 
 
-STATUS_ALL_JOINED = 0x00FF_FF00
-
-# Reads across a core reset: the address, the register read just before it, the core cycles from the
-# assertion of rst_n to ARVALID, the assertion in the high half of axi_clk, and a histogram clear
-# started first. The first is an ID read whose address the slave takes at the second axi_clk edge
-# after the assertion, with the data of STATUS left in the slave.
-RESET_READS = (
-    [(ADDRESS_ID, ADDRESS_STATUS, 1, False, False)]
-    + [(ADDRESS_ID, ADDRESS_STATUS, lead, high, False)
-       for high in (False, True) for lead in range(-3, 5) if (lead, high) != (1, False)]
-    + [(ADDRESS_ENABLE, ADDRESS_STATUS, lead, high, False) for lead, high in ((2, False), (0, True), (3, True))]
-    + [(ADDRESS_BIN + 8, ADDRESS_STATUS, lead, high, True) for lead, high in ((-20, False), (-13, True), (-4, False))]
-    + [(ADDRESS_BIN + 8, ADDRESS_STATUS, lead, high, False) for lead, high in ((-1, False), (-2, True), (0, True))]
-)
-
-
-def build_reset_read():
-    config = Config(window=8, longest=32, angle_div=8, tof_div=40)
-    case = Case("reset_read", config)
-    preamble(case, config)
-    barrier = 1
-    for index, (address, stale, lead, high, clear) in enumerate(RESET_READS):
-        if index:
-            case.model.reset()
-            case.op(SCRIPT_WAIT_HIST_CLEAR)
-            case.enable(0xFF)
-        for cassette in range(CASSETTES):
-            case.model.enable(cassette)
-
-        # bring every cassette into the time order, so that STATUS reads 0x00FF_FF00
-        for cassette in range(CASSETTES):
-            case.barrier([cassette], barrier)
-            case.send(cassette, marker(0x0200_0000 + 1000 * index))
-        case.go(barrier)
-        case.wait_arrive(range(CASSETTES), barrier + 1)
-        case.op(SCRIPT_POLL, ADDRESS_STATUS, MASK32, STATUS_ALL_JOINED)
-
-        options = (lead & 0xFF) | (0x100 if high else 0) | (0x200 if clear else 0)
-        case.call(CALL_READ_IN_RESET, address | stale << 16, options)
-        barrier += 1
-    for cassette in range(CASSETTES):
-        case.barrier([cassette], barrier)
-
-    # Every address taken from the last core_clk edge before the assertion to the second axi_clk edge
-    # after it is answered by the reset, and so is every bin read that waits for the clear.
-    case.call(CALL_RESET_ANSWERS, 19)
-    case.collect()
-    return checked(case)
-
-
 # Cassettes that rejoin after their front-end's time has moved on by over 2^31 ticks, and ones whose
 # front-end restarts its times lower. Both parities of a pair node take each part.
 REJOIN_JUMPS = (1, 2, 5, 6)
@@ -2358,7 +2306,6 @@ BUILDERS = {
     "bist": build_bist,
     "resets": build_resets,
     "join_order": build_join_order,
-    "reset_read": build_reset_read,
     "rejoin": build_rejoin,
 }
 

@@ -122,15 +122,13 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offers"]
 
-# Reads that a core reset answers, each of which must return its own address's data, a run of the
-# top-level testbench beyond the twelve that the design file may list
+# Reads that a core reset answers, each of which must return a value of its own address
 [[extra_bench]]
-top = "evr_tb"
-files = ["tb/evr_tb.sv"]
+top = "evr_reset_read_tb"
+files = ["tb/reset_read_tb.sv"]
 inc = ["tb", "rtl"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reset_read"]
 
 # A cassette enabled again as its pair sibling's record reaches the time order, after its front-end
 # moved on by over 2^31 ticks or restarted lower, another run beyond the twelve of the design file

@@ -228,15 +228,14 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offers"]
 
-# Reads that a core reset answers, each of which must return its own address's data, on revision
-# 2's bench
+# Reads that a core reset answers, each of which must return a value of its own address, on
+# revision 2's copy of the second bench
 [[extra_bench]]
-top = "evr_tb"
-files = ["build/evr_top_rev2/src/tb/evr_tb.sv"]
+top = "evr_reset_read_tb"
+files = ["build/evr_top_rev2/src/tb/reset_read_tb.sv"]
 inc = ["build/evr_top_rev2/src/tb", "build/evr_top_rev2/src/rtl"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reset_read"]
 
 # A cassette enabled again as its pair sibling's record reaches the time order, after its front-end
 # moved on by over 2^31 ticks or restarted lower, another run beyond the twelve of the design file

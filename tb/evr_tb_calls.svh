@@ -13,8 +13,6 @@
   localparam int CALL_RESET_VALUES = 11;
   localparam int CALL_WAIT_PORTS_STOPPED = 12;
   localparam int CALL_HIST_CLEAR_NOW = 13;
-  localparam int CALL_READ_IN_RESET = 14;
-  localparam int CALL_RESET_ANSWERS = 15;
 
   longint unsigned ports_stopped_cycle;
   bit probes_active;
@@ -61,7 +59,7 @@
   endtask
 
 
-  task automatic run_call(input int task_id, input logic [31:0] argument, input logic [31:0] options);
+  task automatic run_call(input int task_id, input logic [31:0] argument);
     case (task_id)
       CALL_JTAG_BASIC: jtag_basic();
       CALL_BIST_START: bist_start();
@@ -76,8 +74,6 @@
       CALL_RESET_VALUES: check_reset_values();
       CALL_WAIT_PORTS_STOPPED: wait_ports_stopped();
       CALL_HIST_CLEAR_NOW: hist_clear_now();
-      CALL_READ_IN_RESET: read_in_core_reset(argument, options);
-      CALL_RESET_ANSWERS: check_reset_answers(argument);
       default: fail($sformatf("unknown bench step %0d", task_id));
     endcase
   endtask
@@ -671,160 +667,4 @@
       fail("HIST_CLEAR bit 0 read 0 right after the clear started");
     end
     wait_hist_clear();
-  endtask
-
-  // read a register or bin across a core reset
-
-  localparam int READ_RESET_CYCLES = 6;
-  localparam int READ_RESET_STEP = 40;
-
-  int reset_answers = 0;
-
-  // The argument holds the address in bits 15:0 and, in bits 23:16, a register whose data the
-  // slave holds beforehand. Bits 7:0 of the options give the core cycles from the assertion of
-  // rst_n to ARVALID (negative before it), bit 8 asserts rst_n in the high half of axi_clk, and
-  // bit 9 starts a histogram clear first, so that a bin read waits for it.
-  task automatic read_in_core_reset(input logic [31:0] argument, input logic [31:0] options);
-    logic [15:0] address;
-    logic [15:0] stale_address;
-    logic [31:0] value_before;
-    logic [31:0] stale;
-    logic [31:0] data;
-    logic [31:0] value_after;
-    logic [1:0] response;
-    int lead;
-    int assert_step;
-    bit bin_read;
-    bit by_reset;
-    bit got_data;
-    string half;
-    string answer;
-    longint unsigned assert_cycle;
-    longint unsigned ar_cycle;
-    longint unsigned r_cycle;
-    address = argument[15:0];
-    stale_address = {8'd0, argument[23:16]};
-    lead = int'($signed(options[7:0]));
-    assert_step = READ_RESET_STEP + int'(options[8]);
-    bin_read = address >= ADDRESS_BIN;
-
-    // read the value before the reset, then leave the data of another register in the slave
-    value_before = '0;
-    if (!bin_read) begin
-      axi_read(address, value_before);
-    end
-    axi_read(stale_address, stale);
-    if (options[9]) begin
-      axi_write(ADDRESS_HIST_CLEAR, 32'h1, 4'hF);
-    end
-    half = options[8] ? "high" : "low";
-    progress($sformatf("read of %h with ARVALID %0d cycles after rst_n falls in the %s half of axi_clk, %h read before",
-                       address, lead, half, stale_address));
-
-    // Count steps from a falling edge of core_clk in the low half of axi_clk, so that the
-    // assertion and ARVALID keep their phase to axi_clk.
-    axi_lock();
-    @(negedge axi_clk);
-    @(negedge core_clk);
-    got_data = 1'b0;
-    assert_cycle = 0;
-    ar_cycle = 0;
-    r_cycle = 0;
-    data = '0;
-    response = '0;
-    fork
-      begin
-        for (int step_number = 0; step_number < assert_step + READ_RESET_CYCLES; step_number++) begin
-          if (step_number == assert_step) begin
-            rst_n = 1'b0;
-            reset_request = '1;
-            note_core_reset();
-            assert_cycle = cycle;
-          end
-          @(negedge core_clk);
-        end
-        rst_n = 1'b1;
-        reset_release_cycle = cycle;
-      end
-      begin
-        longint unsigned limit;
-        repeat (assert_step + lead) @(negedge core_clk);
-        s_axi_araddr = address;
-        s_axi_arvalid = 1'b1;
-        limit = cycle + 20000;
-        while (s_axi_arvalid) begin
-          @(posedge axi_clk);
-          if (s_axi_arready === 1'b1) begin
-            ar_cycle = cycle;
-            if (bin_read) begin
-              hist_read_ar_cycle = cycle;
-              hist_read_in_flight = 1'b1;
-            end
-            @(negedge axi_clk);
-            s_axi_arvalid = 1'b0;
-          end else if (cycle > limit) begin
-            fail($sformatf("read of %h across a core reset: no address handshake", address));
-            s_axi_arvalid = 1'b0;
-          end
-        end
-        while (ar_cycle != 0 && !got_data && cycle <= limit) begin
-          @(posedge axi_clk);
-          if (s_axi_rvalid === 1'b1) begin
-            got_data = 1'b1;
-            r_cycle = cycle;
-            data = s_axi_rdata;
-            response = s_axi_rresp;
-            @(negedge axi_clk);
-          end
-        end
-      end
-    join
-    axi_unlock();
-    if (bin_read) begin
-      hist_read_in_flight = 1'b0;
-    end
-
-    // An address taken at the edge before the assertion reaches the core in reset, and so
-    // does every later one before the release. A bin read waiting for a clear is answered by it too.
-    by_reset = (ar_cycle >= assert_cycle && ar_cycle < reset_release_cycle) ||
-               (options[9] && ar_cycle < assert_cycle && r_cycle > assert_cycle);
-    if (by_reset) begin
-      reset_answers++;
-    end
-    answer = by_reset ? ", answered by the reset" : "";
-    progress($sformatf("read of %h: address taken %0d and data %0d cycles after rst_n fell%s: %h",
-                       address, longint'(ar_cycle - assert_cycle), longint'(r_cycle - assert_cycle), answer, data));
-
-    // check the data against the values before and after
-    if (!got_data) begin
-      fail($sformatf("read of %h across a core reset: no data", address));
-      return;
-    end
-    if (response !== 2'b00) begin
-      fail($sformatf("read of %h across a core reset: response %b", address, response));
-    end
-    if (bin_read) begin
-      shadow_check((address - ADDRESS_BIN) >> 2, data, ar_cycle, r_cycle);
-      if (stale == 32'd0) begin
-        fail($sformatf("register %h reads 0 like the bin, so a stale answer would pass", stale_address));
-      end
-    end else begin
-      axi_read(address, value_after);
-      if (data !== value_before && data !== value_after) begin
-        fail($sformatf("read of %h across a core reset returned %h, neither %h before nor %h after",
-                       address, data, value_before, value_after));
-      end
-      if (stale === value_before || stale === value_after) begin
-        fail($sformatf("register %h reads %h like %h, so a stale answer would pass", stale_address, stale, address));
-      end
-    end
-  endtask
-
-  // require a number of reads answered by the core reset since the last check
-  task automatic check_reset_answers(input int least);
-    progress($sformatf("%0d reads answered by the core reset", reset_answers));
-    if (reset_answers < least) begin
-      fail($sformatf("only %0d reads were answered by the core reset, at least %0d expected", reset_answers, least));
-    end
-    reset_answers = 0;
   endtask

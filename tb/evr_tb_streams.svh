@@ -211,7 +211,7 @@
             end
           end
         end
-        SCRIPT_CALL: run_call(argument, value, mask);
+        SCRIPT_CALL: run_call(argument, value);
         SCRIPT_WAIT_RANDOM: repeat ($urandom_range(argument, 1)) @(posedge core_clk);
         // Start the order check again after a gap of more than 2^31 ticks, which the sign rule cannot compare across.
         SCRIPT_ORDER_RESTART: begin
