@@ -94,8 +94,16 @@ set_output_delay {*}$core_reference -min 0.0 $hit_outputs
 
 # Configuration, records, horizons, counters, BIST and scan
 set other_inputs [get_ports {rst_n partition_id[*] phase cfg_* join_* stop bist_run ev*_ready scan_in[*]}]
-set other_outputs [get_ports {idle[*] bist_done bist_fail ev*_valid ev*_data[*] horizon* count*[*] scan_out[*]}]
+set other_outputs [get_ports {idle[*] bist_done bist_fail ev*_valid ev*_data[*] horizon* count*[*]}]
 set_input_delay {*}$core_reference -max $other_delay $other_inputs
 set_input_delay {*}$core_reference -min 0.0 $other_inputs
 set_output_delay {*}$core_reference -max $other_delay $other_outputs
 set_output_delay {*}$core_reference -min 0.0 $other_outputs
+
+# Scan outputs cross the top to its scan ports on the east edge, which keep half the period of
+# their own: from the west partition that wire and its repeaters take 1.2 ns, so the partition
+# leaves 1.5 ns of the period to the top. Without it, a chain whose last register also feeds a
+# memory input shared that input's hold delay cell with the scan output.
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -max [expr {$other_delay + 1.5}] $scan_outputs
+set_output_delay {*}$core_reference -min 0.0 $scan_outputs
