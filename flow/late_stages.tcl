@@ -249,3 +249,38 @@ proc drc_count {file} {
   close $stream
   return $count
 }
+
+# Registers that capture a memory's read data
+proc read_registers {inst} {
+  set registers {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  # Follow the read data through buffers and inverters to the registers, a few cells deep
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[is_register $master]} {
+          lappend registers [$cell getName]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $registers]
+}

@@ -40,8 +40,35 @@ if {[llength $slow_nets] == 0} {
 # Put a buffer at each slow net's driver, then place and route the changed nets
 global_route -start_incremental
 set index 0
+set block [ord::get_db_block]
 foreach net $slow_nets {
-  insert_buffer -net $net -buffer_cell $route_slew_buffer -buffer_name route_slew_${round}_$index -net_name route_slew_${round}_$index
+  set driver_pin ""
+  foreach iterm [[sta::sta_to_db_net [get_nets $net]] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_pin $iterm
+    }
+  }
+  if {$driver_pin eq ""} {
+    error "the slow net $net has no driving cell"
+  }
+  set name route_slew_${round}_$index
+  insert_buffer -net $net -buffer_cell $route_slew_buffer -buffer_name $name -net_name $name
+
+  # Move the buffer beside the driver. Where it was placed among the loads, the driver kept its long
+  # wire: in one build a nor4_1 then drove 0.067 pF at 1.8 ns of slew and setup fell by 0.5 ns.
+  set buffer ""
+  foreach iterm [[$driver_pin getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $route_slew_buffer && [string match $name* [$inst getName]]} {
+      set buffer $inst
+    }
+  }
+  if {$buffer eq ""} {
+    error "no new buffer follows the driver of $net"
+  }
+  lassign [[$driver_pin getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   incr index
 }
 connect_supplies

@@ -150,4 +150,28 @@ set spare_flop_registers {
 
 set clock_skew_limit 0.7
 set clock_skew_margin 0.03
+# A late gate whose registers stay late after the sizing takes its clock from the input of the buffer
+# in front of it, up to this many levels, where that net has room within the fanout limit
+set clock_retap_levels 2
+# and keeps a move only where the branch's latest register comes this much earlier (ns, slow), since
+# the new wire has no extraction until it is routed
+set clock_retap_gain 0.05
+# Memories that lead the latest sink by more than the skew limit less this margin take delay buffers
+# in front of their clock pins after routing, while the setup slack of their read data keeps the
+# second figure (ns, slow). The margin is twice the gates' own, because no later stage sizes a
+# memory's buffer again: at 0.03 ns the stage added none and the skew ended at 0.675 ns flat.
+set memory_skew_margin 0.06
+set memory_read_slack_margin 0.10
+# Cells tried as that delay, the one that lowers the skew most kept
+set memory_clock_balance_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Rounds of sizing the buffers above the latest register after routing, each buffer tried only where
+# it drives no more than this many sinks, which bounds the timer's work
+set clock_trunk_rounds 12
+set clock_trunk_sinks 1500
 set clock_making_registers {u_axi_clock_div/*}
+
+# The top's second round of slow-net buffers after the routed repair takes nets over 0.45 ns of slew:
+# a scan input's wire to partition 1 crossed the die through a buffer and two inverters at 0.47 to
+# 0.51 ns of slew and missed sign-off's setup by 0.010 ns with the round at 0.6 ns.
+set route_slew_limits {0.8 0.45}
+
