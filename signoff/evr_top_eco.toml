@@ -100,85 +100,85 @@ reason = "the ECO adds straps, vias and cuts to the supply grid and reroutes the
 figure = "ir_drop_pct"
 max = 1.0
 
-# The worse rail's peak below the start's 4.502 mV. Sign-off gives the peak of each rail only as an item
+# The worse rail's peak below the start's 4.470 mV. Sign-off gives the peak of each rail only as an item
 # (drop/VDD, drop/VSS), so the peaks of both rails are compared in the run record.
 [[goal]]
 figure = "ir_drop_lowered_mv"
-value = "4.502 - ir_drop_mv"
+value = "4.470 - ir_drop_mv"
 min = 0.001
 
 # Setup and hold slack in every mode and corner no lower than at the start
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.040562
+min = 0.025607
 
 [[goal]]
 figure = "hold_slack_func_slow_1p08V_125C_ns"
-min = 0.232182
+min = 0.285981
 
 [[goal]]
 figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 1.456900
+min = 1.346417
 
 [[goal]]
 figure = "hold_slack_func_typ_1p20V_25C_ns"
-min = 0.155670
+min = 0.182884
 
 [[goal]]
 figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 2.184240
+min = 2.138174
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.096031
+min = 0.107510
 
 [[goal]]
 figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 4.312318
+min = 4.318871
 
 [[goal]]
 figure = "hold_slack_shift_slow_1p08V_125C_ns"
-min = 0.232184
+min = 0.285968
 
 [[goal]]
 figure = "setup_slack_shift_typ_1p20V_25C_ns"
-min = 4.474856
+min = 4.479640
 
 [[goal]]
 figure = "hold_slack_shift_typ_1p20V_25C_ns"
-min = 0.155648
+min = 0.182858
 
 [[goal]]
 figure = "setup_slack_shift_fast_1p32V_m40C_ns"
-min = 4.573904
+min = 4.576506
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.096013
+min = 0.107510
 
 [[goal]]
 figure = "setup_slack_mbist_slow_1p08V_125C_ns"
-min = 0.040562
+min = 0.025607
 
 [[goal]]
 figure = "hold_slack_mbist_slow_1p08V_125C_ns"
-min = 0.232182
+min = 0.285981
 
 [[goal]]
 figure = "setup_slack_mbist_typ_1p20V_25C_ns"
-min = 1.456900
+min = 1.346417
 
 [[goal]]
 figure = "hold_slack_mbist_typ_1p20V_25C_ns"
-min = 0.155670
+min = 0.182884
 
 [[goal]]
 figure = "setup_slack_mbist_fast_1p32V_m40C_ns"
-min = 2.184240
+min = 2.138174
 
 [[goal]]
 figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
-min = 0.096031
+min = 0.107510
 
 # Clock insertion delay and skew of the level's own tree, no worse than at the start. This skew counts
 # the AXI divider register, the source of axi_clk, which the plan leaves out. The limits of 5.1 ns and
@@ -189,7 +189,7 @@ max = 5.1
 
 [[goal]]
 figure = "clock_skew_ns"
-max = 1.5672
+max = 1.4821
 
 # The 131.6 MHz speed grade: no configuration is signed off at a slower core clock
 [[goal]]
