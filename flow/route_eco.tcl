@@ -15,9 +15,10 @@ foreach corner $corners {
 # Find the slow nets on the data paths that miss the routed margin. The repair leaves a gate that
 # drives a long net at over 1 ns of slew where it has no larger size of that gate and rates a
 # buffer below its area, and it judges nets that it touched on estimated wires, so it sees
-# some of these edges only once they are routed and extracted.
+# some of these edges only once they are routed and extracted. Every endpoint within the margin
+# counts, since the 200 worst of a group left out an event output that sign-off then timed late.
 set slow_nets {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $route_setup_margin] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $route_slew_margin] {
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin is_register_clock]} {
       break
@@ -31,7 +32,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
 set slow_nets [lsort -unique $slow_nets]
 set setup_slack [worst_slack -max]
 step_message [format "round %d, extracted: setup %.3f ns, %d nets over %.2f ns of slew on paths under the %.2f ns margin" \
-  $round $setup_slack [llength $slow_nets] $route_slew_limit $route_setup_margin]
+  $round $setup_slack [llength $slow_nets] $route_slew_limit $route_slew_margin]
 if {[llength $slow_nets] == 0} {
   step_message "no buffer needed"
   exit

@@ -113,6 +113,7 @@ set antenna_margin 30
 # Repair after routing
 set route_setup_margin 0.0
 set route_hold_margin 0.0
+set route_slew_margin 0.0
 
 # Spare cells, as doc/plan.rst derives them: the kit of kit cells and counts at each site, the
 # number of sites, and flip-flops for each clock port

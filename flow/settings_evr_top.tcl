@@ -174,4 +174,9 @@ set clock_making_registers {u_axi_clock_div/*}
 # a scan input's wire to partition 1 crossed the die through a buffer and two inverters at 0.47 to
 # 0.51 ns of slew and missed sign-off's setup by 0.010 ns with the round at 0.6 ns.
 set route_slew_limits {0.8 0.45}
+# The rounds take slow nets on paths within this much of the period. Sign-off timed an event output
+# that crosses the die, through a buf_4 and an inv_2 that each drive 0.24 to 0.41 pF at 0.8 ns of
+# slew, 0.54 ns later than the flow did, so a path that the flow met by 0.3 ns missed the flat
+# check by 0.213 ns.
+set route_slew_margin 0.6
 
