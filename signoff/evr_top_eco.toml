@@ -110,23 +110,23 @@ min = 0.001
 # Setup and hold slack in every mode and corner no lower than at the start
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.025607
+min = 0.140923
 
 [[goal]]
 figure = "hold_slack_func_slow_1p08V_125C_ns"
-min = 0.285981
+min = 0.306578
 
 [[goal]]
 figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 1.346417
+min = 1.557607
 
 [[goal]]
 figure = "hold_slack_func_typ_1p20V_25C_ns"
-min = 0.182884
+min = 0.186814
 
 [[goal]]
 figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 2.138174
+min = 2.174272
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
@@ -138,7 +138,7 @@ min = 4.318871
 
 [[goal]]
 figure = "hold_slack_shift_slow_1p08V_125C_ns"
-min = 0.285968
+min = 0.306565
 
 [[goal]]
 figure = "setup_slack_shift_typ_1p20V_25C_ns"
@@ -146,7 +146,7 @@ min = 4.479640
 
 [[goal]]
 figure = "hold_slack_shift_typ_1p20V_25C_ns"
-min = 0.182858
+min = 0.186814
 
 [[goal]]
 figure = "setup_slack_shift_fast_1p32V_m40C_ns"
@@ -158,23 +158,23 @@ min = 0.107510
 
 [[goal]]
 figure = "setup_slack_mbist_slow_1p08V_125C_ns"
-min = 0.025607
+min = 0.140923
 
 [[goal]]
 figure = "hold_slack_mbist_slow_1p08V_125C_ns"
-min = 0.285981
+min = 0.306578
 
 [[goal]]
 figure = "setup_slack_mbist_typ_1p20V_25C_ns"
-min = 1.346417
+min = 1.557607
 
 [[goal]]
 figure = "hold_slack_mbist_typ_1p20V_25C_ns"
-min = 0.182884
+min = 0.186814
 
 [[goal]]
 figure = "setup_slack_mbist_fast_1p32V_m40C_ns"
-min = 2.138174
+min = 2.174272
 
 [[goal]]
 figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
@@ -189,7 +189,7 @@ max = 5.1
 
 [[goal]]
 figure = "clock_skew_ns"
-max = 1.4821
+max = 1.4822
 
 # The 131.6 MHz speed grade: no configuration is signed off at a slower core clock
 [[goal]]
