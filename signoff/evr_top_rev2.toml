@@ -100,11 +100,11 @@ reason = "revision 2 is made in metal alone: every cell of the base, fill includ
 figure = "ir_drop_pct"
 max = 1.0
 
-# The worse rail's peak no higher than the start's 4.101 mV by more than 0.02 mV, since the spares that
+# The worse rail's peak no higher than the start's 4.139 mV by more than 0.02 mV, since the spares that
 # revision 2 uses now switch
 [[goal]]
 figure = "ir_drop_raised_mv"
-value = "ir_drop_mv - 4.121"
+value = "ir_drop_mv - 4.159"
 max = 0.0
 
 # Setup and hold slack in every mode and corner at most 0.15 ns below the start's, and not negative. The
@@ -116,19 +116,19 @@ min = 0.000000
 
 [[goal]]
 figure = "hold_slack_func_slow_1p08V_125C_ns"
-min = 0.083182
+min = 0.157578
 
 [[goal]]
 figure = "setup_slack_func_typ_1p20V_25C_ns"
-min = 1.307900
+min = 1.408607
 
 [[goal]]
 figure = "hold_slack_func_typ_1p20V_25C_ns"
-min = 0.006670
+min = 0.037814
 
 [[goal]]
 figure = "setup_slack_func_fast_1p32V_m40C_ns"
-min = 2.035240
+min = 2.025272
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
@@ -136,23 +136,23 @@ min = 0.000000
 
 [[goal]]
 figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 4.163318
+min = 4.169871
 
 [[goal]]
 figure = "hold_slack_shift_slow_1p08V_125C_ns"
-min = 0.083184
+min = 0.157565
 
 [[goal]]
 figure = "setup_slack_shift_typ_1p20V_25C_ns"
-min = 4.325856
+min = 4.330640
 
 [[goal]]
 figure = "hold_slack_shift_typ_1p20V_25C_ns"
-min = 0.006648
+min = 0.037814
 
 [[goal]]
 figure = "setup_slack_shift_fast_1p32V_m40C_ns"
-min = 4.424904
+min = 4.427506
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
@@ -164,19 +164,19 @@ min = 0.000000
 
 [[goal]]
 figure = "hold_slack_mbist_slow_1p08V_125C_ns"
-min = 0.083182
+min = 0.157578
 
 [[goal]]
 figure = "setup_slack_mbist_typ_1p20V_25C_ns"
-min = 1.307900
+min = 1.408607
 
 [[goal]]
 figure = "hold_slack_mbist_typ_1p20V_25C_ns"
-min = 0.006670
+min = 0.037814
 
 [[goal]]
 figure = "setup_slack_mbist_fast_1p32V_m40C_ns"
-min = 2.035240
+min = 2.025272
 
 [[goal]]
 figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
@@ -193,7 +193,7 @@ max = 5.1
 
 [[goal]]
 figure = "clock_skew_ns"
-max = 1.6172
+max = 1.5322
 
 # The 131.6 MHz speed grade: no configuration is signed off at a slower core clock
 [[goal]]
