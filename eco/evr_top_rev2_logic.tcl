@@ -88,7 +88,7 @@ foreach group {0 1 2 3 4} {
 }
 
 # Registers: the group flags of a STATUS read (word 9 of the register space), taken with a new
-# read request and cleared with a histogram read. A request is new only while the core is active and
+# read request or with a read that the core reset answers, and cleared with a histogram read. A request is new only while the core is active and
 # the AXI slave is live, as the core's synchronizer shows it. The flags have no reset, like the read
 # data beside them, so their spares keep RESET_B on their tie cells.
 lappend patch_gates \
@@ -98,7 +98,6 @@ lappend patch_gates \
   nand2_1 regs_inactive {A {q u_regs/core_active} B {q u_regs/u_live_sync/sync_stage2} Y regs_inactive} \
   nor2_1 regs_read {A {q u_axi_slave/request_write} B regs_inactive Y regs_read} \
   nand3_1 regs_load_n {A regs_read B regs_request_changed C regs_not_serving Y regs_load_n} \
-  inv_1 regs_load {A regs_load_n Y regs_load} \
   nor3_1 regs_space_high {A {q u_axi_slave/request_address[15]} B {q u_axi_slave/request_address[14]} C {q u_axi_slave/request_address[13]} Y regs_space_high} \
   nor3_1 regs_space_middle {A {q u_axi_slave/request_address[12]} B {q u_axi_slave/request_address[11]} C {q u_axi_slave/request_address[10]} Y regs_space_middle} \
   nor2_1 regs_space_low {A {q u_axi_slave/request_address[9]} B {q u_axi_slave/request_address[8]} Y regs_space_low} \
@@ -110,13 +109,18 @@ lappend patch_gates \
   nor2_1 regs_status {A regs_space_n B regs_word_n Y regs_status} \
   inv_1 regs_status_n {A regs_status Y regs_status_n} \
   nand2_1 regs_histogram_read_n {A {q u_regs/read_data_waiting} B {q u_histogram/read_data_valid} Y regs_histogram_read_n} \
-  inv_1 regs_histogram_read {A regs_histogram_read_n Y regs_histogram_read}
+  inv_1 regs_histogram_read {A regs_histogram_read_n Y regs_histogram_read} \
+  inv_1 regs_write_n {A {q u_axi_slave/request_write} Y regs_write_n} \
+  inv_1 regs_answered_n {A {q u_regs/response_toggle} Y regs_answered_n} \
+  mux2_1 regs_answer_due {A0 {q u_regs/response_toggle} A1 regs_answered_n S {q u_axi_slave/request_toggle} X regs_answer_due} \
+  nand3_1 regs_reset_read_n {A regs_inactive B regs_answer_due C regs_write_n Y regs_reset_read_n} \
+  nand2_1 regs_group_load {A regs_load_n B regs_reset_read_n Y regs_group_load}
 foreach group {0 1 2 3 4} {
   set held u_regs/response_groups\[$group\]
   lappend patch_gates \
     nor2_1 regs_group_hold_$group [list A regs_histogram_read B regs_group_held_n_$group Y regs_group_hold_$group] \
     nor2_1 regs_group_take_$group [list A regs_status_n B bist_group_failed_n_$group Y regs_group_take_$group] \
-    mux2_1 regs_group_next_$group [list A0 regs_group_hold_$group A1 regs_group_take_$group S regs_load X regs_group_next_$group]
+    mux2_1 regs_group_next_$group [list A0 regs_group_hold_$group A1 regs_group_take_$group S regs_group_load X regs_group_next_$group]
 }
 
 # AXI slave: the read data bits 7:3 joined with the held group flags
