@@ -9,10 +9,8 @@ block. It takes one 1.2 V supply and three clocks. The ports and registers are
 specified in the Interface document, and the structure behind them in the
 Plan.
 
-The figures taken from the layout come from the release 1.6 run of ``make
-signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit ``4b8581b``
-with 4 threads, with the ECO goals and revision 2 of ``7a3053b``
-(``runs/release.rst``),
+The figures taken from the layout come from the release 1.7 sign-off runs of
+the development build of commit ``a701829`` with 4 threads (``runs/release.rst``),
 whose top after the power ECO (``evr_top_eco``) and revision 2
 (``evr_top_rev2``) are what ``make handoff`` collects. Revision 2 of this
 release misses setup (``runs/power_recovery.rst``, section Revision 2), so the
@@ -160,10 +158,10 @@ VSS   South  395.360, 1,175.360, 1,895.360, 2,675.360, 3,395.360
 ====  =====  ===================================================================
 
 The power at the virus workload (the testbench run ``workload``, at the
-typical corner) is 143.8 mW at 131.6 MHz on the base, 35.7 mW for the top's own
-cells and memories and 27.0 mW for each partition, and 139.3 mW at 127.5 MHz
-(26.2 mW a partition). With the block configured, every cassette enabled and
-no traffic, it draws 24.2 mW at 131.6 MHz (3.7 mW a partition), because most
+typical corner) is 143.3 mW at 131.6 MHz on the base, 36.2 mW for the top's own
+cells and memories and 26.8 mW for each partition, and 138.9 mW at 127.5 MHz
+(25.9 mW a partition). With the block configured, every cassette enabled and
+no traffic, it draws 23.8 mW at 131.6 MHz (3.6 mW a partition), because most
 registers of both levels then stand behind closed clock gates
 (``runs/power_recovery.rst``). At 1.25 times the virus power each rail carries
 149 mA, or 14.9 mA a tap if the ten taps share it evenly. The share follows
@@ -221,11 +219,11 @@ Clocks
      - Asynchronous to the others
 
 The insertion delay from the ``core_clk`` pin to the registers and memories of
-both levels is 1.86 to 2.62 ns at the slow corner and 0.81 to 1.16 ns at the
+both levels is 1.89 to 2.55 ns at the slow corner and 0.83 to 1.15 ns at the
 fast corner, against the specification's limit of 5.1 ns. The skew through
-both levels is 0.754 ns at the slow corner, over the limit of 0.7 ns, and
-0.345 ns at the fast corner. The AXI divider register, which makes
-``axi_clk``, takes its clock at 0.85 ns (slow) and is left out of these
+both levels is 0.655 ns at the slow corner, within the limit of 0.7 ns, and
+0.324 ns at the fast corner. The AXI divider register, which makes
+``axi_clk``, takes its clock at 0.87 ns (slow) and is left out of these
 figures. The port budgets below count from the block's mean
 clock arrival at its registers. Balance your tree so that
 the front-end and link blocks, which drive the hit ports and take the event
@@ -288,10 +286,10 @@ each partition, 30 in the top), and keep them when a revision uses them.
 ===========================  ===========================================  ===========
 Chains                       Ports                                        Registers
 ===========================  ===========================================  ===========
-Four in ``u_partition(p)``   ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``  906 to
-                                                                          909
-Four in the top              ``scan_in[19:16]``, ``scan_out[19:16]``      1,372 to
-                                                                          1,374
+Four in ``u_partition(p)``   ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``  908 to
+                                                                          910
+Four in the top              ``scan_in[19:16]``, ``scan_out[19:16]``      1,414 to
+                                                                          1,422
 ===========================  ===========================================  ===========
 
 For the scan test, hold ``scan_mode`` high throughout and ``scan_en`` high
@@ -448,7 +446,7 @@ Sources of the figures
      - ``make clock-insertion`` on the ECO'd top and the partition, as
        ``make signoff`` runs it (earliest and latest sinks in its report)
    * - IR at the taps
-     - Sign-off's IR check of ``evr_top_eco`` (3.12 mV ``VDD``, 4.10 mV
+     - Sign-off's IR check of ``evr_top_eco`` (3.22 mV ``VDD``, 4.14 mV
        ``VSS`` at the workload's power), ``runs/ir_eco.rst``
    * - Scan chain lengths
      - ``scan_chains.rpt`` of both levels, and ``make scan-shift`` on the

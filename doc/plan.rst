@@ -312,7 +312,14 @@ release 1.3, with the spare cells placed). Each pin hangs alone on a leaf buffer
 of the tree, so after detailed routing the flow sizes those four leaf buffers
 on the extracted wires of both corners (``flow/clock_balance.tcl``) until the
 late arrivals lie within 0.05 ns, and the router wires them again ahead of the
-timing repair after routing. Each partition builds its tree from that pin,
+timing repair after routing. The routed trunk wires also run longer than the
+tree builder's estimates (in release 1.7's first build one trunk net was routed
+at 1.5 times its half perimeter with twice the estimated capacitance), so the
+same stage then brings the top's sinks through both levels within the 0.7 ns
+skew: it sizes the buffers above the latest registers, delays the capture
+gates of memory read registers whose read data lacks 0.1 ns of slack, moves a
+late clock gate one level nearer the root, and delays the earliest memories.
+Each partition builds its tree from that pin,
 and its timing views give the latency to the top. The registers and SRAMs of
 the top are balanced to the pin latency plus that partition latency. Insertion
 is held to 5.1 ns so that it matches the front-end and link blocks.

@@ -460,6 +460,10 @@ Records
   partition and of the top after the supply ECO.
 - ``history.rst``: the releases with their commits and figures, and the
   reasoning behind release 1.4's figures that the README held before.
+- ``repairs_1_7.rst``: the two repairs of release 1.7 with the test that failed
+  before each, and the new layout's clock balance on the routed wires, slow-net
+  rounds and revision 2 taps, which close setup and skew through both levels
+  and revision 2's setup.
 - ``repairs.rst``: the five repairs of release 1.6 with the test that failed
   before each, the partition grid trials G1 to G3, the builds B1 to B3 with the
   routed trials A to E that led to the buffering of slow nets after the routed

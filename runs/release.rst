@@ -1,6 +1,42 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+The development build of commit ``a701829`` (build N2, 4 threads, beside other
+runs on 15 cores) built both levels, the supply ECO and revision 2, and each
+configuration's whole sign-off ran on it with ``--record``; the ECO goals were
+written between the runs (``make eco-goals``, ``make rev2-goals``). No clean
+clone ran ``make signoff`` for this release, and ``make release`` was not run.
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS evr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS evr_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS evr_top_rev2: 31 passed; not applicable: rebuilt, faults, record
+
+Before these runs, two sign-offs of the same build failed and were run again:
+the top's, because the partition's GDS had been streamed again after the
+partition's sign-off (``runs/repairs_1_7.rst``, section Sign-off), and
+revision 2's on ``equiv`` and ``rtl``, because its spare-cell logic did not
+yet load the held group flags with a read that the core reset answers, as its
+patched RTL does (fixed in ``a701829``). The project's checks (``make
+own-checks``, and flat timing, clock insertion and slew, IR through both
+levels, IR maps and current density for the supply ECO and revision 2) passed,
+as did scan shift, reset and BIST on the final netlists of the base and of
+revision 2. Through both levels setup is +0.089 ns on the base, the supply ECO
+and revision 2, hold +0.033 ns at the fast corner, and the skew 0.655 ns
+(0.678 ns on revision 2). ``make grade-timing`` gave setup +0.208 ns in the
+partition and +0.385 ns at the top and after the supply ECO and +0.379 ns on revision 2 at 7.843 ns,
+``make grade-power`` 25.94 and 138.86 mW, and ``make idle-power`` 3.56 and
+23.78 mW. ``runs/ir/before`` and ``runs/ir/after`` are this build's ``make
+ir-maps``, and ``doc/layout.png`` its ``make readme-picture``.
+
+A CI dry run of ``.ci/run`` from a fresh clone of ``0de7e6f`` with an empty
+HOME passed (``make ci``, rc 0).
+
 Release 1.6
 -----------
 
