@@ -455,8 +455,8 @@ joining time and the partition grid, after their layout.
      - Serious
      - In the cycle of ``fresh`` the cassette shows no time, so neither the
        horizon nor the time for its neighbours is valid, and its first valid
-       horizon after an enable is the joining time. The interface no longer
-       requires word times not to go back across a disable.
+       horizon after an enable is the joining time. The interface lets a
+       front-end restart its times while its cassette is disabled.
      - ``rejoin``, with the old time more than 2^31 ticks back and after R
    * - D37
      - While ``rst_n`` is asserted, a read whose address handshake came in the

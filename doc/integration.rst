@@ -12,9 +12,10 @@ Plan.
 The figures taken from the layout come from the release 1.7 sign-off runs of
 the development build of commit ``a701829`` with 4 threads (``runs/release.rst``),
 whose top after the power ECO (``evr_top_eco``) and revision 2
-(``evr_top_rev2``) are what ``make handoff`` collects. Revision 2 of this
-release misses setup (``runs/power_recovery.rst``, section Revision 2), so the
-base is the revision to integrate. Section Sources of the figures names the source of each.
+(``evr_top_rev2``) are what ``make handoff`` collects. Both revisions pass
+sign-off: integrate the one whose ``ID`` and BIST flags your system needs
+(section Revisions). Section Sources of the figures names the source of each
+figure.
 
 Outline
 -------
@@ -438,6 +439,9 @@ Sources of the figures
      - Source
    * - Pins, taps and outline
      - Final DEF of the top after the power ECO
+   * - Sign-off of each level and revision
+     - ``signoff run`` of ``evr_partition``, ``evr_top``, ``evr_top_eco`` and
+       ``evr_top_rev2`` (``runs/release.rst``, section Release 1.7)
    * - Power of the top and of the partition
      - Sign-off's power check on the final layout of each level, at the
        virus workload (131.6 MHz), ``make grade-power`` (127.5 MHz) and
