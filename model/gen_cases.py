@@ -2292,6 +2292,75 @@ def rejoin_round(case, timeline, begin, rejoining, lead, time, jump):
     return base + 1000
 
 
+# The edge of the joining rule: a cassette enabled while every other cassette's horizon is J drops its
+# first word at J - 1 and keeps one at J. J takes two complementary bit patterns, so that every bit of
+# the joining time is 0 in one round and 1 in another, at every cassette.
+JOIN_EDGE_TIMES = (0xAAAA_AAAA, 0x5555_5555)
+JOIN_EDGE_LEAD = 20
+
+
+def build_join_edge():
+    config = Config(window=8, longest=32, angle_div=8, tof_div=4)
+    case = Case("join_edge", config)
+    preamble(case, config)
+    case.rate(0)
+    case.skew(MASK32 >> 1)
+    case.barrier(range(CASSETTES), 1)
+    case.go(1)
+    timeline = Timeline(case)
+    for cassette in range(CASSETTES):
+        timeline.send(cassette, 10, marker(0x0100_0000))
+    begin = 99
+    for rejoining in range(CASSETTES):
+        for join_time in JOIN_EDGE_TIMES:
+            join_edge_round(case, timeline, begin, rejoining, join_time)
+            begin += REJOIN_ROUND
+    case.op(SCRIPT_WAIT_EVENTS, 0, 0, case.expected_count())
+    case.wait_cycles(100)
+    case.check_counters()
+    case.check_histogram(samples=16)
+    return checked(case)
+
+
+def join_edge_round(case, timeline, begin, rejoining, join_time):
+    """Disable every cassette, restart every front-end, enable all but one at the joining time, then
+    enable that one with its first words one tick before and at the joining time."""
+    others = [cassette for cassette in range(CASSETTES) if cassette != rejoining]
+    base = (join_time - JOIN_EDGE_LEAD) & MASK32
+    start = begin + REJOIN_START
+
+    # restart every front-end while its cassette is disabled
+    timeline.wait_until(begin)
+    case.op(SCRIPT_ORDER_RESTART)
+    case.model.epoch_base = base
+    timeline.enable(0)
+    for cassette in range(CASSETTES):
+        case.model.disable(cassette)
+        timeline.send(cassette, begin + 40, marker(base))
+
+    # Enable all but one. None is active, so each takes its first word's time, and the horizon
+    # settles at the joining time.
+    timeline.wait_until(begin + 60)
+    timeline.enable(0xFF & ~(1 << rejoining))
+    for cassette in others:
+        case.model.enable(cassette)
+        timeline.send(cassette, start + 1, pulse(base + 15))
+        timeline.send(cassette, start + 2, marker(join_time))
+
+    # Enable the last one with the horizon at the joining time: its hit one tick before is late, and
+    # its hit at the joining time makes an event.
+    timeline.wait_until(start + REJOIN_WRITE)
+    timeline.enable(0xFF)
+    case.model.enable(rejoining, join_time=join_time)
+    timeline.send(rejoining, start + 270, wire((join_time - 1) & MASK32, 5))
+    timeline.send(rejoining, start + 280, wire(join_time, 20))
+    timeline.send(rejoining, start + 290, marker((join_time + 50) & MASK32))
+    for cassette in range(CASSETTES):
+        timeline.send(cassette, start + 320, marker((base + 300) & MASK32))
+        timeline.send(cassette, start + 321, marker((base + 1000) & MASK32))
+    case.collect()
+
+
 BUILDERS = {
     "smoke": build_smoke,
     "bursts": build_bursts,
@@ -2307,6 +2376,7 @@ BUILDERS = {
     "resets": build_resets,
     "join_order": build_join_order,
     "rejoin": build_rejoin,
+    "join_edge": build_join_edge,
 }
 
 

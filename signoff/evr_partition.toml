@@ -103,3 +103,14 @@ inc = ["tb", "rtl"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=offers"]
+
+# A cassette that joins with every other horizon at the joining time J: its first hit at J - 1 is late and
+# one at J makes an event, with J's bits 0 in one round and 1 in another, a run of the top-level testbench
+# beyond the twelve that the design file may list, with the rest of the top's RTL
+[[extra_bench]]
+top = "evr_tb"
+files = ["rtl/evr_axi_slave.v", "rtl/evr_barrett_divider.v", "rtl/evr_bist_ctrl.v", "rtl/evr_clock_div2.v", "rtl/evr_clock_mux.v", "rtl/evr_event_buffer.v", "rtl/evr_event_out.v", "rtl/evr_histogram.v", "rtl/evr_histogram_bank.v", "rtl/evr_mapper.v", "rtl/evr_merge_node.v", "rtl/evr_metal_constant.v", "rtl/evr_regs.v", "rtl/evr_reset_sync.v", "rtl/evr_sram_tp512x32.v", "rtl/evr_sync.v", "rtl/evr_tap.v", "rtl/evr_time_order.v", "rtl/evr_top.v", "tb/evr_tb.sv"]
+inc = ["tb", "rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=join_edge"]

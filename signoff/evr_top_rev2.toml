@@ -247,6 +247,16 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=rejoin"]
 
+# A cassette that joins with every other horizon at the joining time J: its first hit at J - 1 is late and
+# one at J makes an event, with J's bits 0 in one round and 1 in another, another run beyond the twelve
+[[extra_bench]]
+top = "evr_tb"
+files = ["build/evr_top_rev2/src/tb/evr_tb.sv"]
+inc = ["build/evr_top_rev2/src/tb", "build/evr_top_rev2/src/rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=join_edge"]
+
 # Virus power at the figure that release 1.6's revision 2 reached on the repaired RTL's new layout
 # (143.866 mW, against release 1.5's 142.686 mW), so that no layout is signed off above it
 [[goal]]

@@ -3,7 +3,7 @@
 
 BUILD=${BUILD:-build}
 SEEDS=${SEEDS:-"1 2 3 4"}
-TESTS=${TESTS:-"smoke bursts workload wrap slots idle enable edges histogram axireset bist bist_march resets join_order offers rejoin"}
+TESTS=${TESTS:-"smoke bursts workload wrap slots idle enable edges histogram axireset bist bist_march resets join_order offers rejoin join_edge"}
 folder=$BUILD/random_start
 mkdir -p "$folder"
 

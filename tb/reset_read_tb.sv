@@ -9,6 +9,7 @@ module evr_reset_read_tb;
   localparam int RESET_CYCLES = 6;
   localparam int ASSERT_STEP = 40;
   localparam int LEAST_RESET_ANSWERS = 19;
+  localparam int IDLE_RESET_CYCLES = 16;
   localparam logic [31:0] STATUS_ALL_JOINED = 32'h00FF_FF00;
   localparam logic [31:0] MARKER_BASE = 32'h0200_0000;
 
@@ -221,6 +222,60 @@ module evr_reset_read_tb;
     wait_axi_edges(4);
   endtask
 
+  // Port closing after a core reset (Interface, section Resets): an address handshake can happen
+  // at the first two axi_clk edges after rst_n falls, and from the third edge until the core is out
+  // of reset both address ready outputs are low. The value seen at a falling edge of axi_clk is the
+  // one that the next rising edge samples.
+  int edges_in_core_reset = 0;
+  int closed_samples = 0;
+  int idle_closed_samples = 0;
+  bit axi_idle_reset = 1'b0;
+
+  always @(posedge axi_clk) begin
+    if (rst_n === 1'b0) begin
+      edges_in_core_reset++;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    edges_in_core_reset = 0;
+  end
+
+  always @(negedge axi_clk) begin
+    if (rst_n === 1'b0 && axi_rst_n === 1'b1 && edges_in_core_reset >= 2) begin
+      closed_samples++;
+      if (axi_idle_reset) begin
+        idle_closed_samples++;
+      end
+      if (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0) begin
+        fail($sformatf("address ready (AR %b, AW %b) after %0d axi_clk edges of a core reset, low from the third",
+                       s_axi_arready, s_axi_awready, edges_in_core_reset));
+      end
+    end
+  end
+
+  // Hold the core in reset with the AXI slave idle, then read ID once the core is out of reset
+  task automatic idle_core_reset(input int core_cycles);
+    logic [31:0] id_value;
+    logic [31:0] value;
+    axi_read(ADDRESS_ID, id_value);
+    axi_lock();
+    @(negedge core_clk);
+    axi_idle_reset = 1'b1;
+    rst_n = 1'b0;
+    shadow_clear_start();
+    progress($sformatf("core reset of %0d cycles with the AXI slave idle", core_cycles));
+    repeat (core_cycles) @(negedge core_clk);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    axi_idle_reset = 1'b0;
+    axi_unlock();
+    axi_read(ADDRESS_ID, value);
+    if (value !== id_value) begin
+      fail($sformatf("ID read %h after a core reset with the AXI slave idle, expected %h", value, id_value));
+    end
+  endtask
+
   // send a marker on every hit port
   task automatic send_markers(input logic [31:0] time_value);
     logic [CASSETTES-1:0] waiting;
@@ -424,6 +479,15 @@ module evr_reset_read_tb;
       axi_poll(ADDRESS_STATUS, STATUS_ALL_JOINED, '1);
 
       read_in_core_reset(reads[index]);
+    end
+
+    // A core reset with nothing in flight, in which only the port-closing rule keeps the address
+    // ready outputs low
+    idle_core_reset(IDLE_RESET_CYCLES);
+    progress($sformatf("%0d samples of closed address ports in core resets, %0d with the AXI slave idle",
+                       closed_samples, idle_closed_samples));
+    if (idle_closed_samples < IDLE_RESET_CYCLES / 2 - 3) begin
+      fail($sformatf("only %0d samples of closed address ports with the AXI slave idle", idle_closed_samples));
     end
 
     // Every address taken from the last core_clk edge before the assertion until the release is

@@ -8,6 +8,7 @@ mkdir -p "$folder"
 
 # build a copy of the sources with one line changed and require a run to fail with a message
 # arguments: name, run, file, line as written, faulty line, message
+# The run reset_read is the second bench of the top, tb/reset_read_tb.sv; every other run is one of evr_tb.
 run_fault() {
     name=$1
     run=$2
@@ -22,7 +23,15 @@ run_fault() {
     python3 -c 'import sys; p, old, new = sys.argv[1:]; t = open(p).read(); open(p, "w").write(t.replace(old, new))' \
         "$copy/$file" "$4" "$5"
     echo "$name: building"
-    if ! (cd "$copy" && verilator --binary --timing --top-module evr_tb -f tb/bench.f --timescale 1ns/1ps \
+    if [ "$run" = reset_read ]; then
+        sed '/^tb\//d' tb/bench.f > "$copy/rtl.f"
+        build_files="-f rtl.f tb/reset_read_tb.sv"
+        top=evr_reset_read_tb
+    else
+        build_files="-f tb/bench.f"
+        top=evr_tb
+    fi
+    if ! (cd "$copy" && verilator --binary --timing --top-module $top $build_files --timescale 1ns/1ps \
             -Wno-fatal --Mdir obj -j 4 -o bench > build.log 2>&1); then
         echo "$name: build failed, see $copy/build.log"
         return 1
@@ -69,6 +78,17 @@ run_fault march_ends_early bist_march rtl/evr_mbist_engine.v \
 run_fault failure_ignored bist_march rtl/evr_mbist_engine.v \
     "fail <= 1'b1;" "fail <= 1'b0;" \
     "MBIST_STATUS 010 at the end, where 110 is expected" || failures=$((failures + 1))
+
+# Bit 2 of each partition's joining time is held at 1, so a cassette that joins at a time with that bit
+# clear drops its first hit at the joining time.
+run_fault join_time_bit join_edge rtl/evr_partition.v \
+    "join_time_q <= join_time;" "join_time_q <= join_time | 32'd4;" \
+    "event mismatch" || failures=$((failures + 1))
+
+# The AXI slave takes the core as live whatever its reset, so the address ports stay open in a core reset.
+run_fault core_live_open reset_read rtl/evr_axi_slave.v \
+    ".data_in(core_rst_n)," ".data_in(1'b1)," \
+    "of a core reset, low from the third" || failures=$((failures + 1))
 
 echo "$failures faults passed unnoticed"
 [ "$failures" -eq 0 ]
