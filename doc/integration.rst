@@ -10,7 +10,8 @@ specified in the Interface document, and the structure behind them in the
 Plan.
 
 The figures taken from the layout come from the release 1.7 sign-off runs of
-the development build of commit ``a701829`` with 4 threads (``runs/release.rst``),
+a clean clone of commit ``a58829e`` with 4 threads, whose layouts equal those
+of the development build of commit ``a701829`` (``runs/release.rst``), and
 whose top after the power ECO (``evr_top_eco``) and revision 2
 (``evr_top_rev2``) are what ``make handoff`` collects. Both revisions pass
 sign-off: integrate the one whose ``ID`` and BIST flags your system needs

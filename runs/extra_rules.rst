@@ -137,3 +137,25 @@ The supply ECO's final GDS was run after it on the same build, beside a CI run a
    SIGNOFF PARTIAL evr_top_eco_extra_rules (not signed off): 1 passed; not run: ...
 
 Revision 2 of release 1.6 was not run with the extra rules.
+
+Release 1.7 layouts
+-------------------
+
+The supply ECO's and revision 2's final GDS of release 1.7 were run on the development build of
+commit ``a701829`` (build N2), whose final DEFs of all four configurations equal byte for byte those
+of the clean clone of commit ``a58829e`` that ran ``make signoff`` (``runs/release.rst``, section
+Release 1.7). The two runs went side by side, each on one core, beside that clean run and a CI run
+on 15 cores:
+
+.. code-block:: text
+
+   signoff run signoff/extra_rules/evr_top_eco.toml --only drc --out .../xdrc_evr_top_eco
+   PASS  drc          3 of 3 items passed, 2988 s
+   SIGNOFF PARTIAL evr_top_eco_extra_rules (not signed off): 1 passed; not run: ...
+
+   signoff run signoff/extra_rules/evr_top_rev2.toml --only drc --out .../xdrc_evr_top_rev2
+   PASS  drc          3 of 3 items passed, 2961 s
+   SIGNOFF PARTIAL evr_top_rev2_extra_rules (not signed off): 1 passed; not run: ...
+
+Each ran the kit's 862 rules and found no marker, with a peak of 3.2 GB. The partition's extra rules
+ran inside its own whole sign-off, as in every release. Density was not checked.

@@ -4,11 +4,15 @@ Releases
 Release 1.7
 -----------
 
-The development build of commit ``a701829`` (build N2, 4 threads, beside other
-runs on 15 cores) built both levels, the supply ECO and revision 2, and each
-configuration's whole sign-off ran on it with ``--record``; the ECO goals were
-written between the runs (``make eco-goals``, ``make rev2-goals``). No clean
-clone ran ``make signoff`` for this release, and ``make release`` was not run.
+A clean clone of commit ``a58829e``, whose layout inputs equal those of commit
+``a701829``, ran ``make signoff SIGNOFF_OPTIONS=--record`` as one invocation
+on 4 threads, beside a CI run and other runs on 15 cores. It built both levels,
+the supply ECO and revision 2, ran the four whole sign-offs and then the
+project's checks, and exited with 0. Its final DEFs of all four configurations
+equal byte for byte those of the development build of ``a701829`` (build N2),
+its records in ``runs/signoff.csv`` equal N2's, and so do the reports of the
+flat timing and IR-per-instance checks of the base, the supply ECO and
+revision 2.
 
 .. code-block:: text
 
@@ -17,25 +21,50 @@ clone ran ``make signoff`` for this release, and ``make release`` was not run.
    SIGNOFF PASS evr_top_eco: 31 passed; not applicable: rebuilt, faults, record
    SIGNOFF PASS evr_top_rev2: 31 passed; not applicable: rebuilt, faults, record
 
-Before these runs, two sign-offs of the same build failed and were run again:
-the top's, because the partition's GDS had been streamed again after the
-partition's sign-off (``runs/repairs_1_7.rst``, section Sign-off), and
-revision 2's on ``equiv`` and ``rtl``, because its spare-cell logic did not
-yet load the held group flags with a read that the core reset answers, as its
-patched RTL does (fixed in ``a701829``). The project's checks (``make
-own-checks``, and flat timing, clock insertion and slew, IR through both
-levels, IR maps and current density for the supply ECO and revision 2) passed,
-as did scan shift, reset and BIST on the final netlists of the base and of
-revision 2. Through both levels setup is +0.089 ns on the base, the supply ECO
-and revision 2, hold +0.033 ns at the fast corner, and the skew 0.655 ns
-(0.678 ns on revision 2). ``make grade-timing`` gave setup +0.208 ns in the
-partition and +0.385 ns at the top and after the supply ECO and +0.379 ns on revision 2 at 7.843 ns,
-``make grade-power`` 25.94 and 138.86 mW, and ``make idle-power`` 3.56 and
-23.78 mW. ``runs/ir/before`` and ``runs/ir/after`` are this build's ``make
-ir-maps``, and ``doc/layout.png`` its ``make readme-picture``.
+Commit ``a58829e`` adds the run ``join_edge`` as an extra bench of all four
+configurations and the port-closing check to the reset read bench, so its
+mutant figures with the extra benches are 27 of 30 and 16 of 20 at the top
+configurations and 29 of 30 and 17 of 20 in the partition. Coverage is
+98.7% and 96.1% at the top (98.7% and 96.1% on revision 2) and 98.9% and
+97.1% in the partition. The project's checks (``make own-checks``, scan shift,
+reset and BIST on the final netlists, BIST on revision 2's, and flat timing,
+clock insertion and slew, IR through both levels, IR maps and current density
+for the supply ECO and revision 2) passed. Through both levels setup is
++0.089 ns on the base, the supply ECO and revision 2, hold +0.033 ns at the
+fast corner, and the skew 0.655 ns (0.678 ns on revision 2).
 
-A CI dry run of ``.ci/run`` from a fresh clone of ``0de7e6f`` with an empty
-HOME passed (``make ci``, rc 0).
+``make release`` then ran ``signoff run --release`` on the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL evr_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL evr_top_eco (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+   SIGNOFF FAIL evr_top_rev2 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+The partition passes the release bars. The three top configurations fail on
+the mutant bar of all modules alone, where a release counts the locked bench
+only (23 of 30, survivors and reasons in ``tb/README.rst``, section Surviving
+mutants); every other check, the control-logic mutants (16 of 20) included,
+passes at the release bars.
+
+The figures of the 127.5 MHz grade, idle power and the pictures are those of
+build N2, whose layouts the clean run matched: ``make grade-timing`` gave setup
++0.208 ns in the partition and +0.385 ns at the top and after the supply ECO
+and +0.379 ns on revision 2 at 7.843 ns, ``make grade-power`` 25.94 and
+138.86 mW, and ``make idle-power`` 3.56 and 23.78 mW. ``runs/ir/before`` and
+``runs/ir/after`` are N2's ``make ir-maps``, and ``doc/layout.png`` its ``make
+readme-picture``. On build N2 the sign-offs of the top and of revision 2 first
+failed and were run again: the top's, because the partition's GDS had been
+streamed again after the partition's sign-off (``runs/repairs_1_7.rst``,
+section Sign-off), and revision 2's on ``equiv`` and ``rtl``, because its
+spare-cell logic did not yet load the held group flags with a read that the
+core reset answers (fixed in ``a701829``).
+
+A CI dry run of ``.ci/run`` from a fresh clone of ``a58829e`` with an empty
+HOME passed (``make ci``, rc 0) in 57 minutes, beside the clean run above and
+other runs, under a load of 14 to 20 on 15 cores.
 
 Release 1.6
 -----------
