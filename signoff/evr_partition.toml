@@ -114,3 +114,13 @@ inc = ["tb", "rtl"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=join_edge"]
+
+# Memory BIST started from the TAP with no traffic, judged at the ports: done with no failure, no sooner
+# than the 10,240 cycles of March C- over a two-port memory, hit ports stopped while it runs, with the
+# rest of the top's RTL
+[[extra_bench]]
+top = "evr_bist_ports_tb"
+files = ["rtl/evr_axi_slave.v", "rtl/evr_barrett_divider.v", "rtl/evr_bist_ctrl.v", "rtl/evr_clock_div2.v", "rtl/evr_clock_mux.v", "rtl/evr_event_buffer.v", "rtl/evr_event_out.v", "rtl/evr_histogram.v", "rtl/evr_histogram_bank.v", "rtl/evr_mapper.v", "rtl/evr_merge_node.v", "rtl/evr_metal_constant.v", "rtl/evr_regs.v", "rtl/evr_reset_sync.v", "rtl/evr_sram_tp512x32.v", "rtl/evr_sync.v", "rtl/evr_tap.v", "rtl/evr_time_order.v", "rtl/evr_top.v", "tb/bist_ports_tb.sv"]
+inc = ["rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"

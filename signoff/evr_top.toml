@@ -150,6 +150,15 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=join_edge"]
 
+# Memory BIST started from the TAP with no traffic, judged at the ports: done with no failure, no sooner
+# than the 10,240 cycles of March C- over a two-port memory, hit ports stopped while it runs
+[[extra_bench]]
+top = "evr_bist_ports_tb"
+files = ["tb/bist_ports_tb.sv"]
+inc = ["rtl"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+
 # Virus power at the figure that release 1.6 reached on the repaired RTL's new layout (143.808 mW, against
 # release 1.5's 142.632 mW), so that no layout is signed off above it
 [[goal]]

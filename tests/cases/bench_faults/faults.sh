@@ -8,7 +8,8 @@ mkdir -p "$folder"
 
 # build a copy of the sources with one line changed and require a run to fail with a message
 # arguments: name, run, file, line as written, faulty line, message
-# The run reset_read is the second bench of the top, tb/reset_read_tb.sv; every other run is one of evr_tb.
+# The runs reset_read and bist_ports are the benches tb/reset_read_tb.sv and tb/bist_ports_tb.sv; every
+# other run is one of evr_tb.
 run_fault() {
     name=$1
     run=$2
@@ -23,10 +24,10 @@ run_fault() {
     python3 -c 'import sys; p, old, new = sys.argv[1:]; t = open(p).read(); open(p, "w").write(t.replace(old, new))' \
         "$copy/$file" "$4" "$5"
     echo "$name: building"
-    if [ "$run" = reset_read ]; then
+    if [ "$run" = reset_read ] || [ "$run" = bist_ports ]; then
         sed '/^tb\//d' tb/bench.f > "$copy/rtl.f"
-        build_files="-f rtl.f tb/reset_read_tb.sv"
-        top=evr_reset_read_tb
+        build_files="-f rtl.f tb/${run}_tb.sv"
+        top=evr_${run}_tb
     else
         build_files="-f tb/bench.f"
         top=evr_tb
@@ -89,6 +90,11 @@ run_fault join_time_bit join_edge rtl/evr_partition.v \
 run_fault core_live_open reset_read rtl/evr_axi_slave.v \
     ".data_in(core_rst_n)," ".data_in(1'b1)," \
     "of a core reset, low from the third" || failures=$((failures + 1))
+
+# Every BIST engine ends its march after the first element, seen at the ports alone by the length of the test.
+run_fault march_ends_early_ports bist_ports rtl/evr_mbist_engine.v \
+    "end else if (element == LAST_ELEMENT) begin" "end else if (element == 3'd0) begin" \
+    "shorter than March C- over every memory" || failures=$((failures + 1))
 
 echo "$failures faults passed unnoticed"
 [ "$failures" -eq 0 ]
