@@ -66,6 +66,13 @@ A CI dry run of ``.ci/run`` from a fresh clone of ``a58829e`` with an empty
 HOME passed (``make ci``, rc 0) in 57 minutes, beside the clean run above and
 other runs, under a load of 14 to 20 on 15 cores.
 
+Commit ``a184ed3`` then added the BIST port bench ``tb/bist_ports_tb.sv`` as an
+extra bench of all four configurations. On build N2, ``signoff run --only
+bench,mutants`` of the partition and of the top passed with the same mutant
+figures (27 and 16 at the top, 29 and 17 in the partition, the same
+survivors), and ``signoff run --only coverage`` of the supply ECO and of
+revision 2 ran it and passed. No whole sign-off ran with it.
+
 Release 1.6
 -----------
 
